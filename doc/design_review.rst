@@ -1,0 +1,103 @@
+DITSO-RGBIR design review
+=========================
+
+The plan of DITSO-RGBIR was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below came with a failing case, and the plan was changed for it. Findings DR-10 to DR-13 were found
+while the plan was refined into the specification. The last column names the testbench run (``+test=NAME``) or the
+flow run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The configuration crossed on a request toggle. After two APB writes the toggle is back at 0, and a core reset
+       alone clears the core's copy, so no request follows and the core runs on reset values while APB reads the
+       written size. An APB reset alone flips the toggle and loads reset values. The outcome depends on whether the
+       number of earlier writes is odd or even.
+     - Commit bit, held bus and a four-phase request and acknowledge. The core reloads the held bus after a core
+       reset. An unserved request is cancelled by an APB reset alone.
+     - ``core_reset`` (after an odd and an even number of commits, with an access in the first cycle after release),
+       ``apb_reset``
+   * - DR-2
+     - high
+     - The held bus could change while a load was pending, so a start of frame between two APB writes loaded new and
+       old fields together (a low slope limit above the high one), and a core flip-flop could go metastable.
+     - The held bus is frozen from the commit until the acknowledge returns. STATUS shows the pending update, and a
+       second commit gets ``apb_pslverr``.
+     - ``apb`` (a write and a commit racing a start of frame, a second commit), sign-off crossings check
+   * - DR-3
+     - high
+     - A right-border mirror that keeps the 4x4 phase turns about column W-2, so column W+1 needs pixel W-5, which has
+       left the 5-column window. Bottom rows fail the same way in the 7-row window.
+     - Top and left borders mirror about row and column 0 (at the left, on the IR columns and column sums). Right
+       and bottom borders repeat the column or row one mosaic period back.
+     - ``frames`` (the borders case: 8x8, 10x10, 18x14 and 30x8 against the model)
+   * - DR-4
+     - medium
+     - At a height of 3 the 3 by 5 window holds one sample of the channel at every correct-phase blue site, so the
+       denominator is always 0 and the slope is always the lower limit.
+     - Height 3 is not used. Trial synthesis compares 5 and 7.
+     - Trial synthesis record in runs/
+   * - DR-5
+     - medium
+     - At a short vertical blanking the last generated row was still in the pipeline when the next start of frame
+       loaded a new configuration, so the old frame's last pixels were clamped with the new frame's limits.
+     - The minimum vertical blanking is V + 1 line periods. An earlier start of frame sets SOF_IN_FRAME and is dropped.
+     - ``frames`` (a configuration change at minimum blanking), ``errors`` (a start of frame below it)
+   * - DR-6
+     - medium
+     - A 1,003 um SRAM column in the 756 um bottom arm split the free area in two, joined by a 295 um gap. The datapath
+       side ran at 74% before the clock tree and 85 to 89% after.
+     - The column stands in the upper-left corner, ``m_axis_*`` moves to the left edge below it, and the window unit
+       sits at the inner corner of the L.
+     - First placement: utilization by region, congestion map and layout picture in runs/
+   * - DR-7
+     - medium
+     - About 350 nets left each 90 um pin channel on about 370 usable tracks, about 95%.
+     - BIST reaches the SRAMs through a multiplexer in front of the functional pins, the macro's BIST pins are tied
+       off, and shared nets leave about 210 per channel.
+     - Global route: overflow at the channel mouths in runs/
+   * - DR-8
+     - low
+     - One flip-flop at each ``A_DOUT`` pin does not fit in one row: the pins are 11.24 um apart and a scan flip-flop
+       is 16.8 um wide.
+     - Two capture rows per SRAM, even bits beside the pin edge and odd bits one row further out.
+     - check_placement after the slice script, and the slice check
+   * - DR-9
+     - low
+     - The 53% utilization was sized on the plain-flip-flop netlist. With scan the placed design reads 57.6%.
+     - The 53% counts the scan-mapped netlist that enters placement.
+     - scripts/check_floorplan.py in CI
+   * - DR-10
+     - medium
+     - The slope limits and the bypass bit are used about 30 cycles after a column enters the pipeline. With a
+       horizontal blanking of a few cycles, the last pixels of a frame were still in the pipeline when the next start
+       of frame loaded a new configuration.
+     - The minimum horizontal blanking is 64 cycles, longer than the generated columns and the pipeline drain.
+     - ``frames`` (every frame at exactly the minimum blanking)
+   * - DR-11
+     - medium
+     - With the output paced by the input beats, a short input line gave a short output line.
+     - Every line start runs a line sequence of WIDTH + 4 column steps from an internal counter, whatever the input
+       does, so an output line always has WIDTH beats.
+     - ``errors`` (a short and a long line)
+   * - DR-12
+     - medium
+     - After a core reset alone the core loaded the held bus at its first start of frame without a request. A commit
+       in the same cycles could change the bus while it was sampled.
+     - While the core is not configured, the APB side raises the request itself, so the held bus is frozen before the
+       core leaves reset. The core reset lasts at least 4 ``pclk`` periods.
+     - ``core_reset``, sign-off crossings check
+   * - DR-13
+     - low
+     - An APB reset alone resets the held bus at once, while the core sees the request drop only two cycles later. A
+       start of frame in those cycles can load a mix of fields.
+     - None in hardware. The specification forbids an APB reset alone while an update is pending.
+     - ``apb_reset`` covers a pending request that is cancelled; the race itself is a usage rule and is not tested

@@ -1,0 +1,451 @@
+DITSO-RGBIR specification
+=========================
+
+DITSO-RGBIR takes the raw stream of an RGB-IR image sensor with a 4x4 mosaic, estimates the IR content at every
+pixel, removes the IR crosstalk from the colour samples with a locally fitted slope, and remosaics the result to a
+Bayer pattern. You get one Bayer pixel and its IR estimate per cycle at 148.5 MHz. The block is hardened as one flat
+level, ``ditso_rgbir``, in IHP SG13G2 with six single-port 256x64 SRAMs as line buffers.
+
+This document is the specification. The ports, registers and the outcome of colliding requests are given in
+the interface description (doc/interface.rst). The Python reference model in model/ follows the arithmetic of
+this document bit for bit, and the testbench compares every output beat with it.
+
+Sizing parameter
+----------------
+
+The regression window height ``REG_H`` is a parameter of the RTL and of the model. The design is built at the
+height that the trial synthesis chose (see the runs record of the trial synthesis). Heights 5 and 7 are supported.
+Height 3 is not used, because its 3 by 5 window holds a single sample of the channel at every correct-phase blue
+site, so the slope denominator is always zero there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - REG_H = 5
+     - REG_H = 7
+   * - Half height ``h``
+     - (REG_H - 1) / 2
+     - 2
+     - 3
+   * - Raw window rows
+     - REG_H + 2
+     - 7
+     - 9
+   * - Line buffers (SRAMs)
+     - REG_H + 1
+     - 6
+     - 8
+   * - Vertical latency in line periods ``V``
+     - (REG_H + 1) / 2
+     - 3
+     - 4
+   * - Generated lines at the end of a frame
+     - V
+     - 3
+     - 4
+
+Mosaic and output pattern
+-------------------------
+
+Rows and columns count from 0 at the first pixel of a frame. The input mosaic repeats every 4 rows and 4 columns:
+
+.. list-table:: Input mosaic, by (row mod 4, column mod 4)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - 0
+     - 1
+     - 2
+     - 3
+   * - 0
+     - B
+     - G
+     - R
+     - G
+   * - 1
+     - G
+     - I
+     - G
+     - I
+   * - 2
+     - R
+     - G
+     - B
+     - G
+   * - 3
+     - G
+     - I
+     - G
+     - I
+
+The output is a Bayer pattern with blue at (even, even), red at (odd, odd) and green elsewhere. Every pixel of the
+frame falls into one of four site classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Where
+     - Output colour
+     - Slope channel
+     - Value that is corrected
+   * - G
+     - row + column odd
+     - green
+     - G
+     - own sample
+   * - B
+     - (0, 0) and (2, 2) mod 4
+     - blue
+     - B
+     - own sample
+   * - I
+     - row and column odd
+     - red
+     - R
+     - red interpolated from two diagonal neighbours
+   * - W (wrong-phase red)
+     - (0, 2) and (2, 0) mod 4
+     - blue
+     - B
+     - blue interpolated from four neighbours at distance 2
+
+At an I site with (row + column) mod 4 = 2 the red neighbours are north-east (r-1, c+1) and south-west (r+1, c-1).
+With (row + column) mod 4 = 0 they are north-west (r-1, c-1) and south-east (r+1, c+1). At a W site the blue
+neighbours are (r-2, c), (r+2, c), (r, c-2) and (r, c+2).
+
+Borders
+-------
+
+Every computation below reads the extended frame, in which a position outside the frame maps to a pixel inside it:
+
+* Above the top and left of the left edge, the frame is mirrored about row 0 and column 0: row -k is row k, column -k
+  is column k.
+* Below the bottom and right of the right edge, the row or column one mosaic period back is repeated: row H + k is
+  row H + k - 4, column W + k is column W + k - 4.
+
+Both rules keep the mosaic phase, so a site keeps its class. Width and height must be even, at least 8, and at most
+1280 and 4094. Because the IR estimator is symmetric about a vertical axis, the IR estimate at column -k equals the
+one at column k, and the hardware applies the left mirror to the IR columns and the column sums instead of to the
+raw pixels.
+
+Arithmetic
+----------
+
+All values are unsigned integers unless stated. ``raw(r, c)`` is the 12-bit input pixel on the extended frame.
+
+IR estimate
+~~~~~~~~~~~
+
+The estimate ``ir(r, c)`` has 12 bits:
+
+* I site: ``raw(r, c)``.
+* G site on an odd row: ``(raw(r, c-1) + raw(r, c+1) + 1) >> 1``.
+* G site on an even row: ``(raw(r-1, c) + raw(r+1, c) + 1) >> 1``.
+* B or W site: with ``a = raw(r-1, c-1)``, ``b = raw(r-1, c+1)``, ``e = raw(r+1, c-1)`` and ``d = raw(r+1, c+1)``,
+  and the gradients ``g1 = |a - d|`` and ``g2 = |b - e|``, the estimate is ``(a + d + 1) >> 1`` when g1 < g2,
+  ``(b + e + 1) >> 1`` when g2 < g1, and ``(a + b + d + e + 2) >> 2`` when they are equal.
+
+The direction of least IR change is interpolated along, so an IR edge through a colour site does not smear.
+
+Regression
+~~~~~~~~~~
+
+For an output pixel at (r, c) the regression window covers rows r-h to r+h and columns c-2 to c+2 of the extended
+frame. Each site s in it that is not an I site belongs to channel R (class W), G or B. Products and sums use the
+upper 10 bits of each operand: ``x = ir(s) >> 2`` and ``y = raw(s) >> 2``. For each channel k the sums are
+
+* ``n`` the number of sites of channel k in the window (a function of the centre's mosaic phase only),
+* ``Sx = sum x``, ``Sy = sum y``, ``Sxx = sum x*x`` and ``Sxy = sum x*y``.
+
+The numerator and denominator are ``num = n*Sxy - Sx*Sy`` (signed) and ``den = n*Sxx - Sx*Sx`` (never negative).
+
+.. list-table:: Widths at REG_H = 7, the larger height
+   :header-rows: 1
+
+   * - Value
+     - Largest
+     - Bits
+   * - n
+     - 18
+     - 5
+   * - Sx, Sy
+     - 18 x 1023 = 18,414
+     - 15
+   * - Sxx, Sxy
+     - 18 x 1023^2 = 18,837,522
+     - 25
+   * - n*Sxy, Sx*Sx
+     - 339,075,396
+     - 29
+   * - num
+     - signed
+     - 30
+   * - den
+     - 339,075,396
+     - 29
+
+At REG_H = 5, n is at most 13 and the same formulas give 4, 14, 24 and 28 bits.
+
+Slope
+~~~~~
+
+The slope of channel k is unsigned Q0.10 (10 bits, a value below 1), truncated, then clamped to that channel's limits
+LO and HI from the SLOPE registers:
+
+* If ``num <= 0`` or ``den = 0``, the slope is LO.
+* Otherwise, if ``num >= den``, the quotient is 1023. Otherwise the quotient is ``(num * 1024) // den``, which is
+  below 1024. The slope is then ``min(max(quotient, LO), HI)``.
+
+With LO above HI, a positive numerator gives HI and any other case gives LO. Software must keep LO at or below HI.
+The divider is restoring, one quotient bit per stage, after a first stage that compares num with den.
+
+Correction and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The value that is corrected at a G or B site is the centre, ``p = raw(r, c)`` and ``q = ir(r, c)``. At an I site it
+is the red pair interpolated from the two neighbours n1 and n2, ``p = (raw(n1) + raw(n2) + 1) >> 1`` and
+``q = (ir(n1) + ir(n2) + 1) >> 1``. At a W site it is the blue quadruple n1 to n4,
+``p = (raw(n1) + raw(n2) + raw(n3) + raw(n4) + 2) >> 2`` and q likewise from the four IR estimates.
+
+The slope ``m`` is that of the site's slope channel at the centre (r, c). The correction is
+``corr = (m * (q >> 2)) >> 8``, a 20-bit product truncated to 12 bits (at most 4,088). The Bayer output is
+``max(p - corr, 0)``, which lies in 0 to 4095. The IR output is ``ir(r, c)``.
+
+In bypass (CTRL.BYPASS = 1) the Bayer output is ``raw(r, c)`` and the IR output is ``ir(r, c)``, at the same latency.
+
+Stream timing
+-------------
+
+Input
+~~~~~
+
+A frame is HEIGHT lines of WIDTH beats. The first beat of a frame has ``s_axis_tuser`` set and the last beat of each
+line has ``s_axis_tlast`` set. The beats of one line must arrive in consecutive cycles. The line period ``Lp`` is the
+number of cycles from the first beat of row 0 to the first beat of row 1, and every later line of the frame must start
+exactly Lp cycles after the one before. The limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Horizontal blanking
+     - Lp is at least WIDTH + 64 cycles
+   * - Line period
+     - Lp is at most 65,535 cycles
+   * - Vertical blanking
+     - the next start of frame comes at least (V + 1) line periods after the start of the last line
+   * - Core reset
+     - ``rst_n`` is held low for at least 4 ``pclk`` periods and 4 ``clk`` periods
+
+The 64 cycles of horizontal blanking cover the 4 generated columns and the drain of the pipeline, so a line's last
+output pixel leaves before the next line can start a new configuration. The sensor's 1280 x 960 timing at 1650 cycles a
+line has 370 cycles of horizontal blanking.
+
+Lines and generated lines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every line start, whether an input line or a generated one, runs one line sequence of WIDTH + 4 column steps in
+consecutive cycles. Steps 0 to WIDTH - 1 carry the line's pixels, and steps WIDTH to WIDTH + 3 are the generated
+look-ahead columns of the right border. The output row ``r - V`` is produced during the line sequence of row r, so
+rows 0 to V - 1 produce no output. After the last input line, the block starts V generated lines itself, at Lp, 2 Lp and
+so on after the start of the last input line. Their pixels are the rows of the bottom border rule.
+
+Latency
+~~~~~~~
+
+The output beat of pixel (r, c) comes exactly ``V * Lp + D`` cycles after its input beat, where D is fixed by the
+pipeline (see the pipeline table below) and is at most 56. An output line is always WIDTH beats in consecutive cycles,
+with ``m_axis_tlast`` on the last and ``m_axis_tuser`` on pixel (0, 0). While ``m_axis_tvalid`` is 0, ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` are 0.
+
+At the sensor's timing (Lp = 1650) the latency is 4,950 + D cycles, within the limit of 5,006. The workload of
+1280 x 24 pixels ends with the last pixel of the third generated line, at about 26 line periods plus 1,280 plus D,
+about 44,200 cycles from its first input beat.
+
+Frames, errors and recovery
+---------------------------
+
+The frame control is in one of four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Left on
+   * - Idle
+     - waits for a start of frame; beats without ``s_axis_tuser`` are dropped silently
+     - a beat with ``s_axis_tuser``: the configuration is loaded and the frame starts
+   * - Active
+     - receives lines
+     - the end of line HEIGHT - 1, or an error
+   * - Tail
+     - runs the V generated lines, then waits out one more line period
+     - (V + 1) Lp after the start of the last line, to Idle
+   * - Abort
+     - drops every beat; the line sequence in progress completes, and no new one starts
+     - 128 cycles after that line sequence ends, to Idle
+
+The errors set sticky bits in the ERROR register and send the frame control to Abort. The output line that is in
+progress then completes with WIDTH beats, and its values are not specified. No later output line of that frame is
+produced. The block resynchronizes at the next start of frame that arrives in Idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Error
+     - Detected when
+   * - LINE_LENGTH
+     - a line shorter or longer than WIDTH
+     - a beat with ``s_axis_tlast`` before beat WIDTH - 1, or beat WIDTH - 1 without it
+   * - SOF_IN_FRAME
+     - a start of frame inside a frame
+     - a beat with ``s_axis_tuser`` in Active, Tail or Abort
+   * - LINE_COUNT
+     - a frame with missing or extra lines
+     - no line start within 2 Lp of the previous one in Active (from row 1 on), or a beat in Tail
+
+A start of frame that sets SOF_IN_FRAME is not a frame start: its frame is dropped.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration (WIDTH, HEIGHT, CTRL, SLOPE_R, SLOPE_G, SLOPE_B) is written over APB into working registers and
+takes effect at a start of frame after a commit, as the interface description states. A frame runs on the
+configuration that was loaded at its start of frame.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+   * - ``rst_n`` (core, ``clk``)
+     - Frame control, pipeline, line-buffer pointers and output are reset. ``m_axis_tvalid`` is 0 and no pixel beat or
+       BIST request is accepted. The core's loaded configuration returns to the reset values, and at its first start
+       of frame after release the core loads the held bus, whatever the state of the update request. The APB side
+       keeps working. STATUS.CORE_CONFIGURED reads 0 from 3 ``pclk`` cycles after the reset asserts until the first
+       load, and FRAME_COUNT reads 0 within 8 ``pclk`` cycles.
+   * - ``presetn`` (APB, ``pclk``)
+     - The working registers, the held bus, the update request, ERROR and the APB copy of FRAME_COUNT return to
+       their reset values, and ``apb_pready`` is 0. The core keeps its loaded configuration and keeps processing. A
+       request that the core has not yet served is cancelled, because the core serves a request only while it sees it.
+
+Both resets assert asynchronously and are released through a two-stage reset synchronizer in their own domain.
+While ``test_mode`` is 1 the synchronizers are bypassed.
+
+A ``presetn`` that asserts within three ``clk`` cycles of a start of frame, while an update is pending, can load a
+mix of held and reset fields. Software must not reset the APB side alone while STATUS.UPDATE_PENDING is 1.
+
+Clock-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous. Every crossing is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Update request
+     - ``pclk`` to ``clk``
+     - two-stage synchronizer, four-phase with the acknowledge
+   * - Held configuration bus
+     - ``pclk`` to ``clk``
+     - held from commit until the acknowledge returns; loaded by the core only while it sees the request, or at the
+       first start of frame after a core reset, when the request is held too (see below)
+   * - Update acknowledge
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer
+   * - Core configured, frame active
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer on each status level
+   * - Error events
+     - ``clk`` to ``pclk``
+     - one toggle per error bit, two-stage synchronizer, edge detect in ``pclk``
+   * - Frame count
+     - ``clk`` to ``pclk``
+     - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
+
+While the core is not configured (after ``rst_n``), the APB side raises the update request itself, without a commit,
+so the held bus is frozen before the core can load it. The minimum core reset of 4 ``pclk`` periods makes sure
+that the request has been raised when the core leaves reset.
+
+Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
+destination clock, with ``set_false_path -hold``.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. There are eight chains, stitched by location after placement. Chains 0 to 6
+hold the ``clk`` registers and chain 7 the ``pclk`` registers, so no chain mixes clocks and no lockup latch is needed.
+No chain ends on the first stage of a synchronizer. In scan shift (mode ``shift``) ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 25 MHz.
+
+Every register bank with an enable is clocked through a clock gate wrapper around ``sg13g2_slgcp_1``, whose scan
+enable is ``scan_en``. The scan ports stand in the RTL, with ``scan_out`` tied low until the flow stitches the chains.
+
+Line buffers
+------------
+
+Each of the REG_H + 1 buffers holds one raw row, five pixels per 64-bit word (pixel 5w + i in bits 12 i + 11 to 12 i,
+bits 63 to 60 zero), so 1280 pixels use 256 words. Each pixel is written once, into the buffer that holds the oldest
+row, one word every five cycles. Every buffer is read once every five cycles, one word ahead of the column that the
+window needs, and a read of a word always comes before the write that replaces it. A read and a write of one buffer
+never share a cycle. A row pointer maps the buffers to window rows, and also applies the top and bottom border rules.
+
+The SRAM's ``A_BM`` is tied high and ``A_DLY`` to 1, as the datasheet asks, and ``A_BIST_EN`` is tied low. The BIST
+ports reach each SRAM through a multiplexer in front of its functional pins, so the macro's own BIST pins are unused.
+
+Each SRAM's ``A_DOUT`` is captured by a register placed at the macro's pin row, with no logic in between. The capture
+register drives the row rotation (register, multiplexer, register), then the unpacking into pixel streams.
+
+Pipeline
+--------
+
+The window unit receives one column of REG_H + 2 raw pixels per column step: the REG_H + 1 buffered rows and the
+incoming pixel. The output pixel of a step is four columns behind the newest, which is the look-ahead that the
+estimator (one column) and the regression window (two columns) and the neighbour interpolation need.
+
+.. list-table:: Cycle budget D at REG_H = 5 (planned, refined by the RTL)
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register
+     - 1
+   * - Look-ahead (four columns)
+     - 4
+   * - IR estimators
+     - 3
+   * - Products x*x and x*y
+     - 2
+   * - Column sums
+     - 2
+   * - Sliding sums
+     - 1
+   * - Numerator and denominator
+     - 3
+   * - Divider and clamp
+     - 12
+   * - Corrector and remosaic
+     - 2
+   * - Output register
+     - 1
+
+The value of D that the RTL implements is stated in the interface description.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, pin plan, power grid and clock plan are derived in the implementation notes (doc/implementation.rst),
+with the figures of the runs that fixed them.
