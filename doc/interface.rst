@@ -237,8 +237,9 @@ register (ID, STATUS, FRAME_COUNT), answers with ``apb_pslverr`` and changes not
 WIDTH and HEIGHT store what is written. A frame with a size outside the limits above is not specified.
 
 STATUS.FRAME_ACTIVE is 1 while the frame control of the core is in Active, Tail or Abort. STATUS.CORE_CONFIGURED is
-1 once the core has loaded a configuration since its last reset. An error event sets its ERROR bit about three
-``pclk`` cycles later, and a write of 1 clears it. If an event and a clearing write fall in the same cycle, the bit
+1 once the core has loaded a configuration since its last reset. An error event sets its ERROR bit three to four
+``pclk`` cycles later, and a write of 1 clears it. Events are ignored while STATUS.CORE_CONFIGURED reads 0, so an
+event just before a core reset can be lost. FRAME_COUNT reads 0 while STATUS.CORE_CONFIGURED reads 0. If an event and a clearing write fall in the same cycle, the bit
 stays set.
 
 Configuration update
@@ -280,6 +281,10 @@ Requests that meet
        free.
    * - Two commits before a start of frame
      - the second gets ``apb_pslverr``; the first is served
+   * - Commit in the cycle in which the APB side raises the request itself after a core reset
+     - ``apb_pslverr``, although STATUS.UPDATE_PENDING may still have read 0 in the cycle before
+   * - A first beat with both ``s_axis_tuser`` and ``s_axis_tlast``
+     - a start of frame (the configuration is loaded and FRAME_COUNT counts it), then LINE_LENGTH
    * - APB access while the core is in reset
      - served normally. STATUS.CORE_CONFIGURED and STATUS.FRAME_ACTIVE read 0 from three ``pclk`` cycles after the
        reset asserts, FRAME_COUNT reads 0 within eight, and a commit raises the request, which is served after the
@@ -289,8 +294,9 @@ Requests that meet
    * - Write to ERROR in the cycle an error event arrives
      - the bit stays set
    * - BIST while pixels stream
-     - BIST has priority. When ``bist_en`` rises, the frame control goes to Abort with no error bit, the line buffers
-       serve BIST only, and the block accepts no start of frame until ``bist_en`` has fallen and Abort has ended
+     - BIST has priority. When ``bist_en`` rises, the frame control goes to Abort with no error bit (also from Idle,
+       so STATUS.FRAME_ACTIVE reads 1 during BIST), the line buffers serve BIST only, and the block accepts no start of
+       frame until ``bist_en`` has fallen and Abort has ended. A start of frame in that time sets SOF_IN_FRAME
    * - Start of frame during generated lines
      - SOF_IN_FRAME is set and the beat and its frame are dropped; the generated lines continue
    * - Start of frame during a core reset
@@ -333,4 +339,5 @@ to ``m_axis_tdata[0]``.
 Latency
 -------
 
-The latency from an input beat to its output beat is ``V * Lp + D`` cycles, with V = 3 and D = 40 at REG_H = 5.
+The latency from an input beat to its output beat is ``V * Lp + D`` cycles, with V = 3 and D = 33 at REG_H = 5:
+5 cycles from the input port to the column step, 4 columns of look-ahead and 24 cycles of datapath.

@@ -416,33 +416,29 @@ The window unit receives one column of REG_H + 2 raw pixels per column step: the
 incoming pixel. The output pixel of a step is four columns behind the newest, which is the look-ahead that the
 estimator (one column) and the regression window (two columns) and the neighbour interpolation need.
 
-.. list-table:: Cycle budget D at REG_H = 5 (planned, refined by the RTL)
+.. list-table:: Cycle budget D at REG_H = 5
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - Input register
-     - 1
-   * - Look-ahead (four columns)
+   * - Input register, buffer read alignment and row mapping, up to the column step
+     - 5
+   * - Look-ahead, from the step of column c to that of column c + 4
      - 4
-   * - IR estimators
-     - 3
-   * - Products x*x and x*y
-     - 2
-   * - Column sums
-     - 2
-   * - Sliding sums
-     - 1
+   * - Raw window, IR estimators, products, column sums by channel, new minus oldest column and sliding sum: 9 cycles
+       from the step of column c + 2, of which 7 fall after the step of column c + 4
+     - 7
    * - Numerator and denominator
      - 3
-   * - Divider and clamp
+   * - Divider (compare, 10 restoring stages) and clamp
      - 12
-   * - Corrector and remosaic
-     - 2
+   * - Corrector
+     - 1
    * - Output register
      - 1
 
-The value of D that the RTL implements is stated in the interface description.
+D is 33 cycles, 23 below the limit of 56. The spare cycles are kept for timing repair in the RTL.
+
 
 Floorplan and clocking
 ----------------------

@@ -1,0 +1,386 @@
+DITSO-RGBIR implementation
+==========================
+
+DITSO-RGBIR is hardened as one flat block on an L-shaped die in IHP SG13G2. The upper-right corner of its bounding
+box is left to the D-PHY receiver, which feeds the pixel input across the notch's vertical edge. The six line buffers
+stand in one column in the upper-left corner, their words run down the spine beside the column to the window unit at
+the inner corner of the L, and the datapath runs through the bottom arm to the output pins on the left edge.
+
+This guide derives the floorplan, the pin plan, the power grid and the clock plan, and tells you how to run the flow
+in ``flow/`` up to detailed placement. The kit's views are read where they are installed
+(``$PDK_ROOT/ihp-sg13g2/libs.ref``), and timing is at the slow corner (1.08 V, 125 C).
+
+Outline
+-------
+
+The core's L area is sized so that the cells of the scan-mapped netlist that enters placement, together with the
+SRAMs, fill 53% of it. The netlist counted is the synthesized one after the synthesis buffers are removed, every
+constant pin has its own tie cell and every flip-flop is a scan flip-flop. The die's bounding box is W by H with
+W = 1.3 H, and the notch is the part with x >= 0.6 W and y >= 0.55 H. The core is the die inset by 13.44 um on every
+side. That margin is a multiple of the site width (0.48 um) and of the horizontal track pitch (0.42 um), so the rows,
+the tracks and the pins all start on the die's grid. The die height is grown row by row (3.78 um) until the core's L
+holds the target, and the notch corner is snapped to the site and row grid.
+
+.. list-table:: Outline, frozen in ``flow/ditso_rgbir.outline.json``
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area entering placement (36,415 cells, 1,248 of them ties)
+     - 732,401 um2
+   * - SRAM area (6 x 93,180.5 um2)
+     - 559,083 um2
+   * - Die bounding box W x H
+     - 2005.44 x 1542.66 um
+   * - Notch
+     - x >= 1203.36 um, y >= 847.14 um
+   * - Die area (L)
+     - 2,535,849 um2
+   * - Core bounding box
+     - (13.44, 13.44) to (1992.00, 1529.22) um, 401 rows
+   * - Inner corner of the core
+     - (1189.92, 833.70) um
+   * - Core area (L)
+     - 2,441,199 um2
+   * - Utilization at placement entry
+     - 52.9%
+
+The outline is fixed at RTL freeze. ``make outline`` sizes it from the current netlist and refuses to overwrite the
+committed file unless you add ``REFREEZE=1``. Later runs read the file, so a grown netlist shows up as a higher
+utilization in the floorplan stage and in the check, not as a moved die.
+
+The die is an OpenDB polygon (``DIEAREA`` with six points in the DEF), and the core is the matching polygon. Rows are
+created only inside the core's L. OpenDB obstructs every layer over the part of the bounding box that lies outside the
+die polygon, and the flow adds a hard placement blockage over the notch, so neither cells nor wires can enter it.
+
+SRAM column
+-----------
+
+An SRAM (784.48 by 118.78 um) blocks Metal1 to Metal4, so no vertical signal can cross it. The six SRAMs therefore
+form one column, flush with the core's left and top edges, as three facing pairs. The upper SRAM of a pair is placed
+R0, with its pins on its lower edge, and the lower one MX, with its pins on its upper edge. The SRAMs are found by
+their master, not by instance name.
+
+.. list-table:: Column
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Pin channel between the two pin edges of a pair
+     - 90 um
+   * - Gap between the backs of neighbouring pairs
+     - 10 um
+   * - Column height (6 x 118.78 + 3 x 90 + 2 x 10)
+     - 1002.68 um
+   * - Column bottom above the core's bottom edge
+     - 513.10 um
+   * - Spine width, from the column to the inner corner
+     - 392.00 um
+   * - Halo around each SRAM (rows cut)
+     - 2 um
+   * - Rows in a channel
+     - 22
+   * - Horizontal tracks across a channel (Metal3 and Metal5, 0.42 um)
+     - 2 x 214 = 428
+
+About 210 nets leave a channel: two captured words of 64 bits, the shared write data and address, and the controls.
+The 428 tracks leave room for them. Each channel opens to the right into the spine. A soft placement blockage covers
+the channel except its two outer rows on each side, where the capture registers are placed, and a hard blockage
+covers each gap between the backs of two pairs.
+
+Bit-sliced registers
+--------------------
+
+``flow/slices.py`` places these registers as fixed arrays before global placement. It finds them by name pattern in
+the netlist (the table at the top of the script) and writes every scripted site to ``slices.tsv`` in the build
+folder, which the floorplan check compares with the database. In each array, bit b of every stage is on the same row.
+The script fails when a pattern matches no register, when a site is off the rows or overlaps another, and when a
+direct register-to-register connection of an array crosses rows.
+
+.. list-table:: Arrays at the placed netlist
+   :header-rows: 1
+
+   * - Array
+     - Registers
+     - Stages x bits
+     - Place
+   * - SRAM capture
+     - 384
+     - 2 rows per SRAM
+     - beside the pin edge, each flip-flop centred under its ``A_DOUT`` pin
+   * - Window (line-buffer window and four raw columns)
+     - 420
+     - 5 x 84
+     - spine, left of the inner corner, one row per bit
+   * - Column sums, history, differences and sliding sums
+     - 1,603
+     - 12 arrays of 8 x 14 or 8 x 24
+     - bottom arm, right of the inner corner
+   * - Divider remainder, divisor and quotient
+     - 615
+     - 11 x 28
+     - bottom arm, below the column's right end, two rows per bit
+
+The capture registers take two rows per SRAM because a scan flip-flop (16.8 um) is wider than the pin pitch
+(11.24 um). Even bits sit in the row next to the pin edge and odd bits one row further out, so neighbours of one row
+are 22.48 um apart. A quotient bit keeps the row of its final significance, since the quotient shifts up by one bit
+in every stage.
+
+Pins
+----
+
+The pins are placed by ``flow/pins.py`` at an even pitch of ten tracks, on Metal3 on the vertical edges and on Metal2
+on the bottom edge, 1 um deep.
+
+.. list-table:: Pin plan
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+   * - Notch's vertical edge (x = 1203.36 um)
+     - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tdata[11:0]``
+     - lower third, y 999.18 down to 940.38 um, pitch 4.2 um
+   * - Left edge, below the column
+     - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tdata[23]`` down to ``m_axis_tdata[0]``,
+       top to bottom
+     - y 317.52 down to 208.32 um, pitch 4.2 um
+   * - Bottom edge
+     - ``apb_*``
+     - x 239.52 to 657.12 um, pitch 4.8 um
+   * - Bottom edge
+     - ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 813.60 to 914.40 um
+   * - Bottom edge
+     - ``bist_*``
+     - x 1005.60 to 1711.20 um
+
+Power grid
+----------
+
+The standard cells are fed by Metal1 rails (0.44 um) on every row boundary, joined by via stacks to TopMetal1 straps
+that run upright across the core. Each SRAM gets its own grid of horizontal Metal5 straps that cross its upright
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to the TopMetal1 straps above. ``VDD!`` and
+``VDDARRAY!`` are both on ``VDD``. The block's supply pins are the TopMetal1 straps, and the chip's TopMetal2 straps
+will join them from above, so the block draws nothing on TopMetal2. Signals route on Metal2 to Metal5.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Note
+   * - Metal1 rails
+     - 0.44 um
+     - 7.56 um
+     - on the rows
+   * - TopMetal1 straps
+     - 2.2 um
+     - 75.6 um (20 rows), first at 13.6 um
+     - block supply pins
+   * - Metal5 SRAM straps
+     - 4.0 um
+     - 20 um, VDD and VSS 6 um apart
+     - about six of each net on every SRAM
+
+The grid stage fails when any supply pin has no net or ``check_power_grid`` finds a shape that the grid does not
+reach. The report stage repeats the check on the placed cells.
+
+Clocks
+------
+
+``clk`` and ``pclk`` enter in the middle of the bottom edge, close to the datapath's centre and to the APB registers.
+The SRAM data is valid 5.15 to 5.45 ns after the clock at the slow corner, so the tree will clock the SRAMs about
+0.8 to 1.0 ns ahead of the registers, which also covers the SRAM's hold need of 1.05 ns. Every register bank with an
+enable is clocked through an ``sg13g2_slgcp_1``. The tree is not part of this flow yet, so placed timing uses ideal
+clocks.
+
+Constraints
+-----------
+
+``constraints/ditso_rgbir.sdc`` serves both modes. It reads the mode from ``SIGNOFF_MODE`` (a Tcl or environment
+variable, ``func`` when neither is set) and is arranged by clock and interface.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 6.734 ns
+     - 20 ns
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+
+Both clocks have a setup uncertainty of 0.2 ns and a hold uncertainty of 0.05 ns. Cell and net delays are derated by
+5% early and late. Every input, the clocks included, is driven by an ``sg13g2_buf_4``, every output drives 10 fF, and
+the fanout limit is 8. Port delays count from the mean clock arrival at the registers (``at_mean_arrival``).
+
+.. list-table:: Port budgets (outside delay, min and max)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``s_axis_*``
+     - ``clk``
+     - 0 to 2.7 ns
+     -
+   * - ``m_axis_*``
+     - ``clk``
+     -
+     - 0 to 3.4 ns
+   * - ``bist_*``
+     - ``clk``
+     - 0 to 3.0 ns
+     - 0 to 3.0 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 0 to 9.0 ns
+     - 0 to 9.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+
+Each crossing between the clocks is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the
+destination clock, with ``set_false_path -hold``, from the named source registers to the named destination.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Destination
+   * - ``u_apb_regs.update_req_reg``
+     - ``clk``
+     - ``u_core_config.u_sync_request.stage1_reg``
+   * - ``u_apb_regs.held_bus[*]_reg``
+     - ``clk``
+     - ``u_core_config.cfg_*_reg`` (loading registers)
+   * - ``u_apb_regs.count_ack_reg``
+     - ``clk``
+     - ``u_core_status.u_sync_ack.stage1_reg``
+   * - ``u_core_config.update_ack_reg``
+     - ``pclk``
+     - ``u_apb_regs.u_sync_ack.stage1_reg``
+   * - ``u_core_config.core_configured_reg``
+     - ``pclk``
+     - ``u_apb_regs.u_sync_configured.stage1_reg``
+   * - ``u_frame.frame_active_reg``
+     - ``pclk``
+     - ``u_apb_regs.u_sync_active.stage1_reg``
+   * - ``u_core_status.error_toggle[*]_reg``
+     - ``pclk``
+     - ``u_apb_regs.g_sync_error[*].u_sync_toggle.stage1_reg``
+   * - ``u_core_status.count_req_reg``
+     - ``pclk``
+     - ``u_apb_regs.u_sync_count_req.stage1_reg``
+   * - ``u_core_status.count_hold[*]_reg``
+     - ``pclk``
+     - ``u_apb_regs.frame_count[*]_reg`` (loading registers)
+
+``rst_n`` and ``presetn`` are asynchronous and are bounded in the same way. In ``func`` they reach only the two stages
+of their synchronizer. In ``shift`` the synchronizers are bypassed and each reset reaches every register of its
+domain, so the bound starts at the port alone.
+
+For sign-off, give both modes the same file:
+
+.. code-block:: toml
+
+   [[mode]]
+   name = "func"
+   sdc = ["constraints/ditso_rgbir.sdc"]
+
+   [[mode]]
+   name = "shift"
+   sdc = ["constraints/ditso_rgbir.sdc"]
+
+Running the flow
+----------------
+
+Run every target from the repository's root. The RTL files are those that ``design.json`` lists, and results go to
+``build/flow/ditso_rgbir``. Each stage writes a database and keeps a sha256 stamp of its inputs, its script and its
+settings beside it, so a stage is redone only when their content changes. ``make times`` prints the wall time of
+every stage that ran. All settings are in ``flow/settings.mk``, grouped by stage, and any of them can be set on the
+command line (for example ``make place THREADS=8``). The thread count is pinned to 4 so that runs repeat exactly.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Target
+     - Tool
+     - Output
+   * - ``synth``
+     - Yosys (``read_slang``, area script of ABC timed at 6.734 ns)
+     - ``synth.v``, ``synth_report.txt``
+   * - ``scan``
+     - OpenROAD: remove synthesis buffers, tie cells, ``scan_replace``
+     - ``scan.odb``
+   * - ``floorplan``
+     - Python on OpenDB: die and core polygons, rows, tracks, notch blockage
+     - ``floorplan.odb``
+   * - ``macros``
+     - Python on OpenDB: SRAM column, row cutting, channel blockages
+     - ``macros.odb``
+   * - ``pins``
+     - Python on OpenDB
+     - ``pins.odb``
+   * - ``grid``
+     - OpenROAD ``pdngen``
+     - ``grid.odb``
+   * - ``slices``
+     - Python on OpenDB
+     - ``slices.odb``, ``slices.tsv``
+   * - ``global_place``
+     - OpenROAD, timing and routability driven
+     - ``global_place.odb``
+   * - ``resize``
+     - OpenROAD: port buffers, ``repair_design``, ``repair_timing``
+     - ``resized.odb``
+   * - ``place``
+     - OpenROAD detailed placement, then the report
+     - ``placed.odb``, ``reports/``
+
+``scan_replace`` runs before the power grid, because it crashes on IHP once the grid exists. The chains are stitched
+by location after global placement. The global placement stage sources the script named by ``SCAN_STITCH_TCL``, so
+the stitching can be added there without another stage.
+
+The flow stops with an error on any of these:
+
+* an endpoint that is unclocked or unconstrained, or an input or output without a delay (``check_setup``),
+* an SDC object query that matches nothing,
+* an SRAM that overlaps another, lies off the manufacturing grid or outside the core, or has another orientation
+  than R0 or MX,
+* a supply pin without a net, or a supply shape that the grid does not reach.
+
+The scan data pins are left open until the chains are stitched, and ``check_setup`` lists them as unconstrained.
+The flow counts them and accepts only those.
+
+``scripts/check_floorplan.py`` holds the placed database to this floorplan. It checks the outline, the utilization at
+placement entry (within 2 points of 53%), the notch and channel blockages, the pin sides and the ``m_axis`` order,
+the SRAM column and orientations, the routing layers, the supply pins and the unused TopMetal2, the scan flip-flops,
+the chains once they exist, and the sliced registers against ``slices.tsv``. It prints each check, ends with a count
+of passes and failures, and exits non-zero on any failure::
+
+   make check-floorplan
+   openroad -python -exit scripts/check_floorplan.py build/flow/ditso_rgbir/placed.def
+
+To check the constraints on the placed database, run
+``signoff run signoff/ditso_rgbir.toml --early build/flow/ditso_rgbir/placed.odb``.
+
+Results
+-------
+
+RESULTS_PLACEHOLDER
