@@ -26,7 +26,7 @@ holds the target, and the notch corner is snapped to the site and row grid.
 
    * - Quantity
      - Value
-   * - Cell area entering placement (36,415 cells, 1,248 of them ties)
+   * - Cell area entering placement when the outline was frozen (36,415 cells, 1,248 of them ties)
      - 732,401 um2
    * - SRAM area (6 x 93,180.5 um2)
      - 559,083 um2
@@ -111,7 +111,7 @@ direct register-to-register connection of an array crosses rows.
    * - Window (line-buffer window and four raw columns)
      - 420
      - 5 x 84
-     - spine, left of the inner corner, one row per bit
+     - lower spine, left of the inner corner, one row per bit
    * - Column sums, history, differences and sliding sums
      - 1,603
      - 12 arrays of 8 x 14 or 8 x 24
@@ -119,7 +119,7 @@ direct register-to-register connection of an array crosses rows.
    * - Divider remainder, divisor and quotient
      - 615
      - 11 x 28
-     - bottom arm, below the column's right end, two rows per bit
+     - bottom arm, below the column's right end and the spine, two rows per bit
 
 The capture registers take two rows per SRAM because a scan flip-flop (16.8 um) is wider than the pin pitch
 (11.24 um). Even bits sit in the row next to the pin edge and odd bits one row further out, so neighbours of one row
@@ -291,11 +291,13 @@ destination clock, with ``set_false_path -hold``, from the named source register
      - ``pclk``
      - ``u_apb_regs.frame_count[*]_reg`` (loading registers)
 
-``rst_n`` and ``presetn`` are asynchronous and are bounded in the same way. In ``func`` they reach only the two stages
-of their synchronizer. In ``shift`` the synchronizers are bypassed and each reset reaches every register of its
-domain, so the bound starts at the port alone.
+``rst_n`` and ``presetn`` are asynchronous and are bounded in the same way, from a zero input delay on ``clk`` and
+``pclk``. In ``func`` they reach only the two stages of their synchronizer. In ``shift`` the synchronizers are
+bypassed and each reset reaches every register of its domain, so the bound starts at the port alone. Neither reset
+port has a removal check.
 
-For sign-off, give both modes the same file:
+For sign-off, give both modes the same file, and state the drivers and loads of the ports and the budgets that
+hold in ``shift``, which the locked limits leave out:
 
 .. code-block:: toml
 
@@ -306,6 +308,17 @@ For sign-off, give both modes the same file:
    [[mode]]
    name = "shift"
    sdc = ["constraints/ditso_rgbir.sdc"]
+
+   [[timing.port]]
+   name = "*"
+   driver = "sg13g2_buf_4"
+   load_ff = 10
+
+   [[timing.port]]
+   name = "*"
+   modes = ["shift"]
+   input_ns = [0.0, 2.7]
+   output_ns = [0.0, 3.0]
 
 Running the flow
 ----------------
@@ -375,7 +388,10 @@ the chains once they exist, and the sliced registers against ``slices.tsv``. It 
 of passes and failures, and exits non-zero on any failure::
 
    make check-floorplan
-   openroad -python -exit scripts/check_floorplan.py build/flow/ditso_rgbir/placed.def
+   openroad -python -exit scripts/check_floorplan.py build/flow/ditso_rgbir/placed.odb
+
+A DEF written from the database can stand in for it. The check reads the database at placement entry
+(``slices.odb``) and ``slices.tsv`` from the folder of the file that it checks.
 
 To check the constraints on the placed database, run
 ``signoff run signoff/ditso_rgbir.toml --early build/flow/ditso_rgbir/placed.odb``.
@@ -383,4 +399,83 @@ To check the constraints on the placed database, run
 Results
 -------
 
-RESULTS_PLACEHOLDER
+The figures below are from the flow on the RTL at the time of writing, with 4 threads. At placement entry the netlist
+held 36,498 cells with 731,927 um2, which is 52.9% of the core's L.
+
+.. list-table:: Netlist
+   :header-rows: 1
+
+   * - Figure
+     - Synthesis
+     - Placed
+   * - Logic cells (buffers and ties aside)
+     - 35,250
+     - 35,250
+   * - Flip-flops (all scan after ``scan_replace``)
+     - 7,287
+     - 7,287
+   * - Clock gates
+     - 51
+     - 51
+   * - Buffers
+     - 9,299 (removed before placement)
+     - 4,385
+   * - Ties
+     - 2
+     - 1,248
+   * - Standard cell area
+     - 706,493 um2 with its buffers
+     - 774,168 um2
+   * - Utilization over the core's L
+     -
+     - 54.6%
+
+.. list-table:: Placed timing, slow corner, ideal clocks, 5% OCV
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - -0.035 ns
+   * - Total negative slack
+     - -0.035 ns
+   * - Worst path
+     - ``u_datapath.first_delayed[2]_reg`` to ``u_datapath.g_estimator[3].u_estimator.use_second_reg``
+   * - Next paths
+     - ``u_datapath.first_delayed[2]_reg`` to ``g_estimator[1].u_estimator.use_first_reg``, +0.066 ns, and
+       ``u_datapath.u_slope.count[1]_reg`` to ``u_slope.cross_high[16]_reg``, +0.067 ns
+   * - SRAM read path
+     - ``A_DOUT[17]`` of ``g_buffer[2]`` to its capture register, +0.78 ns
+   * - Core reset to the capture registers (recovery)
+     - +0.44 ns
+   * - Crossings, worst
+     - +5.92 ns against one ``clk`` period
+
+Only one endpoint fails. ``reports/placed_paths.txt`` holds the 20 worst paths of each group in full and
+``reports/placed_summary.txt`` the figures above.
+
+.. list-table:: Wall time of the stages
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - ``synth``
+     - 53
+   * - ``scan``, ``floorplan``, ``macros``, ``pins``, ``grid``, ``slices``
+     - 21
+   * - ``global_place``
+     - 258
+   * - ``resize``
+     - 47
+   * - ``detail_place``
+     - 7
+   * - ``report``
+     - 55
+
+Synthesis through global placement takes about 5.5 minutes, and the whole flow about 7.5 minutes. A second run with
+nothing changed finishes in 5 seconds. Two runs of global placement from the same database gave the same location
+for every cell.
+
+Global placement runs timing driven, which works here with the scan flip-flops in place. An earlier run on a
+slightly older netlist, placed without timing, ended at -0.37 ns. The routability mode of global placement still
+ends with a weighted congestion of about 1.6, which the global router will have to confirm or refute.

@@ -1,0 +1,106 @@
+# Implementation flow of ditso_rgbir, run from the repository root
+
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+B := $(BUILD_DIR)
+STAGE := $(PYTHON) flow/stage.py
+OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_PYTHON := openroad -python -exit
+
+# RTL from the design description
+RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+export RTL_FILES RTL_INCLUDES
+
+# Settings that each stage depends on
+SYNTH_SETTINGS := DESIGN REG_H RTL_FILES RTL_INCLUDES CELL_LIB SRAM_LIB SYNTH_PERIOD_PS SYNTH_DONT_USE \
+  ABC_SCRIPT ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO
+SCAN_SETTINGS := TECH_LEF CELL_LEF SRAM_LEF CELL_LIB SRAM_LIB SCAN_REMOVE_BUFFERS SCAN_CHAINS
+FLOORPLAN_SETTINGS := SITE TRACKS NOTCH_OBSTRUCTION_LAYERS
+MACRO_SETTINGS := SRAM_MASTER SRAM_CHANNEL SRAM_BACK_GAP SRAM_HALO
+PIN_SETTINGS := SRAM_MASTER PIN_LAYER_H PIN_LAYER_V PIN_PITCH_TRACKS PIN_LENGTH
+GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET SRAM_STRAP_WIDTH \
+  SRAM_STRAP_SPACING SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
+SLICE_SETTINGS := SRAM_MASTER SRAM_HALO
+TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE
+GPL_SETTINGS := $(TIMING_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
+RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER REPAIR_TIMING \
+  SETUP_MARGIN REPAIR_TNS
+DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
+REPORT_SETTINGS := $(TIMING_SETTINGS) REPORT_PATHS
+
+.PHONY: synth scan outline floorplan macros pins grid slices global_place resize place report check-floorplan \
+  times clean
+
+# Synthesis
+synth:
+	@mkdir -p $(B)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@$(STAGE) synth --out $(B)/synth.v --in flow/synth.tcl $(RTL_FILES) --settings $(SYNTH_SETTINGS) -- \
+	  yosys -c flow/synth.tcl
+	@$(PYTHON) flow/synth_report.py $(B)/synth_stat.json $(B)/synth_report.txt
+
+# Buffer removal, tie cells and scan flip-flops
+scan: synth
+	@$(STAGE) scan --out $(B)/scan.odb --in flow/scan.tcl $(B)/synth.v --settings $(SCAN_SETTINGS) -- \
+	  env INPUT_NETLIST=$(B)/synth.v OUTPUT_DB=$(B)/scan.odb $(OPENROAD) flow/scan.tcl
+
+# Outline, written once and then committed
+outline: scan
+	@if [ -f $(OUTLINE_FILE) ] && [ "$(REFREEZE)" != 1 ]; then \
+	  echo "outline: $(OUTLINE_FILE) is frozen; run with REFREEZE=1 to size it again"; exit 1; fi
+	$(OPENROAD_PYTHON) flow/outline.py $(B)/scan.odb $(OUTLINE_FILE)
+
+# Floorplan from the frozen outline
+floorplan: scan
+	@$(STAGE) floorplan --out $(B)/floorplan.odb --in flow/floorplan.py $(B)/scan.odb $(OUTLINE_FILE) \
+	  --settings $(FLOORPLAN_SETTINGS) -- $(OPENROAD_PYTHON) flow/floorplan.py $(B)/scan.odb $(B)/floorplan.odb
+
+macros: floorplan
+	@$(STAGE) macros --out $(B)/macros.odb --in flow/macros.py $(B)/floorplan.odb --settings $(MACRO_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/macros.py $(B)/floorplan.odb $(B)/macros.odb
+
+pins: macros
+	@$(STAGE) pins --out $(B)/pins.odb --in flow/pins.py $(B)/macros.odb $(OUTLINE_FILE) --settings $(PIN_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/pins.py $(B)/macros.odb $(B)/pins.odb
+
+grid: pins
+	@$(STAGE) grid --out $(B)/grid.odb --in flow/grid.tcl flow/open.tcl flow/supply_check.tcl $(B)/pins.odb --settings $(GRID_SETTINGS) -- \
+	  env INPUT_DB=$(B)/pins.odb OUTPUT_DB=$(B)/grid.odb $(OPENROAD) flow/grid.tcl
+
+slices: grid
+	@$(STAGE) slices --out $(B)/slices.odb --in flow/slices.py $(B)/grid.odb --settings $(SLICE_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/slices.py $(B)/grid.odb $(B)/slices.odb $(SLICE_FILE)
+
+global_place: slices
+	@$(STAGE) global_place --out $(B)/global_place.odb --in flow/global_place.tcl flow/open.tcl flow/timing.tcl \
+	  $(SDC_FILE) $(B)/slices.odb $(SCAN_STITCH_TCL) --settings $(GPL_SETTINGS) -- \
+	  env INPUT_DB=$(B)/slices.odb OUTPUT_DB=$(B)/global_place.odb $(OPENROAD) flow/global_place.tcl
+
+resize: global_place
+	@$(STAGE) resize --out $(B)/resized.odb --in flow/resize.tcl flow/open.tcl flow/timing.tcl $(SDC_FILE) \
+	  $(B)/global_place.odb --settings $(RESIZE_SETTINGS) -- \
+	  env INPUT_DB=$(B)/global_place.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
+
+place: resize
+	@$(STAGE) detail_place --out $(B)/placed.odb --in flow/detail_place.tcl flow/open.tcl $(B)/resized.odb \
+	  --settings $(DPL_SETTINGS) -- \
+	  env INPUT_DB=$(B)/resized.odb OUTPUT_DB=$(B)/placed.odb $(OPENROAD) flow/detail_place.tcl
+	@$(MAKE) --no-print-directory -f flow/Makefile report
+
+report:
+	@$(STAGE) report --out $(B)/reports/placed_timing.txt --in flow/report.tcl flow/open.tcl flow/timing.tcl \
+	  flow/supply_check.tcl $(SDC_FILE) $(B)/placed.odb --settings $(REPORT_SETTINGS) -- \
+	  env INPUT_DB=$(B)/placed.odb REPORT_DIR=$(B)/reports $(OPENROAD) flow/report.tcl
+	@cat $(B)/reports/placed_summary.txt
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/placed.odb
+
+times:
+	@cat $(B)/times.tsv
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,11 @@
+# Session setup
+
+set_thread_count $::env(THREADS)
+read_db $::env(INPUT_DB)
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(SRAM_LIB)
+
+# Wire parasitics for placement estimates
+set_wire_rc -signal -resistance [lindex $::env(WIRE_RC_SIGNAL) 0] -capacitance [lindex $::env(WIRE_RC_SIGNAL) 1]
+set_wire_rc -clock -resistance [lindex $::env(WIRE_RC_CLOCK) 0] -capacitance [lindex $::env(WIRE_RC_CLOCK) 1]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
