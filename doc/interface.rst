@@ -236,6 +236,7 @@ Unused bits read 0 and ignore writes. A read of an address that is not listed, o
 register (ID, STATUS, FRAME_COUNT), answers with ``apb_pslverr`` and changes nothing. ``apb_pprot`` is ignored.
 WIDTH and HEIGHT store what is written. A frame with a size outside the limits above is not specified.
 
+After an APB reset alone, FRAME_COUNT reads 0 until the core's next copy arrives, within ten ``pclk`` cycles.
 STATUS.FRAME_ACTIVE is 1 while the frame control of the core is in Active, Tail or Abort. STATUS.CORE_CONFIGURED is
 1 once the core has loaded a configuration since its last reset. An error event sets its ERROR bit three to four
 ``pclk`` cycles later, and a write of 1 clears it. Events are ignored while STATUS.CORE_CONFIGURED reads 0, so an
@@ -287,8 +288,8 @@ Requests that meet
      - a start of frame (the configuration is loaded and FRAME_COUNT counts it), then LINE_LENGTH
    * - APB access while the core is in reset
      - served normally. STATUS.CORE_CONFIGURED and STATUS.FRAME_ACTIVE read 0 from three ``pclk`` cycles after the
-       reset asserts, FRAME_COUNT reads 0 within eight, and a commit raises the request, which is served after the
-       core reset ends
+       reset asserts and FRAME_COUNT reads 0 within eight. The APB side then raises the update request itself, so a
+       commit gets ``apb_pslverr`` until the core has loaded the held bus at its first start of frame
    * - APB access while the APB side is in reset
      - ``apb_pready`` is 0 and no access completes
    * - Write to ERROR in the cycle an error event arrives
@@ -298,9 +299,10 @@ Requests that meet
        so STATUS.FRAME_ACTIVE reads 1 during BIST), the line buffers serve BIST only, and the block accepts no start of
        frame until ``bist_en`` has fallen and Abort has ended. A start of frame in that time sets SOF_IN_FRAME
    * - Start of frame during generated lines
-     - SOF_IN_FRAME is set and the beat and its frame are dropped; the generated lines continue
-   * - Start of frame during a core reset
-     - dropped, with no error bit
+     - SOF_IN_FRAME is set and the beat and its frame are dropped; the generated lines continue. The dropped
+       frame's later beats are ignored without LINE_COUNT until the tail ends
+   * - Start of frame during a core reset, or in the first three ``clk`` cycles after ``rst_n`` rises
+     - dropped, with no error bit, because the core leaves reset through its synchronizer
    * - BIST request during a core reset
      - dropped
 
@@ -326,7 +328,8 @@ edge and again in the spine, so a request applies to the SRAMs two cycles after 
 
 A read sampled at clock edge n returns its word on ``bist_dout`` after edge n + 5, and ``bist_dout`` holds it until the
 next read returns. A read of a buffer whose ``bist_men`` bit is 0, or a ``bist_rsel`` of 6 or 7, returns 0.
-``bist_dout`` is 0 while ``bist_en`` is 0. BIST needs ``rst_n`` high. Bits 63 to 60 of every word are stored like the
+``bist_dout`` is 0 from the second clock edge after ``bist_en`` is sampled low. ``bist_rsel`` is sampled with the
+read request. BIST needs ``rst_n`` high. Bits 63 to 60 of every word are stored like the
 others.
 
 Output pin order
