@@ -398,7 +398,10 @@ Line buffers
 ------------
 
 Each of the REG_H + 1 buffers holds one raw row, five pixels per 64-bit word (pixel 5w + i in bits 12 i + 11 to 12 i,
-bits 63 to 60 zero), so 1280 pixels use 256 words. Each pixel is written once, into the buffer that holds the oldest
+bits 63 to 60 zero), so 1280 pixels use 256 words. Row s of a frame is stored in buffer s mod (REG_H + 1), the buffer
+that ``bist_men`` bit and ``bist_rsel`` value s mod (REG_H + 1) select. After a frame, and until the next start of
+frame, a BIST read therefore returns that frame's last REG_H + 1 input rows, because the generated lines write
+nothing. The lanes of a line's last word that lie beyond WIDTH are not specified. Each pixel is written once, into the buffer that holds the oldest
 row, one word every five cycles. Every buffer is read once every five cycles, one word ahead of the column that the
 window needs, and a read of a word always comes before the write that replaces it. A read and a write of one buffer
 never share a cycle. A row pointer maps the buffers to window rows, and also applies the top and bottom border rules.
