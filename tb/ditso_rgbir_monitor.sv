@@ -270,6 +270,16 @@ module ditso_rgbir_monitor (
     end
   endfunction
 
+  // Check the outputs 1 ns after the core reset asserts. The reset clears them at once, without waiting for a
+  // clk edge, so a register that keeps tdata until the next edge shows here.
+  always @(negedge rst_n) begin
+    #1ns;
+    if (m_axis_tvalid) fail("tvalid is 1 just after the core reset asserts");
+    if (m_axis_tdata != 0 || m_axis_tuser || m_axis_tlast)
+      fail($sformatf("tdata %06h tuser %0d tlast %0d just after the core reset asserts", m_axis_tdata, m_axis_tuser,
+                     m_axis_tlast));
+  end
+
   // Sample after the rising edge, so out_slot is the edge at which a receiver takes the beat
 
   always @(negedge clk) begin

@@ -753,7 +753,7 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " before the first start of frame");
       send_beat(slot_after(8), 1, 1);
       expect_status_within(32'h7, CORE_CONFIGURED, 400, "held bus loaded by the priming beat");
-      clear_errors(LINE_LENGTH, 32'h7, " after the priming beat");
+      clear_errors(LINE_LENGTH, '1, " after the priming beat");
       apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the priming beat");
       next_sof_slot = cycle + 4;
       step_done("core configured by a one-beat priming frame");
@@ -869,6 +869,32 @@ module ditso_rgbir_tb;
       end
     endtask
 
+    // The new count passes two synchronizer stages before the APB copy can load it, one edge later, so a read
+    // decided at the third rising pclk edge after the start of frame still returns the old count.
+    task expect_count_held(int slot);
+      logic [31:0] old_count;
+      logic [31:0] data;
+      bit slave_error;
+      int wait_states;
+      apb_read(ADDR_FRAME_COUNT, old_count);
+      fork
+        send_beat(slot, 1, 1);
+        begin
+          wait_slot(slot);
+          @(posedge clk);
+          repeat (2) @(posedge pclk);
+          @(negedge pclk);
+          apb_access(0, ADDR_FRAME_COUNT, 0, 0, data, slave_error, wait_states, 0, 1);
+          check(data == old_count && !slave_error, $sformatf(
+                "FRAME_COUNT read at the third pclk edge after a start of frame: %08h, expected %08h", data,
+                old_count));
+        end
+      join
+      wait_idle("after a one-beat frame");
+      apb_expect(ADDR_FRAME_COUNT, old_count + 1, '1, " after a one-beat frame");
+      clear_errors(LINE_LENGTH, '1, " after a one-beat frame");
+    endtask
+
     task run_apb();
       logic [31:0] data;
       int small_case;
@@ -980,6 +1006,10 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_ERROR, 0, '1, " after writing 1 to bit 0");
       step_done("ERROR write-1-to-clear");
 
+      // hold FRAME_COUNT until the new count has crossed, at several clock phases
+      for (int phase = 0; phase < 6; phase++) expect_count_held(slot_after(20) + phase);
+      step_done("FRAME_COUNT unchanged for three pclk edges after a start of frame");
+
       // keep a write after a commit for the next commit
       play('{clamp});
       apb_write(ADDR_CTRL, frames[clamp].ctrl | 32'h1);
@@ -1018,7 +1048,7 @@ module ditso_rgbir_tb;
       play('{clamp}, 0, 0, 40, 0);
       wait_idle("after the racing commit");
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the racing commit was served");
-      apb_expect(ADDR_FRAME_COUNT, 7);
+      apb_expect(ADDR_FRAME_COUNT, 13);
       step_done("commit racing a start of frame");
     endtask
 
@@ -1030,6 +1060,31 @@ module ditso_rgbir_tb;
       word[31:0] = word[63:32] ^ 32'h9E37_79B9 * (buffer + 1) + 32'(address * 7919 + seed);
       return word;
     endfunction
+
+    // Pack five pixels of a row into a line buffer word
+    function logic [63:0] buffer_word(int f, int row, int word);
+      logic [63:0] value = '0;
+      for (int lane = 0; lane < 5; lane++)
+        value[12 * lane +: 12] = pixels[frames[f].input_base + row * frames[f].width + 5 * word + lane];
+      return value;
+    endfunction
+
+    // Row s stays in buffer s mod 6 until the next start of frame, as generated lines write nothing. Only the
+    // words that lie wholly inside the line are compared.
+    task expect_last_rows(int f);
+      int height = frames[f].height;
+      int words = frames[f].width / 5;
+      bist_en = 1;
+      wait_cycles(4);
+      for (int row = height - 6; row < height; row++)
+        for (int word = 0; word < words; word++) bist_memory[row % 6][word] = buffer_word(f, row, word);
+      for (int b = 0; b < 6; b++) begin
+        for (int word = 0; word < words; word++) bist_request(0, 1, 6'h3F, 8'(word), 0, 3'(b));
+        bist_drain();
+      end
+      bist_en = 0;
+      bist_men = 0;
+    endtask
 
     // Drive one request at the next falling edge
     task bist_request(bit write, bit read, logic [5:0] men, logic [7:0] address, logic [63:0] data,
@@ -1139,6 +1194,13 @@ module ditso_rgbir_tb;
       monitor.close_frame(entry);
       play('{small_case}, 0, 0, 40, 0);
       step_done("BIST in mid-frame, next frame bit-exact");
+
+      // read back the last rows of the second of two frames
+      play('{small_case, small_case}, 0, 0, 40, 0);
+      expect_last_rows(small_case);
+      wait_idle("after reading the line buffers");
+      apb_expect(ADDR_ERROR, 0, '1, " after reading the line buffers");
+      step_done("line buffers hold the last six input rows after two frames");
     endtask
 
     // Run errors
@@ -1244,6 +1306,20 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " late in the core reset");
     endtask
 
+    // Set rst_n late in a low clk phase, so its pin falls 1 ns after the next rising edge while that edge's beat
+    // is still on the outputs. The monitor checks that they are idle 1 ns later.
+    task reset_core_between_edges();
+      #2ns;
+      rst_n = 0;
+      @(posedge clk);
+      #0.5ns;
+      check(m_axis_tvalid && m_axis_tdata != 0, $sformatf(
+            "no beat with non-zero data leaving as the core reset asserts (tvalid %0d, tdata %06h)", m_axis_tvalid,
+            m_axis_tdata));
+      @(negedge rst_n_pin);
+      #1ns;
+    endtask
+
     task run_core_reset();
       int small_case;
       int bypass;
@@ -1269,9 +1345,7 @@ module ditso_rgbir_tb;
         send_frame(small_case, lp_small, sof, entry);
         begin
           while (cycle + 1 < mid_output(sof + 5 * lp_small, frames[small_case].width)) @(negedge clk);
-          @(posedge clk);
-          #1ns;
-          rst_n = 0;
+          reset_core_between_edges();
           core_reset_reads();
           write_config(bypass);
           repeat (6) @(posedge pclk);
