@@ -2,11 +2,37 @@
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: synth scan outline floorplan macros pins grid slices global_place resize place report check-floorplan \
-  times clean-flow
+.PHONY: synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts grt route \
+  finish gds extract final-timing check-floorplan clock-report region-report layout-picture check-slices times clean-flow
 
-synth scan outline floorplan macros pins grid slices global_place resize place report check-floorplan times:
+synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts grt route finish gds \
+  extract final-timing check-floorplan clock-report region-report layout-picture check-slices times:
 	@$(FLOW) $@
 
 clean-flow:
 	@$(FLOW) clean
+
+# Integration checks, as CI runs them
+.PHONY: ci check-floorplan-bad trial
+
+ci:
+	bash scripts/ci.sh
+
+# A floorplan with one SRAM turned round must fail the floorplan check on that SRAM
+check-floorplan-bad:
+	@openroad -python -exit scripts/check_floorplan.py --damage build/flow/ditso_rgbir/placed.odb \
+	  > build/flow/ditso_rgbir/check_floorplan_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL macro orientation' build/flow/ditso_rgbir/check_floorplan_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL macro orientation' build/flow/ditso_rgbir/check_floorplan_bad.log; then \
+	    echo "check-floorplan-bad: the damaged floorplan failed as expected"; \
+	  else echo "check-floorplan-bad: the damaged floorplan was not caught (exit $$status)"; exit 1; fi
+
+# Trial synthesis by unit at both heights
+trial:
+	@for height in 5 7; do \
+	  mkdir -p build/trial/units_h$$height; \
+	  $(FLOW) trial-units REG_H=$$height TRIAL_DIR=build/trial/units_h$$height || exit 1; \
+	  python3 flow/trial_report.py build/trial/units_h$$height/units.json; \
+	done
+
+include flow/checks.mk

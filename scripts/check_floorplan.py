@@ -57,7 +57,10 @@ def bit_key(name):
 
 def main():
     if len(sys.argv) < 2:
-        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb|PLACED.def [ENTRY.odb]")
+        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py [--damage] PLACED.odb|PLACED.def [ENTRY.odb]")
+    damage = "--damage" in sys.argv
+    if damage:
+        sys.argv.remove("--damage")
     path = sys.argv[1]
     config = settings()
     kit = os.path.join(config["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -76,6 +79,13 @@ def main():
     block = design.getBlock()
     if block is None:
         sys.exit("FAIL no design in %s" % path)
+
+    # Turn one SRAM round in memory, to see the check fail on a bad floorplan
+    if damage:
+        victim = next(inst for inst in block.getInsts() if inst.getMaster().getName() == config["SRAM_MASTER"])
+        victim.setPlacementStatus("PLACED")
+        victim.setOrient("R180")
+        print("damaged: %s turned to R180 in memory" % victim.getName(), flush=True)
     db_tech = block.getDataBase().getTech()
     dbu = block.getDbUnitsPerMicron()
     with open(config["OUTLINE_FILE"]) as handle:

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Integration checks
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+log_dir=build/ci
+placed=build/flow/ditso_rgbir/placed.odb
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Count one finished step
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $seconds s; last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run one named step and log it
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "ci: $name ..."
+  "$@" > "$log_dir/$name.log" 2>&1
+  record "$name" $? $((SECONDS - started))
+}
+
+# Run a check of the project's own on a bad input, which must fail with the expected message
+step_bad() {
+  local name=$1 expected=$2
+  shift 2
+  local started=$SECONDS
+  echo "ci: $name (must fail) ..."
+  "$@" > "$log_dir/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q -- "$expected" "$log_dir/$name.log"; then
+    echo "expected failure seen: $expected" >> "$log_dir/$name.log"
+    record "$name" 0 $((SECONDS - started))
+  else
+    echo "the bad input was not caught (exit $status, no line matching '$expected')" >> "$log_dir/$name.log"
+    record "$name" 1 $((SECONDS - started))
+  fi
+}
+
+# Start the function checks of the sign-off command in the background
+echo "ci: signoff function checks started in the background"
+started_function=$SECONDS
+signoff run signoff/ditso_rgbir.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
+  > "$log_dir/signoff_function.log" 2>&1 &
+function_job=$!
+
+# Check the reference model
+step model_check python3 model/check_model.py
+step model_check_bad python3 model/check_model.py --self-test-bad
+
+# Check that no output is unknown after each reset
+step reset_xsim python3 scripts/reset_xsim.py
+step_bad reset_xsim_bad "1 failed" python3 scripts/reset_xsim.py --inject-x --build build/xsim/bad
+
+# Build through detailed placement, with the scan chains stitched
+step flow_place make place THREADS="$threads"
+
+# Check the placed design and the flow's settings against the floorplan and scan targets
+step check_floorplan make check-floorplan
+step check_floorplan_bad make check-floorplan-bad
+
+# Hold the constraints to the limits on the placed database
+step signoff_early signoff run signoff/ditso_rgbir.toml --early "$placed"
+
+# Shift a pattern through every chain
+step scan_shift python3 scripts/scan_shift.py --netlist "$placed" --build build/scan/ci
+step_bad scan_shift_bad "never arrived" python3 scripts/scan_shift.py --netlist "$placed" --build build/scan/ci_bad --break cut
+
+# Collect the function checks
+echo "ci: waiting for the signoff function checks"
+wait "$function_job"
+status=$?
+cp "$log_dir/signoff_function.log" "$log_dir/signoff_function.full.log"
+record signoff_function $status $((SECONDS - started_function))
+tail -n 14 "$log_dir/signoff_function.full.log" | sed 's/^/    /'
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
