@@ -28,3 +28,53 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.7]
 output_ns = [0.0, 3.0]
+
+# Scan enable and test mode, and the chains that the flow stitches after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, and functional mode holds scan off"
+
+# APB inputs that no register field reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot*", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+  "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]"]
+reason = "the registers are word-aligned, pprot is ignored, and these write-data bits fall on no field of the register map"
+
+# Level and toggle signals into two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.count_ack_reg", "u_apb_regs.update_req_reg", "u_core_config.core_configured_reg",
+  "u_core_config.update_ack_reg", "u_core_status.count_req_reg", "u_core_status.error_toggle[*]_reg",
+  "u_frame.frame_active_reg"]
+reason = "update request and acknowledge, frame-count request and acknowledge, status levels and error toggles"
+
+# Resets into their reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "the core reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
+reason = "the APB reset asserts asynchronously and is released through its synchronizer"
+
+# Held buses, loaded only after a synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.count_hold[*]_reg"]
+to = ["u_apb_regs.frame_count[*]_reg"]
+reason = "the frame count copy is held while its request is up, and the APB side loads it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_bus[*]_reg"]
+reason = "the held bus is frozen from the commit until the acknowledge returns, and the core loads it at a start of frame while it sees the synchronized request"
