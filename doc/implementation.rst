@@ -191,10 +191,92 @@ Clocks
 ------
 
 ``clk`` and ``pclk`` enter in the middle of the bottom edge, close to the datapath's centre and to the APB registers.
-The SRAM data is valid 5.15 to 5.45 ns after the clock at the slow corner, so the tree will clock the SRAMs about
-0.8 to 1.0 ns ahead of the registers, which also covers the SRAM's hold need of 1.05 ns. Every register bank with an
-enable is clocked through an ``sg13g2_slgcp_1``. The tree is not part of this flow yet, so placed timing uses ideal
-clocks.
+Every register bank with an enable is clocked through an ``sg13g2_slgcp_1``. The ``cts`` stage builds one tree for
+each clock with the tree builder of OpenROAD, then clocks the six SRAMs ahead of the flip-flops, and repairs setup and
+hold with the slow and fast corners loaded together.
+
+Tree
+~~~~
+
+The kit's Liberty limits every net to a fanout of 8, and the limit holds on the tree too, so the leaves are clusters of
+at most 8 sinks within 60 um. The root buffer is an ``sg13g2_buf_16``, the tree uses ``sg13g2_buf_4`` to
+``sg13g2_buf_16``, and buffers stand at most 100 um apart. No non-default rule is applied to the clock wires.
+
+.. list-table:: Clock tree settings in ``flow/settings.mk``
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``
+     - 8 sinks, 60 um
+   * - ``CTS_BUF_DISTANCE``
+     - 100 um
+   * - ``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``
+     - ``sg13g2_buf_16``; ``sg13g2_buf_4``, ``_8``, ``_16``
+   * - ``SRAM_CLOCK_ADVANCE``
+     - 0.9 ns at the slow corner
+   * - ``HOLD_MARGIN``
+     - 0.05 ns
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM's read data comes late in the cycle and its inputs need a long hold, and both are eased by clocking the
+SRAMs (``A_CLK`` and ``A_BIST_CLK``) a time A before the mean arrival at the flip-flops. The figures below are the
+SRAM's Liberty views at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C) corners, with the tree's clock slew of
+about 0.06 ns and the 5% derates of the constraints.
+
+.. list-table:: SRAM timing from Liberty
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``A_CLK`` to ``A_DOUT``, over the tables
+     - 5.04 to 5.46 ns
+     - 1.85 to 2.01 ns
+   * - ``A_CLK`` to ``A_DOUT``, rising, 5 fF load
+     - 5.19 ns
+     - 1.90 ns
+   * - Hold of ``A_DIN``, over the tables
+     - 0.52 to 1.22 ns
+     - 0.11 to 0.48 ns
+   * - Hold of ``A_DIN`` at the tree's slew and a sharp data edge
+     - 1.05 ns
+     - 0.41 ns
+   * - Hold of ``A_ADDR`` at the tree's slew and a sharp data edge
+     - 0.88 ns
+     - 0.38 ns
+   * - Setup of ``A_DIN`` and ``A_ADDR``
+     - negative in every entry
+     - negative in every entry
+
+The bounds on A at the slow corner are:
+
+* Read path. The capture register takes ``A_DOUT`` with no logic in between. With the late derate the access is
+  5.45 ns, the register's setup 0.33 ns and the setup uncertainty 0.2 ns, which leaves 6.734 - 5.45 - 0.33 - 0.2 =
+  0.75 ns + A. The spread of the flip-flops' arrivals (0.44 ns) and the loss of about 0.6 ns from the tree to global
+  routing come off that, so A must be at least 0.3 ns.
+* Input hold. A register that drives an SRAM input directly gives a minimum clock-to-output of 0.31 ns, against the
+  hold of 1.05 ns and the hold uncertainty of 0.05 ns, so A must be at least 1.05 + 0.05 - 0.31 = 0.79 ns if the
+  inputs are to hold without delay cells.
+* Input setup. Every SRAM input loses A. The worst, from the BIST select register through the BIST multiplexer to
+  ``A_DIN``, has 1.25 ns of slack at A = 0, so A must stay below 1.25 ns.
+
+A is therefore set to 0.9 ns, between 0.79 and 1.25 ns. The advance is made of buffer delay, so it shrinks with the
+buffers at the fast corner (to about 0.4 ns), where the hold of 0.41 ns less a clock-to-output of about 0.13 ns and the
+uncertainty of 0.05 ns asks for 0.33 ns.
+
+The tree builder ignores a latency set on a pin and would balance the SRAMs with the flip-flops, so the stage takes
+the SRAM clock pins off the clock net before the tree is built. Afterwards each SRAM pair gets an ``sg13g2_buf_8`` in
+its pin channel, which drives the four clock pins of the pair. The buffer is fed from a tree net above every clock
+gate, in the spine or in the pair's own channel, chosen so that the pins arrive A before the flip-flops at the slow
+corner. The stage measures the result and chooses again from the measured tap delay, and prints the advance of each
+pair. The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets count from the
+built tree.
+
+Check the tree with ``make clock-report``, which writes the mean, spread and SRAM advance of each clock at both
+corners, after the tree and on the routed layout, to ``reports/clock_cts.txt`` and ``reports/clock_routed.txt``.
 
 Constraints
 -----------

@@ -8,6 +8,7 @@ B := $(BUILD_DIR)
 STAGE := $(PYTHON) flow/stage.py
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -exit
+OPENROAD_LIVE := stdbuf -oL -eL $(OPENROAD)
 
 # RTL from the design description
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -24,14 +25,28 @@ PIN_SETTINGS := SRAM_MASTER PIN_LAYER_H PIN_LAYER_V PIN_PITCH_TRACKS PIN_LENGTH
 GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET SRAM_STRAP_WIDTH \
   SRAM_STRAP_SPACING SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
 SLICE_SETTINGS := SRAM_MASTER SRAM_HALO
+STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE
 GPL_SETTINGS := $(TIMING_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
-RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER REPAIR_TIMING \
-  SETUP_MARGIN REPAIR_TNS
+RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
+  SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS
 DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
 REPORT_SETTINGS := $(TIMING_SETTINGS) REPORT_PATHS
+CORNER_SETTINGS := $(TIMING_SETTINGS) CELL_LIB SRAM_LIB CELL_LIB_FAST SRAM_LIB_FAST
+CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_TAP_DELAY SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH \
+  CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT
+GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_NETS GRT_ALLOW_CONGESTION \
+  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
+FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
+EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
+GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS
+MODES := func shift
+CORNERS := slow fast
 
-.PHONY: synth scan outline floorplan macros pins grid slices global_place resize place report check-floorplan \
+.PHONY: synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts \
+  grt route finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
   times clean
 
 # Synthesis
@@ -79,10 +94,14 @@ global_place: slices
 	  $(SDC_FILE) $(B)/slices.odb $(SCAN_STITCH_TCL) --settings $(GPL_SETTINGS) -- \
 	  env INPUT_DB=$(B)/slices.odb OUTPUT_DB=$(B)/global_place.odb $(OPENROAD) flow/global_place.tcl
 
-resize: global_place
+stitch: global_place
+	@$(STAGE) stitch --out $(B)/stitched.odb --in flow/stitch.py $(B)/global_place.odb --settings $(STITCH_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/stitch.py $(B)/global_place.odb $(B)/stitched.odb $(CHAIN_FILE)
+
+resize: stitch
 	@$(STAGE) resize --out $(B)/resized.odb --in flow/resize.tcl flow/open.tcl flow/timing.tcl $(SDC_FILE) \
-	  $(B)/global_place.odb --settings $(RESIZE_SETTINGS) -- \
-	  env INPUT_DB=$(B)/global_place.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
+	  $(B)/stitched.odb --settings $(RESIZE_SETTINGS) -- \
+	  env INPUT_DB=$(B)/stitched.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
 
 place: resize
 	@$(STAGE) detail_place --out $(B)/placed.odb --in flow/detail_place.tcl flow/open.tcl $(B)/resized.odb \
@@ -96,6 +115,66 @@ report:
 	  env INPUT_DB=$(B)/placed.odb REPORT_DIR=$(B)/reports $(OPENROAD) flow/report.tcl
 	@cat $(B)/reports/placed_summary.txt
 
+# Clock tree, SRAM clocks, repair at both corners
+cts: place
+	@$(STAGE) cts --out $(B)/cts.odb --in flow/cts.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/placed.odb \
+	  --settings $(CTS_SETTINGS) -- \
+	  env INPUT_DB=$(B)/placed.odb OUTPUT_DB=$(B)/cts.odb $(OPENROAD) flow/cts.tcl
+
+# Global routing and antenna repair
+grt: cts
+	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	  $(B)/cts.odb --settings $(GRT_SETTINGS) -- \
+	  env INPUT_DB=$(B)/cts.odb OUTPUT_DB=$(B)/grt.odb $(OPENROAD_LIVE) flow/global_route.tcl
+
+route: grt
+	@$(STAGE) detail_route --out $(B)/routed.odb --in flow/detail_route.tcl flow/corners.tcl $(B)/grt.odb \
+	  --settings $(DRT_SETTINGS) -- \
+	  env INPUT_DB=$(B)/grt.odb OUTPUT_DB=$(B)/routed.odb $(OPENROAD_LIVE) flow/detail_route.tcl
+
+# Fill, final database and DEF
+finish: route
+	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/routed.odb \
+	  --settings $(FINISH_SETTINGS) -- \
+	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
+
+gds: finish
+	@$(STAGE) gds --out $(B)/final.gds --in flow/gds.py $(B)/final.def --settings $(GDS_SETTINGS) -- \
+	  $(GDS_PYTHON) flow/gds.py $(B)/final.def $(B)/final.gds
+
+# Routed timing, one session for each mode and corner
+extract: finish
+	@$(STAGE) extract --out $(B)/final_fast.spef --in flow/extract.tcl $(B)/final.odb --settings $(EXTRACT_SETTINGS) -- \
+	  env INPUT_DB=$(B)/final.odb $(OPENROAD) flow/extract.tcl
+
+final-timing: extract
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  $(STAGE) final_timing_$${mode}_$${corner} --out $(B)/reports/final_$${mode}_$${corner}.txt \
+	    --in flow/final_timing.tcl flow/timing.tcl $(SDC_FILE) $(B)/final.odb $(B)/final_$${corner}.spef \
+	    --settings $(TIMING_SETTINGS) CELL_LIB SRAM_LIB CELL_LIB_FAST SRAM_LIB_FAST -- \
+	    env INPUT_DB=$(B)/final.odb SDC_MODE=$$mode CORNER=$$corner $(OPENROAD) flow/final_timing.tcl || exit 1; \
+	done; done
+	@grep -h "^func\|^shift" $(B)/reports/final_*_*.txt
+
+# Reports on the built databases
+clock-report:
+	@mkdir -p $(B)/reports
+	env INPUT_DB=$(B)/cts.odb REPORT=$(B)/reports/clock_cts.txt $(OPENROAD) scripts/clock_report.tcl
+	env INPUT_DB=$(B)/final.odb CLOCK_SPEF=1 REPORT=$(B)/reports/clock_routed.txt $(OPENROAD) scripts/clock_report.tcl
+	@cat $(B)/reports/clock_cts.txt $(B)/reports/clock_routed.txt
+
+region-report:
+	$(OPENROAD_PYTHON) scripts/region_report.py $(B)/grt.odb $(B)/reports/regions.txt $(B)/logs/global_route.log
+	@cat $(B)/reports/regions.txt
+
+layout-picture:
+	env INPUT_DB=$(B)/placed.odb OUTPUT_DEF=$(B)/placed.def $(OPENROAD) scripts/layout_picture.tcl
+	$(GDS_PYTHON) scripts/layout_picture.py $(B)/placed.def $(B)/reports/placed.png
+	$(GDS_PYTHON) scripts/layout_picture.py $(B)/final.gds $(B)/reports/routed.png
+
+check-slices:
+	$(OPENROAD_PYTHON) scripts/check_slices.py $(B)/final.odb
+
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/placed.odb
 
@@ -104,3 +183,8 @@ times:
 
 clean:
 	rm -rf $(B)
+
+# Trial synthesis with the hierarchy kept, for the cell count by unit
+trial-units:
+	@mkdir -p $(TRIAL_DIR)
+	yosys -c flow/synth_units.tcl > $(TRIAL_DIR)/synth_units.log

@@ -7,9 +7,142 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
+# Buffer the mode inputs too
+# buffer_ports and repair_design leave alone a net under case analysis, which would leave scan_en with a fanout of
+# over 7,000, so the case analysis is lifted until the repair is done and the constraints are read again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+unset_case_analysis [get_ports $::env(MODE_PORTS)]
+foreach port $::env(MODE_PORTS) {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$core yMin] / double($dbu)}]
+  insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name input_$port -location [list $x $y]
+}
+
+# Feed each pin channel from its mouth
+# A net that reaches SRAM pins in several channels would otherwise be buffered and routed straight across the
+# SRAMs, which block Metal1 to Metal4, so each channel gets a buffer of its own beside the spine.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $srams]
+set column_right 0
+foreach inst $srams {
+  set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
+}
+set loads [dict create]
+foreach inst $srams index [lsearch -all $srams *] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
+    dict lappend loads $net [list [expr {$index / 2}] "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set fed 0
+dict for {net pins} $loads {
+  set channels [lsort -unique [lmap pin $pins {lindex $pin 0}]]
+  if {[llength $channels] < 2} continue
+  foreach channel $channels {
+    set upper [lindex $srams [expr {2 * $channel}]]
+    set lower [lindex $srams [expr {2 * $channel + 1}]]
+    set x [expr {$column_right / double($dbu) + $::env(SPINE_OFFSET)}]
+    set y [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2.0 / $dbu}]
+    set channel_pins {}
+    foreach pin $pins {
+      if {[lindex $pin 0] == $channel} {
+        lappend channel_pins [sta::find_pin [lindex $pin 1]]
+      }
+    }
+    insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -load_pins $channel_pins -location [list $x $y] \
+      -buffer_name channel_buffer_$fed -net_name channel_net_$fed
+    incr fed
+  }
+}
+puts "channel buffers: $fed inserted at the channel mouths"
+
+# Put each SRAM tie cell beside its pin
+# Global placement leaves many of the 1,230 ties in the spine, and their wires would then fill the channels'
+# horizontal tracks. The rows next to the pin edge hold the capture registers, so the ties go beyond them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set moved 0
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getITermCount] != 2} continue
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$tie getMaster] getWidth]) / 2}]
+      if {[$inst getOrient] eq "R0"} {
+        set y [expr {[$box yMin] - $halo - ($::env(TIE_ROWS) + 1) * $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo + $::env(TIE_ROWS) * $row_height}]
+      }
+      $tie setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "SRAM ties: $moved placed beside their pins"
+
+# Move the cells under the column that serve a pin channel to the channel's mouth
+# Global placement puts some of them in the strip below the column, straight under their channel, and their wires
+# would then cross the SRAMs, which leave no vertical track.
+set column_bottom [[[lindex $srams end] getBBox] yMin]
+set channel_ranges {}
+foreach {upper lower} $srams {
+  lappend channel_ranges [list [[$lower getBBox] yMax] [[$upper getBBox] yMin]]
+}
+proc channel_served {inst column_right channel_ranges} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $column_right} {
+    return ""
+  }
+  foreach range $channel_ranges index [lsearch -all $channel_ranges *] {
+    if {$y >= [lindex $range 0] && $y < [lindex $range 1]} {
+      return $index
+    }
+  }
+  return ""
+}
+set pulled 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$box xMax] >= $column_right || [$box yMin] >= $column_bottom} {
+    continue
+  }
+  set channel ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 40} continue
+    foreach other [$net getITerms] {
+      set channel [channel_served [$other getInst] $column_right $channel_ranges]
+      if {$channel ne ""} break
+    }
+    if {$channel ne ""} break
+  }
+  if {$channel ne ""} {
+    lassign [lindex $channel_ranges $channel] bottom top
+    $inst setLocation [expr {$column_right + round($::env(SPINE_OFFSET) * $dbu)}] [expr {($bottom + $top) / 2}]
+    incr pulled
+  }
+}
+puts "column: $pulled cells that serve a pin channel moved from under the column to its mouth"
+
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
+source flow/timing.tcl
 
 # Repair setup on the placed estimate
 if {$::env(REPAIR_TIMING)} {

@@ -21,6 +21,10 @@ export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 export CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+export CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SRAM_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Constraints
@@ -41,6 +45,12 @@ export TIE_LO ?= sg13g2_tielo L_LO
 export SCAN_REMOVE_BUFFERS ?= 1
 export SCAN_CHAINS ?= 8
 export SCAN_STITCH_TCL ?=
+
+# Scan stitching
+# Chain i takes the flip-flops of the i-th clock named, and flip-flops of one clock share their chains evenly
+export SCAN_CHAIN_CLOCKS ?= clk clk clk clk clk clk clk pclk
+export SCAN_BAND ?= 11.34
+export CHAIN_FILE ?= $(BUILD_DIR)/chains.tsv
 
 # Floorplan
 export OUTLINE_FILE ?= flow/$(DESIGN).outline.json
@@ -88,6 +98,13 @@ export SLEW_MARGIN ?= 10
 export CAP_MARGIN ?= 10
 export MAX_WIRE_LENGTH ?= 800
 export PORT_BUFFER ?= sg13g2_buf_4
+export MODE_PORTS ?= scan_en test_mode
+# Each pin channel is fed by its own buffers, which go this far (um) right of the SRAM column with the cells that
+# serve a channel from under the column
+export CHANNEL_BUFFER ?= sg13g2_buf_4
+export SPINE_OFFSET ?= 5.0
+# SRAM ties go this many rows beyond the pin edge, past the capture registers
+export TIE_ROWS ?= 2
 export REPAIR_TIMING ?= 1
 export SETUP_MARGIN ?= 0.0
 export REPAIR_TNS ?= 100
@@ -97,3 +114,50 @@ export DPL_MAX_DISPLACEMENT ?= 600 300
 
 # Placed timing
 export REPORT_PATHS ?= 20
+
+# Clock tree
+# IHP's Liberty limits every net to a fanout of 8, the tree's leaves too
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 100
+# The SRAMs are clocked this much (ns, slow corner) before the mean of the flip-flops, as derived in the
+# implementation notes, and the tap delay is the first guess of a tap's delay to the SRAM pins
+export SRAM_CLOCK_ADVANCE ?= 0.9
+export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
+export SRAM_TAP_DELAY ?= 0.15
+
+# Repair after the tree
+export CTS_SETUP_MARGIN ?= 0.05
+export HOLD_MARGIN ?= 0.05
+
+# Global routing and antennas
+# Capacity taken off each layer, chosen from the congestion map at the channel mouths
+export GRT_ADJUSTMENTS ?= Metal2:0.3 Metal3:0.3 Metal4:0.1 Metal5:0.1
+export GRT_ITERATIONS ?= 15
+# Timing-driven weighting of critical nets times every congestion iteration at both corners, which made a
+# single iteration take minutes
+export GRT_CRITICAL_NETS ?= 0
+# Global routing stops on any overflow unless this is 1, which leaves the overflow to the detailed router
+export GRT_ALLOW_CONGESTION ?= 1
+export ANTENNA_DIODE ?= sg13g2_antennanp
+export ANTENNA_ITERATIONS ?= 0
+export ANTENNA_MARGIN ?= 10
+
+# Detailed routing
+export ROUTE_THREADS ?= 8
+export DRT_END_ITERATION ?= 64
+
+# Fill, without decap cells
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Extraction
+# The kit's rules are nominal, and sign-off spreads their capacitance by 12% for the slow and fast corners
+export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_SCALES ?= slow 1.12 fast 0.88
+
+# GDS
+export KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+export KLAYOUT_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+export GDS_PYTHON ?= $(PYTHON_EXE)

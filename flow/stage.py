@@ -78,6 +78,7 @@ def main():
                                    errors="replace")
         for line in process.stdout:
             log.write(line)
+            log.flush()
             if os.environ.get("FLOW_VERBOSE") == "1" or line.startswith(("STAGE", "[ERROR", "Error", "ERROR")):
                 sys.stdout.write(line)
         status = process.wait()
