@@ -279,26 +279,38 @@ def main():
         report(len(stitched) == len(flops), "scan chains", "%d of %d scan inputs connected, %d chains planned"
                % (len(stitched), len(flops), chains))
         lengths = []
+
+        # Find the next scan input or scan output behind a net, through buffers and delay cells
+        def next_hop(net, index):
+            frontier = [net]
+            visited = set()
+            while frontier:
+                current = frontier.pop(0)
+                if current.getName() in visited:
+                    continue
+                visited.add(current.getName())
+                if any(plain(term.getName()) == "scan_out[%d]" % index for term in current.getBTerms()):
+                    return None, True
+                scan_inputs = [iterm for iterm in current.getITerms() if iterm.getMTerm().getName() == "SCD"]
+                if scan_inputs:
+                    return scan_inputs[0].getInst().findITerm("Q").getNet(), False
+                for iterm in current.getITerms():
+                    if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("sg13g2_buf",
+                                                                                                   "sg13g2_dly")):
+                        frontier.append(next(item for item in iterm.getInst().getITerms() if item.isOutputSignal()).getNet())
+            return None, False
+
         for index in range(chains):
             start = terms.get("scan_in[%d]" % index)
             count = 0
             net = start.getNet() if start else None
+            ends = False
             seen = set()
             while net is not None and net.getName() not in seen:
                 seen.add(net.getName())
-                following = None
-                for iterm in net.getITerms():
-                    name = iterm.getMTerm().getName()
-                    if name == "SCD":
-                        count += 1
-                        following = iterm.getInst().findITerm("Q").getNet()
-                    elif iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("sg13g2_buf",
-                                                                                                     "sg13g2_dly")):
-                        following = next(item for item in iterm.getInst().getITerms() if item.isOutputSignal()).getNet()
-                if following is None:
-                    break
-                net = following
-            ends = net is not None and any(plain(term.getName()) == "scan_out[%d]" % index for term in net.getBTerms())
+                net, ends = next_hop(net, index)
+                if net is not None:
+                    count += 1
             lengths.append((count, ends))
         report(all(ends for count, ends in lengths) and sum(count for count, ends in lengths) == len(flops),
                "scan chain trace", "chain lengths %s" % " ".join(str(count) for count, ends in lengths))
