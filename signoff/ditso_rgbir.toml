@@ -78,3 +78,10 @@ reason = "the frame count copy is held while its request is up, and the APB side
 scheme = "qualified"
 from = ["u_apb_regs.held_bus[*]_reg"]
 reason = "the held bus is frozen from the commit until the acknowledge returns, and the core loads it at a start of frame while it sees the synchronized request"
+
+# Scan ports in functional mode, where scan_en holds them off the chains
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
