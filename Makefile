@@ -13,7 +13,7 @@ clean-flow:
 	@$(FLOW) clean
 
 # Integration checks, as CI runs them
-.PHONY: ci check-floorplan-bad trial
+.PHONY: ci check-floorplan-bad trial signoff
 
 ci:
 	bash scripts/ci.sh
@@ -26,6 +26,17 @@ check-floorplan-bad:
 	  if [ $$status -eq 1 ] && grep -q '^FAIL macro orientation' build/flow/ditso_rgbir/check_floorplan_bad.log; then \
 	    echo "check-floorplan-bad: the damaged floorplan failed as expected"; \
 	  else echo "check-floorplan-bad: the damaged floorplan was not caught (exit $$status)"; exit 1; fi
+
+# Full rebuild to GDS, sign-off and the project's own checks
+signoff:
+	@$(FLOW) gds
+	@$(FLOW) final-timing
+	signoff run signoff/ditso_rgbir.toml
+	python3 scripts/reset_xsim.py
+	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final
+	@$(FLOW) check-floorplan
+	@$(FLOW) check-slices
+	@$(FLOW) clock-report
 
 # Trial synthesis by unit at both heights
 trial:

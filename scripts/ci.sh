@@ -74,6 +74,12 @@ step flow_place make place THREADS="$threads"
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
 
+# Check every scripted register at its site, and see a moved one caught
+step check_slices openroad -python -exit scripts/check_slices.py "$placed"
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $5 = sprintf("%.3f", $5 + 4.8) } { print }' \
+  build/flow/ditso_rgbir/slices.tsv > "$log_dir/slices_moved.tsv"
+step_bad check_slices_bad "1 failed" openroad -python -exit scripts/check_slices.py "$placed" "$log_dir/slices_moved.tsv"
+
 # Hold the constraints to the limits on the placed database
 step signoff_early signoff run signoff/ditso_rgbir.toml --early "$placed"
 

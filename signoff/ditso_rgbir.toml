@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/ditso_rgbir/synth.v"
-odb = "build/flow/ditso_rgbir/placed.odb"
+odb = "build/flow/ditso_rgbir/final.odb"
+gds = "build/flow/ditso_rgbir/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

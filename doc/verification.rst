@@ -1,0 +1,123 @@
+DITSO-RGBIR verification
+========================
+
+The block is verified against the integer Python model in ``model/``, which follows the arithmetic of the
+specification. The model writes the input and expected files of seven cases into ``tests/cases/``
+(``python3 model/gen_cases.py`` remakes them), and the self-checking testbench in ``tb/`` compares every output beat
+of the RTL with them. The testbench was written from the specification and the interface description alone.
+
+Testbench
+---------
+
+You run the testbench through the sign-off command, which builds it with Verilator and runs each entry of
+``bench.plusargs`` in ``design.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/ditso_rgbir.toml --only lock,design,bench,coverage,mutants
+
+Every run checks each compared beat against the expected file, that ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are 0 whenever ``m_axis_tvalid`` is 0 (also 1 ns after ``rst_n`` asserts between clock edges), that
+every output line is WIDTH beats in consecutive cycles, that D is the same for every pixel and at most 56, that
+``apb_prdata`` is 0 outside a read's access phase, and it prints ``FIGURE stall_cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Design review
+   * - ``workload``
+     - 1280 x 24 at 1,650 cycles a line; prints ``FIGURE cycles`` and ``FIGURE latency_cycles``
+     -
+   * - ``frames``
+     - the borders case (8x8, 10x10, 18x14, 30x8) and the change case, back to back at the minimum horizontal and
+       vertical blanking, each configuration committed during the previous frame
+     - DR-3, DR-5, DR-10
+   * - ``clamp_bypass``
+     - slope limits that clamp, LO = HI, zero denominators and negative numerators, bypass
+     -
+   * - ``saturate``
+     - Bayer outputs at 0 and at 4095
+     -
+   * - ``apb``
+     - every register with every ``apb_pstrb`` pattern, reset values, ``apb_pslverr`` cases, ERROR write-1-to-clear,
+       FRAME_COUNT and its crossing delay, a commit while pending, and a write and a commit racing a start of frame
+     - DR-2
+   * - ``bist``
+     - write and read-back of every buffer at the latency of 5, ``bist_rsel`` 6 and 7, unselected buffers, requests in
+       a core reset, BIST in mid-frame, and the rows that two frames leave in the buffers
+     -
+   * - ``errors``
+     - a short line, a long line, a start of frame inside a frame, missing lines, an extra line in the tail and a start
+       of frame below the minimum vertical blanking, each followed by a bit-exact frame
+     - DR-5, DR-11
+   * - ``core_reset``
+     - ``rst_n`` alone inside an output line, after one commit and with a second pending, reads during the reset, and
+       an APB read and a start of frame in the first cycle after release
+     - DR-1, DR-12
+   * - ``apb_reset``
+     - ``presetn`` alone with a pending commit, which is cancelled, ``apb_pready`` during it, the core keeping its
+       configuration, and an access in the first cycle after release
+     - DR-1, DR-13
+
+Results
+-------
+
+The figures below come from ``signoff run signoff/ditso_rgbir.toml --only bench,coverage,mutants`` on the RTL of
+commit b8713e7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 9 runs pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall cycles
+   * - Line coverage
+     - 100% (820 of 820)
+   * - Branch coverage
+     - 99.4% (321 of 323); the missed ones are in the divider and the reset synchronizer's test-mode bypass
+   * - Mutants over all modules
+     - 29 of 30 caught
+   * - Mutants in control logic
+     - 18 of 20 caught, one more proved equivalent
+
+Three mutants survive. No behaviour at the ports that the specification states tells them apart from the design,
+so no test can catch them:
+
+* The core's error toggles without a reset. The APB side ignores toggle edges while STATUS.CORE_CONFIGURED reads 0,
+  which covers every cycle in which such a toggle differs.
+* The frame control's line-length check with its BIST condition stuck true in Idle. The runs tried bad line lengths
+  in every state and around ``bist_en`` rising, with no difference at the ports.
+* The line-period timer's qualifiers stuck true. The timer acts only in Active and Tail, where the line period is
+  already known.
+
+Own checks
+----------
+
+These scripts cover what the sign-off command does not. Each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Bad input that fails it
+   * - ``model/check_model.py``
+     - hand-computed cases for every rule of the arithmetic, the border rules and the count table, and the fast path
+       of the model against its direct path
+     - ``--self-test-bad``, a copy of the model that truncates instead of rounding
+   * - ``scripts/check_floorplan.py``
+     - outline, utilization over the L, keep-outs, pin sides and order, macro orientation and column, routing layers,
+       scan flip-flops and chains, slice sites
+     - ``--damage``, one SRAM turned to R180 in memory (``make check-floorplan-bad``)
+   * - ``scripts/reset_xsim.py``
+     - a four-state simulation in Icarus: no output is unknown after each reset alone
+     - ``--inject-x``, a register left without a reset in a scratch copy
+   * - ``scripts/scan_shift.py``
+     - a pattern shifted through every scan chain of the netlist, at the length of each chain
+     - ``--break cut``, a scratch copy of the netlist with one scan connection of chain 0 cut
+   * - ``scripts/check_slices.py``
+     - every scripted register at its scripted site and orientation, in the placed or routed database
+     - a list of sites with one register's site moved by 4.8 um

@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run of the full design at REG_H = 5 that decided something, newest last. Slack is at the slow corner with 5%
+derates and 200 ps setup uncertainty, hold at the fast corner. Area is the standard-cell area without the SRAMs
+(559,083 um2). A dash means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC markers
+     - Area
+     - Record
+   * - T1
+     - 2bba9e2
+     - synthesis at REG_H 5 and 7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35,167 and 42,243 logic cells
+     - trial_synthesis.rst
+   * - P1
+     - before 2bba9e2
+     - detailed placement, wire-length-driven
+     - -0.37 ns
+     - not recorded
+     - -
+     - -
+     - -
+     - not recorded
+     - placement.rst
+   * - P2
+     - 2bba9e2
+     - detailed placement, timing-driven
+     - -0.035 ns
+     - -0.035 ns
+     - -
+     - -
+     - -
+     - 774,168 um2
+     - placement.rst
+   * - P3
+     - bc43d03
+     - detailed placement, scan stitched
+     - -0.102 ns
+     - -0.102 ns
+     - -
+     - -
+     - -
+     - 791,541 um2
+     - placement.rst
+   * - C1
+     - bc43d03
+     - clock tree, repair at slow and fast
+     - -0.03 ns
+     - -0.06 ns
+     - +0.01 ns
+     - -
+     - -
+     - not recorded
+     - routing.rst
+   * - G1
+     - bc43d03
+     - global route and antenna repair
+     - +0.40 ns (estimate)
+     - 0.00 ns
+     - -0.02 ns
+     - 2,823
+     - -
+     - 882,867 um2
+     - routing.rst
+   * - R1
+     - bc43d03
+     - detailed route, unfinished
+     - -
+     - -
+     - -
+     - -
+     - 956 after 8 passes
+     - -
+     - routing.rst
+
+The layout picture (layout.png) is P3's, drawn by scripts/layout_picture.py.
