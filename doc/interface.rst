@@ -2,7 +2,7 @@ DITSO-RGBIR interface
 =====================
 
 This is what you see at the ports and registers of ``ditso_rgbir``. The arithmetic, the stream timing and the frame
-errors are in the specification (doc/specification.rst).
+errors are in the DITSO-RGBIR specification.
 
 Ports
 -----

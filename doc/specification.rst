@@ -7,7 +7,7 @@ Bayer pattern. You get one Bayer pixel and its IR estimate per cycle at 148.5 MH
 level, ``ditso_rgbir``, in IHP SG13G2 with six single-port 256x64 SRAMs as line buffers.
 
 This document is the specification. The ports, registers and the outcome of colliding requests are given in
-the interface description (doc/interface.rst). The Python reference model in model/ follows the arithmetic of
+the DITSO-RGBIR interface description. The Python reference model in model/ follows the arithmetic of
 this document bit for bit, and the testbench compares every output beat with it.
 
 Sizing parameter
@@ -446,5 +446,5 @@ D is 33 cycles, 23 below the limit of 56. The spare cycles are kept for timing r
 Floorplan and clocking
 ----------------------
 
-The floorplan, pin plan, power grid and clock plan are derived in the implementation notes (doc/implementation.rst),
+The floorplan, pin plan, power grid and clock plan are derived in the DITSO-RGBIR implementation guide,
 with the figures of the runs that fixed them.

@@ -121,3 +121,8 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
    * - ``scripts/check_slices.py``
      - every scripted register at its scripted site and orientation, in the placed or routed database
      - a list of sites with one register's site moved by 4.8 um
+
+The flow's own stops were each seen to fail once, by hand on scratch copies: a misspelled register in a copy of the
+SDC stops the run with "matches nothing", removed ``m_axis_*`` output delays stop it at ``check_setup``, an
+overlapping, off-grid or too tall SRAM column makes the macro stage exit 1, and a disconnected SRAM supply pin fails
+the supply check. These are not repeated in CI.

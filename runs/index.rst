@@ -27,7 +27,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - 35,167 and 42,243 logic cells
-     - trial_synthesis.rst
+     - Trial synthesis at REG_H 5 and 7
    * - P1
      - before 2bba9e2
      - detailed placement, wire-length-driven
@@ -37,7 +37,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - not recorded
-     - placement.rst
+     - Placement on the L-shaped floorplan
    * - P2
      - 2bba9e2
      - detailed placement, timing-driven
@@ -47,7 +47,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - 774,168 um2
-     - placement.rst
+     - Placement on the L-shaped floorplan
    * - P3
      - bc43d03
      - detailed placement, scan stitched
@@ -57,7 +57,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - 791,541 um2
-     - placement.rst
+     - Placement on the L-shaped floorplan
    * - C1
      - bc43d03
      - clock tree, repair at slow and fast
@@ -67,7 +67,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - not recorded
-     - routing.rst
+     - Clock tree and routing
    * - G1
      - bc43d03
      - global route and antenna repair
@@ -77,7 +77,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 2,823
      - -
      - 882,867 um2
-     - routing.rst
+     - Clock tree and routing
    * - R1
      - bc43d03
      - detailed route, unfinished
@@ -87,6 +87,6 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - 956 after 8 passes
      - -
-     - routing.rst
+     - Clock tree and routing
 
-The layout picture (layout.png) is P3's, drawn by scripts/layout_picture.py.
+The layout picture (layout.png) is of P3, drawn by scripts/layout_picture.py.

@@ -88,6 +88,6 @@ after the clock tree:
      - 47.9%
 
 No region runs near the 85 to 89% that DR-6 found in the first plan. The channel mouths are the tight spot, and the
-record of the global route (runs/routing.rst) follows them up.
+run record Clock tree and routing follows them up.
 
 Not checked at placement: hold (the tree is not built yet) and routed congestion.

@@ -9,7 +9,7 @@ Clock tree (C1)
 
 The tree is built with at most 8 sinks per buffer, as IHP's fanout limit asks, and the SRAM clock pins are then moved
 to a tap ahead of the flip-flops. The advance wanted is 0.9 ns at the slow corner: ``A_DOUT`` is valid up to 5.45 ns
-after the SRAM clock, and the data and address pins need 1.05 ns of hold (doc/implementation.rst derives both). The
+after the SRAM clock, and the data and address pins need 1.05 ns of hold (the implementation guide derives both, in its section SRAM clock advance). The
 script reached it in two rounds:
 
 .. code-block:: text

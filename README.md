@@ -13,7 +13,7 @@ arrays at the inner corner of the L, and the notch left for the D-PHY receiver.
 
 ## Targets and results
 
-Figures from the runs in `runs/index.rst`, on the commits they name. Sign-off (`signoff run` in full) has not been
+Figures from the runs in the table of runs (`runs/`), on the commits they name. Sign-off (`signoff run` in full) has not been
 run yet, so no figure below is signed off.
 
 | Target | Requirement | Measured | Run |
@@ -81,7 +81,7 @@ its slow-corner worst slack with scan flip-flops and clock gates is -0.102 ns, w
 
 The back end is in its first pass and is open: the clock tree is built, global routing still overflows at the SRAM
 channel mouths, detailed routing has not converged, and no GDS, hand-off view or sign-off run exists yet. The open
-items stand in `signoff/pending`, and `runs/routing.rst` gives their cause and the next fix. The RTL is not frozen
+items stand in `signoff/pending`, and the run record Clock tree and routing gives their cause and the next fix. The RTL is not frozen
 yet, and neither is the outline in `flow/ditso_rgbir.outline.json`, although it has been sized at 53%.
 
 `make signoff` is written but has not yet run to completion, because routing has not.
