@@ -99,4 +99,24 @@ of a strip right of each mouth (a soft blockage or cell padding there), spread t
 whole mouth rather than its centre, and let them leave the channel on Metal3 and Metal5, which are half used. The
 clock skew is read sink by sink before the tree is built again.
 
+Checks on the clock-tree database
+----------------------------------
+
+Some sign-off checks need only a netlist. They were run with a scratch copy of the sign-off configuration whose
+database is the clock-tree database of C1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size
+     - pass (2 of 2)
+   * - structure
+     - pass (7 of 7), with the 15 unread APB inputs listed
+   * - crossings
+     - pass (7 of 7), with the synchronizers, reset synchronizers and held buses listed
+   * - gatesim
+     - pass (18 of 18): the nine runs on the synthesized netlist and on the clock-tree netlist
+
 Not run yet: fill, GDS, parasitic extraction, sign-off timing and the full ``signoff`` run.
