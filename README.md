@@ -24,6 +24,7 @@ run yet, so no figure below is signed off.
 | Latency | 3 line times + 56 = 5,006 cycles | 4,983 cycles (D = 33) | signoff bench, b8713e7 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage, b8713e7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, b8713e7 |
+| Gate-level simulation | testbench passes on the netlists | 9 runs pass on the synthesized and the clock-tree netlist | signoff gatesim, C1 |
 | Size | about 31,000 cells, ceiling 62,000 | 35,250 logic cells, 7,287 flip-flops | P3 |
 | Core clock at slow, 5% OCV, 200 ps | 148.5 MHz, setup slack >= 0 | -0.102 ns placed, -0.03 ns after the tree | P3, C1 |
 | Hold at fast | slack >= 0 | +0.01 ns after the tree, -0.02 ns at global route | C1, G1 |
