@@ -147,7 +147,9 @@ export ANTENNA_MARGIN ?= 10
 
 # Detailed routing
 export ROUTE_THREADS ?= 8
-export DRT_END_ITERATION ?= 64
+# A run to 64 iterations still had 693 markers after ten, at 3 to 15 minutes an iteration, all left by the
+# nets that the global router could only take across the SRAMs, so the router stops after ten
+export DRT_END_ITERATION ?= 10
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

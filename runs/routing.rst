@@ -88,8 +88,9 @@ Detailed route (R1)
 -------------------
 
 Detailed routing started from this overflow, against the rule to start only with none, to see how far the markers
-fall. They fell from 26,955 after the first pass to 956 after the eighth optimization pass, at about five minutes a
-pass, and were still falling slowly.
+fall. They fell from 26,955 after the first pass to 956 after the eighth optimization pass and 693 after the tenth, at 3 to
+15 minutes a pass. The markers that remain lie on nets that the global router could only take across the SRAMs, so
+further passes do not remove them, and the router now stops after ten.
 
 Next fix
 --------
@@ -118,5 +119,15 @@ database is the clock-tree database of C1:
      - pass (7 of 7), with the synchronizers, reset synchronizers and held buses listed
    * - gatesim
      - pass (18 of 18): the nine runs on the synthesized netlist and on the clock-tree netlist
+   * - equiv
+     - pass (6 of 6), synthesized netlist against the clock-tree netlist
+   * - rtl
+     - fail: 215 of 7,504 registers' next states differ from the RTL, 19 undecided
+
+The registers that differ are the slope unit's partial products (``cross_*``, ``square_*``, ``weighted_*``), and
+all of them read the site count ``u_slope.count``. Its bit 3 is 1 exactly for a green centre (n = 13), so it always
+equals the channel select ``u_slope.channel[1]``, and synthesis merged the two flip-flops. From start states where
+the two differ, which reset never gives, the next states differ. gatesim and equiv pass on the same netlist. The
+fix is to keep the two registers apart in synthesis, or to derive the count's bit 3 from the select in the RTL.
 
 Not run yet: fill, GDS, parasitic extraction, sign-off timing and the full ``signoff`` run.
