@@ -85,7 +85,7 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - -
-     - 956 after 8 passes
+     - 693 after 10 passes
      - -
      - Clock tree and routing
 

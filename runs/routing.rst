@@ -125,7 +125,7 @@ database is the clock-tree database of C1:
      - fail: 215 of 7,504 registers' next states differ from the RTL, 19 undecided
 
 The registers that differ are the slope unit's partial products (``cross_*``, ``square_*``, ``weighted_*``), and
-all of them read the site count ``u_slope.count``. Its bit 3 is 1 exactly for a green centre (n = 13), so it always
+all of them read the channel select ``u_slope.channel`` or the site count ``u_slope.count``. The count's bit 3 is 1 exactly for a green centre (n = 13), so it always
 equals the channel select ``u_slope.channel[1]``, and synthesis merged the two flip-flops. From start states where
 the two differ, which reset never gives, the next states differ. gatesim and equiv pass on the same netlist. The
 fix is to keep the two registers apart in synthesis, or to derive the count's bit 3 from the select in the RTL.

@@ -34,7 +34,7 @@ run yet, so no figure below is signed off.
 | Layers | Metal1 to Metal5 for signals, TopMetal1 grid, no TopMetal2 | all pass | check_floorplan, P3 |
 | SRAM clock advance | 0.79 to 1.25 ns at slow | 0.850 ns | C1 |
 | Scan | full scan, 8 chains, no chain mixing clocks | 7 x 1,006 on clk, 245 on pclk, shift simulation passes | scan_shift, P3 |
-| Routing | no overflow, no DRC marker | 2,823 overflow, 956 router markers, unfinished | G1, R1 |
+| Routing | no overflow, no DRC marker | 2,823 overflow, 693 router markers after ten passes | G1, R1 |
 | Static IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run | |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not run | |
