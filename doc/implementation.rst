@@ -278,6 +278,39 @@ built tree.
 Check the tree with ``make clock-report``, which writes the mean, spread and SRAM advance of each clock at both
 corners, after the tree and on the routed layout, to ``reports/clock_cts.txt`` and ``reports/clock_routed.txt``.
 
+.. list-table:: ``clk`` tree of the first routed run (ns)
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Corner
+     - Mean insertion
+     - Spread at the flip-flops
+     - SRAM advance
+   * - ``cts.odb``, placement estimate
+     - slow
+     - 2.42
+     - 0.68
+     - 0.85 (0.73 to 0.92 by pair)
+   * - ``cts.odb``, placement estimate
+     - fast
+     - 1.17
+     - 0.53
+     - 0.38
+   * - ``final.odb``, extracted
+     - slow
+     - 2.56
+     - 0.67
+     - 0.62
+   * - ``final.odb``, extracted
+     - fast
+     - 1.09
+     - 0.37
+     - 0.24
+
+Note that the advance of the routed run fell below the 0.79 ns that the input hold asks for, because the SRAM clock
+wires detour round the column. The hold is then met by repair buffers rather than by the clock, and the tap is to be
+chosen again on the routed parasitics.
+
 Constraints
 -----------
 

@@ -172,8 +172,9 @@ layout-picture:
 	$(GDS_PYTHON) scripts/layout_picture.py $(B)/placed.def $(B)/reports/placed.png
 	$(GDS_PYTHON) scripts/layout_picture.py $(B)/final.gds $(B)/reports/routed.png
 
+SLICE_LAYOUT ?= $(B)/final.odb
 check-slices:
-	$(OPENROAD_PYTHON) scripts/check_slices.py $(B)/final.odb
+	$(OPENROAD_PYTHON) scripts/check_slices.py $(SLICE_LAYOUT) $(B)/slices.tsv
 
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/placed.odb

@@ -147,8 +147,8 @@ export ANTENNA_MARGIN ?= 10
 
 # Detailed routing
 export ROUTE_THREADS ?= 8
-# A run to 64 iterations still had 693 markers after ten, at 3 to 15 minutes an iteration, all left by the
-# nets that the global router could only take across the SRAMs, so the router stops after ten
+# A run to 64 iterations still had 693 markers after ten, at 3 to 15 minutes an iteration, every one on Metal4
+# over the SRAM column where global routing had sent nets across the SRAMs, so the router stops after ten
 export DRT_END_ITERATION ?= 10
 
 # Fill, without decap cells

@@ -80,10 +80,10 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - Clock tree and routing
    * - R1
      - bc43d03
-     - detailed route, unfinished
-     - -
-     - -
-     - -
+     - detailed route, fill, GDS, extraction
+     - -2.99 ns
+     - -89.3 ns
+     - -0.078 ns
      - -
      - 693 after 10 passes
      - -

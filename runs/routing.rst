@@ -87,6 +87,30 @@ diodes) the global-route estimate was 0.40 ns of setup slack and -0.02 ns of hol
 Detailed route (R1)
 -------------------
 
+R1 finished after ten passes, and the flow went on to fill, the final database, the GDS and extraction. The layout is
+not usable yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed and extracted
+   * - Setup at slow (``func``)
+     - -2.99 ns, TNS -89.3 ns
+   * - Hold at fast
+     - -0.078 ns (a ``scan_in[0]`` path in ``shift``)
+   * - Router markers
+     - 693, all Metal4 shorts and spacing over the SRAM column
+   * - Antenna nets
+     - 194 (204 pins); antenna repair was off for this run
+   * - SRAM clock advance
+     - 0.62 ns at slow, 0.24 ns at fast
+
+About 130 to 170 nets had to cross the SRAM column, where only Metal5 is free: cells that serve a channel were placed
+in or under the column, and the tree's branch points too. Their detours set the worst setup paths, together with the
+SRAM input nets and the recovery path from the core reset synchronizer, and no repair runs after global routing yet.
+The next run gives each pin channel an exclusive placement region, rebuilds the tree and routes again.
+
 Detailed routing started from this overflow, against the rule to start only with none, to see how far the markers
 fall. They fell from 26,955 after the first pass to 956 after the eighth optimization pass and 693 after the tenth, at 3 to
 15 minutes a pass. The markers that remain lie on nets that the global router could only take across the SRAMs, so
@@ -130,4 +154,4 @@ equals the channel select ``u_slope.channel[1]``, and synthesis merged the two f
 the two differ, which reset never gives, the next states differ. gatesim and equiv pass on the same netlist. The
 fix is to keep the two registers apart in synthesis, or to derive the count's bit 3 from the select in the RTL.
 
-Not run yet: fill, GDS, parasitic extraction, sign-off timing and the full ``signoff`` run.
+Not run yet: DRC, LVS, the stricter antenna deck and the full ``signoff`` run.

@@ -26,7 +26,7 @@ run yet, so no figure below is signed off.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, b8713e7 |
 | Gate-level simulation | testbench passes on the netlists | 9 runs pass on the synthesized and the clock-tree netlist | signoff gatesim, C1 |
 | Size | about 31,000 cells, ceiling 62,000 | 35,250 logic cells, 7,287 flip-flops | P3 |
-| Core clock at slow, 5% OCV, 200 ps | 148.5 MHz, setup slack >= 0 | -0.102 ns placed, -0.03 ns after the tree | P3, C1 |
+| Core clock at slow, 5% OCV, 200 ps | 148.5 MHz, setup slack >= 0 | -0.102 ns placed, -0.03 ns after the tree, -2.99 ns routed | P3, C1, R1 |
 | Hold at fast | slack >= 0 | +0.01 ns after the tree, -0.02 ns at global route | C1, G1 |
 | Outline | L, bounding box 1.3:1, notch 40% x 45% | 2005.44 x 1542.66 um, notch 40.0% x 45.1% | frozen outline |
 | Utilization | 53% at the start | 52.9% entering placement, 55.3% placed | P3 |
@@ -34,7 +34,7 @@ run yet, so no figure below is signed off.
 | Layers | Metal1 to Metal5 for signals, TopMetal1 grid, no TopMetal2 | all pass | check_floorplan, P3 |
 | SRAM clock advance | 0.79 to 1.25 ns at slow | 0.850 ns | C1 |
 | Scan | full scan, 8 chains, no chain mixing clocks | 7 x 1,006 on clk, 245 on pclk, shift simulation passes | scan_shift, P3 |
-| Routing | no overflow, no DRC marker | 2,823 overflow, 693 router markers after ten passes | G1, R1 |
+| Routing | no overflow, no DRC marker | 2,823 overflow, 693 router markers, 194 antenna nets | G1, R1 |
 | Static IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run | |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not run | |
@@ -80,8 +80,8 @@ The specification, model, RTL, testbench and the flow through detailed placement
 at every landing. REG_H is 5, chosen by the trial synthesis. The placed design is legal on the designed floorplan, and
 its slow-corner worst slack with scan flip-flops and clock gates is -0.102 ns, within the 5% target of -0.34 ns.
 
-The back end is in its first pass and is open: the clock tree is built, global routing still overflows at the SRAM
-channel mouths, detailed routing has not converged, and no GDS, hand-off view or sign-off run exists yet. The open
+The back end is in its first pass and is open: the first routed database and GDS exist, but nets that cross the SRAM
+column leave 693 router markers and -2.99 ns of setup slack, and no hand-off view or sign-off run exists yet. The open
 items stand in `signoff/pending`, and the run record Clock tree and routing gives their cause and the next fix. The RTL is not frozen
 yet, and neither is the outline in `flow/ditso_rgbir.outline.json`, although it has been sized at 53%.
 
