@@ -71,7 +71,10 @@
       "+test=bist",
       "+test=errors",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=cfg_first_load",
+      "+test=apb_reset_pending",
+      "+test=error_fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,8 @@ DITSO-RGBIR design review
 
 The plan of DITSO-RGBIR was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below came with a failing case, and the plan was changed for it. Findings DR-10 to DR-13 were found
-while the plan was refined into the specification. The last column names the testbench run (``+test=NAME``) or the
+while the plan was refined into the specification, and DR-14 to DR-17 in a further review of the plan against the
+RTL. The last column names the testbench run (``+test=NAME``) or the
 flow run that covers each finding.
 
 .. list-table::
@@ -99,5 +100,38 @@ flow run that covers each finding.
      - low
      - An APB reset alone resets the held bus at once, while the core sees the request drop only two cycles later. A
        start of frame in those cycles can load a mix of fields.
-     - None in hardware. The specification forbids an APB reset alone while an update is pending.
-     - ``apb_reset`` covers a pending request that is cancelled; the race itself is a usage rule and is not tested
+     - At first none in hardware, only a usage rule. DR-15 replaces the rule with a fix in hardware.
+     - ``apb_reset`` covers a pending request that is cancelled
+   * - DR-14
+     - high
+     - The plan let the core load the held bus at its first start of frame after a core reset without waiting for the
+       request. If ``presetn`` was released after ``rst_n``, the APB side had not yet raised the request, and a commit
+       in the first cycles after ``presetn`` could change the bus while the core sampled it. The core then kept a mix
+       of old and new fields. RTL simulation does not show it.
+     - The core loads the held bus only while it sees the synchronized request, the first load too, and until then
+       drops every start of frame as in Idle, with no error. The specification bounds the first accepted start of
+       frame at 5 ``pclk`` plus 4 ``clk`` cycles after the later release of the two resets.
+     - ``cfg_first_load``
+   * - DR-15
+     - high
+     - An APB reset alone cleared the held bus at once, while the core saw the request fall two ``clk`` edges later.
+       A start of frame in between loaded reset values or a mix, and the core kept that configuration.
+     - ``presetn`` alone clears the request but keeps the held bus. The held bus is reset by the OR of the synchronized
+       ``presetn`` and a new synchronizer of ``rst_n`` in the ``pclk`` domain, so only while both resets are asserted.
+       The core then loads either the complete pending configuration or none.
+     - ``apb_reset_pending``
+   * - DR-16
+     - medium
+     - The slope rules give 1023 when num is at least den, but a slope of 1.0 or more put through ``num * 1024 // den``
+       wraps to a small value (num = 60 and den = 1 from x = 100, 101 and y = 200, 260 give 0).
+     - The RTL divider and the model already compare num with den before dividing. A model check of this window was
+       added, and a unit simulation of the divider gave no mismatch.
+     - ``steep_slope``
+   * - DR-17
+     - medium
+     - The values of the output line in progress at an error were not specified, so the testbench could not check
+       them and a fault there would go unseen.
+     - From the second clock edge after the offending beat is sampled, the rest of that line carries
+       ``m_axis_tdata`` = 0, still WIDTH beats with ``m_axis_tlast`` on the last. The output stage masks the data
+       while the frame control is in Abort.
+     - ``error_fill``

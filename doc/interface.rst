@@ -262,8 +262,11 @@ accepted at any time and do not change the held bus. A write of 0 to COMMIT.COMM
 does nothing.
 
 After the core leaves reset it is not configured. The APB side then raises the request on its own, with the held
-bus as it stands, and STATUS.UPDATE_PENDING reads 1 until the core has loaded it. The core loads the held bus at its
-first start of frame after reset whether or not it already sees the request.
+bus as it stands, and STATUS.UPDATE_PENDING reads 1 until the core has loaded it. The core loads the held bus only
+at a start of frame at which it sees the request, the first time too, and drops every start of frame before that.
+The held bus keeps the last committed configuration through a reset of either side alone, so after a core reset
+alone the core loads that configuration again. The DITSO-RGBIR specification, section Resets, bounds the time from
+reset to the first accepted start of frame.
 
 Requests that meet
 ------------------
@@ -301,8 +304,12 @@ Requests that meet
    * - Start of frame during generated lines
      - SOF_IN_FRAME is set and the beat and its frame are dropped; the generated lines continue. The dropped
        frame's later beats are ignored without LINE_COUNT until the tail ends
-   * - Start of frame during a core reset, or in the first three ``clk`` cycles after ``rst_n`` rises
-     - dropped, with no error bit, because the core leaves reset through its synchronizer
+   * - Start of frame during a core reset, or after it while the core is not configured and does not yet see the
+       update request
+     - dropped, with no error bit and not counted in FRAME_COUNT
+   * - APB reset alone while an update is pending
+     - the request is cancelled and the held bus is kept. The core either loads the complete held bus, at a start of
+       frame in the two ``clk`` cycles in which it still sees the request, or keeps its configuration
    * - BIST request during a core reset
      - dropped
 

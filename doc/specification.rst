@@ -291,9 +291,20 @@ The frame control is in one of four states:
      - drops every beat; the line sequence in progress completes, and no new one starts
      - 128 cycles after that line sequence ends, to Idle
 
-The errors set sticky bits in the ERROR register and send the frame control to Abort. The output line that is in
-progress then completes with WIDTH beats, and its values are not specified. No later output line of that frame is
-produced. The block resynchronizes at the next start of frame that arrives in Idle.
+An error sets its sticky bit in the ERROR register and sends the frame control to Abort. The one exception is a
+start of frame in Tail, which is dropped with the rest of its frame while the generated lines go on.
+
+The output line in progress at the error still completes with WIDTH beats in consecutive cycles, with
+``m_axis_tlast`` on the last. Count from the clock edge that samples the offending beat at the input ports. Every beat
+of that line that leaves on the ports at the second edge after it or later (K = 2 cycles) carries
+``m_axis_tdata`` = 0, both the Bayer and the IR field. The beats that leave earlier carry their normal values, because
+they depend only on pixels that arrived before the offending beat. No later output line of that frame is produced,
+and the block resynchronizes at the next start of frame that arrives in Idle. That frame is not masked, because the
+mask applies only while the frame control is in Abort.
+
+A LINE_COUNT error that is found by the time-out has no offending beat, and no output line is in progress then,
+because an output line ends within one line period of its line start. BIST raised in a frame enters Abort like an
+error, and K counts from the edge that samples ``bist_en`` rising.
 
 .. list-table::
    :header-rows: 1
@@ -327,23 +338,36 @@ Resets
    :header-rows: 1
 
    * - Reset
-     - Effect alone
-   * - ``rst_n`` (core, ``clk``)
+     - Effect
+   * - ``rst_n`` (core, ``clk``) alone
      - Frame control, pipeline, line-buffer pointers and output are reset. ``m_axis_tvalid`` is 0 and no pixel beat or
-       BIST request is accepted. The core's loaded configuration returns to the reset values, and at its first start
-       of frame after release the core loads the held bus, whatever the state of the update request. The APB side
+       BIST request is accepted. The core's loaded configuration returns to the reset values. The held bus keeps the
+       last committed configuration, which the core loads again at its first accepted start of frame. The APB side
        keeps working. STATUS.CORE_CONFIGURED reads 0 from 3 ``pclk`` cycles after the reset asserts until the first
        load, and FRAME_COUNT reads 0 within 8 ``pclk`` cycles.
-   * - ``presetn`` (APB, ``pclk``)
-     - The working registers, the held bus, the update request, ERROR and the APB copy of FRAME_COUNT return to
-       their reset values, and ``apb_pready`` is 0. The core keeps its loaded configuration and keeps processing. A
-       request that the core has not yet served is cancelled, because the core serves a request only while it sees it.
+   * - ``presetn`` (APB, ``pclk``) alone
+     - The working registers, the update request, ERROR and the APB copy of FRAME_COUNT return to their reset
+       values, and ``apb_pready`` is 0. The held bus keeps its contents. The core keeps processing. A request that the
+       core has not yet served is cancelled. The core still sees it for up to two ``clk`` edges, and a start of frame
+       in that time loads the complete held bus. Otherwise the core keeps the configuration that it last loaded.
+   * - both
+     - All of the above, and the held bus returns to the reset values of the working registers.
 
 Both resets assert asynchronously and are released through a two-stage reset synchronizer in their own domain.
-While ``test_mode`` is 1 the synchronizers are bypassed.
+``rst_n`` has a second synchronizer in the ``pclk`` domain. The held bus is reset by the OR of the two synchronized
+active-low resets in the ``pclk`` domain, so it is reset only while both are asserted, and it is released on a
+``pclk`` edge. While ``test_mode`` is 1 the synchronizers are bypassed.
 
-A ``presetn`` that asserts within three ``clk`` cycles of a start of frame, while an update is pending, can load a
-mix of held and reset fields. Software must not reset the APB side alone while STATUS.UPDATE_PENDING is 1.
+While the core is not configured, it loads the held bus only at a start of frame at which it sees the synchronized
+update request, like every later load. It accepts no start of frame before it sees the request. Such a beat is
+dropped as in Idle, with no error bit, and FRAME_COUNT does not count it. The APB side raises the request itself
+while the core is not configured (see Clock-domain crossings).
+
+A start of frame that arrives 5 ``pclk`` cycles plus 4 ``clk`` cycles or later after the later release of the two
+resets is accepted, if BIST is off. The 5 ``pclk`` cycles are 2 for the APB reset synchronizer, 2 until the APB
+side's own synchronizers have settled and 1 to raise the request. The 4 ``clk`` cycles are 2 for the core reset
+synchronizer and 2 for the request synchronizer. The sum covers either order of release. An earlier start of frame
+can be dropped.
 
 Clock-domain crossings
 ----------------------
@@ -361,8 +385,8 @@ Clock-domain crossings
      - two-stage synchronizer, four-phase with the acknowledge
    * - Held configuration bus
      - ``pclk`` to ``clk``
-     - held from commit until the acknowledge returns; loaded by the core only while it sees the request, or at the
-       first start of frame after a core reset, when the request is held too (see below)
+     - held from the rise of the request until the acknowledge returns, and loaded by the core only while it sees the
+       request
    * - Update acknowledge
      - ``clk`` to ``pclk``
      - two-stage synchronizer
@@ -377,8 +401,9 @@ Clock-domain crossings
      - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
 
 While the core is not configured (after ``rst_n``), the APB side raises the update request itself, without a commit,
-so the held bus is frozen before the core can load it. The minimum core reset of 4 ``pclk`` periods makes sure
-that the request has been raised when the core leaves reset.
+with the held bus as it stands. A commit in the cycle in which it does so is refused. The held bus is therefore
+frozen whenever the core can load it, also for the first load after a core reset. The minimum core reset of
+4 ``pclk`` periods lets the request rise before the core leaves reset when the APB side is already running.
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
 destination clock, with ``set_false_path -hold``.

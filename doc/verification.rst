@@ -60,6 +60,22 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
      - ``presetn`` alone with a pending commit, which is cancelled, ``apb_pready`` during it, the core keeping its
        configuration, and an access in the first cycle after release
      - DR-1, DR-13
+   * - ``cfg_first_load``
+     - the first load after a core reset, with ``presetn`` released after ``rst_n`` and a commit in the first cycles
+       after it, starts of frame dropped without error until the core sees the request, and the bound on the first
+       accepted one
+     - DR-14
+   * - ``apb_reset_pending``
+     - ``presetn`` alone around a start of frame with an update pending, the core loading either the complete pending
+       configuration or keeping its own, and both resets together returning the held bus to its reset values
+     - DR-15
+   * - ``steep_slope``
+     - windows with a slope of 1.0 or more (num = 60, den = 1, and 1.5), clamped to HI and not wrapped
+     - DR-16
+   * - ``error_fill``
+     - a short line, a long line and a start of frame in an output line, with the rest of the line at
+       ``m_axis_tdata`` = 0 from K = 2 cycles after the offending beat, and the next frame unmasked
+     - DR-17
 
 Results
 -------

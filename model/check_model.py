@@ -177,6 +177,20 @@ def check_slope_rules(model, results):
     output = model.process_frame(frame, config(8, 8))
     results.expect("I site (1, 1): 880 - 819 * 125 >> 8", output[1][1], (481, 400))
 
+    # take slopes of 1.0 or more as 1023 before dividing, where num * 1024 // den would wrap to 0 or 512
+    results.expect("slope 60 / 1 gives 1023", model.clamp_slope(60, 1, 0, 1023), 1023)
+    results.expect("slope 3 / 2 gives 1023", model.clamp_slope(3, 2, 0, 1023), 1023)
+    results.expect("slope 60 / 1 clamps to HI 700", model.clamp_slope(60, 1, 0, 700), 700)
+
+    # fit x = 101, 100 and y = 260, 200 at I site (1, 1), so num = 60 and den = 1
+    frame = uniform_frame(model, 8, 8, {(1, 3): 410, (0, 2): 1040, (2, 0): 800})
+    sums = model.regression_sums(frame, 1, 1, "R", 5)
+    want = {"n": 2, "Sx": 201, "Sy": 460, "Sxx": 20201, "Sxy": 46260, "num": 60, "den": 1}
+    results.expect("steep two-sample R window at (1, 1)", sums, want)
+    results.expect("steep slope at (1, 1) is 1023", model.slope(frame, 1, 1, "R", 0, 1023, 5), 1023)
+    output = model.process_frame(frame, config(8, 8))
+    results.expect("I site (1, 1): 920 - 1023 * 100 >> 8", output[1][1], (521, 400))
+
 
 def check_saturation(model, results):
     results.expect("correction beyond p gives 0", model.correct(100, 4095, 1023), 0)

@@ -5,6 +5,7 @@ module ditso_apb_regs #(
 ) (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        held_rst_n,
   input  logic        scan_en,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -243,13 +244,13 @@ module ditso_apb_regs #(
   ditso_clock_gate u_gate_held (
     .clk       (pclk),
     .enable    (commit_accept),
-    .rst_n     (presetn),
+    .rst_n     (held_rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge presetn) begin
-    if (!presetn) begin
+  always_ff @(posedge held_clk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
       held_bus <= {10'd1023, 10'd0, 10'd1023, 10'd0, 10'd1023, 10'd0, 12'd960, 11'd1280, 1'b0};
     end else begin
       held_bus <= {working[5][25:16], working[5][9:0],

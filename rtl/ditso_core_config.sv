@@ -7,6 +7,7 @@ module ditso_core_config (
   input  logic [83:0] held_bus,
   input  logic        update_req,
   input  logic        sof_load,
+  output logic        start_allowed,
   output logic        cfg_bypass,
   output logic [10:0] cfg_width,
   output logic [11:0] cfg_height,
@@ -33,9 +34,10 @@ module ditso_core_config (
   );
 
   // Load the held bus at a start of frame
-  // The first load after reset does not wait for the request, which the APB side raises while the core is held
-  // in reset to freeze the held bus.
-  assign load = sof_load & (~core_configured | (request_sync & ~update_ack));
+  // The first load after reset waits for the request too, because the held bus is frozen only while it is up.
+  // Until then the frame control drops every start of frame.
+  assign load          = sof_load & request_sync & ~update_ack;
+  assign start_allowed = core_configured | request_sync;
 
   ditso_clock_gate u_gate_cfg (
     .clk       (clk),
@@ -68,7 +70,7 @@ module ditso_core_config (
       update_ack      <= 1'b0;
     end else begin
       core_configured <= core_configured | load;
-      if (load & request_sync) begin
+      if (load) begin
         update_ack <= 1'b1;
       end else if (!request_sync) begin
         update_ack <= 1'b0;

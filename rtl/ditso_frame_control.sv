@@ -11,6 +11,7 @@ module ditso_frame_control #(
   input  logic                                  in_user,
   input  logic                                  in_last,
   input  logic                                  bist_active,
+  input  logic                                  start_allowed,
   input  logic [10:0]                           cfg_width,
   input  logic [11:0]                           cfg_height,
 
@@ -18,6 +19,7 @@ module ditso_frame_control #(
   output logic                                  frame_start,
   output logic [2:0]                            error_event,
   output logic                                  frame_active,
+  output logic                                  frame_abort,
 
   output logic                                  line_start,
   output logic                                  line_input,
@@ -133,7 +135,7 @@ module ditso_frame_control #(
       IDLE: begin
         if (bist_active) begin
           state_next = ABORT;
-        end else if (start_beat) begin
+        end else if (start_beat && start_allowed) begin
           frame_begin = 1'b1;
           if (length_mismatch) begin
             length_error = 1'b1;
@@ -219,6 +221,8 @@ module ditso_frame_control #(
   assign sof_load       = frame_begin;
   assign frame_start    = frame_begin;
   assign sequence_busy  = line_start | start_delay1 | start_delay2 | step_valid;
+
+  assign frame_abort    = (state == ABORT);
 
   assign any_error      = length_error | sof_error | count_error;
   assign drain_done     = ~sequence_busy & ~any_error & (drain_count == DRAIN_LAST);

@@ -48,7 +48,9 @@ module ditso_rgbir #(
   localparam int V = (REG_H + 1) / 2;
 
   logic core_rst_n;
+  logic core_rst_pclk_n;
   logic apb_rst_n;
+  logic held_rst_n;
 
   logic [11:0] in_data;
   logic        in_valid;
@@ -70,6 +72,8 @@ module ditso_rgbir #(
   logic        update_ack;
   logic        core_configured;
   logic        frame_active;
+  logic        frame_abort;
+  logic        start_allowed;
   logic [2:0]  error_toggle;
   logic        count_req;
   logic [15:0] count_hold;
@@ -121,12 +125,25 @@ module ditso_rgbir #(
     .rst_out_n (apb_rst_n)
   );
 
+  ditso_reset_sync u_core_reset_pclk (
+    .clk       (pclk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_pclk_n)
+  );
+
+  // Reset the held bus only while both resets are asserted
+  // The core can still load the held bus for two clk edges after presetn clears the request, so presetn alone
+  // must not touch it. After a core reset alone the core reloads it.
+  assign held_rst_n = apb_rst_n | core_rst_pclk_n;
+
   // Connect the APB registers and the core side of the configuration
   ditso_apb_regs #(
     .REG_H (REG_H)
   ) u_apb_regs (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
+    .held_rst_n      (held_rst_n),
     .scan_en         (scan_en),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
@@ -156,6 +173,7 @@ module ditso_rgbir #(
     .held_bus        (held_bus),
     .update_req      (update_req),
     .sof_load        (sof_load),
+    .start_allowed   (start_allowed),
     .cfg_bypass      (cfg_bypass),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -205,12 +223,14 @@ module ditso_rgbir #(
     .in_user        (in_user),
     .in_last        (in_last),
     .bist_active    (bist_active),
+    .start_allowed  (start_allowed),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .sof_load       (sof_load),
     .frame_start    (frame_start),
     .error_event    (error_event),
     .frame_active   (frame_active),
+    .frame_abort    (frame_abort),
     .line_start     (line_start),
     .line_input     (line_input),
     .line_end       (line_end),
@@ -287,6 +307,7 @@ module ditso_rgbir #(
     .step_out       (step_out),
     .step_row_phase (step_row_phase),
     .step_row_first (step_row_first),
+    .frame_abort    (frame_abort),
     .cfg_width      (cfg_width),
     .cfg_bypass     (cfg_bypass),
     .cfg_lo_r       (cfg_lo_r),

@@ -34,6 +34,7 @@ module ditso_slope #(
   localparam int HIGH_W = X_SUM_W - 2 * PART;
 
   logic [2:0]                  channel;
+  logic                        blue_site;
   logic [COUNT_W-1:0]          count;
   logic [X_SUM_W-1:0]          x;
   logic [X_SUM_W-1:0]          y;
@@ -55,23 +56,34 @@ module ditso_slope #(
   logic [DEN_W-1:0]            weighted_xx;
 
   // Decode the centre class a cycle ahead
-  // The one-hot select fans out to every bit of the sums, so it comes straight from a register.
+  // The one-hot select fans out to every bit of the sums, so it comes straight from a register. The site count
+  // is decoded from the select and one bit for the blue classes, because a count register of its own would
+  // repeat bits of the select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel <= '0;
-      count <= '0;
+      blue_site <= 1'b0;
     end else if (row_phase[0] != column_phase[0]) begin
       channel <= 3'b1 << GREEN;
-      count <= COUNT_W'(COUNT_AT_G);
+      blue_site <= 1'b0;
     end else if (row_phase[0]) begin
       channel <= 3'b1 << RED;
-      count <= COUNT_W'(COUNT_AT_I);
-    end else if (row_phase[1] == column_phase[1]) begin
-      channel <= 3'b1 << BLUE;
-      count <= COUNT_W'(COUNT_AT_B);
+      blue_site <= 1'b0;
     end else begin
       channel <= 3'b1 << BLUE;
-      count <= COUNT_W'(COUNT_AT_W);
+      blue_site <= (row_phase[1] == column_phase[1]);
+    end
+  end
+
+  always_comb begin
+    if (channel[GREEN]) begin
+      count = COUNT_W'(COUNT_AT_G);
+    end else if (channel[RED]) begin
+      count = COUNT_W'(COUNT_AT_I);
+    end else if (blue_site) begin
+      count = COUNT_W'(COUNT_AT_B);
+    end else begin
+      count = COUNT_W'(COUNT_AT_W);
     end
   end
 

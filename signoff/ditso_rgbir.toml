@@ -68,6 +68,13 @@ from = ["presetn"]
 to = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
 reason = "the APB reset asserts asynchronously and is released through its synchronizer"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_pclk.stage1_reg", "u_core_reset_pclk.stage2_reg"]
+reason = "the core reset also enters a synchronizer in the pclk domain, whose output ORed with the synchronized APB reset resets the held bus only while both resets are asserted"
+
 # Held buses, loaded only after a synchronized request
 [[crossing]]
 scheme = "qualified"
@@ -78,7 +85,7 @@ reason = "the frame count copy is held while its request is up, and the APB side
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_bus[*]_reg"]
-reason = "the held bus is frozen from the commit until the acknowledge returns, and the core loads it at a start of frame while it sees the synchronized request"
+reason = "the held bus is frozen from the rise of the request, by a commit or by the APB side after a core reset, until the acknowledge returns, and the core loads it only at a start of frame while it sees the synchronized request, the first load after a reset too"
 
 # Scan ports in functional mode, where scan_en holds them off the chains
 [[timing.port]]
