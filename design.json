@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=frames",
       "+test=clamp_bypass",
-      "+test=saturate",
+      "+test=saturate,steep_slope",
       "+test=apb",
       "+test=bist",
       "+test=errors",

@@ -79,6 +79,9 @@ if {$sdc_mode eq "func"} {
   # presetn likewise reaches only its synchronizer in the pclk domain
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn] \
     -to [get_pins {u_apb_reset.stage1_reg/RESET_B u_apb_reset.stage2_reg/RESET_B}]
+  # rst_n also enters a second synchronizer in the pclk domain, which resets the held bus together with presetn
+  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {u_core_reset_pclk.stage1_reg/RESET_B u_core_reset_pclk.stage2_reg/RESET_B}]
 } else {
   # With the synchronizers bypassed, each reset reaches every register of its domain directly from the port
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]

@@ -297,7 +297,8 @@ start of frame in Tail, which is dropped with the rest of its frame while the ge
 The output line in progress at the error still completes with WIDTH beats in consecutive cycles, with
 ``m_axis_tlast`` on the last. Count from the clock edge that samples the offending beat at the input ports. Every beat
 of that line that leaves on the ports at the second edge after it or later (K = 2 cycles) carries
-``m_axis_tdata`` = 0, both the Bayer and the IR field. The beats that leave earlier carry their normal values, because
+``m_axis_tdata`` = 0, both the Bayer and the IR field. A beat leaves at the edge that drives it onto the ports,
+one edge before a receiver takes it, whereas the latency D counts to the receiver's edge. The beats that leave earlier carry their normal values, because
 they depend only on pixels that arrived before the offending beat. No later output line of that frame is produced,
 and the block resynchronizes at the next start of frame that arrives in Idle. That frame is not masked, because the
 mask applies only while the frame control is in Abort.

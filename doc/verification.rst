@@ -2,7 +2,7 @@ DITSO-RGBIR verification
 ========================
 
 The block is verified against the integer Python model in ``model/``, which follows the arithmetic of the
-specification. The model writes the input and expected files of seven cases into ``tests/cases/``
+specification. The model writes the input and expected files of ten cases into ``tests/cases/``
 (``python3 model/gen_cases.py`` remakes them), and the self-checking testbench in ``tb/`` compares every output beat
 of the RTL with them. The testbench was written from the specification and the interface description alone.
 
@@ -66,11 +66,14 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        accepted one
      - DR-14
    * - ``apb_reset_pending``
-     - ``presetn`` alone around a start of frame with an update pending, the core loading either the complete pending
-       configuration or keeping its own, and both resets together returning the held bus to its reset values
+     - configuration A loaded and B committed, then ``presetn`` alone 0 to 3 clk cycles before a start of frame
+       (case pending); every frame must match the model under A or under B and never under the reset values, and
+       ERROR must stay 0
      - DR-15
    * - ``steep_slope``
-     - windows with a slope of 1.0 or more (num = 60, den = 1, and 1.5), clamped to HI and not wrapped
+     - case steep, with colour at 2.1 to 2.6 times IR and a frame in which num reaches 380,250, HI = 700; the
+       generator counts 811 output pixels with num >= den > 0 and the run fails if the count is 0. It runs in the
+       bench entry ``+test=saturate,steep_slope``, because the sign-off command takes at most 12 entries
      - DR-16
    * - ``error_fill``
      - a short line, a long line and a start of frame in an output line, with the rest of the line at
@@ -108,6 +111,22 @@ so no test can catch them:
   in every state and around ``bist_en`` rising, with no difference at the ports.
 * The line-period timer's qualifiers stuck true. The timer acts only in Active and Tail, where the line period is
   already known.
+
+Limits of the directed runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These weaknesses of the runs above are known and not closed:
+
+* ``steep_slope`` also passed on a copy of the RTL in which the divider's first-stage compare of num with den was
+  tied off, because the restoring stages already saturate at 1023 in this RTL. It catches a divider that wraps, not
+  the loss of that compare.
+* The cycle in which the APB side raises the update request by itself after a reset, and the latest ``presetn``
+  offset at which a pending configuration is still loaded, are not stated in the specification. ``cfg_first_load``
+  therefore checks the ``apb_pslverr`` of a commit right after ``presetn`` only against the configuration that then
+  runs, and ``apb_reset_pending`` accepts A or B at every offset.
+* In ``error_fill`` a beat "leaves" at the edge that loads the output register, one edge before a receiver takes it.
+  The latency D counts to the receiver's edge.
+* A mix of CTRL fields under ``presetn`` is not covered, since A and B both have BYPASS = 0.
 
 Own checks
 ----------

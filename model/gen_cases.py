@@ -164,6 +164,35 @@ def dark_scene(width, height, rng):
     return mosaic(width, height, colour, infrared, rng, noise=0)
 
 
+def steep_scene(width, height, rng):
+    """Colour that rises about twice as fast as IR, so most windows have num >= den."""
+    texture = value_noise(width, height, 4, 700, rng)
+
+    def colour(r, c):
+        return {"R": 300, "G": 60, "B": 200}
+
+    def infrared(r, c):
+        return 250 + 700 * c // width + texture[r][c]
+
+    return mosaic(width, height, colour, infrared, rng, noise=4, crosstalk={"R": 2100, "G": 2300, "B": 2600})
+
+
+def cliff_scene(width, height, rng):
+    """Blocks in which IR moves by 12 LSB while the colour moves by nearly full scale, so num is near 2^18 and more."""
+    field = [[rng.randrange(2) for _ in range(width // 3 + 1)] for _ in range(height // 3 + 1)]
+
+    def level(r, c):
+        return field[r // 3][c // 3]
+
+    def colour(r, c):
+        return dict.fromkeys("RGB", 60 + 3900 * level(r, c))
+
+    def infrared(r, c):
+        return 1000 + 48 * level(r, c)
+
+    return mosaic(width, height, colour, infrared, rng, noise=0, crosstalk={"R": 0, "G": 0, "B": 0})
+
+
 def full_scale_frame(width, height, rng):
     frame = [[4095] * width for _ in range(height)]
     for r in range(6, 10):
@@ -207,7 +236,27 @@ def build_cases():
 
     rng = random.Random(1007)
     cases.append(("small", [(random_frame(16, 8, rng), config(16, 8))]))
+
+    rng = random.Random(1008)
+    cases.append(("steep", [(steep_scene(32, 16, rng), config(32, 16, r=(40, 700), g=(100, 700), b=(60, 700))),
+                            (cliff_scene(32, 16, rng), config(32, 16, r=(40, 700), g=(100, 700), b=(60, 700)))]))
+
+    # one image under configurations A, B and the reset slopes
+    rng = random.Random(1009)
+    image = natural_scene(24, 16, rng)
+    cases.append(("pending", [(image, config(24, 16, r=(100, 200), g=(300, 400), b=(0, 50))),
+                              (image, config(24, 16, r=(512, 600), g=(0, 100), b=(700, 1023))),
+                              (image, config(24, 16))]))
+
+    # frame 0 has the reset configuration apart from HEIGHT
+    rng = random.Random(1010)
+    cases.append(("wide", [(natural_scene(1280, 8, rng), config(1280, 8)),
+                           (natural_scene(1280, 8, rng), config(1280, 8, r=(60, 900), g=(0, 800), b=(30, 1000)))]))
     return cases
+
+
+# Outcomes that a case must contain, written beside it for the testbench
+REQUIRED = {"steep": "num_at_least_den"}
 
 
 def write_hex(path, header, values, digits):
@@ -241,6 +290,8 @@ def main():
         out = pathlib.Path(__file__).resolve().parent.parent / DEFAULT_OUT
     out.mkdir(parents=True, exist_ok=True)
 
+    failed = False
+
     for name, frames in build_cases():
         start = time.monotonic()
         words = [len(frames)]
@@ -256,12 +307,19 @@ def main():
                 beats += [(ir << 12) | bayer for bayer, ir in row]
 
         write_hex(out / f"{name}.cfg.hex", header, words, 8)
+        if name in REQUIRED:
+            count = stats.get(REQUIRED[name], 0)
+            write_hex(out / f"{name}.count.hex", header, [count], 8)
+            print(f"{name}: {count} output pixels with {REQUIRED[name]}")
+            if count == 0:
+                print(f"error: case {name} has no output pixel with {REQUIRED[name]}")
+                failed = True
         write_hex(out / f"{name}.in.hex", header, pixels, 3)
         write_hex(out / f"{name}.exp.hex", header, beats, 6)
         sizes = " ".join(f"{cfg['width']}x{cfg['height']}" for _, cfg in frames)
         print(f"{name}: {len(frames)} frame(s) {sizes}, {len(beats)} beats, {summary(stats)}, "
               f"{time.monotonic() - start:.2f} s")
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -33,6 +33,7 @@ module ditso_rgbir_monitor (
     bit    match_alternative;
     int    mismatches;
     int    last_out_slot;
+    int    fault_slot;
   } entry_t;
 
   entry_t      entries[$];
@@ -41,6 +42,8 @@ module ditso_rgbir_monitor (
 
   int errors;
   int stall_cycles;
+  int fill_delay = 0;
+  int filled_beats;
   int latency_margin = -1;
   int head;
 
@@ -81,11 +84,12 @@ module ditso_rgbir_monitor (
     entry.expected_base = expected_base;
     entry.alternative_base = alternative_base;
     entry.compared = expected_base >= 0;
-    entry.max_rows = entry.compared ? height : max_rows;
+    entry.max_rows = max_rows < height ? max_rows : height;
     entry.match_main = 1;
     entry.match_alternative = alternative_base >= 0;
     entry.line_base = line_slots.size();
     entry.last_out_slot = -1;
+    entry.fault_slot = -1;
     for (int row = 0; row < height; row++) line_slots.push_back(-1);
     entries.push_back(entry);
     return entries.size() - 1;
@@ -119,6 +123,25 @@ module ditso_rgbir_monitor (
     entries[index].closed = 1;
     $display("monitor: frame %s abandoned after %0d output lines", entries[index].name,
              entries[index].rows_out);
+    if (!entries[index].compared) return;
+    if (entries[index].alternative_base >= 0 && !entries[index].match_main && !entries[index].match_alternative)
+      fail($sformatf("frame %s matches neither expectation in its %0d output lines", entries[index].name,
+                     entries[index].rows_out));
+    else if (entries[index].alternative_base < 0 && entries[index].mismatches > 0)
+      fail($sformatf("frame %s has %0d mismatching beats in its %0d output lines", entries[index].name,
+                     entries[index].mismatches, entries[index].rows_out));
+    else
+      $display("monitor: frame %s bit-exact in its %0d output lines", entries[index].name, entries[index].rows_out);
+  endfunction
+
+  // Beats that leave fill_delay or more edges after the edge that samples the offending input beat must be 0.
+  // A beat leaves at the edge that loads the output register, one before out_slot, where a receiver takes it.
+  function automatic void note_fault(int index, int slot);
+    if (index >= 0) entries[index].fault_slot = slot;
+  endfunction
+
+  function automatic bit filled(int index, int out_slot);
+    return entries[index].fault_slot >= 0 && out_slot - 1 >= entries[index].fault_slot + fill_delay;
   endfunction
 
   // Drop a frame that may be refused if it produced no output; return 1 if it was accepted
@@ -228,7 +251,8 @@ module ditso_rgbir_monitor (
         fail($sformatf("frame %s: tuser is %0d at pixel (%0d, %0d)", entries[index].name, m_axis_tuser, line_row,
                        beat_index));
       offset = line_row * width + beat_index;
-      want = expected[entries[index].expected_base + offset];
+      want = filled(index, out_slot) ? 24'h0 : expected[entries[index].expected_base + offset];
+      if (filled(index, out_slot)) filled_beats++;
       if (m_axis_tdata != want) begin
         if (entries[index].alternative_base < 0 && entries[index].mismatches < REPORT_LIMIT)
           $display("error: cycle %0d: monitor: frame %s pixel (%0d, %0d): got IR %03h Bayer %03h, expected IR %03h Bayer %03h",
@@ -237,8 +261,8 @@ module ditso_rgbir_monitor (
         entries[index].match_main = 0;
         entries[index].mismatches++;
       end
-      if (entries[index].alternative_base >= 0 &&
-          m_axis_tdata != expected[entries[index].alternative_base + offset])
+      if (entries[index].alternative_base >= 0 && m_axis_tdata != (filled(index, out_slot) ? 24'h0 :
+          expected[entries[index].alternative_base + offset]))
         entries[index].match_alternative = 0;
     end
 

@@ -11,6 +11,10 @@ module ditso_rgbir_tb;
   localparam int WORKLOAD_LINE_PERIOD = 1650;
   localparam int LOAD_DEPTH = 32768;
   localparam int PRINT_LIMIT = 40;
+  localparam realtime PCLK_PERIOD = 20ns;
+  localparam int FIRST_LOAD_PCLK = 5;
+  localparam int FIRST_LOAD_CLK = 4;
+  localparam int ERROR_FILL_DELAY = 2;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -34,7 +38,7 @@ module ditso_rgbir_tb;
   localparam logic [31:0] SOF_IN_FRAME = 32'h2;
   localparam logic [31:0] LINE_COUNT   = 32'h4;
 
-  typedef enum int {NORMAL, SHORT_LINE, LONG_LINE, CUT, EXTRA_LINE} fault_t;
+  typedef enum int {NORMAL, SHORT_LINE, LONG_LINE, CUT, EXTRA_LINE, SOF_IN_LINE} fault_t;
 
   // Clocks
 
@@ -97,7 +101,7 @@ module ditso_rgbir_tb;
   // The bench class writes the drive variables above and only these module processes write the pins. When
   // class code drives the design directly, Verilator can leave logic behind the input ports unevaluated.
   logic        rst_n_pin = '0;
-  logic        presetn_pin = '0;
+  wire         presetn_pin;
   logic [11:0] s_axis_tdata_pin = '0;
   logic        s_axis_tvalid_pin = '0;
   logic        s_axis_tuser_pin = '0;
@@ -150,10 +154,22 @@ module ditso_rgbir_tb;
     rst_n_pin = rst_n;
   end
 
+  logic presetn_pclk = 1'b0;
+  logic presetn_fast = 1'b1;
+  logic presetn_clk = 1'b1;
+
   always @(pclk) begin
     #1ns;
-    presetn_pin = presetn;
+    presetn_pclk = presetn;
   end
+
+  // presetn_fast asserts the APB reset at a chosen clk edge, for races against the pixel stream
+  always @(clk) begin
+    #1ns;
+    presetn_clk = presetn_fast;
+  end
+
+  assign presetn_pin = presetn_pclk & presetn_clk;
 
   ditso_rgbir dut (
     .clk           (clk),
@@ -591,20 +607,33 @@ module ditso_rgbir_tb;
       stream_idle();
     endtask
 
-    // Send frame f, with a fault at fault_row
-    task send_frame(int f, int lp, int sof_slot, int entry, fault_t fault = NORMAL, int fault_row = 0);
+    // Send frame f, with a fault at fault_row. A short line ends at fault_column, and a start of frame inside a
+    // line comes at fault_column.
+    task send_frame(int f, int lp, int sof_slot, int entry, fault_t fault = NORMAL, int fault_row = 0,
+                    int fault_column = -1);
       int width = frames[f].width;
       int rows = frames[f].height;
       if (fault == CUT) rows = fault_row;
+      if (fault == SOF_IN_LINE) rows = fault_row + 1;
       if (fault == EXTRA_LINE) rows = frames[f].height + 1;
       for (int row = 0; row < rows; row++) begin
         int slot = sof_slot + row * lp;
         int beats = width;
-        if (fault == SHORT_LINE && row == fault_row) beats = width - 2;
+        if (fault == SHORT_LINE && row == fault_row) beats = fault_column >= 0 ? fault_column + 1 : width - 2;
         if (fault == LONG_LINE && row == fault_row) beats = width + 2;
         wait_slot(slot);
         monitor.note_line(entry, row, slot);
-        send_line(f, row, beats, beats - 1, row == 0);
+        if (row == fault_row) begin
+          if (fault == SHORT_LINE) monitor.note_fault(entry, slot + beats - 1);
+          if (fault == LONG_LINE) monitor.note_fault(entry, slot + width - 1);
+          if (fault == SOF_IN_LINE) monitor.note_fault(entry, slot + fault_column);
+        end
+        if (fault == SOF_IN_LINE && row == fault_row) begin
+          send_line(f, row, fault_column, -1, row == 0);
+          send_line(f, 0, width, width - 1, 1);
+        end else begin
+          send_line(f, row, beats, beats - 1, row == 0);
+        end
         last_line_slot = slot;
       end
       next_sof_slot = last_line_slot + (V + 1) * lp;
@@ -760,8 +789,9 @@ module ditso_rgbir_tb;
     endtask
 
     task start_run(string name, int limit);
-      watchdog_limit = limit;
-      step_errors = 0;
+      test_name = name;
+      watchdog_limit = cycle + limit;
+      step_errors = errors + monitor.errors;
       $display("run %s: start", name);
       reset_all();
     endtask
@@ -1487,6 +1517,325 @@ module ditso_rgbir_tb;
       step_done("pending commit cancelled, new commit served");
     endtask
 
+    // Run cfg_first_load
+
+    // Give the first slot whose clk edge comes at least the first-load bound after a reset release
+    task wait_first_load_bound(realtime released, output int slot);
+      realtime bound = released + FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+      @(negedge clk);
+      while ($realtime + 3 * clk_half_period < bound) @(negedge clk);
+      slot = cycle + 2;
+    endtask
+
+    task expect_early_drop(string what);
+      apb_expect(ADDR_FRAME_COUNT, 1, '1, {" after the frame ", what});
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, {" after the frame ", what});
+    endtask
+
+    // Reset both sides, release rst_n six pclk cycles before presetn and start a frame in between. Then commit in
+    // the first cycle out of the APB reset, with CTRL.BYPASS written just before if write_first is set. wide.0 has
+    // the reset configuration apart from HEIGHT, so its first five output rows are those of a frame of 960 lines,
+    // which stops on LINE_COUNT after them.
+    task both_resets(int wide, int wide_bypass, bit write_first);
+      int lp = line_period_of(wide, 0);
+      int rows = frames[wide].height - V;
+      int early_slot;
+      int sof;
+      int entry;
+      bit commit_error;
+      bit later_error;
+      logic [31:0] status;
+      realtime released;
+
+      // release rst_n first
+      rst_n = 0;
+      presetn = 0;
+      repeat (8) @(posedge pclk);
+      @(posedge clk);
+      #1ns;
+      rst_n = 1;
+      @(posedge rst_n_pin);
+      early_slot = cycle + 5;
+      send_beat(early_slot, 1, 1);
+      check(!presetn_pin, "presetn released before the early start of frame");
+      $display("run cfg_first_load: start of frame at cycle %0d, 4 cycles after rst_n, presetn still low", early_slot);
+      repeat (6) @(posedge pclk);
+      #3ns;
+      presetn = 1;
+      @(posedge presetn_pin);
+      released = $realtime;
+
+      // commit at once, and send a frame at the bound
+      entry = monitor.expect_frame({frames[wide].name, write_first ? " on the reset or the committed configuration" :
+                                    " on the reset configuration"}, frames[wide].width, frames[wide].height, lp,
+                                   frames[wide].expected_base, write_first ? frames[wide_bypass].expected_base : -1,
+                                   rows);
+      fork
+        begin
+          logic [31:0] data;
+          int wait_states;
+          do @(negedge pclk); while (!apb_pready);
+          if (write_first) begin
+            apb_access(1, ADDR_CTRL, 32'h1, 4'hF, data, later_error, wait_states, 0, 1);
+            check(!later_error, "write of CTRL in the first cycle after presetn answered pslverr");
+            apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, commit_error, wait_states, 1);
+          end else begin
+            apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, commit_error, wait_states, 0, 1);
+          end
+          $display("run cfg_first_load: commit %0s in the first cycles after presetn, pslverr %0d",
+                   write_first ? "after a CTRL write" : "alone", commit_error);
+          read_status(status);
+          check(status[0], "UPDATE_PENDING is 0 after the first commit after both resets");
+
+          // change the working registers, which must reach no frame
+          apb_write(ADDR_CTRL, write_first ? 32'h0 : 32'h1, 4'hF, 0, 1);
+          apb_write(ADDR_SLOPE_R, 32'h0020_0020, 4'hF, 0, 1);
+          apb_write(ADDR_SLOPE_G, 32'h0020_0020, 4'hF, 0, 1);
+          apb_write(ADDR_SLOPE_B, 32'h0020_0020, 4'hF, 0, 1);
+        end
+        begin
+          wait_first_load_bound(released, sof);
+          $display("stream: frame %s at cycle %0d, the bound after presetn", frames[wide].name, sof);
+          send_frame(wide, lp, sof, entry);
+        end
+      join
+      wait_idle("after the frame on the reset configuration");
+      check(monitor.rows_out(entry) == rows, $sformatf("%0d output lines before LINE_COUNT, expected %0d",
+                                                        monitor.rows_out(entry), rows));
+      if (write_first && monitor.rows_out(entry) == rows) begin
+        bit on_bypass = monitor.entries[entry].match_alternative && !monitor.entries[entry].match_main;
+        string loaded = on_bypass ? "committed" : "reset";
+        $display("run cfg_first_load: frame ran on the %s configuration", loaded);
+        check(monitor.entries[entry].match_main || on_bypass, "frame ran on neither configuration");
+        check(on_bypass == !commit_error, $sformatf("frame ran on the %s configuration, the commit had pslverr %0d",
+                                                    on_bypass ? "committed" : "reset", commit_error));
+      end
+      monitor.close_frame(entry);
+      clear_errors(LINE_COUNT, 32'h7, " after the frame on the reset configuration");
+      expect_early_drop("after both resets");
+    endtask
+
+    task run_cfg_first_load();
+      int small_case;
+      int wide;
+      int wide_bypass;
+      int pending;
+      int lp;
+      int entry;
+      int early_slot;
+      int sof;
+      bit commit_error;
+      realtime released;
+      start_run("cfg_first_load", 60000);
+      small_case = load_case("small");
+      wide = load_case("wide");
+      pending = load_case("pending");
+      if (small_case < 0 || wide < 0 || pending < 0) return;
+      wide_bypass = bypass_variant(wide);
+
+      both_resets(wide, wide_bypass, 0);
+      play('{small_case});
+      step_done("both resets, commit in the first cycle, frame after the bound on the reset configuration");
+
+      both_resets(wide, wide_bypass, 1);
+      play('{small_case});
+      step_done("both resets, CTRL written in the first cycle and committed, frame after the bound on one configuration");
+
+      // reset the core alone for 5 pclk periods, with B in the working registers and A loaded and held
+      play('{pending});
+      write_config(pending + 1);
+      @(posedge clk);
+      #1ns;
+      rst_n = 0;
+      repeat (5) @(posedge pclk);
+      @(posedge clk);
+      #1ns;
+      rst_n = 1;
+      @(posedge rst_n_pin);
+      released = $realtime;
+      early_slot = cycle + 2;
+      lp = line_period_of(pending, 0);
+      fork
+        send_beat(early_slot, 1, 1);
+        begin
+          logic [31:0] data;
+          int wait_states;
+          @(negedge pclk);
+          apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, commit_error, wait_states, 0, 1);
+          $display("run cfg_first_load: commit in the first pclk cycle after rst_n, pslverr %0d", commit_error);
+          check(commit_error, "commit after a core reset of 4 pclk periods was accepted");
+        end
+        begin
+          wait_first_load_bound(released, sof);
+          if (sof <= early_slot) sof = early_slot + 1;
+          entry = expect_good(pending, lp, pending + 1);
+          $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[pending].name, sof);
+          send_frame(pending, lp, sof, entry);
+        end
+      join
+      wait_until_done(entry);
+      if (!monitor.done(entry)) monitor.close_frame(entry);
+      else check(monitor.entries[entry].match_main == commit_error, $sformatf(
+                 "frame after the core reset ran on %s, the commit had pslverr %0d",
+                 monitor.entries[entry].match_main ? "the held configuration" : "the committed one", commit_error));
+      wait_idle("after the core reset alone");
+      apb_expect(ADDR_ERROR, 0, '1, " after the core reset alone");
+      expect_early_drop("after the core reset alone");
+      play('{pending + 1});
+      step_done("core reset alone, commit refused, first frame after the bound on the held configuration");
+    endtask
+
+    // Run apb_reset_pending
+
+    function int differing_beats(int first, int second);
+      int count = 0;
+      for (int i = 0; i < frames[first].width * frames[first].height; i++)
+        if (monitor.expected_at(frames[first].expected_base + i) != monitor.expected_at(frames[second].expected_base + i))
+          count++;
+      return count;
+    endfunction
+
+    task run_apb_reset_pending();
+      int a;
+      int b;
+      int r;
+      int lp;
+      int entry;
+      int sof;
+      bit on_b;
+      string loaded;
+      start_run("apb_reset_pending", 40000);
+      a = load_case("pending");
+      if (a < 0) return;
+      b = a + 1;
+      r = a + 2;
+      lp = line_period_of(a, 0);
+      $display("run apb_reset_pending: A and B differ in %0d beats, A and reset slopes in %0d, B and reset slopes in %0d",
+               differing_beats(a, b), differing_beats(a, r), differing_beats(b, r));
+      check(differing_beats(a, b) > 0 && differing_beats(a, r) > 0 && differing_beats(b, r) > 0,
+            "configurations A, B and the reset slopes are not told apart by the case");
+      prime_core();
+
+      for (int offset = 0; offset < 4; offset++) begin
+
+        // load A, then leave B pending
+        play('{a}, lp);
+        write_config(b);
+        commit_config();
+
+        // assert presetn alone offset cycles before the next start of frame
+        sof = slot_after(80);
+        entry = expect_good(a, lp, b);
+        fork
+          send_frame(a, lp, sof, entry);
+          begin
+            while (cycle + 1 < sof - offset) @(negedge clk);
+            presetn_fast = 0;
+            presetn = 0;
+            repeat (6) @(posedge pclk);
+            presetn_fast = 1;
+            #3ns;
+            presetn = 1;
+            do @(negedge pclk); while (!apb_pready);
+          end
+        join
+        wait_until_done(entry);
+        on_b = !monitor.entries[entry].match_main && monitor.entries[entry].match_alternative;
+        loaded = !monitor.done(entry) ? "no complete configuration" : monitor.entries[entry].match_main ? "A" :
+                 on_b ? "B" : "neither";
+        if (!monitor.done(entry)) monitor.close_frame(entry);
+        $display("run apb_reset_pending: presetn %0d cycles before the start of frame, frame ran on %s", offset, loaded);
+
+        // run one more frame on whatever was loaded
+        wait_idle("after the frame under presetn");
+        apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the frame under presetn");
+        entry = expect_good(on_b ? b : a, lp);
+        send_frame(a, lp, slot_after(40), entry);
+        wait_until_done(entry);
+        if (!monitor.done(entry)) monitor.close_frame(entry);
+        wait_idle("after the frame that follows");
+        apb_expect(ADDR_ERROR, 0, '1, " after the frames under presetn");
+        step_done($sformatf("presetn %0d cycles before a start of frame with B pending", offset));
+      end
+    endtask
+
+    // Run steep_slope
+
+    task run_steep_slope();
+      int steep;
+      logic [31:0] count [0:1];
+      start_run("steep_slope", 12000);
+      steep = load_case("steep");
+      if (steep < 0) return;
+      count[0] = '1;
+      if (file_exists({case_dir, "/steep.count.hex"})) $readmemh({case_dir, "/steep.count.hex"}, count);
+      $display("run steep_slope: the model has %0d output pixels with num >= den > 0", count[0]);
+      check(count[0] !== '1 && count[0] > 0, "the steep case has no pixel with num >= den > 0");
+      $display("run steep_slope: SLOPE_R %08h SLOPE_G %08h SLOPE_B %08h", frames[steep].slope_r, frames[steep].slope_g,
+               frames[steep].slope_b);
+      prime_core();
+      play('{steep, steep + 1});
+      wait_idle("after the steep case");
+      apb_expect(ADDR_ERROR, 0);
+      step_done("num >= den gives HI below 1023");
+    endtask
+
+    // Run error_fill
+
+    task fill_frame(int f, int lp, fault_t fault, int fault_row, int fault_column, logic [31:0] error_bit,
+                    string what);
+      int rows = fault_row - V + 1;
+      int filled_before = monitor.filled_beats;
+      int entry = monitor.expect_frame({frames[f].name, " ", what}, frames[f].width, frames[f].height, lp,
+                                       frames[f].expected_base, -1, rows);
+      send_frame(f, lp, slot_after(40), entry, fault, fault_row, fault_column);
+      wait_idle(what);
+      check(monitor.rows_out(entry) == rows, $sformatf("%s: %0d output lines, expected %0d", what,
+                                                        monitor.rows_out(entry), rows));
+      $display("run error_fill: %s: %0d output lines, %0d beats of the last one filled with 0", what,
+               monitor.rows_out(entry), monitor.filled_beats - filled_before);
+      check(monitor.filled_beats > filled_before, {what, ": no beat of the output line in progress left after the fill point"});
+      monitor.close_frame(entry);
+      clear_errors(error_bit, 32'h7, {" after the ", what});
+      play('{f}, lp, 0, 40, 0);
+    endtask
+
+    task run_error_fill();
+      int wide;
+      int f;
+      int lp;
+      start_run("error_fill", 150000);
+      wide = load_case("wide");
+      if (wide < 0) return;
+      f = wide + 1;
+      lp = line_period_of(f, 0);
+      monitor.fill_delay = ERROR_FILL_DELAY;
+      $display("run error_fill: beats leaving %0d or more cycles after the offending beat must be 0", ERROR_FILL_DELAY);
+      prime_core();
+      play('{f}, lp);
+      step_done("clean frame");
+
+      fill_frame(f, lp, SHORT_LINE, 5, 599, LINE_LENGTH, "short line, tlast on beat 600");
+      step_done("short line, then a clean frame");
+
+      fill_frame(f, lp, LONG_LINE, 4, 0, LINE_LENGTH, "long line, no tlast on beat 1280");
+      step_done("long line, then a clean frame");
+
+      fill_frame(f, lp, SOF_IN_LINE, 6, 700, SOF_IN_FRAME, "start of frame on beat 701");
+      step_done("start of frame inside a line, then a clean frame");
+    endtask
+
+    // Run the tests of a comma-separated list one after the other, to stay within the bench's count of runs
+    task run_list(string names);
+      int start = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          run(names.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endtask
+
     task run(string name);
       stream_idle();
       case (name)
@@ -1499,6 +1848,10 @@ module ditso_rgbir_tb;
         "errors":       run_errors();
         "core_reset":   run_core_reset();
         "apb_reset":    run_apb_reset();
+        "cfg_first_load":    run_cfg_first_load();
+        "apb_reset_pending": run_apb_reset_pending();
+        "steep_slope":       run_steep_slope();
+        "error_fill":        run_error_fill();
         default:        fail($sformatf("unknown test '%s'", name));
       endcase
       wait_cycles(20);
@@ -1513,7 +1866,7 @@ module ditso_rgbir_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     runner = new;
-    runner.run(test_name);
+    runner.run_list(test_name);
     finish_bench();
   end
 
