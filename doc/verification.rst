@@ -54,7 +54,10 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
      - DR-5, DR-11
    * - ``core_reset``
      - ``rst_n`` alone inside an output line, after one commit and with a second pending, reads during the reset, and
-       an APB read and a start of frame in the first cycle after release
+       an APB read and a start of frame in the first cycle after release. Then, twice, ``rst_n`` asserted one ``clk``
+       cycle after a start of frame that loads a pending commit and before the next ``pclk`` edge, with STATUS read
+       back to back at alternate ``pclk`` phases. UPDATE_PENDING must read 1 until the first frame at the bound, and
+       that frame must run on the held configuration
      - DR-1, DR-12
    * - ``apb_reset``
      - ``presetn`` alone with a pending commit, which is cancelled, ``apb_pready`` during it, the core keeping its
@@ -83,8 +86,8 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
 Results
 -------
 
-The figures below come from ``signoff run signoff/ditso_rgbir.toml --only bench,coverage,mutants`` on the RTL of
-commit b8713e7.
+The figures below come from ``signoff run signoff/ditso_rgbir.toml --only design,bench,coverage,mutants --out
+build/signoff_func`` on the RTL of commit 92a19ec.
 
 .. list-table::
    :header-rows: 1
@@ -92,25 +95,45 @@ commit b8713e7.
    * - Check
      - Result
    * - Bench
-     - 9 runs pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall cycles
+     - 12 runs pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall cycles
    * - Line coverage
-     - 100% (820 of 820)
+     - 100% (826 of 826)
    * - Branch coverage
-     - 99.4% (321 of 323); the missed ones are in the divider and the reset synchronizer's test-mode bypass
+     - 99.4% (324 of 326); the missed ones are in the divider and the reset synchronizer's test-mode bypass
    * - Mutants over all modules
-     - 29 of 30 caught
+     - 29 of 30 caught (96.7%)
    * - Mutants in control logic
-     - 18 of 20 caught, one more proved equivalent
+     - 17 of 20 caught (85%), one more proved equivalent
 
-Three mutants survive. No behaviour at the ports that the specification states tells them apart from the design,
+Mutant 109 (the core's update acknowledge without a reset) is caught by ``core_reset``. It keeps the acknowledge
+up until the first ``clk`` edge inside the reset, so a ``pclk`` edge in that gap passes it to the APB side, which
+drops the request for one cycle and raises it again. UPDATE_PENDING then reads 0 once, where the design keeps it at 1
+because no ``pclk`` edge saw the acknowledge before the reset cleared it.
+
+Four mutants survive. No behaviour at the ports that the specification states tells them apart from the design,
 so no test can catch them:
 
-* The core's error toggles without a reset. The APB side ignores toggle edges while STATUS.CORE_CONFIGURED reads 0,
-  which covers every cycle in which such a toggle differs.
-* The frame control's line-length check with its BIST condition stuck true in Idle. The runs tried bad line lengths
-  in every state and around ``bist_en`` rising, with no difference at the ports.
-* The line-period timer's qualifiers stuck true. The timer acts only in Active and Tail, where the line period is
-  already known.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+   * - 17 (all)
+     - the core's error toggles without a reset
+     - The APB side ignores toggle edges while STATUS.CORE_CONFIGURED reads 0, which covers every cycle in which such
+       a toggle differs.
+   * - 103 (control)
+     - the frame control's line-length check with its BIST condition stuck true in Idle
+     - The runs tried bad line lengths in every state and around ``bist_en`` rising, with no difference at the ports.
+   * - 106 (control)
+     - the ``pclk`` synchronizer of ``rst_n`` bypassed, so the held bus reset follows ``rst_n`` directly
+     - It changes only the release of the held bus reset while the synchronized ``presetn`` is still asserted. The
+       held bus is clocked only by an accepted commit, and no commit can be accepted while the APB side is in reset,
+       so the held bus keeps the reset values in both cases.
+   * - 108 (control)
+     - the line-period timer's qualifiers stuck true
+     - The timer acts only in Active and Tail, where the line period is already known.
 
 Limits of the directed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +150,9 @@ These weaknesses of the runs above are known and not closed:
 * In ``error_fill`` a beat "leaves" at the edge that loads the output register, one edge before a receiver takes it.
   The latency D counts to the receiver's edge.
 * A mix of CTRL fields under ``presetn`` is not covered, since A and B both have BYPASS = 0.
+* ``core_reset`` places the reset that follows a load from the known clock phases. The core loads at the second
+  ``clk`` edge after the start-of-frame beat, which the specification does not state. If that edge moved, the run
+  would still pass but no longer catch mutant 109.
 
 Own checks
 ----------

@@ -66,6 +66,10 @@ module ditso_rgbir_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  realtime pclk_rise_time = 0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
   // Design
 
   logic        rst_n = 1'b0;
@@ -1350,6 +1354,90 @@ module ditso_rgbir_tb;
       #1ns;
     endtask
 
+    // Go to the falling edge before a start-of-frame slot whose next pclk rising edge comes 1.5 ns or more after the
+    // clk edge that follows the slot, and before the one after that. The core loads at the edge that follows the
+    // slot, because the input stage registers the beat.
+    task wait_load_slot(output int slot);
+      realtime edge_time;
+      realtime pclk_next;
+      forever begin
+        @(negedge clk);
+        edge_time = $realtime + clk_half_period;
+        pclk_next = pclk_rise_time + PCLK_PERIOD;
+        while (pclk_next <= edge_time) pclk_next += PCLK_PERIOD;
+        if (pclk_next > edge_time + 2 * clk_half_period + 1.5ns && pclk_next < edge_time + 4 * clk_half_period - 0.5ns)
+          break;
+      end
+      slot = cycle + 1;
+    endtask
+
+    // Load the committed configuration with a lone start of frame and assert rst_n 1 ns after the next clk edge,
+    // before any pclk edge can have sampled the acknowledge. The request must stay up through the reset, and the
+    // first frame at the bound after the release must run on the held configuration. The STATUS reads are
+    // decided every second pclk cycle, so phase selects which cycles they sample.
+    task reset_after_load(int loaded, int held, int phase);
+      int lp = line_period_of(held, 0);
+      int slot;
+      int sof;
+      int entry;
+      int reads = 0;
+      int dropped = 0;
+      bit sent = 0;
+      realtime released;
+
+      write_config(held);
+      commit_config();
+      wait_load_slot(slot);
+      s_axis_tvalid = 1;
+      s_axis_tdata = 12'h5A5;
+      s_axis_tuser = 1;
+      s_axis_tlast = 0;
+      sof_sent++;
+      @(negedge clk);
+      stream_idle();
+      #2ns;
+      rst_n = 0;
+      @(negedge rst_n_pin);
+      $display("run core_reset: start of frame at cycle %0d, rst_n asserted in cycle %0d, read phase %0d", slot, cycle,
+               phase);
+
+      // read STATUS back to back until the start of frame after the release
+      fork
+        begin
+          logic [31:0] status;
+          @(posedge pclk);
+          repeat (phase) @(negedge pclk);
+          while (!sent) begin
+            apb_read(ADDR_STATUS, status, 0, 1);
+            reads++;
+            if (!status[0]) dropped++;
+          end
+        end
+        begin
+          repeat (6) @(posedge pclk);
+          @(posedge clk);
+          #1ns;
+          rst_n = 1;
+          @(posedge rst_n_pin);
+          released = $realtime;
+          wait_first_load_bound(released, sof);
+          entry = expect_good(held, lp);
+          sent = 1;
+          $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[held].name, sof);
+          send_frame(held, lp, sof, entry);
+        end
+      join
+      check(dropped == 0, $sformatf("UPDATE_PENDING read 0 in %0d of %0d STATUS reads after the core reset",
+                                    dropped, reads));
+      wait_until_done(entry);
+      wait_idle("after the reset that followed a load");
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the reset that followed a load");
+      apb_expect(ADDR_ERROR, 0, '1, " after the reset that followed a load");
+      apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the reset that followed a load");
+      step_done($sformatf("reset one cycle after loading %s over %s, %0d STATUS reads at phase %0d, next frame on it",
+                          frames[held].name, frames[loaded].name, reads, phase));
+    endtask
+
     task run_core_reset();
       int small_case;
       int bypass;
@@ -1439,6 +1527,10 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_FRAME_COUNT, accepted ? 2 : 1);
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the second reset");
       step_done("reset with a second commit pending, next frame on it");
+
+      // reset the core just after it loads a commit, at both read phases
+      reset_after_load(bypass, small_case, 0);
+      reset_after_load(small_case, bypass, 1);
     endtask
 
     // Run apb_reset
