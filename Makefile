@@ -2,15 +2,20 @@
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts grt route \
+.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route \
   finish gds extract final-timing check-floorplan clock-report region-report layout-picture check-slices times clean-flow
 
-synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts grt route finish gds \
+synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route finish gds \
   extract final-timing check-floorplan clock-report region-report layout-picture check-slices times:
 	@$(FLOW) $@
 
 clean-flow:
 	@$(FLOW) clean
+
+# Hand-off views for chip integration
+.PHONY: views
+views:
+	@$(FLOW) views
 
 # Integration checks, as CI runs them
 .PHONY: ci check-floorplan-bad trial signoff
@@ -37,6 +42,12 @@ signoff:
 	@$(FLOW) check-floorplan
 	@$(FLOW) check-slices
 	@$(FLOW) clock-report
+
+# Supply feed points for the IR drop, from the grid stage's database (the output is committed)
+.PHONY: power-sources
+power-sources:
+	@$(FLOW) grid
+	openroad -python -exit scripts/power_sources.py build/flow/ditso_rgbir/grid.odb signoff/ditso_rgbir.power.toml
 
 # Trial synthesis by unit at both heights
 trial:

@@ -84,9 +84,51 @@ their master, not by instance name.
      - 2 x 214 = 428
 
 About 210 nets leave a channel: two captured words of 64 bits, the shared write data and address, and the controls.
-The 428 tracks leave room for them. Each channel opens to the right into the spine. A soft placement blockage covers
-the channel except its two outer rows on each side, where the capture registers are placed, and a hard blockage
-covers each gap between the backs of two pairs.
+The 428 tracks leave room for them. Each channel opens to the right into the spine, and a hard blockage covers each
+gap between the backs of two pairs.
+
+Fences
+------
+
+An SRAM leaves no vertical track on Metal2 to Metal4, so a wire between a pin channel and any place other than the
+spine must run out of the channel's mouth and round the column. The global placer does not know this. Left alone, it
+put the row rotation of the line buffers under the column, between the channels that feed it and the window unit,
+and repair then dropped buffers in the channels and on the SRAMs on nets that crossed the column (run record Clock
+tree and routing, section Detailed route). Three measures keep wires from crossing the column:
+
+* Global placement runs with hard blockages over the three channels and over the strip under the column. The line
+  buffers then settle in the spine beside the mouths, and the strip is left to the wires that run to the output pins
+  on the left edge and the APB pins on the bottom edge. The placement regions of OpenROAD were tried for this and
+  made the global placer diverge, because it counted the SRAMs as fixed area inside every region.
+* Before repair, every net that reaches cells of a channel and cells anywhere else gets a buffer of its own at that
+  channel's mouth, unless its driver sits in the channel.
+* For legalization each channel is an exclusive fence for its own cells. ``fence_new_cells`` runs before each
+  legalization. It puts a new cell into the fence of its loads when they all lie in one, keeps a repeater on a wire
+  that leaves its channel, and moves every other new cell that lies in the column to the spine beside it.
+  ``fence_intruders`` then counts the cells that lie in a fence they do not belong to. The spine is not fenced: as an
+  inclusive region the legalizer emptied it of every other cell, by up to 870 um.
+
+The ``fences`` stage writes the plan to ``fences.tsv``: the boxes and the members of each fence. The spine's members
+are worked out so that a cell that serves both a channel and the rest of the line buffers stays out of the channel,
+and their area is reported.
+
+.. list-table:: Fences
+   :header-rows: 1
+
+   * - Fence
+     - Area
+     - Members
+   * - ``fence_channel_0`` to ``fence_channel_2``
+     - the rows of a pin channel, from the core's left edge to the column's right edge
+     - the capture registers, the SRAM ties and every cell whose loads are only the pair's SRAMs or those cells
+   * - spine (reported, not fenced)
+     - the spine beside the column and left of the window array, and the spine above the window array up to 40 um
+       left of the inner corner, clear of the pixel input pins
+     - every other line-buffer register and every cell whose loads are only those
+
+A cell belongs to a fence when every load that it drives, through any depth of logic, belongs to that fence.
+Synthesis flattens the logic, so only registers keep their unit's name, and the membership of the gates follows
+from the registers that they feed. A sliced register that lies outside a fence joins none.
 
 Bit-sliced registers
 --------------------
@@ -186,6 +228,12 @@ will join them from above, so the block draws nothing on TopMetal2. Signals rout
 
 The grid stage fails when any supply pin has no net or ``check_power_grid`` finds a shape that the grid does not
 reach. The report stage repeats the check on the placed cells.
+
+The static IR drop is judged with the chip's supply where it will come from. The chip's TopMetal2 straps are taken
+as horizontal lines, one of each net every 151.2 um (VDD from y = 37.8 um, VSS half a pitch above), and a feed point
+is put wherever one of them crosses a TopMetal1 strap of the same net. ``make power-sources`` writes these points
+(220 for VDD and 210 for VSS) from the grid stage's database into ``signoff/ditso_rgbir.power.toml``, which the
+sign-off configuration includes. The pitch is an assumption of this block, to be confirmed against the chip's grid.
 
 Clocks
 ------
@@ -460,7 +508,7 @@ command line (for example ``make place THREADS=8``). The thread count is pinned 
      - Python on OpenDB: die and core polygons, rows, tracks, notch blockage
      - ``floorplan.odb``
    * - ``macros``
-     - Python on OpenDB: SRAM column, row cutting, channel blockages
+     - Python on OpenDB: SRAM column, row cutting, back-gap blockages
      - ``macros.odb``
    * - ``pins``
      - Python on OpenDB
@@ -471,6 +519,9 @@ command line (for example ``make place THREADS=8``). The thread count is pinned 
    * - ``slices``
      - Python on OpenDB
      - ``slices.odb``, ``slices.tsv``
+   * - ``fences``
+     - Python on OpenDB: members and boxes of the fences
+     - ``fences.tsv``
    * - ``global_place``
      - OpenROAD, timing and routability driven
      - ``global_place.odb``
@@ -497,7 +548,7 @@ The scan data pins are left open until the chains are stitched, and ``check_setu
 The flow counts them and accepts only those.
 
 ``scripts/check_floorplan.py`` holds the placed database to this floorplan. It checks the outline, the utilization at
-placement entry (within 2 points of 53%), the notch and channel blockages, the pin sides and the ``m_axis`` order,
+placement entry (within 2 points of 53%), the notch blockage and the channel fences, the pin sides and the ``m_axis`` order,
 the SRAM column and orientations, the routing layers, the supply pins and the unused TopMetal2, the scan flip-flops,
 the chains once they exist, and the sliced registers against ``slices.tsv``. It prints each check, ends with a count
 of passes and failures, and exits non-zero on any failure::
@@ -510,6 +561,66 @@ A DEF written from the database can stand in for it. The check reads the databas
 
 To check the constraints on the placed database, run
 ``signoff run signoff/ditso_rgbir.toml --early build/flow/ditso_rgbir/placed.odb``.
+
+Hand-off views
+--------------
+
+The block is handed to chip integration as the views below, written from the final database by ``make views`` into
+``build/flow/ditso_rgbir/views``. The target first brings ``gds`` and ``extract`` up to date. The stage fails when a
+view is missing or empty, and it prints the size of each view.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``ditso_rgbir.lef``
+     - Abstract with the signal pins, VDD and VSS on TopMetal1, and obstructions on Metal1 to TopMetal1
+     - ``write_abstract_lef``, bloat factor ``VIEWS_LEF_BLOAT``
+   * - ``ditso_rgbir.v``
+     - Final netlist without supply pins
+     - ``write_verilog``
+   * - ``ditso_rgbir_pg.v``
+     - Final netlist with VDD and VSS on every cell
+     - ``write_verilog -include_pwr_gnd``
+   * - ``ditso_rgbir_slow.lib``
+     - Timing model at 1.08 V and 125 C, slow extraction
+     - ``write_timing_model``
+   * - ``ditso_rgbir_typ.lib``
+     - Timing model at 1.20 V and 25 C, nominal extraction
+     - ``write_timing_model``
+   * - ``ditso_rgbir_fast.lib``
+     - Timing model at 1.32 V and -40 C (SRAMs at -55 C), fast extraction
+     - ``write_timing_model``
+   * - ``ditso_rgbir_slow.spef``, ``ditso_rgbir_fast.spef``
+     - Extraction scaled by 1.12 and 0.88
+     - copies from ``extract``
+   * - ``ditso_rgbir_typ.spef``
+     - Nominal extraction
+     - the slow file with its capacitance unit set back to 1 PF
+   * - ``ditso_rgbir.sdc``
+     - Constraints of the block
+     - copy of ``constraints/ditso_rgbir.sdc``
+   * - ``ditso_rgbir.gds``
+     - Final layout
+     - copy of ``final.gds``
+
+Each timing model is written in its own OpenROAD session that holds the libraries of that corner alone. With
+several corners loaded, the fast model would take the clock-to-output of the slow corner and hide hold misses at the
+top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` is replaced by
+an empty command while the SDC is read, because ``write_timing_model`` adds the delay of the clock port's driving
+cell to every arc. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree
+path. Their clock-to-output delays and input constraints include that insertion, so an input setup is usually
+negative.
+
+The copied SDC selects its mode from ``SIGNOFF_MODE`` (``func`` unless you set it, or ``shift``). It takes the port
+budgets against the mean clock arrival at the block's registers, so it applies to the netlist with its SPEF and not
+to the timing models.
+
+The stage also checks the abstract and the models against the netlist. The LEF must have a pin for every port of
+``ditso_rgbir.v``, VDD and VSS as power and ground pins on ``VIEWS_SUPPLY_LAYER``, and obstructions on every layer
+of ``VIEWS_OBS_LAYERS``. Each model must read back into OpenSTA and have the same pins as the netlist.
 
 Results
 -------

@@ -25,9 +25,10 @@ PIN_SETTINGS := SRAM_MASTER PIN_LAYER_H PIN_LAYER_V PIN_PITCH_TRACKS PIN_LENGTH
 GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET SRAM_STRAP_WIDTH \
   SRAM_STRAP_SPACING SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
 SLICE_SETTINGS := SRAM_MASTER SRAM_HALO
+FENCE_SETTINGS := SRAM_MASTER SRAM_HALO SPINE_FENCE_MARGIN SPINE_FENCE_LIFT FENCE_MAX_FILL
 STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE
-GPL_SETTINGS := $(TIMING_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
+GPL_SETTINGS := $(TIMING_SETTINGS) FENCE_FILE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
 RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
   SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS
 DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
@@ -35,8 +36,9 @@ REPORT_SETTINGS := $(TIMING_SETTINGS) REPORT_PATHS
 CORNER_SETTINGS := $(TIMING_SETTINGS) CELL_LIB SRAM_LIB CELL_LIB_FAST SRAM_LIB_FAST
 CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_TAP_DELAY SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH \
-  CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT
+  CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT MODE_PORTS
 GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_NETS GRT_ALLOW_CONGESTION \
+  GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
   ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
@@ -45,7 +47,7 @@ GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_
 MODES := func shift
 CORNERS := slow fast
 
-.PHONY: synth scan outline floorplan macros pins grid slices global_place stitch resize place report cts \
+.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts \
   grt route finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
   times clean
 
@@ -89,9 +91,13 @@ slices: grid
 	@$(STAGE) slices --out $(B)/slices.odb --in flow/slices.py $(B)/grid.odb --settings $(SLICE_SETTINGS) -- \
 	  $(OPENROAD_PYTHON) flow/slices.py $(B)/grid.odb $(B)/slices.odb $(SLICE_FILE)
 
-global_place: slices
+fences: slices
+	@$(STAGE) fences --out $(FENCE_FILE) --in flow/fences.py $(B)/slices.odb --settings $(FENCE_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/fences.py $(B)/slices.odb $(FENCE_FILE)
+
+global_place: fences
 	@$(STAGE) global_place --out $(B)/global_place.odb --in flow/global_place.tcl flow/open.tcl flow/timing.tcl \
-	  $(SDC_FILE) $(B)/slices.odb $(SCAN_STITCH_TCL) --settings $(GPL_SETTINGS) -- \
+	  $(SDC_FILE) $(B)/slices.odb $(FENCE_FILE) $(SCAN_STITCH_TCL) --settings $(GPL_SETTINGS) -- \
 	  env INPUT_DB=$(B)/slices.odb OUTPUT_DB=$(B)/global_place.odb $(OPENROAD) flow/global_place.tcl
 
 stitch: global_place
@@ -104,7 +110,7 @@ resize: stitch
 	  env INPUT_DB=$(B)/stitched.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
 
 place: resize
-	@$(STAGE) detail_place --out $(B)/placed.odb --in flow/detail_place.tcl flow/open.tcl $(B)/resized.odb \
+	@$(STAGE) detail_place --out $(B)/placed.odb --in flow/detail_place.tcl flow/open.tcl flow/fences.tcl $(B)/resized.odb \
 	  --settings $(DPL_SETTINGS) -- \
 	  env INPUT_DB=$(B)/resized.odb OUTPUT_DB=$(B)/placed.odb $(OPENROAD) flow/detail_place.tcl
 	@$(MAKE) --no-print-directory -f flow/Makefile report
@@ -117,13 +123,13 @@ report:
 
 # Clock tree, SRAM clocks, repair at both corners
 cts: place
-	@$(STAGE) cts --out $(B)/cts.odb --in flow/cts.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/placed.odb \
+	@$(STAGE) cts --out $(B)/cts.odb --in flow/cts.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl $(SDC_FILE) $(B)/placed.odb \
 	  --settings $(CTS_SETTINGS) -- \
 	  env INPUT_DB=$(B)/placed.odb OUTPUT_DB=$(B)/cts.odb $(OPENROAD) flow/cts.tcl
 
 # Global routing and antenna repair
 grt: cts
-	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl $(SDC_FILE) \
 	  $(B)/cts.odb --settings $(GRT_SETTINGS) -- \
 	  env INPUT_DB=$(B)/cts.odb OUTPUT_DB=$(B)/grt.odb $(OPENROAD_LIVE) flow/global_route.tcl
 
@@ -155,6 +161,15 @@ final-timing: extract
 	    env INPUT_DB=$(B)/final.odb SDC_MODE=$$mode CORNER=$$corner $(OPENROAD) flow/final_timing.tcl || exit 1; \
 	done; done
 	@grep -h "^func\|^shift" $(B)/reports/final_*_*.txt
+
+# Hand-off views for chip integration, one session for each timing corner
+VIEWS_SETTINGS := THREADS DESIGN SDC_FILE CELL_LIB SRAM_LIB CELL_LIB_TYP SRAM_LIB_TYP CELL_LIB_FAST SRAM_LIB_FAST \
+  VIEWS_DIR VIEWS_LEF_BLOAT VIEWS_OBS_LAYERS VIEWS_SUPPLY_LAYER
+.PHONY: views
+views: gds extract
+	@$(STAGE) views --out $(VIEWS_DIR)/manifest.txt --in flow/views.py flow/views.tcl flow/timing.tcl $(SDC_FILE) \
+	  $(B)/final.odb $(B)/final.gds $(B)/final_slow.spef $(B)/final_fast.spef --settings $(VIEWS_SETTINGS) -- \
+	  env INPUT_DB=$(B)/final.odb INPUT_GDS=$(B)/final.gds $(PYTHON) flow/views.py
 
 # Reports on the built databases
 clock-report:

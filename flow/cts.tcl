@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/timing.tcl
+source flow/fences.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -27,6 +28,38 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Split the tree nets that drive more than eight pins
+# The tree builder keeps the fanout limit at the leaves only, and the first level below a clock gate came out
+# with 16 loads. The loads are cut by position into groups of at most eight, each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    insert_buffer -load_pins [lmap load $group {sta::find_pin [lindex $load 2]}] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_net_$split
+    set first [lindex $group 0 2]
+    set slash [string last / $first]
+    set iterm [[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
+    [$iterm getNet] setSigType CLOCK
+    incr split
+  }
+}
+puts "clock tree: $split buffers added where a tree net drove more than $::env(CTS_CLUSTER_SIZE) pins"
 estimate_parasitics -placement
 
 # Hang each SRAM pair on a buffer of its own in the pair's channel
@@ -153,17 +186,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, setup and hold at both corners
+# The mode inputs are freed from case analysis for the slew repair, as in the resize stage, so that the scan enable
+# tree is repaired too.
+unset_case_analysis [get_ports $::env(MODE_PORTS)]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
+source flow/timing.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Legalize the new cells
+fence_new_cells
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
+fence_intruders
 global_connect
 
 # Report the result

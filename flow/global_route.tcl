@@ -3,6 +3,7 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/fences.tcl
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
@@ -21,9 +22,28 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/congestion.rpt \
   -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -verbose {*}$options
 
+# Repair on the global-route estimate and reroute the changed nets
+# Setup reads worse on the routed estimate than after the tree, and better again once extracted, so the repair
+# here aims at a small margin only.
+if {$::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
+  unset_case_analysis [get_ports $::env(MODE_PORTS)]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(MAX_WIRE_LENGTH)
+  source flow/timing.tcl
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN)
+  fence_new_cells
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+}
+
 # Repair antennas with diodes and reroute the changed nets
-# With overflow left over the SRAMs, the reroute after the repair (11,000 nets, jumpers or not) ran for over
-# 15 minutes, so ANTENNA_ITERATIONS = 0 skips it and the routed check reports the antennas.
 if {$::env(ANTENNA_ITERATIONS) > 0} {
   repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)

@@ -81,7 +81,8 @@ for inst in srams:
 # Cut the rows under the SRAMs and their halo
 design.evalTclString("cut_rows -halo_width_x %g -halo_width_y %g" % (halo / dbu, halo / dbu))
 
-# Block the back gaps and the middle of each channel
+# Block the back gaps
+# The channels get fences of their own in the fences stage, which keep every cell that does not serve the pair out.
 rows = sorted((row.getBBox() for row in block.getRows()), key=lambda box: box.yMin())
 right = core.xMin() + width
 for upper, lower in zip(srams[0::2], srams[1::2]):
@@ -89,10 +90,7 @@ for upper, lower in zip(srams[0::2], srams[1::2]):
     inside = sorted({box.yMin() for box in rows if box.yMin() >= low and box.yMax() <= high and box.xMin() < right})
     if len(inside) < 5:
         sys.exit("channel between %s and %s has only %d rows" % (upper.getName(), lower.getName(), len(inside)))
-    blockage = odb.dbBlockage_create(block, core.xMin(), inside[2], right, inside[-2])
-    blockage.setSoft()
-    print("channel %.2f to %.2f um: %d rows, soft blockage over rows 3 to %d"
-          % (low / dbu, high / dbu, len(inside), len(inside) - 2))
+    print("channel %.2f to %.2f um: %d rows" % (low / dbu, high / dbu, len(inside)))
 for above, below in zip(srams[1::2], srams[2::2]):
     odb.dbBlockage_create(block, core.xMin(), below.getBBox().yMax(), right, above.getBBox().yMin())
 

@@ -22,8 +22,9 @@ foreach port $::env(MODE_PORTS) {
 }
 
 # Feed each pin channel from its mouth
-# A net that reaches SRAM pins in several channels would otherwise be buffered and routed straight across the
-# SRAMs, which block Metal1 to Metal4, so each channel gets a buffer of its own beside the spine.
+# A net that reaches cells of several channels, or of a channel and elsewhere, would otherwise be buffered and routed
+# straight across the SRAMs, which block Metal1 to Metal4. Each channel gets a buffer of its own beside the spine for
+# such a net, unless the driver already sits in that channel.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
@@ -35,31 +36,51 @@ set column_right 0
 foreach inst $srams {
   set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
 }
-set loads [dict create]
+set channel_of [dict create]
 foreach inst $srams index [lsearch -all $srams *] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
-    dict lappend loads $net [list [expr {$index / 2}] "[$inst getName]/[[$iterm getMTerm] getName]"]
+  dict set channel_of [$inst getName] [expr {$index / 2}]
+}
+foreach group [$block getGroups] {
+  if {[regexp {^fence_channel_(\d+)$} [$group getName] -> index]} {
+    foreach inst [$group getInsts] {
+      dict set channel_of [$inst getName] $index
+    }
   }
 }
 set fed 0
-dict for {net pins} $loads {
-  set channels [lsort -unique [lmap pin $pins {lindex $pin 0}]]
-  if {[llength $channels] < 2} continue
-  foreach channel $channels {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set loads [dict create]
+  set outside 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    set channel [expr {[dict exists $channel_of $name] ? [dict get $channel_of $name] : ""}]
+    if {[$iterm isOutputSignal]} {
+      set driver $channel
+    } elseif {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} {
+        set clocked 1
+      } elseif {$channel eq ""} {
+        set outside 1
+      } else {
+        dict lappend loads $channel "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    set outside 1
+  }
+  if {$clocked || [dict size $loads] == 0 || ([dict size $loads] == 1 && !$outside)} continue
+  dict for {channel pins} $loads {
+    if {$channel eq $driver} continue
     set upper [lindex $srams [expr {2 * $channel}]]
     set lower [lindex $srams [expr {2 * $channel + 1}]]
     set x [expr {$column_right / double($dbu) + $::env(SPINE_OFFSET)}]
     set y [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2.0 / $dbu}]
-    set channel_pins {}
-    foreach pin $pins {
-      if {[lindex $pin 0] == $channel} {
-        lappend channel_pins [sta::find_pin [lindex $pin 1]]
-      }
-    }
-    insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -load_pins $channel_pins -location [list $x $y] \
-      -buffer_name channel_buffer_$fed -net_name channel_net_$fed
+    insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -load_pins [lmap pin $pins {sta::find_pin $pin}] \
+      -location [list $x $y] -buffer_name channel_buffer_$fed -net_name channel_net_$fed
     incr fed
   }
 }

@@ -88,6 +88,14 @@ export SRAM_STRAP_OFFSET ?= 4.0
 # Slice placement
 export SLICE_FILE ?= $(BUILD_DIR)/slices.tsv
 
+# Fences
+# Each pin channel is a fence for the cells that serve only its pair, and the upper spine a fence for the rest of
+# the line buffers, this far (um) left of the inner corner and above it
+export SPINE_FENCE_MARGIN ?= 40
+export SPINE_FENCE_LIFT ?= 20
+export FENCE_MAX_FILL ?= 0.6
+export FENCE_FILE ?= $(BUILD_DIR)/fences.tsv
+
 # Global placement
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN ?= 1
@@ -141,9 +149,12 @@ export GRT_ITERATIONS ?= 15
 export GRT_CRITICAL_NETS ?= 0
 # Global routing stops on any overflow unless this is 1, which leaves the overflow to the detailed router
 export GRT_ALLOW_CONGESTION ?= 1
+# Repair on the global-route estimate, with the slew, capacitance and hold margins of the earlier stages
+export GRT_REPAIR ?= 1
+export GRT_SETUP_MARGIN ?= 0.0
 export ANTENNA_DIODE ?= sg13g2_antennanp
-export ANTENNA_ITERATIONS ?= 0
-export ANTENNA_MARGIN ?= 10
+export ANTENNA_ITERATIONS ?= 2
+export ANTENNA_MARGIN ?= 20
 
 # Detailed routing
 export ROUTE_THREADS ?= 8
@@ -163,3 +174,13 @@ export RCX_SCALES ?= slow 1.12 fast 0.88
 export KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 export KLAYOUT_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 export GDS_PYTHON ?= $(PYTHON_EXE)
+
+# Hand-off views
+export VIEWS_DIR ?= $(BUILD_DIR)/views
+export CELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYP := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The abstract obstructs the bloated shapes of each layer, the tool's default. Whole occupied layers would also
+# close TopMetal2 over the block, because the notch is obstructed on every layer.
+export VIEWS_LEF_BLOAT ?= 10
+export VIEWS_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+export VIEWS_SUPPLY_LAYER ?= TopMetal1

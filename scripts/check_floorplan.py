@@ -182,15 +182,16 @@ def main():
            "; ".join(problems) or "column of %d, %.2f um tall, facing pairs with %.0f um channels"
            % (len(srams), column, um(channel)))
 
-    soft = [item.getBBox() for item in blockages if item.isSoft()]
+    fences = [region for region in block.getRegions() if region.getName().startswith("fence_channel_")
+              and region.getRegionType() == "EXCLUSIVE"]
     missing = 0
     for upper, lower in zip(srams[0::2], srams[1::2]):
         low, high = lower.getBBox().yMax(), upper.getBBox().yMin()
         if not any(box.yMin() >= low and box.yMax() <= high and box.xMin() <= core.xMin()
-                   and box.xMax() >= upper.getBBox().xMax() for box in soft):
+                   and box.xMax() >= upper.getBBox().xMax() for region in fences for box in region.getBoundaries()):
             missing += 1
-    report(srams and not missing, "channel blockages",
-           "%d of %d channels with a soft blockage" % (len(srams) // 2 - missing, len(srams) // 2))
+    report(srams and not missing, "channel fences",
+           "%d of %d channels with an exclusive fence" % (len(srams) // 2 - missing, len(srams) // 2))
 
     # Pins
     terms = {plain(term.getName()): term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}

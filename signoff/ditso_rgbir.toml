@@ -1,4 +1,4 @@
-include = "signoff/ditso_rgbir.limits.toml"
+include = ["signoff/ditso_rgbir.limits.toml", "signoff/ditso_rgbir.power.toml"]
 design = "design.json"
 
 [files]

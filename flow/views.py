@@ -1,0 +1,157 @@
+# Hand-off views
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
+CORNERS = ["slow", "typ", "fast"]
+
+
+def fail(message):
+    print("views: FAILED, %s" % message, flush=True)
+    sys.exit(1)
+
+
+def run_session(view):
+    print("views: session %s" % view, flush=True)
+    status = subprocess.run(OPENROAD + ["flow/views.tcl"], env=dict(os.environ, VIEW=view)).returncode
+    if status:
+        fail("session %s exited with %d" % (view, status))
+
+
+def netlist_ports(path):
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;", line)
+            if not match:
+                continue
+            direction, left, right, name = match.groups()
+            if left is None:
+                ports[name] = direction
+                continue
+            for bit in range(min(int(left), int(right)), max(int(left), int(right)) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
+    return ports
+
+
+def lef_contents(path):
+    pins = {}
+    obstructions = set()
+    section = pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = {"use": "SIGNAL", "layers": set()}
+                section = "pin"
+            elif words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "USE" and section == "pin":
+                pins[pin]["use"] = words[1]
+            elif words[0] == "LAYER" and section == "pin":
+                pins[pin]["layers"].add(words[1])
+            elif words[0] == "LAYER" and section == "obs":
+                obstructions.add(words[1])
+            elif words == ["END", pin] or (words == ["END"] and section == "obs"):
+                section = None
+    return pins, obstructions
+
+
+def main():
+    design = os.environ["DESIGN"]
+    build = os.environ["BUILD_DIR"]
+    views = os.environ["VIEWS_DIR"]
+    base = os.path.join(views, design)
+    names = [design + suffix for suffix in [".lef", ".v", "_pg.v"]]
+    names += ["%s_%s.lib" % (design, corner) for corner in CORNERS]
+    names += ["%s_%s.spef" % (design, corner) for corner in CORNERS]
+    names += [design + ".sdc", design + ".gds"]
+
+    # Clear the old views
+    os.makedirs(views, exist_ok=True)
+    for name in names + ["manifest.txt"]:
+        path = os.path.join(views, name)
+        if os.path.exists(path):
+            os.remove(path)
+
+    # Copy the layout, constraints and parasitics
+    shutil.copyfile(os.environ["INPUT_GDS"], base + ".gds")
+    shutil.copyfile(os.environ["SDC_FILE"], base + ".sdc")
+    for corner in ["slow", "fast"]:
+        shutil.copyfile(os.path.join(build, "final_%s.spef" % corner), "%s_%s.spef" % (base, corner))
+    print("views: layout, constraints and parasitics copied", flush=True)
+
+    # Derive the nominal parasitics for the typical corner
+    # The extraction scales the slow and fast corners through the capacitance unit alone, so a unit of 1 PF in the
+    # slow file restores the nominal extraction.
+    with open(base + "_slow.spef") as handle:
+        text = handle.read()
+    text, count = re.subn(r"^\*C_UNIT \S+ PF$", "*C_UNIT 1 PF", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        fail("no *C_UNIT line in %s_slow.spef" % base)
+    with open(base + "_typ.spef", "w") as handle:
+        handle.write(text)
+    del text
+    print("views: nominal parasitics written for the typical corner", flush=True)
+
+    # Write the abstract, the netlists and one timing model for each corner
+    run_session("abstract")
+    for corner in CORNERS:
+        run_session(corner)
+    run_session("readback")
+
+    # Check that every view was written
+    sizes = {}
+    for name in names:
+        path = os.path.join(views, name)
+        sizes[name] = os.path.getsize(path) if os.path.exists(path) else 0
+    empty = [name for name in names if not sizes[name]]
+    if empty:
+        fail("missing or empty: %s" % " ".join(empty))
+
+    # Check the abstract against the netlists
+    ports = netlist_ports(base + ".v")
+    supplies = set(netlist_ports(base + "_pg.v")) - set(ports)
+    if not ports or not supplies:
+        fail("no ports or no supply ports in the netlists")
+    pins, obstructions = lef_contents(base + ".lef")
+    missing = sorted((set(ports) | supplies) - set(pins))
+    extra = sorted(set(pins) - set(ports) - supplies)
+    if missing or extra:
+        fail("LEF pins differ from the netlist, missing %s, extra %s" % (missing[:10], extra[:10]))
+    supply_layer = os.environ["VIEWS_SUPPLY_LAYER"]
+    for supply in sorted(supplies):
+        if pins[supply]["use"] not in ("POWER", "GROUND") or supply_layer not in pins[supply]["layers"]:
+            fail("supply pin %s is not a %s power or ground pin in the LEF" % (supply, supply_layer))
+    wanted = os.environ["VIEWS_OBS_LAYERS"].split()
+    unobstructed = [layer for layer in wanted if layer not in obstructions]
+    if unobstructed:
+        fail("LEF has no obstruction on %s" % " ".join(unobstructed))
+    print("views: LEF has %d signal pins, supplies %s on %s, obstructions on %s"
+          % (len(ports), " ".join(sorted(supplies)), supply_layer, " ".join(sorted(obstructions))), flush=True)
+
+    # Check the model pins against the netlist
+    for corner in CORNERS:
+        with open("%s_%s.lib" % (base, corner)) as handle:
+            model = set(re.findall(r'^\s*pin\("([^"]+)"\)', handle.read(), flags=re.MULTILINE))
+        if model != set(ports) | supplies:
+            fail("%s_%s.lib pins differ from the netlist, missing %s, extra %s"
+                 % (design, corner, sorted(set(ports) - model)[:10], sorted(model - set(ports) - supplies)[:10]))
+
+    # Report the sizes
+    with open(os.path.join(views, "manifest.txt"), "w") as handle:
+        for name in names:
+            handle.write("%s\t%d\n" % (name, sizes[name]))
+            print("STAGE views: %-28s %12d bytes" % (name, sizes[name]), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
