@@ -106,7 +106,9 @@ tree and routing, section Detailed route). Three measures keep wires from crossi
   legalization. It puts a new cell into the fence of its loads when they all lie in one, keeps a repeater on a wire
   that leaves its channel, and moves every other new cell that lies in the column to the spine beside it.
   ``fence_intruders`` then counts the cells that lie in a fence they do not belong to. The spine is not fenced: as an
-  inclusive region the legalizer emptied it of every other cell, by up to 870 um.
+  inclusive region the legalizer emptied it of every other cell, by up to 870 um. The global route stage drops the
+  fences after routing, because repair and antenna repair legalize their cells inside the command, and a diode in a
+  channel found no legal site outside the fences.
 
 The ``fences`` stage writes the plan to ``fences.tsv``: the boxes and the members of each fence. The spine's members
 are worked out so that a cell that serves both a channel and the rest of the line buffers stays out of the channel,

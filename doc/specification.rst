@@ -10,6 +10,28 @@ This document is the specification. The ports, registers and the outcome of coll
 the DITSO-RGBIR interface description. The Python reference model in model/ follows the arithmetic of
 this document bit for bit, and the testbench compares every output beat with it.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 74be810 with ``REG_H`` = 5. Later commits change no file in ``rtl/``, and a change after
+this point is made as an ECO on the frozen design. The outline is fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die bounding box W x H
+     - 2005.44 x 1542.66 um
+   * - Notch (upper-right corner, left to the D-PHY receiver)
+     - x >= 1203.36 um and y >= 847.14 um
+   * - Core inset from the die on every side
+     - 13.44 um
+   * - Die area (the L)
+     - 2,535,849 um2
+   * - Core area (the L)
+     - 2,441,199 um2
+
 Sizing parameter
 ----------------
 

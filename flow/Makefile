@@ -41,6 +41,8 @@ GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_N
   GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
   ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
+ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_RULES RCX_SCALES MODE_PORTS SLEW_MARGIN \
+  CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS
@@ -48,7 +50,7 @@ MODES := func shift
 CORNERS := slow fast
 
 .PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts \
-  grt route finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
+  grt route eco finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
   times clean
 
 # Synthesis
@@ -138,11 +140,18 @@ route: grt
 	  --settings $(DRT_SETTINGS) -- \
 	  env INPUT_DB=$(B)/grt.odb OUTPUT_DB=$(B)/routed.odb $(OPENROAD_LIVE) flow/detail_route.tcl
 
+# Repair on the extracted routed wires, and route the touched nets again
+eco: route
+	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/corners.tcl flow/timing.tcl flow/parasitics.tcl $(SDC_FILE) \
+	  $(B)/routed.odb \
+	  --settings $(ECO_SETTINGS) -- \
+	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
+
 # Fill, final database and DEF
-finish: route
-	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/routed.odb \
+finish: eco
+	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/eco.odb \
 	  --settings $(FINISH_SETTINGS) -- \
-	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
+	  env INPUT_DB=$(B)/eco.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds --out $(B)/final.gds --in flow/gds.py $(B)/final.def --settings $(GDS_SETTINGS) -- \
@@ -150,7 +159,7 @@ gds: finish
 
 # Routed timing, one session for each mode and corner
 extract: finish
-	@$(STAGE) extract --out $(B)/final_fast.spef --in flow/extract.tcl $(B)/final.odb --settings $(EXTRACT_SETTINGS) -- \
+	@$(STAGE) extract --out $(B)/final_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/final.odb --settings $(EXTRACT_SETTINGS) -- \
 	  env INPUT_DB=$(B)/final.odb $(OPENROAD) flow/extract.tcl
 
 final-timing: extract

@@ -22,6 +22,18 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/congestion.rpt \
   -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -verbose {*}$options
 
+# Drop the channel fences
+# Repair and antenna repair legalize their cells inside the command, where a buffer on an SRAM or a diode in a
+# channel found no legal site outside the fences (DPL-0036).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[string match fence_* [$group getName]]} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Repair on the global-route estimate and reroute the changed nets
 # Setup reads worse on the routed estimate than after the tree, and better again once extracted, so the repair
 # here aims at a small margin only.

@@ -143,14 +143,18 @@ export HOLD_MARGIN ?= 0.05
 # Global routing and antennas
 # Capacity taken off each layer, chosen from the congestion map at the channel mouths
 export GRT_ADJUSTMENTS ?= Metal2:0.3 Metal3:0.3 Metal4:0.1 Metal5:0.1
-export GRT_ITERATIONS ?= 15
+# The fenced placement left one overflowing edge at a channel mouth after 15 congestion iterations and none after 18
+export GRT_ITERATIONS ?= 50
 # Timing-driven weighting of critical nets times every congestion iteration at both corners, which made a
 # single iteration take minutes
 export GRT_CRITICAL_NETS ?= 0
 # Global routing stops on any overflow unless this is 1, which leaves the overflow to the detailed router
 export GRT_ALLOW_CONGESTION ?= 1
-# Repair on the global-route estimate, with the slew, capacitance and hold margins of the earlier stages
-export GRT_REPAIR ?= 1
+# Repair on the global-route estimate, with the slew, capacitance and hold margins of the earlier stages. It is off:
+# the estimate after routing the fenced placement was +0.46 ns of setup and -0.00 ns of hold slack, and the repair
+# legalized the whole design after each of its steps, five times in eleven minutes before it was stopped. What is
+# left is repaired on the routed database instead.
+export GRT_REPAIR ?= 0
 export GRT_SETUP_MARGIN ?= 0.0
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_ITERATIONS ?= 2
@@ -158,9 +162,14 @@ export ANTENNA_MARGIN ?= 20
 
 # Detailed routing
 export ROUTE_THREADS ?= 8
-# A run to 64 iterations still had 693 markers after ten, at 3 to 15 minutes an iteration, every one on Metal4
-# over the SRAM column where global routing had sent nets across the SRAMs, so the router stops after ten
-export DRT_END_ITERATION ?= 10
+# The router stops early once no marker is left. The first routed run, which started from 2,823 overflowing edges
+# over the SRAM column, still had 693 markers after ten passes at 3 to 15 minutes a pass.
+export DRT_END_ITERATION ?= 20
+
+# Repair on the routed database
+# Hold is repaired with a small margin, because the hold repair after the tree reads placement estimates
+export ECO_SETUP_MARGIN ?= 0.02
+export ECO_HOLD_MARGIN ?= 0.03
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

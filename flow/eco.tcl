@@ -1,0 +1,71 @@
+# Timing repair on the routed database
+
+source flow/corners.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set ::clock_tree_built 1
+source flow/timing.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# Extract the routed wires for the two corners, as the extract stage does
+source flow/parasitics.tcl
+dict for {corner path} [extract_corners eco] {
+  read_spef -corner $corner $path
+}
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before.txt
+
+# Note every cell, its master and its place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, setup and hold on the extracted wires
+# The mode inputs are freed from case analysis for the slew repair, as in the earlier stages.
+global_route -start_incremental -allow_congestion
+unset_case_analysis [get_ports $::env(MODE_PORTS)]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
+source flow/timing.tcl
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+
+# Take the wires off every net whose cells changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: [dict size $changed] nets touched by the repair, $unwired of them unwired"
+global_route -end_incremental -allow_congestion
+global_connect
+
+# Route the touched nets again
+if {[dict size $changed] > 0} {
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/antenna_eco.rpt
+puts "STAGE eco: done"
+write_db $::env(OUTPUT_DB)
