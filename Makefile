@@ -36,12 +36,16 @@ check-floorplan-bad:
 signoff:
 	@$(FLOW) gds
 	@$(FLOW) final-timing
-	signoff run signoff/ditso_rgbir.toml
-	python3 scripts/reset_xsim.py
-	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final
-	@$(FLOW) check-floorplan
-	@$(FLOW) check-slices
-	@$(FLOW) clock-report
+	@failed=""; \
+	signoff run signoff/ditso_rgbir.toml || failed="$$failed signoff"; \
+	python3 scripts/reset_xsim.py || failed="$$failed reset_xsim"; \
+	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final \
+	  || failed="$$failed scan_shift"; \
+	$(FLOW) check-floorplan || failed="$$failed check-floorplan"; \
+	$(FLOW) check-slices || failed="$$failed check-slices"; \
+	$(FLOW) clock-report || failed="$$failed clock-report"; \
+	$(FLOW) views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"
 
 # Supply feed points for the IR drop, from the grid stage's database (the output is committed)
 .PHONY: power-sources

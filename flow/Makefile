@@ -41,8 +41,9 @@ GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_N
   GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
   ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
-ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_RULES RCX_SCALES MODE_PORTS SLEW_MARGIN \
-  CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT
+ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_SCALES MODE_PORTS SLEW_MARGIN \
+  CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT ECO_ANTENNA_ROUNDS \
+  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS
@@ -142,8 +143,10 @@ route: grt
 
 # Repair on the extracted routed wires, and route the touched nets again
 eco: route
-	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/corners.tcl flow/timing.tcl flow/parasitics.tcl $(SDC_FILE) \
-	  $(B)/routed.odb \
+	@$(STAGE) routed_extract --out $(B)/routed_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/routed.odb \
+	  --settings $(EXTRACT_SETTINGS) -- env INPUT_DB=$(B)/routed.odb SPEF_PREFIX=routed $(OPENROAD) flow/extract.tcl
+	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt \
 	  --settings $(ECO_SETTINGS) -- \
 	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
 
@@ -160,7 +163,7 @@ gds: finish
 # Routed timing, one session for each mode and corner
 extract: finish
 	@$(STAGE) extract --out $(B)/final_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/final.odb --settings $(EXTRACT_SETTINGS) -- \
-	  env INPUT_DB=$(B)/final.odb $(OPENROAD) flow/extract.tcl
+	  env INPUT_DB=$(B)/final.odb SPEF_PREFIX=final $(OPENROAD) flow/extract.tcl
 
 final-timing: extract
 	@for mode in $(MODES); do for corner in $(CORNERS); do \

@@ -170,6 +170,11 @@ export DRT_END_ITERATION ?= 20
 # Hold is repaired with a small margin, because the hold repair after the tree reads placement estimates
 export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.03
+# Rounds of diodes and rerouting after the repair, since the routed nets broke the antenna rule on 37 nets that were
+# clean on the global route
+export ECO_ANTENNA_ROUNDS ?= 3
+# Metal4 routing blockage along each SRAM's pin edge, inside the halo (um)
+export SRAM_EDGE_STRIP ?= 1.0
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
