@@ -533,6 +533,24 @@ command line (for example ``make place THREADS=8``). The thread count is pinned 
    * - ``place``
      - OpenROAD detailed placement, then the report
      - ``placed.odb``, ``reports/``
+   * - ``cts``
+     - OpenROAD: tree, split of wide tree nets, SRAM clocks, repair at slow and fast
+     - ``cts.odb``
+   * - ``grt``
+     - OpenROAD: global route, antenna repair
+     - ``grt.odb``
+   * - ``route``
+     - OpenROAD detailed route, 8 threads
+     - ``routed.odb``, ``reports/route_drc.rpt``
+   * - ``eco``
+     - OpenROAD: extraction, repair on the extracted wires, reroute, diodes
+     - ``eco.odb``
+   * - ``finish``, ``gds``
+     - OpenROAD fill, KLayout stream-out
+     - ``final.odb``, ``final.def``, ``final.gds``
+   * - ``extract``, ``final-timing``
+     - OpenRCX, OpenSTA in one session for each mode and corner
+     - ``final_slow.spef``, ``final_fast.spef``, ``reports/final_*.txt``
 
 ``scan_replace`` runs before the power grid, because it crashes on IHP once the grid exists. The chains are stitched
 by location after global placement. The global placement stage sources the script named by ``SCAN_STITCH_TCL``, so
@@ -563,6 +581,23 @@ A DEF written from the database can stand in for it. The check reads the databas
 
 To check the constraints on the placed database, run
 ``signoff run signoff/ditso_rgbir.toml --early build/flow/ditso_rgbir/placed.odb``.
+
+Routing and repair
+------------------
+
+Global routing uses Metal2 to Metal5 with 0.3 of Metal2 and Metal3 and 0.1 of Metal4 and Metal5 held back, and up to
+50 congestion iterations. Two rounds of antenna repair follow. Repair on the global-route estimate is off
+(``GRT_REPAIR``), because it legalized the whole design after each of its steps. Detailed routing runs up to 20
+passes on 8 threads.
+
+The ``eco`` stage repairs the routed design on its extracted wires. Extraction runs in a session of its own first,
+because it drops the router's patches from the database and the router then stops on the odd wires it finds. The
+repair session adds a Metal4 routing blockage, 1 um deep, along each SRAM's pin edge: the SRAMs' Metal4 supply pins
+run to their edges, and a signal wire that the router ended on Metal4 there, to reach Metal5 over the SRAM, broke
+the spacing to them after every pass. The signal pins of the SRAM are on Metal2, so no pin access is lost. It then
+repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 ns) at both corners, takes the
+wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
+three rounds.
 
 Hand-off views
 --------------
@@ -627,7 +662,7 @@ of ``VIEWS_OBS_LAYERS``. Each model must read back into OpenSTA and have the sam
 Results
 -------
 
-The figures below are from the flow on the RTL at the time of writing, with 4 threads. At placement entry the netlist
+The figures below are those of run P2, before the fences. The table of runs in ``runs/`` gives the later ones. At placement entry the netlist
 held 36,498 cells with 731,927 um2, which is 52.9% of the core's L.
 
 .. list-table:: Netlist

@@ -88,5 +88,55 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 693 after 10 passes
      - -
      - Clock tree and routing
+   * - P4
+     - f37ff50
+     - detailed placement, fenced
+     - -0.043 ns
+     - -0.043 ns
+     - -
+     - -
+     - -
+     - 788,037 um2
+     - Second pass: fenced placement and routing
+   * - C2
+     - f37ff50
+     - clock tree, repair at slow and fast
+     - -0.03 ns
+     - -0.03 ns
+     - +0.04 ns
+     - -
+     - -
+     - not recorded
+     - Second pass: fenced placement and routing
+   * - G2
+     - d7f9b84
+     - global route and antenna repair
+     - +0.46 ns (estimate)
+     - 0.00 ns
+     - -0.09 ns
+     - 0
+     - -
+     - not recorded
+     - Second pass: fenced placement and routing
+   * - R2
+     - fb78600
+     - detailed route, repair on the routed wires, fill, GDS, extraction
+     - -0.168 ns (flow's extraction)
+     - -1.166 ns
+     - +0.030 ns
+     - -
+     - 0 after the repair
+     - -
+     - Second pass: fenced placement and routing
+   * - S1
+     - fb78600
+     - full sign-off run on R2, both modes, three corners
+     - passes
+     - -
+     - passes
+     - -
+     - 0 (routing check)
+     - -
+     - Second pass: fenced placement and routing
 
-The layout picture (layout.png) is of P3, drawn by scripts/layout_picture.py.
+The layout picture (layout.png) is of the routed design of R2, drawn by scripts/layout_picture.py from its GDS.

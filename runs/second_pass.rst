@@ -107,3 +107,115 @@ Global route
 Antenna repair took 117 violations to 4 in two iterations. The repair on the global route (``GRT_REPAIR``) legalized
 the whole design after each of its steps and was stopped after eleven minutes. It is off, and the hold slack of
 -0.09 ns is left to the repair on the routed database.
+
+Detailed route (R2)
+-------------------
+
+Detailed routing started from zero overflow and took 34 minutes on 8 threads (R1: 87 minutes for ten passes).
+
+.. code-block:: text
+
+   markers after each pass: 21504, 8714, 7803, 271, 2, 2, ... 2 (20 passes)
+   violation type: Metal Spacing
+     srcs: net:VSS net:u_linebuf.g_buffer\[2\].capture\[27\]
+     bbox = (338.7800, 1072.8250) - (338.9800, 1072.8800) on Layer Metal4
+
+The two markers that stayed lie at the pin edge of an SRAM: the router ended a capture register's output on Metal4
+at the edge, to climb to Metal5 over the SRAM, next to one of the SRAM's Metal4 supply pins, which run to the edge.
+Rerouting the net alone moved the marker by 5 um to the next supply pin. A Metal4 routing blockage, 1 um deep,
+along every SRAM pin edge removed both after four passes, and the repair stage now adds it (the implementation
+guide, section Routing and repair).
+
+Repair on the routed wires (R2)
+-------------------------------
+
+The flow's own extraction read -0.83 ns of setup and -0.04 ns of hold slack on the routed database. The ``eco``
+stage then repaired 15 slew, 23 capacitance and 1 fanout misses (17 buffers, 12 cells resized), 152 setup endpoints
+(34 cells resized) and 34 hold endpoints (29 buffers), rerouted 458 nets and added diodes in three rounds:
+
+.. code-block:: text
+
+   markers after the reroute: 2373, 486, 439, 59, 14, 12, 12, 10, 0
+   antenna nets: 43 -> 75 diodes -> 3 -> 4 diodes -> 2 -> 17 diodes -> 2
+   func   slow  setup  -0.168 ns  tns   -1.166 ns  hold   0.134 ns
+   func   fast  setup   2.501 ns  tns    0.000 ns  hold   0.030 ns
+   shift  slow  setup  21.304 ns  tns    0.000 ns  hold   0.134 ns
+   shift  fast  setup  22.879 ns  tns    0.000 ns  hold   0.030 ns
+
+The timing lines are the flow's, on its own extraction of the final database. Sign-off's extraction of the same
+database reads +0.051 ns of setup slack at slow (below), so the flow's extraction is about 0.22 ns more pessimistic
+on the worst path. The cause of the difference has not been looked into. The two antenna nets that the flow's
+check keeps reporting are long wires into a channel (``channel_net_1515404`` and ``net13762``); sign-off's antenna
+check passes them.
+
+A second round of the repair, run by hand on the result with a setup margin of 0.2 ns, upsized a fixed register of
+the divider's slices onto its neighbour and stopped in legalization (DPL-0033). Its slew and capacitance repair had
+found the same misses that sign-off reports below. That round is not part of the flow.
+
+Sign-off (S1)
+-------------
+
+``signoff run signoff/ditso_rgbir.toml --record`` on R2, both modes, at the slow, typical and fast corners, took 50
+minutes, most of it in DRC. Its verdict was SIGNOFF FAIL: electrical and drc failed, and rtl failed only because the
+pending list still held a row for the merged slope count, under which nothing failed any more. That row is gone and
+the two open checks stand in the pending list, so the same run now ends SIGNOFF OPEN. The figures below are from its
+reports and ``runs/signoff.csv``, which it wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, coverage, mutants, gatesim
+     - pass; gatesim 24 of 24 on the synthesized and the final netlist
+   * - equiv, rtl, structure, crossings, size
+     - pass (rtl failed only because the pending row of the merged slope count no longer had anything under it)
+   * - slack
+     - pass; worst setup +0.051 ns (``func``, slow), worst hold +0.053 ns (fast)
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass
+   * - electrical
+     - fail: 13 capture-register outputs over 300 fF (worst 358.8 fF) and 2 SRAM inputs over their 0.595 ns slew
+       limit (worst ``A_ADDR[1]`` of ``g_buffer[3]``, 1.069 ns), at slow and typical in both modes
+   * - placement, macros, grid, routing, antenna
+     - pass; no router marker, open or short
+   * - power, ir
+     - pass; static drop 0.41% on VDD and 0.25% on VSS at the modelled TopMetal2 feed points
+   * - lvs
+     - pass
+   * - drc
+     - fail: rule NW.b1 at two places, the top row of the first channel (406.0, 1409.4) and the bottom row of the
+       second (406.1, 983.8); the front-end, back-end and extra rules found nothing else. Density was not checked
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=8.7571e+05 wire_length_um=2.9384e+06 power_mw=107.08 period_ns=6.734
+   setup_slack_ns=0.050836 hold_slack_ns=0.05284 timed_endpoints=44991
+   SIGNOFF FAIL ditso_rgbir (not signed off): 26 passed; failed: rtl, drc, electrical
+
+The capacitance misses come from the first repair's reroute and diodes on the long channel wires, which it did not
+check again. The DRC markers are of rule NW.b1, 1.8 um of PWell between NWells of different nets: where a row turns
+its NWell side to an SRAM across the 2 um halo, the row's NWell comes within 1.6 um of the SRAM's. The deck's own
+report holds 259 more markers of the rule along the bottom edge of the lowest SRAM and one beside the fifth, which
+the sign-off command does not count; the same fix covers them. The
+remedy is a floorplan change, either a halo of at least 4 um on those edges or one more row cut there, and needs
+the back end to run again. Both stand in signoff/pending.
+
+Own checks on S1
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on the final database of R2
+   * - ``scripts/scan_shift.py``
+     - 9 passed, 0 failed: a pattern shifted through all eight chains (1,005 and 6 x 1,006 on ``clk``, 247 on ``pclk``) arrived
+       after exactly the chain length, with no flip-flop out of order
+   * - ``scripts/reset_xsim.py``
+     - 3 passed, 0 failed (each reset alone after both, and power-up)
+   * - ``scripts/check_slices.py``
+     - 3,006 passed, 16 failed: every register is on its scripted site in its orientation, but 16 that the repairs
+       resized (10 capture registers, 5 of the divider and 1 of the sliding sums) are no longer marked fixed
+   * - ``scripts/clock_report.tcl``
+     - on the clock-tree database of C2 (table above); not run on the routed database

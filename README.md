@@ -6,39 +6,47 @@ crosstalk from the colour samples with a slope fitted over a 5 x 5 window, and r
 one Bayer pixel and its IR estimate per cycle at 148.5 MHz, with an APB4 register file on a 50 MHz clock and a BIST
 port to its six 256x64 SRAM line buffers. It is hardened flat in IHP SG13G2 on an L-shaped outline, as `ditso_rgbir`.
 
-![Placed design](runs/layout.png)
+![Routed design](runs/layout.png)
 
-The picture shows the placed design of run P3: the six SRAMs in the upper-left corner, the window and regression
-arrays at the inner corner of the L, and the notch left for the D-PHY receiver.
+The picture shows the routed design of run R2, drawn from its GDS: the six SRAMs in the upper-left corner with their
+pin channels, the window and regression arrays at the inner corner of the L, the divider's slices below the column,
+and the notch left for the D-PHY receiver. The strip under the column holds no logic, only the wires to the output
+pins on the left edge and the APB pins on the bottom edge.
 
 ## Targets and results
 
-Figures from the runs in the table of runs (`runs/`), on the commits they name. Sign-off (`signoff run` in full) has not been
-run yet, so no figure below is signed off.
+Figures from the runs in the table of runs (`runs/`), on the commits they name. The sign-off figures are from run
+S1, the full `signoff run` on the routed design of R2. Its verdict is not SIGNOFF PASS: two checks fail and stand
+in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact Bayer and IR against the model | 9 of 9 testbench runs pass | signoff bench, b8713e7 |
-| Throughput | one pixel per cycle, no stall | 0 stall cycles in every run | signoff bench, b8713e7 |
-| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles | signoff bench, b8713e7 |
-| Latency | 3 line times + 56 = 5,006 cycles | 4,983 cycles (D = 33) | signoff bench, b8713e7 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage, b8713e7 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, b8713e7 |
-| Gate-level simulation | testbench passes on the netlists | 9 runs pass on the synthesized and the clock-tree netlist | signoff gatesim, C1 |
-| Size | about 31,000 cells, ceiling 62,000 | 35,250 logic cells, 7,287 flip-flops | P3 |
-| Core clock at slow, 5% OCV, 200 ps | 148.5 MHz, setup slack >= 0 | -0.102 ns placed, -0.03 ns after the tree, -2.99 ns routed | P3, C1, R1 |
-| Hold at fast | slack >= 0 | +0.01 ns after the tree, -0.02 ns at global route | C1, G1 |
+| Function | bit-exact Bayer and IR against the model | 12 of 12 testbench runs pass | S1 (bench) |
+| Throughput | one pixel per cycle, no stall | 0 stall cycles in every run | S1 (bench) |
+| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles | S1 (bench) |
+| Latency | 3 line times + 56 = 5,006 cycles | 4,983 cycles (D = 33) | S1 (bench) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | S1 (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | S1 (mutants) |
+| Gate-level simulation | testbench passes on the netlists | 24 of 24 on the synthesized and the final netlist | S1 (gatesim) |
+| Equivalence and RTL | final netlist equal to synthesis and RTL | pass | S1 (equiv, rtl) |
+| Crossings | every crossing has its scheme | pass | S1 (crossings) |
+| Size | about 31,000 cells, ceiling 62,000 | 35,143 logic cells, 7,288 flip-flops | P4 |
+| Core clock at slow, 5% OCV, 200 ps | 148.5 MHz, setup slack >= 0 | +0.051 ns | S1 (slack) |
+| Hold at fast | slack >= 0 | +0.053 ns | S1 (slack) |
+| Clocks | built tree, clock-pin slew, port registers near the mean | pass; clk skew 0.483 ns after the tree | S1 (clocks), C2 |
+| SRAM clock advance | 0.79 to 1.25 ns at slow | 1.024 ns mean, 0.788 ns for the upper pair | C2 |
+| Slew, capacitance, fanout | Liberty's limits | 13 capacitance and 2 slew misses | S1 (electrical) |
 | Outline | L, bounding box 1.3:1, notch 40% x 45% | 2005.44 x 1542.66 um, notch 40.0% x 45.1% | frozen outline |
-| Utilization | 53% at the start | 52.9% entering placement, 55.3% placed | P3 |
-| Pin edges and output order | as the specification places them | all pass | check_floorplan, P3 |
-| Layers | Metal1 to Metal5 for signals, TopMetal1 grid, no TopMetal2 | all pass | check_floorplan, P3 |
-| SRAM clock advance | 0.79 to 1.25 ns at slow | 0.850 ns | C1 |
-| Scan | full scan, 8 chains, no chain mixing clocks | 7 x 1,006 on clk, 245 on pclk, shift simulation passes | scan_shift, P3 |
-| Routing | no overflow, no DRC marker | 2,823 overflow, 693 router markers, 194 antenna nets | G1, R1 |
-| Static IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not run | |
-| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | not built | |
+| Utilization | 53% at the start | 52.9% entering placement, 55.2% placed | P4 |
+| Pin edges and output order | as the specification places them | all pass | check_floorplan, P4 |
+| Layers | Metal1 to Metal5 for signals, TopMetal1 grid, no TopMetal2 | pass | S1 (routing, grid) |
+| Scan | full scan, 8 chains, no chain mixing clocks | 1,005 and 6 x 1,006 on clk, 247 on pclk; shift simulation passes on the final netlist | scan_shift on R2 |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 router markers, no open or short | G2, S1 (routing) |
+| Antennas | no violation | pass | S1 (antenna) |
+| Static IR drop | 3% per rail | 0.41% on VDD, 0.25% on VSS | S1 (ir) |
+| DRC and LVS | clean | LVS passes; DRC fails on 2 markers of rule NW.b1 | S1 (drc, lvs) |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN with the pending list: electrical and DRC | S1 |
+| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | `make views`, tested on an earlier routed database | |
 
 ## Repository
 
@@ -69,20 +77,25 @@ make ci
 `make ci` (which `.ci/run` calls) runs the model's self-check, the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed
 placement, the floorplan check, `signoff run --early` on the placed database and the scan-shift simulation, and ends
-with `N passed, M failed`. It took 13 minutes on 8 threads in a clean clone.
+with `N passed, M failed`. It took 11 minutes on 8 threads in a clean clone with an empty HOME.
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff` and the project's own checks.
 
 ## Status
 
-The specification, model, RTL, testbench and the flow through detailed placement are complete, and CI holds them
-at every landing. REG_H is 5, chosen by the trial synthesis. The placed design is legal on the designed floorplan, and
-its slow-corner worst slack with scan flip-flops and clock gates is -0.102 ns, within the 5% target of -0.34 ns.
+The RTL is frozen at commit 74be810, and with it the outline: a die bounding box of 2005.44 x 1542.66 um with the
+notch at x >= 1203.36 um and y >= 847.14 um, a core inset of 13.44 um and 2,535,849 um2 of die area. Later changes go
+in as ECOs on the frozen design.
 
-The back end is in its first pass and is open: the first routed database and GDS exist, but nets that cross the SRAM
-column leave 693 router markers and -2.99 ns of setup slack, and no hand-off view or sign-off run exists yet. The open
-items stand in `signoff/pending`, and the run record Clock tree and routing gives their cause and the next fix. The RTL is not frozen
-yet, and neither is the outline in `flow/ditso_rgbir.outline.json`, although it has been sized at 53%.
+The design has been through the whole back end and a full sign-off run (S1). Function, logic, timing in both modes at
+every corner, clocks, placement, routing, antennas, the power grid, static IR drop and LVS pass. Two checks are
+open and stand in `signoff/pending`: 13 capacitance and 2 slew misses that the repair on the routed wires left on the
+long channel wires, and DRC rule NW.b1 where a row turns its NWell to an SRAM across the 2 um halo. The second needs a
+floorplan change and another pass through the back end. The run record Second pass: fenced placement and routing
+gives the causes and the fixes.
 
-`make signoff` is written but has not yet run to completion, because routing has not.
+`make signoff` rebuilds everything from a clean checkout, runs `signoff` and the project's own checks and builds the
+hand-off views. The own checks are the scan-shift simulation, the four-state reset simulation, the floorplan check
+(utilization, pin sides and order, macro orientation), the slice check and the clock report with the SRAM clock
+offset.
