@@ -46,7 +46,7 @@ in `signoff/pending`.
 | Static IR drop | 3% per rail | 0.41% on VDD, 0.25% on VSS | S1 (ir) |
 | DRC and LVS | clean | LVS passes; DRC fails on 2 markers of rule NW.b1 | S1 (drc, lvs) |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF OPEN with the pending list: electrical and DRC | S1 |
-| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | `make views`, tested on an earlier routed database | |
+| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | `make views` built all eleven from the final database (LEF, two netlists, Liberty and SPEF at slow, typical and fast, SDC, GDS); the models were not compared with flat timing | R2 |
 
 ## Repository
 
