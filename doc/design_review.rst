@@ -118,7 +118,10 @@ flow run that covers each finding.
        A start of frame in between loaded reset values or a mix, and the core kept that configuration.
      - ``presetn`` alone clears the request but keeps the held bus. The held bus is reset by the OR of the synchronized
        ``presetn`` and a new synchronizer of ``rst_n`` in the ``pclk`` domain, so only while both resets are asserted.
-       The core then loads either the complete pending configuration or none.
+       The core then loads either the complete pending configuration or none. One narrow case is left: if
+       ``presetn`` asserts at the very ``pclk`` edge at which the new synchronizer releases after a core reset,
+       the OR of the two synchronized resets can pulse low and reset part of the held bus, which the core would
+       then load. No run covers it, since RTL simulation cannot show it.
      - ``apb_reset_pending``
    * - DR-16
      - medium
