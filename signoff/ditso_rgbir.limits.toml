@@ -73,3 +73,8 @@ max = 5006
 [[goal]]
 figure = "bench_max_stall_cycles"
 max = 0
+
+# outline frozen with the RTL: the L-shaped die's bounding box of 2005.44 x 1542.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 3093713
