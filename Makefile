@@ -2,11 +2,11 @@
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco \
-  finish gds extract final-timing check-floorplan clock-report region-report layout-picture check-slices times clean-flow
+.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical \
+  finish gds extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times clean-flow
 
-synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco finish gds \
-  extract final-timing check-floorplan clock-report region-report layout-picture check-slices times:
+synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical finish gds \
+  extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times:
 	@$(FLOW) $@
 
 clean-flow:

@@ -77,15 +77,50 @@ their master, not by instance name.
    * - Spine width, from the column to the inner corner
      - 392.00 um
    * - Halo around each SRAM (rows cut)
-     - 2 um
+     - 2.5 um
    * - Rows in a channel
-     - 22
+     - 21 in the upper two, 22 in the lowest
    * - Horizontal tracks across a channel (Metal3 and Metal5, 0.42 um)
      - 2 x 214 = 428
 
 About 210 nets leave a channel: two captured words of 64 bits, the shared write data and address, and the controls.
 The 428 tracks leave room for them. Each channel opens to the right into the spine, and a hard blockage covers each
 gap between the backs of two pairs.
+
+The halo is set by rule NW.b1 of the kit, which asks for 1.8 um of PWell between NWells of different nets. A deck that
+reads the die in parts can see an SRAM's NWell and a row's NWell as different nets, so the halo keeps that clearance
+whatever the nets. The NWell as drawn in the kit's layouts, not in the abstracts, is:
+
+.. list-table:: NWell beyond the outline
+   :header-rows: 1
+
+   * - Layout
+     - Edge
+     - NWell beyond the outline
+   * - SRAM
+     - pin edge
+     - 0.225 um
+   * - SRAM
+     - back edge and sides
+     - 0 (the NWell reaches the outline)
+   * - Row cell
+     - top edge (R0 row) or bottom edge (MX row)
+     - 0.39 um
+   * - Row cell
+     - sides
+     - 0.24 um, up to 0.30 um (``sg13g2_o21ai_1``, ``sg13g2_slgcp_1``)
+
+A row whose NWell side faces a pin edge therefore needs a halo of 1.8 + 0.225 + 0.39 = 2.415 um, one facing a back
+edge 2.19 um, and a row beside an SRAM's side 2.10 um. The halo of 2.5 um covers all three. The first layout had a
+halo of 2 um, and in it the top row of the first channel and the bottom row of the second turned their NWell to an
+SRAM's pin edge 1.57 and 1.41 um away, which sign-off's DRC reported as NW.b1 (run S1). The wider halo cuts exactly
+those two rows and one row in the back gap above the fifth SRAM, about 9,000 um2 of rows (0.5% of the row area), and
+moves the first site right of the column by one site. The channels keep their height, so every horizontal track
+across them stays.
+
+Check the halo with ``make check-nwell``, which fills a copy of the placed rows as the finish stage does, streams it
+to GDS, measures every SRAM NWell against every row NWell, and runs the kit's deck with its NWell table alone. On the
+2 um halo it reports the two rows above, and on the 2.5 um halo nothing.
 
 Fences
 ------

@@ -51,8 +51,8 @@ MODES := func shift
 CORNERS := slow fast
 
 .PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts \
-  grt route eco finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
-  times clean
+  grt route eco eco_electrical finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
+  check-nwell times clean
 
 # Synthesis
 synth:
@@ -205,6 +205,12 @@ check-slices:
 
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/placed.odb
+
+# The kit's NWell rules on a filled copy of the placement, before routing
+NWELL_DB ?= $(B)/placed.odb
+NWELL_DIR ?= $(B)/nwell
+check-nwell:
+	$(GDS_PYTHON) scripts/check_nwell.py $(NWELL_DB) $(NWELL_DIR)
 
 times:
 	@cat $(B)/times.tsv

@@ -67,7 +67,12 @@ export NOTCH_OBSTRUCTION_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 
 # Macros
 export SRAM_CHANNEL ?= 90.0
 export SRAM_BACK_GAP ?= 10.0
-export SRAM_HALO ?= 2.0
+# Keep-out round each SRAM, in which rows are cut (um). Rule NW.b1 asks 1.8 um of PWell between NWells of different
+# nets. The SRAM's NWell reaches its outline on every edge and 0.225 um beyond its pin edge, and a row's NWell reaches
+# 0.39 um beyond the row's top (R0) or bottom (MX) edge and up to 0.30 um beyond a cell's side, as the kit's layouts
+# draw them. A pin edge therefore needs 1.8 + 0.225 + 0.39 = 2.415 um, a back edge 2.19 um and a side 2.10 um; the
+# implementation guide, section SRAM column, gives the derivation.
+export SRAM_HALO ?= 2.5
 
 # Pins
 export PIN_LAYER_H ?= Metal3
