@@ -33,9 +33,17 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
-# Drivers and loads
+# Drivers and loads, as the specification derives them in its section Port loads: the receiver's wire and pin for
+# each output, counted at 0.2 fF/um of chip wire and 10 fF for the receiving cell's input
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# Pixel output: 400 um across the channel to the ISP
+set_load 0.090 [get_ports m_axis_*]
+# APB read data and response: 300 um to the chip's APB interconnect
+set_load 0.070 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# BIST read data: 200 um to the chip's BIST controller
+set_load 0.050 [get_ports bist_dout*]
+# Scan outputs: 300 um to the chip's scan multiplexer
+set_load 0.070 [get_ports scan_out*]
 set_max_fanout 8 [current_design]
 
 # On-chip variation

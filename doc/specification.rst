@@ -491,6 +491,42 @@ estimator (one column) and the regression window (two columns) and the neighbour
 D is 33 cycles, 23 below the limit of 56. The spare cycles are kept for timing repair in the RTL.
 
 
+Port loads
+----------
+
+Every input is driven as by a ``sg13g2_buf_4``, since the D-PHY receiver, the APB interconnect, the BIST controller
+and the scan multiplexer each end in such a buffer. Each output drives a chip-level wire and the input of a
+receiving cell. The wire is counted at 0.2 fF/um, a little above the 0.17 fF/um of an average routed signal wire on
+this kit, because a wire between blocks runs beside its neighbours for most of its length, and the receiving input at
+10 fF. The lengths are those of the chip's floorplan around the block.
+
+.. list-table:: Output loads
+   :header-rows: 1
+
+   * - Ports
+     - Receiver
+     - Wire
+     - Load
+   * - ``m_axis_*``
+     - the ISP, across the channel beside the block's left edge
+     - 400 um
+     - 90 fF
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - the chip's APB interconnect
+     - 300 um
+     - 70 fF
+   * - ``bist_dout``
+     - the chip's BIST controller
+     - 200 um
+     - 50 fF
+   * - ``scan_out``
+     - the chip's scan multiplexer
+     - 300 um
+     - 70 fF
+
+The constraints set these loads in both modes, and sign-off times every output into them. The port budgets do not
+change with them.
+
 Floorplan and clocking
 ----------------------
 

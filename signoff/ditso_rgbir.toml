@@ -17,11 +17,35 @@ sdc = ["constraints/ditso_rgbir.sdc"]
 name = "shift"
 sdc = ["constraints/ditso_rgbir.sdc"]
 
-# Drivers and loads that the specification states for every port
+# Drivers and loads that the specification states for every port (section Port loads)
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+load_ff = 90
+
+[[timing.port]]
+name = "apb_prdata*"
+load_ff = 70
+
+[[timing.port]]
+name = "apb_pready"
+load_ff = 70
+
+[[timing.port]]
+name = "apb_pslverr"
+load_ff = 70
+
+[[timing.port]]
+name = "bist_dout*"
+load_ff = 50
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 70
 
 # Port budgets in shift mode, where the locked budgets do not apply
 [[timing.port]]
