@@ -27,7 +27,7 @@ GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_
 SLICE_SETTINGS := SRAM_MASTER SRAM_HALO
 FENCE_SETTINGS := SRAM_MASTER SRAM_HALO SPINE_FENCE_MARGIN SPINE_FENCE_LIFT FENCE_MAX_FILL
 STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
-TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE
+TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE REPAIR_DONT_USE
 GPL_SETTINGS := $(TIMING_SETTINGS) FENCE_FILE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
 RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
   SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS
@@ -145,16 +145,23 @@ route: grt
 eco: route
 	@$(STAGE) routed_extract --out $(B)/routed_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/routed.odb \
 	  --settings $(EXTRACT_SETTINGS) -- env INPUT_DB=$(B)/routed.odb SPEF_PREFIX=routed $(OPENROAD) flow/extract.tcl
-	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
 	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt \
 	  --settings $(ECO_SETTINGS) -- \
 	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
 
 # Fill, final database and DEF
-finish: eco
-	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/eco.odb \
+# Rounds of slew, capacitance and fanout repair, each judged on a fresh extraction, until none is left
+eco_electrical: eco
+	@$(STAGE) eco_electrical --out $(B)/electrical.odb --in flow/eco_rounds.py flow/eco_electrical.tcl flow/reroute.tcl \
+	  flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
+	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS -- \
+	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb
+
+finish: eco_electrical
+	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/electrical.odb \
 	  --settings $(FINISH_SETTINGS) -- \
-	  env INPUT_DB=$(B)/eco.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
+	  env INPUT_DB=$(B)/electrical.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds --out $(B)/final.gds --in flow/gds.py $(B)/final.def --settings $(GDS_SETTINGS) -- \

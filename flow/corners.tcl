@@ -8,6 +8,9 @@ read_liberty -corner slow $::env(SRAM_LIB)
 read_liberty -corner fast $::env(CELL_LIB_FAST)
 read_liberty -corner fast $::env(SRAM_LIB_FAST)
 
+# The scripted registers keep the size that the slice stage gave them
+set_dont_use $::env(REPAIR_DONT_USE)
+
 # Wire parasitics for placement estimates
 set_wire_rc -signal -resistance [lindex $::env(WIRE_RC_SIGNAL) 0] -capacitance [lindex $::env(WIRE_RC_SIGNAL) 1]
 set_wire_rc -clock -resistance [lindex $::env(WIRE_RC_CLOCK) 0] -capacitance [lindex $::env(WIRE_RC_CLOCK) 1]

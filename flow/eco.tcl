@@ -4,6 +4,7 @@ source flow/corners.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/reroute.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -34,11 +35,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Note every cell, its master and its place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [note_cells $block]
 
 # Repair slew, setup and hold on the extracted wires
 # The mode inputs are freed from case analysis for the slew repair, as in the earlier stages.
@@ -52,59 +49,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 
-# Take the wires off every net whose cells changed or moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
+# Route again every net whose cells changed or moved, and those that the router left markers on
+set changed [changed_nets $block $before]
+dict for {name net} [marker_nets $block $reports/route_drc.rpt] {
+  dict set changed $name $net
 }
-
-# Take the wires off the nets that the router left markers on too
-set markers [open $reports/route_drc.rpt]
-while {[gets $markers line] >= 0} {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source [split [string trim $sources] " "] {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-close $markers
-set unwired 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "eco: [dict size $changed] nets touched by the repair or left with router markers, $unwired of them unwired"
-global_route -end_incremental -allow_congestion
-global_connect
-
-# Route the touched nets again
-if {[dict size $changed] > 0} {
-  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
-}
-
-# Repair the antennas that the new routes made, with diodes, and route again
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![check_antennas -report_file $reports/antenna_eco.rpt]} break
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  check_placement
-  global_connect
-  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/antenna_eco.rpt
+reroute_nets $changed $reports eco
 puts "STAGE eco: done"
 write_db $::env(OUTPUT_DB)

@@ -160,6 +160,29 @@ foreach inst [$block getInsts] {
 }
 puts "column: $pulled cells that serve a pin channel moved from under the column to its mouth"
 
+# Move the channel cells that global placement left outside their channel into it
+# Global placement keeps every cell off the channels, and the detailed placer would later carry a channel cell up to
+# 1,100 um into its fence, away from the buffers that the repair below gives it. Each one goes into its channel now,
+# at its own x where that lies under the column, or else at the mouth.
+set margin [expr {round(10.0 * $dbu)}]
+set carried 0
+foreach group [$block getGroups] {
+  if {![regexp {^fence_channel_(\d+)$} [$group getName] -> index]} continue
+  lassign [lindex $channel_ranges $index] bottom top
+  set low [expr {$bottom + $halo + $margin}]
+  set high [expr {$top - $halo - $margin}]
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$x < $column_right && $y >= $low && $y <= $high} continue
+    $inst setLocation [expr {min($x, $column_right - $margin - [$box getDX])}] [expr {min(max($y, $low), $high)}]
+    incr carried
+  }
+}
+puts "channels: $carried channel cells carried into their channel"
+
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)

@@ -109,7 +109,13 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # Resizing
 export SLEW_MARGIN ?= 10
 export CAP_MARGIN ?= 10
-export MAX_WIRE_LENGTH ?= 800
+# Longest wire without a repeater (um). The channel wires of R2 extracted at up to 0.45 fF/um, so a capture register
+# at the far end of a channel, 790 um from its mouth, drove up to 359 fF against the cells' 300 fF limit.
+export MAX_WIRE_LENGTH ?= 500
+# Cells that no repair may choose: the second size of the scan flip-flop, so that the registers that the slice stage
+# places keep their size, site and fixed status through every repair, which buffers their long wires instead. Both
+# sizes have the same 300 fF capacitance limit, so upsizing never cleared a capacitance miss.
+export REPAIR_DONT_USE ?= sg13g2_sdfrbpq_2
 export PORT_BUFFER ?= sg13g2_buf_4
 export MODE_PORTS ?= scan_en test_mode
 # Each pin channel is fed by its own buffers, which go this far (um) right of the SRAM column with the cells that
@@ -178,6 +184,8 @@ export ECO_HOLD_MARGIN ?= 0.03
 # Rounds of diodes and rerouting after the repair, since the routed nets broke the antenna rule on 37 nets that were
 # clean on the global route
 export ECO_ANTENNA_ROUNDS ?= 3
+# Rounds of slew, capacitance and fanout repair after the eco stage, each judged on a fresh extraction
+export ECO_ELECTRICAL_ROUNDS ?= 3
 # Metal4 routing blockage along each SRAM's pin edge, inside the halo (um)
 export SRAM_EDGE_STRIP ?= 1.0
 

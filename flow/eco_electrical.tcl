@@ -1,0 +1,35 @@
+# One round of slew, capacitance and fanout repair on the extracted routed wires
+# The round reads the wires that flow/extract.tcl extracted from its input in a session of its own, counts the misses
+# with the mode inputs free (so that both modes are covered), and when any is left repairs them, routes the touched
+# nets again and adds diodes where the new routes need them. flow/eco_rounds.py extracts again and repeats.
+
+source flow/corners.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set ::clock_tree_built 1
+source flow/timing.tcl
+source flow/reroute.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set tag $::env(ROUND_TAG)
+
+foreach {corner scale} $::env(RCX_SCALES) {
+  read_spef -corner $corner $::env(BUILD_DIR)/$::env(SPEF_PREFIX)_$corner.spef
+}
+unset_case_analysis [get_ports $::env(MODE_PORTS)]
+lassign [electrical_misses $block $reports/${tag}_before.txt] slew capacitance fanout
+puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout"
+if {$slew + $capacitance + $fanout == 0 || !$::env(ROUND_REPAIR)} {
+  exit
+}
+
+# Repair on the extracted wires; the scripted registers keep their size (flow/corners.tcl)
+set before [note_cells $block]
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
+source flow/timing.tcl
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+reroute_nets [changed_nets $block $before] $reports $tag
+puts "ROUND $tag: repaired and routed again"
+write_db $::env(OUTPUT_DB)
