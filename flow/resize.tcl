@@ -166,6 +166,7 @@ puts "column: $pulled cells that serve a pin channel moved from under the column
 # at its own x where that lies under the column, or else at the mouth.
 set margin [expr {round(10.0 * $dbu)}]
 set carried 0
+set carried_cells {}
 foreach group [$block getGroups] {
   if {![regexp {^fence_channel_(\d+)$} [$group getName] -> index]} continue
   lassign [lindex $channel_ranges $index] bottom top
@@ -178,10 +179,41 @@ foreach group [$block getGroups] {
     set y [$box yMin]
     if {$x < $column_right && $y >= $low && $y <= $high} continue
     $inst setLocation [expr {min($x, $column_right - $margin - [$box getDX])}] [expr {min(max($y, $low), $high)}]
+    lappend carried_cells $inst
     incr carried
   }
 }
 puts "channels: $carried channel cells carried into their channel"
+
+# Remove the placer's buffers on the carried cells' nets
+# Timing-driven global placement buffers the wires of a cell where it left it, so a buffer would stay behind, up to
+# 1,000 um from its carried driver, and the repair below buffers both wires again.
+set left_behind [dict create]
+set nets {}
+foreach inst $carried_cells {
+  foreach iterm [$inst getITerms] {
+    lappend nets [$iterm getNet]
+  }
+}
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![string match place* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[dict exists $left_behind $name]} continue
+    dict set left_behind $name 1
+    foreach other [$inst getITerms] {
+      lappend nets [$other getNet]
+    }
+  }
+}
+if {[dict size $left_behind]} {
+  remove_buffers {*}[get_cells [dict keys $left_behind]]
+}
+puts "channels: [dict size $left_behind] placer buffers removed from the carried cells' nets"
 
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
