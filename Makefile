@@ -37,12 +37,14 @@ signoff:
 	@$(FLOW) gds
 	@$(FLOW) final-timing
 	@failed=""; \
-	signoff run signoff/ditso_rgbir.toml || failed="$$failed signoff"; \
+	signoff run signoff/ditso_rgbir.toml --record || failed="$$failed signoff"; \
 	python3 scripts/reset_xsim.py || failed="$$failed reset_xsim"; \
 	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final \
 	  || failed="$$failed scan_shift"; \
 	$(FLOW) check-floorplan || failed="$$failed check-floorplan"; \
 	$(FLOW) check-slices || failed="$$failed check-slices"; \
+	$(FLOW) check-nwell NWELL_DB=build/flow/ditso_rgbir/final.gds NWELL_DIR=build/flow/ditso_rgbir/nwell_final \
+	  || failed="$$failed check-nwell"; \
 	$(FLOW) clock-report || failed="$$failed clock-report"; \
 	$(FLOW) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"
