@@ -29,6 +29,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF)} {
 puts "measuring the clock arrivals"
 set flops {}
 set srams {}
+set named {}
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     set master [[$pin instance] cell]
@@ -37,6 +38,7 @@ dict for {clock pins} [::clock_arrival::latencies] {
         dict lappend srams $clock,$corner [expr {$time * 1e9}]
       } else {
         dict lappend flops $clock,$corner [expr {$time * 1e9}]
+        dict lappend named $clock,$corner [list [expr {$time * 1e9}] [get_full_name $pin]]
       }
     }
   }
@@ -70,6 +72,19 @@ puts $report "Insertion delay is the latency from the clock port, and skew is th
 puts $report "The offset is the mean at the flip-flops less the mean at the SRAM clock pins (A_CLK, A_BIST_CLK)."
 foreach key [lsort [dict keys $srams]] {
   puts $report [format "SRAM clock pins %-10s %s" $key [lmap value [dict get $srams $key] {format %.3f $value}]]
+}
+
+# List the earliest and latest flip-flops and the spread without the tails
+puts $report ""
+foreach key [lsort [dict keys $named]] {
+  set sorted [lsort -real -index 0 [dict get $named $key]]
+  set count [llength $sorted]
+  set low [lindex $sorted [expr {int(0.05 * $count)}] 0]
+  set high [lindex $sorted [expr {int(0.95 * $count)}] 0]
+  puts $report [format "%-10s spread of the middle 90%%: %.3f ns (%.3f to %.3f)" $key [expr {$high - $low}] $low $high]
+  foreach entry [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+    puts $report [format "  %.3f %s" {*}$entry]
+  }
 }
 close $report
 puts "clock report written to $::env(REPORT)"
