@@ -66,10 +66,20 @@ proc reroute_nets {changed reports tag} {
   }
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     if {![check_antennas -report_file $reports/antenna_$tag.rpt]} break
+    # Keep the router's congestion allowance for the diodes' own global route
+    # The incremental route above can end with congestion, and repair_antennas routes the diodes without the
+    # allowance, after which the detailed router refused the guides (DRT-0352) in the first run of this stage.
+    grt::set_allow_congestion 1
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
     global_connect
-    detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt -verbose 1
+    if {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt \
+                  -verbose 1} message]} {
+      puts "$tag: detailed route stopped ($message), routing the diodes' guides again with congestion allowed"
+      global_route -start_incremental -allow_congestion
+      global_route -end_incremental -allow_congestion
+      detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt -verbose 1
+    }
   }
   check_antennas -report_file $reports/antenna_$tag.rpt
 }
