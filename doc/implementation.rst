@@ -634,6 +634,23 @@ repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 
 wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
 three rounds.
 
+A diode round can stop the detailed router with DRT-0352 (input route guides are congested). The incremental route
+of the touched nets is allowed to end with congestion, but ``repair_antennas`` routes its diodes without that
+allowance, and the router then refuses every guide. The round therefore sets the allowance first and, if the router
+still refuses, routes the guides again incrementally with congestion allowed and retries once. The retry routes far
+more than the diodes (22,528 markers after its first pass in run R3), so it costs a quarter of an hour.
+
+The ``eco_electrical`` stage then judges the result the way sign-off does. It extracts the database in a session of
+its own, counts slew, capacitance and fanout misses at both corners with the mode inputs free (antenna diodes do not
+count towards fanout), and if any is left it repairs them, routes the touched nets again, adds diodes and extracts
+once more. It stops at the first extraction that shows no miss, or after ``ECO_ELECTRICAL_ROUNDS`` repairs, and the
+finish stage takes its result. A miss that outlives the rounds is printed and left to sign-off, which fails on it.
+
+No repair may resize a register that the slice stage placed, because ``sg13g2_sdfrbpq_2`` is barred
+(``REPAIR_DONT_USE``). The scripted registers then keep their size, site and fixed status to the end, and their long
+wires get repeaters. Both sizes of the flip-flop share the Liberty default limit of 300 fF, so a larger size would
+clear no capacitance miss.
+
 Hand-off views
 --------------
 

@@ -41,8 +41,10 @@ set before [note_cells $block]
 # The mode inputs are freed from case analysis for the slew repair, as in the earlier stages.
 global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
+# Repair on the wires' real load, with no wire-length limit
+# Placement already split the long wires. With the 500 um limit here too, the first eco of run R3 split 188 more
+# routed nets, and the reroute of all that it touched ended congested.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/timing.tcl
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -25,8 +25,7 @@ if {$slew + $capacitance + $fanout == 0 || !$::env(ROUND_REPAIR)} {
 # Repair on the extracted wires; the scripted registers keep their size (flow/corners.tcl)
 set before [note_cells $block]
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/timing.tcl
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
