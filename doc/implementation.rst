@@ -634,11 +634,13 @@ repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 
 wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
 three rounds.
 
-A diode round can stop the detailed router with DRT-0352 (input route guides are congested). The incremental route
-of the touched nets is allowed to end with congestion, but ``repair_antennas`` routes its diodes without that
-allowance, and the router then refuses every guide. The round therefore sets the allowance first and, if the router
-still refuses, routes the guides again incrementally with congestion allowed and retries once. The retry routes far
-more than the diodes (22,528 markers after its first pass in run R3), so it costs a quarter of an hour.
+Each reroute is followed by up to three rounds that add diodes for the nets over the antenna ratio, take the wires
+off the nets that the router left markers on, and route again. A diode round can stop the detailed router with
+DRT-0352 (input route guides are congested): the incremental route of the touched nets is allowed to end with
+congestion, but ``repair_antennas`` routes its diodes without that allowance, and the router then refuses every guide
+on an overflowing edge. The stage then clears the congestion mark of those guides and routes again. An earlier retry
+that routed the guides again incrementally made the router route most of the design (22,528 markers after its first
+pass) and still left 150 markers after seven passes.
 
 The ``eco_electrical`` stage then judges the result the way sign-off does. It extracts the database in a session of
 its own, counts slew, capacitance and fanout misses at both corners with the mode inputs free (antenna diodes do not

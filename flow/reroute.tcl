@@ -48,8 +48,45 @@ proc marker_nets {block report} {
   return $nets
 }
 
+# Clear the congestion mark of every guide
+# An incremental global route that ends with congestion marks the guides on overflowing edges, and the detailed
+# router then refuses them all (DRT-0352) although the route was allowed to end so.
+proc clear_guide_congestion {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via $box 0]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $term
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Route in detail, and once more on cleared guides if the router refuses congested ones
+proc route_detail {report tag} {
+  if {![catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $report -verbose 1} message]} {
+    return
+  }
+  if {![string match *DRT-0352* $message]} {
+    error $message
+  }
+  set cleared [clear_guide_congestion [ord::get_db_block]]
+  puts "$tag: the router refused congested guides, $cleared guide marks cleared, routing again"
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $report -verbose 1
+}
+
 # Take the wires off the given nets, route them again, and repair the antennas that the new routes make
 proc reroute_nets {changed reports tag} {
+  set block [ord::get_db_block]
   set unwired 0
   dict for {name net} $changed {
     set wire [$net getWire]
@@ -62,24 +99,31 @@ proc reroute_nets {changed reports tag} {
   global_route -end_incremental -allow_congestion
   global_connect
   if {[dict size $changed] > 0} {
-    detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt -verbose 1
+    route_detail $reports/${tag}_drc.rpt $tag
   }
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    if {![check_antennas -report_file $reports/antenna_$tag.rpt]} break
-    # Keep the router's congestion allowance for the diodes' own global route
-    # The incremental route above can end with congestion, and repair_antennas routes the diodes without the
-    # allowance, after which the detailed router refused the guides (DRT-0352) in the first run of this stage.
-    grt::set_allow_congestion 1
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-    check_placement
-    global_connect
-    if {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt \
-                  -verbose 1} message]} {
-      puts "$tag: detailed route stopped ($message), routing the diodes' guides again with congestion allowed"
-      global_route -start_incremental -allow_congestion
-      global_route -end_incremental -allow_congestion
-      detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${tag}_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/antenna_$tag.rpt]
+    set markers [marker_nets $block $reports/${tag}_drc.rpt]
+    if {!$antennas && ![dict size $markers]} break
+
+    # Add diodes, and take the wires off the nets with router markers
+    puts "$tag: round $round, $antennas nets over the antenna ratio, [dict size $markers] nets with router markers"
+    if {$antennas} {
+      repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+      check_placement
     }
+    if {[dict size $markers]} {
+      global_route -start_incremental -allow_congestion
+      dict for {name net} $markers {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      global_route -end_incremental -allow_congestion
+    }
+    global_connect
+    route_detail $reports/${tag}_drc.rpt $tag
   }
   check_antennas -report_file $reports/antenna_$tag.rpt
 }
