@@ -3,10 +3,12 @@
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical \
-  finish gds extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times clean-flow
+  finish gds extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times clean-flow \
+  check-models check-abstract check-sdc
 
 synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical finish gds \
-  extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times:
+  extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times check-models check-abstract \
+  check-sdc:
 	@$(FLOW) $@
 
 clean-flow:

@@ -690,9 +690,9 @@ view is missing or empty, and it prints the size of each view.
    * - ``ditso_rgbir_typ.spef``
      - Nominal extraction
      - the slow file with its capacitance unit set back to 1 PF
-   * - ``ditso_rgbir.sdc``
-     - Constraints of the block
-     - copy of ``constraints/ditso_rgbir.sdc``
+   * - ``ditso_rgbir.sdc``, ``ditso_rgbir_shift.sdc``
+     - Constraints of the block in functional and shift mode, standalone
+     - ``write_sdc`` after the project constraints are read on the final netlist
    * - ``ditso_rgbir.gds``
      - Final layout
      - copy of ``final.gds``
@@ -705,9 +705,12 @@ cell to every arc. The models carry the clock insertion delay of each clock as i
 path. Their clock-to-output delays and input constraints include that insertion, so an input setup is usually
 negative.
 
-The copied SDC selects its mode from ``SIGNOFF_MODE`` (``func`` unless you set it, or ``shift``). It takes the port
-budgets against the mean clock arrival at the block's registers, so it applies to the netlist with its SPEF and not
-to the timing models.
+The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
+with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold
+plain commands only, and a port budget names the register clock pin nearest the mean clock arrival as its reference
+pin. They apply to the netlist with its SPEF, not to the timing models. The abstract's TopMetal2 obstructions, which
+the floorplan's blockage of the notch would carry over, are dropped, so that the chip's straps can cross the whole
+outline.
 
 The stage also checks the abstract and the models against the netlist. The LEF must have a pin for every port of
 ``ditso_rgbir.v``, VDD and VSS as power and ground pins on ``VIEWS_SUPPLY_LAYER``, and obstructions on every layer

@@ -213,6 +213,20 @@ check-slices:
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/placed.odb
 
+# Hand-off view checks on the views folder, the abstract also against the final database
+# CHECK_OPTIONS passes options such as --damage or --model-corner fast --flat-corner slow
+VIEWS_DB ?= $(B)/final.odb
+CHECK_OPTIONS ?=
+.PHONY: check-models check-abstract check-sdc
+check-models:
+	$(PYTHON) scripts/check_models.py $(VIEWS_DIR) --work $(B)/checks/models $(CHECK_OPTIONS)
+
+check-abstract:
+	$(OPENROAD_PYTHON) scripts/check_abstract.py $(VIEWS_DIR) $(VIEWS_DB) --work $(B)/checks/abstract $(CHECK_OPTIONS)
+
+check-sdc:
+	$(PYTHON) scripts/check_sdc_standalone.py $(VIEWS_DIR) --work $(B)/checks/sdc $(CHECK_OPTIONS)
+
 # The kit's NWell rules on a filled copy of the placement, before routing
 NWELL_DB ?= $(B)/placed.odb
 NWELL_DIR ?= $(B)/nwell
