@@ -19,21 +19,40 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before.txt
 
-# Keep Metal4 off a strip along each SRAM's pin edge
-# The SRAMs' Metal4 supply pins run to their edges, and a signal wire that the router ended on Metal4 at the edge,
-# to reach Metal5 over the SRAM, broke the spacing to them in R1 and R2 after every pass. The signal pins are on
-# Metal2, so the strip costs no pin access. The wires that now cross a strip are routed again.
+# Keep Metal4 off the ends of the SRAMs' Metal4 supply pins
+# The SRAMs' Metal4 supply pins run to their pin edges, and a signal wire that the router ended on Metal4 there, to
+# reach Metal5 over the SRAM, broke the spacing to them in R1 and R2 after every pass. A blockage 1 um deep and
+# SRAM_EDGE_MARGIN wider than each such pin keeps Metal4 away. A blockage along the whole edge, as in R2, also
+# barred the Metal4 access between the supply pins and left 12 shorts with it in the first eco of R3.
 set tech [[ord::get_db] getTech]
-set strip [expr {round($::env(SRAM_EDGE_STRIP) * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($::env(SRAM_EDGE_STRIP) * $dbu)}]
+set margin [expr {round($::env(SRAM_EDGE_MARGIN) * $dbu)}]
+set metal4 [$tech findLayer Metal4]
+set blocked 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
-  } else {
-    odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+  set master [$inst getMaster]
+  if {[$master getName] ne $::env(SRAM_MASTER)} continue
+  lassign [$inst getLocation] x0 y0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $metal4 || [$shape yMin] != 0} continue
+        set left [expr {$x0 + [$shape xMin] - $margin}]
+        set right [expr {$x0 + [$shape xMax] + $margin}]
+        if {[$inst getOrient] eq "R0"} {
+          odb::dbObstruction_create $block $metal4 $left [expr {$y0 - $strip}] $right $y0
+        } else {
+          set edge [expr {$y0 + [$master getHeight]}]
+          odb::dbObstruction_create $block $metal4 $left $edge $right [expr {$edge + $strip}]
+        }
+        incr blocked
+      }
+    }
   }
 }
+puts "eco: $blocked Metal4 blockages at the ends of the SRAMs' supply pins"
 
 set before [note_cells $block]
 

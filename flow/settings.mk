@@ -186,8 +186,10 @@ export ECO_HOLD_MARGIN ?= 0.03
 export ECO_ANTENNA_ROUNDS ?= 3
 # Rounds of slew, capacitance and fanout repair after the eco stage, each judged on a fresh extraction
 export ECO_ELECTRICAL_ROUNDS ?= 3
-# Metal4 routing blockage along each SRAM's pin edge, inside the halo (um)
+# Metal4 routing blockage at the end of each SRAM Metal4 supply pin on its pin edge, inside the halo (um)
 export SRAM_EDGE_STRIP ?= 1.0
+# Sideways margin of each such blockage beyond its supply pin (um)
+export SRAM_EDGE_MARGIN ?= 1.0
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
