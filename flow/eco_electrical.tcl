@@ -17,8 +17,9 @@ foreach {corner scale} $::env(RCX_SCALES) {
 }
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
 lassign [electrical_misses $block $reports/${tag}_before.txt] slew capacitance fanout
-puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout"
-if {$slew + $capacitance + $fanout == 0 || !$::env(ROUND_REPAIR)} {
+set markers [marker_nets $block $::env(ROUTE_REPORT)]
+puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout markers [dict size $markers]"
+if {$slew + $capacitance + $fanout + [dict size $markers] == 0 || !$::env(ROUND_REPAIR)} {
   exit
 }
 
@@ -29,6 +30,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/timing.tcl
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
-reroute_nets [changed_nets $block $before] $reports $tag
+
+# Route again what the repair touched and what the last route left markers on
+set changed [changed_nets $block $before]
+dict for {name net} $markers {
+  dict set changed $name $net
+}
+reroute_nets $changed $reports $tag
 puts "ROUND $tag: repaired and routed again"
 write_db $::env(OUTPUT_DB)

@@ -32,25 +32,28 @@ def run(script, log, **extra):
 
 # Extract, count and repair until a round finds nothing
 current = input_db
+route_report = os.path.join(build, "reports", "eco_drc.rpt")
 for number in range(1, rounds + 2):
     tag = "electrical_%d" % number
     run("flow/extract.tcl", tag + "_extract.log", INPUT_DB=current, SPEF_PREFIX=tag)
     repair = number <= rounds
     text = run("flow/eco_electrical.tcl", tag + ".log", INPUT_DB=current, SPEF_PREFIX=tag, ROUND_TAG=tag,
-               ROUND_REPAIR="1" if repair else "0", OUTPUT_DB=os.path.join(build, tag + ".odb"))
-    found = re.search(r"^ROUND \S+ misses: slew (\d+) capacitance (\d+) fanout (\d+)$", text, re.M)
+               ROUND_REPAIR="1" if repair else "0", OUTPUT_DB=os.path.join(build, tag + ".odb"),
+               ROUTE_REPORT=route_report)
+    found = re.search(r"^ROUND \S+ misses: slew (\d+) capacitance (\d+) fanout (\d+) markers (\d+)$", text, re.M)
     if not found:
         sys.exit("eco_rounds: no count of misses in logs/%s.log" % tag)
-    slew, capacitance, fanout = (int(value) for value in found.groups())
-    print("%s: %d slew, %d capacitance and %d fanout misses on %s" % (tag, slew, capacitance, fanout,
-                                                                      os.path.basename(current)), flush=True)
-    if slew + capacitance + fanout == 0:
+    slew, capacitance, fanout, markers = (int(value) for value in found.groups())
+    print("%s: %d slew, %d capacitance and %d fanout misses, %d nets with router markers on %s"
+          % (tag, slew, capacitance, fanout, markers, os.path.basename(current)), flush=True)
+    if slew + capacitance + fanout + markers == 0:
         shutil.copyfile(current, output_db)
         print("STAGE eco_electrical: no miss after %d repair rounds" % (number - 1))
         sys.exit(0)
     if not repair:
         break
     current = os.path.join(build, tag + ".odb")
+    route_report = os.path.join(build, "reports", tag + "_drc.rpt")
 shutil.copyfile(current, output_db)
-print("STAGE eco_electrical: %d slew, %d capacitance and %d fanout misses left after %d repair rounds; see "
-      "reports/%s_before.txt" % (slew, capacitance, fanout, rounds, tag))
+print("STAGE eco_electrical: %d slew, %d capacitance and %d fanout misses and %d nets with router markers left after "
+      "%d repair rounds; see reports/%s_before.txt" % (slew, capacitance, fanout, markers, rounds, tag))
