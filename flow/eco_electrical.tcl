@@ -23,6 +23,25 @@ if {$slew + $capacitance + $fanout + [dict size $markers] == 0 || !$::env(ROUND_
   exit
 }
 
+# Block Metal4 where the last route left a marker against an SRAM
+# One A_DOUT net of R3 kept climbing to Metal5 beside an SRAM obstruction at the pin edge through every pass, so the
+# router is kept 1 um away from each such marker on Metal4.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $::env(ROUTE_REPORT)]
+set sources ""
+set blocked 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer Metal4} $line -> x1 y1 x2 y2]} continue
+  if {![string match "*inst:*u_macro*" $sources]} continue
+  odb::dbObstruction_create $block [$tech findLayer Metal4] [expr {round(($x1 - 1.0) * $dbu)}] \
+    [expr {round(($y1 - 1.0) * $dbu)}] [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]
+  incr blocked
+}
+close $handle
+puts "$tag: $blocked Metal4 blockages at router markers beside an SRAM"
+
 # Repair on the extracted wires; the scripted registers keep their size (flow/corners.tcl)
 set before [note_cells $block]
 global_route -start_incremental -allow_congestion
