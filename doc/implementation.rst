@@ -627,9 +627,12 @@ passes on 8 threads.
 
 The ``eco`` stage repairs the routed design on its extracted wires. Extraction runs in a session of its own first,
 because it drops the router's patches from the database and the router then stops on the odd wires it finds. The
-repair session adds a Metal4 routing blockage, 1 um deep, along each SRAM's pin edge: the SRAMs' Metal4 supply pins
-run to their edges, and a signal wire that the router ended on Metal4 there, to reach Metal5 over the SRAM, broke
-the spacing to them after every pass. The signal pins of the SRAM are on Metal2, so no pin access is lost. It then
+repair session adds a Metal4 routing blockage, 1 um deep and 1 um wider on each side, at the end of every Metal4
+supply pin that meets an SRAM's pin edge: those pins run to the edge, and a signal wire that the router ended on Metal4
+there, to reach Metal5 over the SRAM, broke the spacing to them after every pass. A blockage along the whole edge also
+barred the Metal4 access between the pins, and in run R3 it left 12 shorts with the blockage and an incremental route
+that ended congested. The SRAM's Metal4 obstructions also meet the edge between the supply pins, so the edge has no
+free Metal4 at all, and the router keeps its own spacing to them. The signal pins of the SRAM are on Metal2. It then
 repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 ns) at both corners, takes the
 wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
 three rounds.
@@ -699,11 +702,11 @@ view is missing or empty, and it prints the size of each view.
 
 Each timing model is written in its own OpenROAD session that holds the libraries of that corner alone. With
 several corners loaded, the fast model would take the clock-to-output of the slow corner and hide hold misses at the
-top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` is replaced by
-an empty command while the SDC is read, because ``write_timing_model`` adds the delay of the clock port's driving
-cell to every arc. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree
-path. Their clock-to-output delays and input constraints include that insertion, so an input setup is usually
-negative.
+top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` and
+``set_load`` are replaced by empty commands while the SDC is read, because ``write_timing_model`` adds the delay of
+the clock port's driving cell to every arc and counts the ``set_load`` of each output twice in its clock-to-output
+tables. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree path. Their
+clock-to-output delays and input constraints include that insertion, so an input setup is usually negative.
 
 The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
 with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold
