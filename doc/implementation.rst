@@ -396,6 +396,36 @@ Note that the advance of the routed run fell below the 0.79 ns that the input ho
 wires detour round the column. The hold is then met by repair buffers rather than by the clock, and the tap is to be
 chosen again on the routed parasitics.
 
+Run R3 repeated it. The tree stage measured 0.93, 0.88 and 1.00 ns by pair on its estimate, and the routed layout
+gives:
+
+.. list-table:: ``clk`` tree of run R3, ``final.odb`` extracted (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion
+     - Spread at the flip-flops
+     - Spread of the middle 90%
+     - SRAM advance by pair, top to bottom
+   * - slow
+     - 2.23
+     - 0.57
+     - 0.20
+     - 0.70, 0.69, 0.90
+   * - fast
+     - 0.96
+     - 0.30
+     - 0.08
+     - 0.35, 0.34, 0.41
+
+The range is therefore stated from the SRAM paths themselves. An advance below 0.79 ns only means that the SRAM
+inputs need hold buffers, which the repairs add, so the binding bounds are the read path's 0.3 ns and the input
+setup's 1.25 ns, and R3's 0.69 to 0.90 ns lies between them. The spread at the flip-flops is set by its tails: the
+earliest sinks are slope and regression registers near the root at the inner corner of the L, and the latest are the
+capture registers of ``g_buffer[3]`` in the middle channel, 0.38 ns after the mean. The
+late tail costs the capture registers' outgoing paths and helps the SRAM read path into them. Cutting it would take
+a trunk of its own to the channels, balanced to the mean, or the useful skew that the tail already gives.
+
 Constraints
 -----------
 
@@ -656,6 +686,23 @@ No repair may resize a register that the slice stage placed, because ``sg13g2_sd
 wires get repeaters. Both sizes of the flip-flop share the Liberty default limit of 300 fF, so a larger size would
 clear no capacitance miss.
 
+Flow timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow and sign-off extract the final database the same way: the kit's nominal OpenRCX rules, the technology LEF's
+via resistances, and the capacitance scaled by 1.12 and 0.88 for the slow and fast corners. On the final database of
+run R3 the two SPEF files give the same total capacitance on every one of the 46,181 nets, and a session that reads
+the constraints as sign-off does (clocks propagated, on-chip variation, the SPEF read again after the SDC) gives the
+flow's own slack to the picosecond. The difference lies in the Liberty views. The flow reads the kit's files under
+``$PDK_ROOT`` (``sg13g2_stdcell``, revision 0.1.4 of November 2025), while sign-off reads the copies in the flow
+platform under ``$FLOW_HOME`` (revision 0.1.3 of June 2025). On R3 the worst setup path (``A_DIN[2]`` of
+``g_buffer[3]`` at slow) reads -0.336 ns with the kit's views and -0.198 ns with the platform's, which is exactly
+sign-off's figure, and the cell delays along it differ by 1 to 6%. The repairs therefore aim at a figure that is
+pessimistic by about 0.14 ns on this path. The same cause very likely made R2's 0.22 ns, but R2's database no
+longer exists to show it. Pointing ``CELL_LIB`` and the
+other Liberty settings at the platform's copies would make the two agree; it changes every stage from placement on,
+so it waits for the next pass.
+
 Hand-off views
 --------------
 
@@ -702,11 +749,29 @@ view is missing or empty, and it prints the size of each view.
 
 Each timing model is written in its own OpenROAD session that holds the libraries of that corner alone. With
 several corners loaded, the fast model would take the clock-to-output of the slow corner and hide hold misses at the
-top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` and
-``set_load`` are replaced by empty commands while the SDC is read, because ``write_timing_model`` adds the delay of
-the clock port's driving cell to every arc and counts the ``set_load`` of each output twice in its clock-to-output
-tables. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree path. Their
-clock-to-output delays and input constraints include that insertion, so an input setup is usually negative.
+top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` is replaced
+by an empty command while the SDC is read, because ``write_timing_model`` adds the delay of the clock port's driving
+cell to every arc. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree
+path. Their clock-to-output delays and input constraints include that insertion, so an input setup is usually
+negative.
+
+The models do not match flat timing within the 20 ps of ``make check-models``, for reasons of the model writer:
+
+* ``write_timing_model`` writes nominal arcs, since it ignores ``set_timing_derate``. The check applies the
+  constraints' 5% derates to the wrapper, as a chip's own derates would apply to the model, but the model's setup and
+  hold values are timing checks, which no delay derate reaches, so input checks stay 0.10 to 0.23 ns optimistic.
+* The output tables are written with the SDC's ``set_load`` in place and then add each table load on top, so an
+  output's load is counted twice. Skipping ``set_load`` while the models are written removes this, but on the final
+  database it made the slow model's output setup 0.07 to 0.11 ns optimistic instead of 0.03 to 0.05 ns pessimistic,
+  because of the next item, so it was not adopted.
+* Clock and data ports are modelled as ideal sources, so the first cell behind each port loses the slew of its
+  driver. At slow this puts the ``clk`` insertion of the final database about 0.1 ns early.
+* An output has one clock-to-output table for both the late and the early path, which makes output hold optimistic.
+* The resets' bound (``set_max_delay -ignore_clock_latency``) becomes an ordinary setup arc with the insertion taken
+  off, optimistic by about the insertion delay.
+
+Time the block at the top level with the netlist, its SPEF and the standalone SDC for sign-off, and use the models
+for planning.
 
 The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
 with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold

@@ -182,6 +182,22 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
    * - ``scripts/check_slices.py``
      - every scripted register at its scripted site and orientation, in the placed or routed database
      - a list of sites with one register's site moved by 4.8 um
+   * - ``scripts/check_nwell.py``
+     - 1.8 um between every SRAM NWell and every row NWell (rule NW.b1 whatever the nets), and the kit's NWell table,
+       on a filled copy of a placement or on the final GDS
+     - the placement with the earlier 2 um SRAM halo (two rows under 1.8 um)
+   * - ``scripts/check_models.py``
+     - each corner's timing model in a wrapper against flat timing of the netlist with its SPEF, port slack by group
+       and the clock insertion, within 20 ps
+     - the fast model against slow flat timing (``--model-corner fast --flat-corner slow``)
+   * - ``scripts/check_abstract.py``
+     - the LEF as written against the final database, the netlists and the pin plan: pins, supplies on TopMetal1, no
+       TopMetal2, the notch
+     - ``--damage``, one pixel input moved to Metal4 in a copy of the LEF
+   * - ``scripts/check_sdc_standalone.py``
+     - the hand-off SDC read in a fresh OpenSTA session with the views alone, with both clocks defined and
+       ``check_setup`` clean
+     - ``--damage``, one reference pin renamed in a copy
 
 The flow's own stops were each seen to fail once, by hand on scratch copies: a misspelled register in a copy of the
 SDC stops the run with "matches nothing", removed ``m_axis_*`` output delays stop it at ``check_setup``, an

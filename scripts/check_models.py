@@ -66,6 +66,26 @@ foreach port [concat [all_inputs] [all_outputs]] {
   puts $results "port [get_full_name $port] [get_property $port direction]\\
     [port_slack $port max] [port_slack $port min]"
 }
+
+# Report the same without the derates, to tell their share of each difference
+unset_timing_derate
+foreach name [dict keys $references] {
+  set pin [get_pins $name]
+  puts $results "nominal_reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+foreach clock [all_clocks] {
+  set early 1e30
+  set late -1e30
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+  }
+  puts $results "nominal_insertion [get_name $clock] $early $late"
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  puts $results "nominal_port [get_full_name $port] [get_property $port direction]\\
+    [port_slack $port max] [port_slack $port min]"
+}
 puts $results "end"
 close $results
 puts "flat: done"
@@ -82,8 +102,8 @@ read_liberty @MODEL@
 read_liberty @CELL_LIB@
 read_verilog @WORK@/wrapper.v
 link_design @DESIGN@_wrapper
-read_sdc @WORK@/wrapper.sdc
-set results [open @WORK@/wrapper.txt w]
+read_sdc @WORK@/@NAME@.sdc
+set results [open @WORK@/@NAME@.txt w]
 
 # Update the timing before any arrival is read, because sta crashes on an arrival query before the first update
 report_worst_slack -max
@@ -102,7 +122,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 puts $results "end"
 close $results
-puts "wrapper: done"
+puts "wrapper: @NAME@ done"
 """
 
 
@@ -181,9 +201,10 @@ def objects(word):
             for name in names.split()]
 
 
-def wrapper_constraints(text, references, registers):
+def wrapper_constraints(text, references, registers, derates=True):
     """Turn the flat run's written SDC into port budgets for the wrapper. Returns lines, notes and problems."""
-    lines, notes, problems = [], {"internal exceptions": 0, "reference pins replaced": 0}, []
+    lines, problems = [], []
+    notes = {"internal exceptions": 0, "reference pins replaced": 0, "derates": [], "factors": {}, "bounds": {}}
     for command in commands(text):
         parts = words(command)
         name = parts[0]
@@ -200,8 +221,17 @@ def wrapper_constraints(text, references, registers):
                 problems.append("case analysis on an internal object: %s" % command[:120])
             continue
         if name == "set_timing_derate":
-            # Leave the derates out, because the model must carry them itself. write_timing_model leaves them out of
-            # its arcs, and that shows up as a difference.
+            # Apply the derates to the whole wrapper, as an integrator applies the chip's own. They reach the model's
+            # delay arcs and the port drivers as in the flat run, but not the model's setup and hold checks.
+            if not derates:
+                continue
+            lines.append(command)
+            notes["derates"].append(command)
+            values = [word for word in parts[1:] if re.match(r"^[\d.]+$", word)]
+            if values and "-net_delay" not in parts and not objects(command):
+                for side in ("early", "late"):
+                    if "-" + side in parts or not {"-early", "-late"} & set(parts):
+                        notes["factors"][side] = float(values[0])
             continue
         if name in ("set_input_delay", "set_output_delay"):
             if "-reference_pin" not in parts:
@@ -252,6 +282,10 @@ def wrapper_constraints(text, references, registers):
                     clocks.add(registers[instance])
                 else:
                     problems.append("exception target %s is no register: %s" % (target, command[:80]))
+            if name == "set_max_delay" and "-ignore_clock_latency" in flags:
+                for _, port in sources:
+                    notes["bounds"].setdefault(port, set()).update(
+                        target.rsplit("/", 1)[0] for kind, target in targets if kind == "pins")
             line = [name] + [flag for flag in flags if flag.startswith("-")]
             line += ["-from", options["-from"]]
             if targets:
@@ -302,6 +336,87 @@ def model_insertion(path, clock):
         if kind and rise and kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
             found[kind.group(1)[:3]] = float(rise.group(1))
     return (found["min"], found["max"]) if len(found) == 2 else None
+
+
+def output_tables(path):
+    """Most clock-to-output timing groups that one output of a Liberty model has for one related clock."""
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for name, body in re.findall(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, flags=re.DOTALL):
+        if not re.search(r"direction\s*:\s*output", body):
+            continue
+        counts = {}
+        for group in re.findall(r"timing\(\)\s*\{(.*?)\n      \}", body, flags=re.DOTALL):
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+            if kind and related and kind.group(1) in ("rising_edge", "falling_edge"):
+                counts[related.group(1)] = counts.get(related.group(1), 0) + 1
+        found[name] = max(counts.values()) if counts else 0
+    return found
+
+
+def time_wrapper(folder, name, lines, model, cell_library, design):
+    """Time the model wrapper with one set of budgets. Returns its results, or None."""
+    with open(os.path.join(folder, name + ".sdc"), "w") as handle:
+        handle.write("# Port budgets for the model wrapper, written by scripts/check_models.py\n")
+        handle.write("\n".join(lines) + "\n")
+    if os.path.exists(os.path.join(folder, name + ".txt")):
+        os.remove(os.path.join(folder, name + ".txt"))
+    script = WRAPPER_TCL
+    for key, value in {"MODEL": model, "CELL_LIB": cell_library, "WORK": folder, "DESIGN": design,
+                       "NAME": name}.items():
+        script = script.replace("@%s@" % key, value)
+    with open(os.path.join(folder, name + ".tcl"), "w") as handle:
+        handle.write(script)
+    process = run(STA + [os.path.join(folder, name + ".tcl")], os.path.join(folder, name + ".log"))
+    process.wait()
+    results = read_results(os.path.join(folder, name + ".txt"))
+    if process.returncode or results is None or not results.get("port"):
+        return None
+    return results
+
+
+def compare_ports(flat_ports, wrapper_ports):
+    """Worst slack difference, model minus flat, of each group and check, with the ports timed on one side only."""
+    found = {}
+    for group in GROUPS:
+        members = [name for name in sorted(flat_ports) if fnmatch.fnmatchcase(name, group) and name in wrapper_ports]
+        for direction, check in CHECKS:
+            index = 1 if check == "setup" else 2
+            worst, unconstrained, one_sided = None, 0, []
+            for name in members:
+                if flat_ports[name][0] != direction:
+                    continue
+                ours, theirs = slack(wrapper_ports[name][index]), slack(flat_ports[name][index])
+                if ours is None and theirs is None:
+                    unconstrained += 1
+                elif ours is None or theirs is None:
+                    one_sided.append((name, "flat run" if ours is None else "model"))
+                elif worst is None or abs(ours - theirs) > abs(worst[0]):
+                    worst = (ours - theirs, name)
+            found[group, direction, check] = (worst, unconstrained, one_sided)
+    return found
+
+
+def print_table(flat_ports, wrapper_ports, found):
+    print("  %-9s %5s %7s  %-22s %-22s %-22s %-22s" % ("group", "ports", "no path", "input setup", "input hold",
+                                                        "output setup", "output hold"), flush=True)
+    for group in GROUPS:
+        members = [name for name in flat_ports if fnmatch.fnmatchcase(name, group)]
+        idle = [name for name in members if name in wrapper_ports
+                and all(slack(value) is None for value in flat_ports[name][1:] + wrapper_ports[name][1:])]
+        cells = []
+        for direction, check in CHECKS:
+            worst, unconstrained, _ = found[group, direction, check]
+            if worst:
+                cells.append("%+.3f %s" % (worst[0], worst[1][:15]))
+            elif unconstrained:
+                cells.append("unconstrained (%d)" % unconstrained)
+            else:
+                cells.append("-")
+        print("  %-9s %5d %7d  %-22s %-22s %-22s %-22s" % ((group, len(members), len(idle)) + tuple(cells)),
+              flush=True)
 
 
 def main():
@@ -388,93 +503,113 @@ def main():
             verdicts[label] = False
             continue
 
-        # Build the wrapper and its budgets
+        # Build the wrapper and its budgets, with the derates and without them
         folder = os.path.join(work, "wrapper_%s_%s" % (model_corner, flat_corner))
         os.makedirs(folder, exist_ok=True)
-        if os.path.exists(os.path.join(folder, "wrapper.txt")):
-            os.remove(os.path.join(folder, "wrapper.txt"))
         write_wrapper(os.path.join(folder, "wrapper.v"), design, ports)
-        references = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("reference", [])}
         registers = {fields[1].rsplit("/", 1)[0]: fields[0] for fields in flat.get("sink", [])}
         with open(os.path.join(flat_folder, "flat.sdc")) as handle:
-            lines, notes, problems = wrapper_constraints(handle.read(), references, registers)
+            sdc = handle.read()
+        references = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("reference", [])}
+        lines, notes, problems = wrapper_constraints(sdc, references, registers)
+        underated_lines = wrapper_constraints(sdc, references, registers, derates=False)[0]
+        references = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("nominal_reference", [])}
+        nominal_lines = wrapper_constraints(sdc, references, registers, derates=False)[0]
         for problem in problems:
             print("FAIL %s: %s" % (label, problem), flush=True)
-        with open(os.path.join(folder, "wrapper.sdc"), "w") as handle:
-            handle.write("# Port budgets of %s for the model wrapper, written by scripts/check_models.py\n"
-                         % config["SDC_FILE"])
-            handle.write("\n".join(lines) + "\n")
         print("%s: wrapper budgets with %d reference pins replaced by their clock arrival, %d internal exceptions "
               "left out" % (label, notes["reference pins replaced"], notes["internal exceptions"]), flush=True)
 
         # Time the wrapper
         model = os.path.abspath(os.path.join(args.views, "%s_%s.lib" % (design, model_corner)))
-        script = WRAPPER_TCL
-        for key, value in {"MODEL": model, "CELL_LIB": config[LIBRARIES[model_corner][0]], "WORK": folder,
-                           "DESIGN": design}.items():
-            script = script.replace("@%s@" % key, value)
-        with open(os.path.join(folder, "wrapper.tcl"), "w") as handle:
-            handle.write(script)
-        process = run(STA + [os.path.join(folder, "wrapper.tcl")], os.path.join(folder, "wrapper.log"))
-        process.wait()
-        wrapper = read_results(os.path.join(folder, "wrapper.txt"))
-        if process.returncode or wrapper is None or not wrapper.get("port"):
-            print("FAIL %s: wrapper timing gave no complete report, see %s/wrapper.log" % (label, folder), flush=True)
+        cell_library = config[LIBRARIES[model_corner][0]]
+        wrapper = time_wrapper(folder, "wrapper", lines, model, cell_library, design)
+        nominal = time_wrapper(folder, "nominal", nominal_lines, model, cell_library, design)
+        underated = time_wrapper(folder, "underated", underated_lines, model, cell_library, design)
+        if wrapper is None or nominal is None or underated is None:
+            print("FAIL %s: wrapper timing gave no complete report, see the logs in %s" % (label, folder), flush=True)
             verdicts[label] = False
             continue
-        print("%s: wrapper timed with %s_%s.lib" % (label, design, model_corner), flush=True)
+        print("%s: wrapper timed with %s_%s.lib and the derates of the SDC (%s), which reach the model's delay arcs "
+              "and the port drivers but not the model's setup and hold checks"
+              % (label, design, model_corner, "; ".join(notes["derates"]) or "none"), flush=True)
 
         # Compare the port slacks by group
         flat_ports = {fields[0]: fields[1:] for fields in flat["port"]}
         wrapper_ports = {fields[0]: fields[1:] for fields in wrapper["port"]}
+        found = compare_ports(flat_ports, wrapper_ports)
+        nominal_found = compare_ports({fields[0]: fields[1:] for fields in flat.get("nominal_port", [])},
+                                      {fields[0]: fields[1:] for fields in nominal["port"]})
         passed = not problems
         if set(flat_ports) != set(wrapper_ports):
             print("FAIL %s: port sets differ, flat only %s, wrapper only %s"
                   % (label, sorted(set(flat_ports) - set(wrapper_ports))[:5],
                      sorted(set(wrapper_ports) - set(flat_ports))[:5]), flush=True)
             passed = False
-        print("%s: slack of the model minus flat slack (ns), worst per group" % label, flush=True)
-        print("  %-9s %5s %7s  %-22s %-22s %-22s %-22s" % ("group", "ports", "no path", "input setup", "input hold",
-                                                            "output setup", "output hold"), flush=True)
         for group in GROUPS:
-            members = sorted(name for name in flat_ports if fnmatch.fnmatchcase(name, group))
-            idle = [name for name in members if name in wrapper_ports
-                    and all(slack(value) is None for value in flat_ports[name][1:] + wrapper_ports[name][1:])]
-            cells = []
-            for direction, check in CHECKS:
-                worst = None
-                unconstrained = mismatched = 0
-                for name in members:
-                    if flat_ports[name][0] != direction or name not in wrapper_ports:
-                        continue
-                    index = 1 if check == "setup" else 2
-                    ours, theirs = slack(wrapper_ports[name][index]), slack(flat_ports[name][index])
-                    if ours is None and theirs is None:
-                        unconstrained += 1
-                    elif ours is None or theirs is None:
-                        mismatched += 1
-                        print("FAIL %s: %s %s constrained only in the %s" % (label, name, check,
-                                                                           "flat run" if ours is None else "model"),
-                              flush=True)
-                    elif worst is None or abs(ours - theirs) > abs(worst[0]):
-                        worst = (ours - theirs, name)
-                if mismatched or (worst and abs(worst[0]) > args.tolerance):
-                    passed = False
-                if worst:
-                    cells.append("%+.3f %s" % (worst[0], worst[1][:15]))
-                elif unconstrained:
-                    cells.append("unconstrained (%d)" % unconstrained)
-                else:
-                    cells.append("-")
-            if not members:
+            if not any(fnmatch.fnmatchcase(name, group) for name in flat_ports):
                 print("FAIL %s: no port matches %s" % (label, group), flush=True)
                 passed = False
-            print("  %-9s %5d %7d  %-22s %-22s %-22s %-22s" % ((group, len(members), len(idle)) + tuple(cells)),
-                  flush=True)
+        print("%s: slack of the model minus flat slack (ns), worst per group, both with the derates" % label,
+              flush=True)
+        print_table(flat_ports, wrapper_ports, found)
+        print("%s: the same with the derates left out of both runs" % label, flush=True)
+        print_table(flat_ports, wrapper_ports, nominal_found)
+        underated_found = compare_ports(flat_ports, {fields[0]: fields[1:] for fields in underated["port"]})
+        closed = ["%s %s %s" % key for key, (worst, _, _) in found.items()
+                  if worst and abs(worst[0]) <= args.tolerance
+                  and underated_found[key][0] and abs(underated_found[key][0][0]) > args.tolerance]
+        print("%s: within the tolerance only with the derates in the wrapper: %s"
+              % (label, ", ".join(closed) or "none"), flush=True)
+
+        # Name the cause of each difference beyond the tolerance
+        tables = output_tables(model)
+        sinks = {fields[1].rsplit("/", 1)[0]: (float(fields[3]), float(fields[4])) for fields in flat.get("sink", [])}
+        items = {"limit of the model": 0, "derates": 0, "cause not established": 0}
+        for group in GROUPS:
+            for direction, check in CHECKS:
+                worst, _, one_sided = found[group, direction, check]
+                for name, side in one_sided:
+                    print("FAIL %s: %s %s constrained only in the %s" % (label, name, check, side), flush=True)
+                    items["cause not established"] += 1
+                if not worst or abs(worst[0]) <= args.tolerance:
+                    continue
+                difference, name = worst
+                nominal_worst = nominal_found[group, direction, check][0]
+                without = "%+.3f ns without derates" % nominal_worst[0] if nominal_worst else "no nominal comparison"
+                bounded = sorted(notes["bounds"].get(name, ()))
+                arrivals = [sinks[instance] for instance in bounded if instance in sinks]
+                latest = max((late for late, _ in arrivals), default=0.0)
+                if direction == "output" and check == "hold" and tables.get(name) == 1 and difference > 0:
+                    kind = "limit of the model"
+                    reason = ("one clock-to-output table per output serves setup and hold, so hold takes the late "
+                              "path (%s)" % without)
+                elif check == "setup" and arrivals and 0 < difference <= latest + args.tolerance:
+                    kind = "limit of the model"
+                    reason = ("the set_max_delay -ignore_clock_latency bound became a setup arc, which takes off "
+                              "the clock arrival at %s (%.3f to %.3f ns in the flat run)"
+                              % (" ".join(bounded), min(early for _, early in arrivals), latest))
+                else:
+                    kind = "cause not established"
+                    if nominal_worst and abs(nominal_worst[0]) <= args.tolerance:
+                        kind = "derates"
+                    reason = without
+                    if direction == "input" and notes["derates"] and nominal_worst \
+                            and abs(nominal_worst[0]) < abs(difference):
+                        reason += ", and the model's setup and hold checks take no delay derate"
+                items[kind] += 1
+                print("FAIL %s: %s %s %s %+.3f ns at %s, %s: %s"
+                      % (label, group, direction, check, difference, name, kind, reason), flush=True)
+                passed = False
 
         # Compare the insertion delay of each clock
-        # The model carries the tree from its clock pin, so the wrapper's arrival at that pin is added to it.
+        # The model carries the tree from its clock pin, so the wrapper's arrival at that pin is added to it. The
+        # derates are applied to the carried delays as to any other arc of the model.
         entries = {fields[0]: (float(fields[1]), float(fields[2])) for fields in wrapper.get("clock", [])}
+        nominal_entries = {fields[0]: (float(fields[1]), float(fields[2])) for fields in nominal.get("clock", [])}
+        flat_nominal = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("nominal_insertion", [])}
+        early_factor = notes["factors"].get("early", 1.0)
+        late_factor = notes["factors"].get("late", 1.0)
         clocks = sorted({fields[0] for fields in flat.get("sink", [])})
         if not clocks or set(clocks) != set(entries):
             print("FAIL %s: clocks with sinks in the flat run %s, clocks at the wrapper %s"
@@ -490,14 +625,29 @@ def main():
             late, early = entries[clock]
             arrivals = [(float(fields[3]), float(fields[4])) for fields in flat["sink"] if fields[0] == clock]
             flat_range = (min(value for _, value in arrivals), max(value for value, _ in arrivals))
-            model_range = (early + carried[0], late + carried[1])
+            model_range = (early + early_factor * carried[0], late + late_factor * carried[1])
             differences = (model_range[0] - flat_range[0], model_range[1] - flat_range[1])
             worst = max(differences, key=abs)
-            passed = passed and abs(worst) <= args.tolerance
-            print("  insertion %-4s model %.3f to %.3f ns (%.3f at the pin, %.3f to %.3f inside), flat %.3f to %.3f ns "
-                  "over %d sinks, worst difference %+.3f ns"
+            print("  insertion %-4s model %.3f to %.3f ns (%.3f at the pin, %.3f to %.3f inside, derated), flat %.3f "
+                  "to %.3f ns over %d sinks, worst difference %+.3f ns"
                   % (clock, model_range[0], model_range[1], late, carried[0], carried[1], flat_range[0], flat_range[1],
                      len(arrivals), worst), flush=True)
+            if abs(worst) <= args.tolerance:
+                continue
+            kind, without = "cause not established", "no nominal comparison"
+            if clock in nominal_entries and clock in flat_nominal:
+                nominal_late, nominal_early = nominal_entries[clock]
+                nominal_worst = max((nominal_early + carried[0] - flat_nominal[clock][0],
+                                     nominal_late + carried[1] - flat_nominal[clock][1]), key=abs)
+                if abs(nominal_worst) <= args.tolerance:
+                    kind = "derates"
+                without = "%+.3f ns without derates" % nominal_worst
+            items[kind] += 1
+            print("FAIL %s: insertion %s %+.3f ns, %s: %s" % (label, clock, worst, kind, without), flush=True)
+            passed = False
+        if not passed:
+            print("%s: beyond the tolerance %s" % (label, ", ".join("%d %s" % (count, kind)
+                                                                    for kind, count in items.items())), flush=True)
         verdicts[label] = passed
         print("%s %s" % ("PASS" if passed else "FAIL", label), flush=True)
 
