@@ -138,3 +138,20 @@ flow run that covers each finding.
        ``m_axis_tdata`` = 0, still WIDTH beats with ``m_axis_tlast`` on the last. The output stage masks the data
        while the frame control is in Abort.
      - ``error_fill``
+   * - DR-18
+     - high
+     - The 2 um SRAM halo left 1.57 and 1.41 um of PWell where a row turned its NWell to an SRAM's pin edge, against
+       the 1.8 um of rule NW.b1. The kit's SRAM layout draws its NWell 0.225 um beyond the pin edge, which its
+       abstract does not show.
+     - The halo is 2.5 um, derived from the NWell of both layouts in the implementation guide (SRAM column). Two rows
+       at pin edges and one in a back gap are cut.
+     - ``make check-nwell`` on the placement (fails on the 2 um halo), and sign-off's drc on run S2
+   * - DR-19
+     - medium
+     - Every output was timed into 10 fF, but the pixel output drives a wire across the channel to the ISP, and the
+       APB, BIST and scan outputs drive wires to their controllers.
+     - The specification derives each output's load (section Port loads) and the constraints and the sign-off
+       configuration set them: 90 fF on ``m_axis_*``, 70 fF on the APB read data and response and on ``scan_out``,
+       50 fF on ``bist_dout``.
+     - sign-off's slack and electrical checks on run S2
+

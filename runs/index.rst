@@ -138,5 +138,55 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0 (routing check)
      - -
      - Second pass: fenced placement and routing
+   * - P5
+     - faccd33
+     - detailed placement, 2.5 um halo, channel cells carried
+     - -0.052 ns
+     - -0.052 ns
+     - -
+     - -
+     - -
+     - 803,220 um2
+     - Third pass: NWell halo, long channel wires and electrical rounds
+   * - C3
+     - faccd33
+     - clock tree, repair at slow and fast
+     - -0.23 ns
+     - -0.58 ns
+     - +0.01 ns
+     - -
+     - -
+     - not recorded
+     - Third pass: NWell halo, long channel wires and electrical rounds
+   * - G3
+     - faccd33
+     - global route and antenna repair
+     - +0.34 ns (estimate)
+     - 0.00 ns
+     - 0.00 ns
+     - 0
+     - -
+     - 893,398 um2
+     - Third pass: NWell halo, long channel wires and electrical rounds
+   * - R3
+     - 5e70458
+     - detailed route, repair on the routed wires, three electrical rounds, fill, GDS, extraction
+     - -0.336 ns (flow, kit Liberty)
+     - -0.602 ns
+     - +0.030 ns
+     - -
+     - 1 marker net
+     - 894,857 um2
+     - Third pass: NWell halo, long channel wires and electrical rounds
+   * - S2
+     - 5e70458
+     - ``make signoff`` from an empty build folder: full sign-off run on R3 and the project's own checks
+     - -0.198 ns
+     - -
+     - +0.053 ns
+     - -
+     - 1 (routing check), 0 (DRC)
+     - 894,857 um2
+     - Third pass: NWell halo, long channel wires and electrical rounds
 
-The layout picture (layout.png) is of the routed design of R2, drawn by scripts/layout_picture.py from its GDS.
+The layout picture (layout.png) is of the routed design of R3, drawn by scripts/layout_picture.py from its GDS.
