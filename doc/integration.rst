@@ -1,0 +1,332 @@
+DITSO-RGBIR integration notes
+=============================
+
+DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
+RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
+148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
+its supplies and clocks, and time it at the top level. The figures are from run S2, ``make signoff`` on the routed design R3 of commit
+5e70458, unless a row names another run. That run is not signed off, and the section Release says what is open.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into ``build/flow/ditso_rgbir/views``.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ditso_rgbir.gds``
+     - final layout, with the kit's cells and SRAMs merged in
+   * - ``ditso_rgbir.lef``
+     - abstract: outline, signal pins, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
+   * - ``ditso_rgbir.v``, ``ditso_rgbir_pg.v``
+     - final netlist, without and with supply pins
+   * - ``ditso_rgbir_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``ditso_rgbir_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the final layout for each corner
+   * - ``ditso_rgbir.sdc``, ``ditso_rgbir_shift.sdc``
+     - the block's constraints in functional and shift mode, standalone (written by ``write_sdc``)
+   * - ``manifest.txt``
+     - size of each view
+
+The timing models are written in functional mode with the clock tree propagated, one corner per session. They do
+not match the block's flat timing within 20 ps: they carry no derate, count each output's load twice, take the ports
+as ideal sources and give one clock-to-output table for late and early paths, as the DITSO-RGBIR implementation guide
+(Hand-off views) lists. Use them for planning, and time the block at the chip level with the netlist, its SPEF and
+the standalone SDC. The SPEF files come
+from one extraction with the kit's nominal rules. The kit gives no corner rules, so the slow and fast files scale
+every capacitance by 1.12 and 0.88 (their ``*C_UNIT`` line), and the typical file is the nominal extraction.
+Resistance is nominal in all three. Sign-off reads the layout the same way.
+
+Outline and placement
+---------------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die bounding box
+     - 2005.44 x 1542.66 um
+   * - Notch (upper-right corner, left to the D-PHY receiver)
+     - x >= 1203.36 um and y >= 847.14 um, 802.08 x 695.52 um
+   * - Die area of the L
+     - 2,535,849 um2
+   * - Core inset from the die edge
+     - 13.44 um
+   * - Orientation
+     - R0 only; the pin order and the notch assume it
+
+The block draws nothing in the notch on any layer, and its LEF covers the notch with obstructions on Metal1 to
+TopMetal1, so a router keeps out of it. You can place the D-PHY receiver there, against the notch's vertical edge, where
+the pixel inputs are. TopMetal2 is free over the whole bounding box, the notch included. The rows and the SRAMs
+stand 13.44 um inside the die edge on every side, so the block needs no halo of its own: a neighbour can abut the
+outline as far as the kit's spacing rules to the pins and the edge wires allow.
+
+Pins
+----
+
+Every signal pin is on the die edge, on Metal2 (bottom edge) or Metal3 (left and notch edges), 1 um long. The
+DITSO-RGBIR interface description gives each port, the register map and the output pin order.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - Notch's vertical edge (x = 1203.36 um)
+     - ``s_axis_*``, facing the D-PHY receiver
+   * - Left edge, below the SRAM column
+     - ``m_axis_*``, in the ISP's pin order
+   * - Bottom edge
+     - ``apb_*``, ``bist_*``, ``scan_*``, ``test_mode``, the clocks and the resets
+
+Supplies
+--------
+
+VDD and VSS are the block's TopMetal1 straps, 2.2 um wide, upright across the core at 75.6 um per net, the first at
+13.6 um. Join them from the chip's TopMetal2 straps with TopVia2 wherever they cross. The block's static IR drop was
+judged with TopMetal2 straps of each net every 151.2 um, horizontal, VDD from y = 37.8 um and VSS half a pitch above,
+fed where they cross a TopMetal1 strap of the same net (220 points for VDD and 210 for VSS). On that model the drop
+inside the block was 0.27% on VDD and 0.25% on VSS at 108 mW (the workload at the typical corner).
+
+The chip's budget for static drop is 3% of each rail from the pad to the cells. The block takes its own drop above,
+which leaves the rest of the 3% to the chip's grid down to the TopMetal2 straps over the block. If your straps are
+sparser than one of each net every 151.2 um, the block's share grows, so tell the block's team the pitch you use.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+   * - ``clk``
+     - 148.5 MHz (6.734 ns), core, SRAMs and BIST port
+     - asynchronous to ``pclk``
+   * - ``pclk``
+     - 50 MHz (20 ns), APB
+     - asynchronous to ``clk``
+   * - ``clk`` and ``pclk`` in scan shift
+     - 25 MHz (40 ns)
+     - ``scan_en`` and ``test_mode`` at 1
+
+The block has its own clock trees from each clock port. The chip's tree must deliver each clock to the port, and
+its latency at the port is what it must balance against the registers that talk to the block. The block's insertion
+delay, from the clock port to its registers, is carried in the timing models as their clock tree path:
+
+.. list-table:: Insertion delay from the clock port (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.23 (2.04 to 2.61)
+     - 1.41 (mean)
+     - 0.96 (0.88 to 1.18)
+   * - ``pclk``
+     - 1.11 (1.02 to 1.17)
+     - 0.71 (mean)
+     - 0.48 (0.44 to 0.50)
+
+The slow and fast figures are the mean and range over the flip-flops, from ``make clock-report`` on the extracted
+layout; the typical ones are the mean that sign-off's clock check measured. The timing models place the ``clk``
+insertion about 0.1 ns early at slow, because they take the clock port as an ideal source.
+
+The port budgets count from the mean arrival at the block's registers. A chip register that launches into
+``s_axis_*`` must therefore be clocked about one mean insertion delay earlier than the ``clk`` port, or the budget
+below must be taken from its own clock. The SRAMs are clocked about 0.9 ns before the flip-flops inside the block,
+which the models already hold.
+
+Port budgets and loads
+----------------------
+
+The block was signed off with these budgets at every corner. Input delays are the time that the chip uses before
+the pin, output delays the time that the chip needs after it, both from the mean clock arrival at the block's
+registers. Every input is driven as by ``sg13g2_buf_4``. Output loads are derived in the specification (section Port
+loads).
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - ``s_axis_*``
+     - ``clk``
+     - 2.7 ns
+     - ``-``
+     - ``-``
+   * - ``m_axis_*``
+     - ``clk``
+     - ``-``
+     - 3.4 ns
+     - 90 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 9.0 ns
+     - 9.0 ns
+     - 70 fF
+   * - ``bist_*``
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns
+     - 50 fF
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - ``clk``, ``pclk`` for chain 7
+     - 40% of the period
+     - 40% of the period
+     - 70 fF
+
+``rst_n`` and ``presetn`` are asynchronous and each reaches only its own reset synchronizer, within one period of
+its clock.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through two-stage synchronizers. Either can be
+asserted alone. A core reset (``rst_n``) stops the pixel path and keeps the APB side working, and an APB reset
+(``presetn``) returns the registers to their reset values while the core keeps its loaded configuration. Hold
+``rst_n`` low for at least 4 periods of both clocks. After the later of the two releases, wait 5 ``pclk`` periods
+and 4 ``clk`` periods before the first start of frame, since an earlier one can be dropped. The specification's
+section Resets gives what each reset does.
+
+Stream timing and latency
+-------------------------
+
+The output beat of pixel (r, c) comes exactly ``3 * Lp + 33`` cycles after its input beat, where ``Lp`` is the line
+period in ``clk`` cycles. Program the chip's sync delay to the ISP with this constant: 4,983 cycles at the sensor's
+1,650 cycles a line. The input must keep these rules:
+
+.. list-table:: Input timing
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Horizontal blanking
+     - at least 64 cycles (Lp >= WIDTH + 64)
+   * - Line period
+     - at most 65,535 cycles, the same for every line of a frame
+   * - Vertical blanking
+     - the next start of frame at least 4 line periods after the start of the last line
+   * - Beats of a line
+     - in consecutive cycles; the block has no ``s_axis_tready``
+
+The block then gives one pixel a cycle with no stall. Output lines are always WIDTH beats, and after an input error
+the rest of the line in progress is sent as zeros.
+
+BIST
+----
+
+The chip's BIST controller drives the SRAMs through the BIST port on ``clk``. While ``bist_en`` is 1 the port owns
+every SRAM. A write writes every buffer selected by ``bist_men``, and a read returns buffer ``bist_rsel`` on
+``bist_dout`` after 5 clock edges. BIST needs ``rst_n`` high. The interface description gives the protocol.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by location after placement. Chains 0 to 6 are
+on ``clk`` and chain 7 on ``pclk``, so no chain mixes clocks and none needs a lockup latch.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Ports
+   * - 0
+     - ``clk``
+     - 1,005
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
+     - ``clk``
+     - 1,006 each
+     - ``scan_in[1:6]``, ``scan_out[1:6]``
+   * - 7
+     - ``pclk``
+     - 247
+     - ``scan_in[7]``, ``scan_out[7]``
+
+``scan_en`` selects shift, and ``test_mode`` bypasses the reset synchronizers so that the ATE controls both resets
+from their ports. Hold both at 0 in functional mode.
+
+Fill and density
+----------------
+
+Every free site of the rows holds a plain fill cell (``sg13g2_fill_*``, no decap cells). The block adds no metal
+fill on any layer, and the kit's density rules were not checked on it. Metal and Activ fill are left to the chip's
+fill step, which must treat the block's routing as it treats its own.
+
+What the block does not guarantee
+---------------------------------
+
+- Timing with another clock tree than the one assumed: the block was timed with its ports at zero latency and ideal
+  input slews from ``sg13g2_buf_4``.
+- Static IR drop with TopMetal2 straps sparser than those above, and any dynamic drop, which was not analysed.
+- Electromigration and current density in the grid, which were not checked.
+- Correct output when the input breaks the blanking rules above. Such a frame sets an error bit and the block
+  recovers at the next start of frame.
+- Density of any layer, as above.
+
+Release
+-------
+
+No release has been made. Release 1.0 needs a build on which ``make signoff`` gives the verdict that the README
+states, ``make views`` builds every view and the view checks pass. Run S2 meets the first two, with the verdict
+SIGNOFF FAIL, but ``make check-models`` fails at every corner for the model writer's limits listed in the
+implementation guide, and the block is not signed off (setup slack, slew and capacitance, one router marker). The
+views of S2 are the best hand-off available. They were written by ``make views`` at commit 5e70458 with the views
+stage of commit e9500e7, and ``make check-abstract`` and ``make check-sdc`` pass on them.
+
+.. list-table:: Views of run S2 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 56,560,638
+     - ``725890a8684c8349``
+   * - ``ditso_rgbir.lef``
+     - 417,035
+     - ``8cebbf61041aa652``
+   * - ``ditso_rgbir.sdc``
+     - 152,260
+     - ``3b5530cb78de45c6``
+   * - ``ditso_rgbir_shift.sdc``
+     - 151,809
+     - ``9805a346d025c00c``
+   * - ``ditso_rgbir.v``
+     - 9,261,585
+     - ``6844e989bce37835``
+   * - ``ditso_rgbir_pg.v``
+     - 12,737,733
+     - ``aab48da0ba3356f3``
+   * - ``ditso_rgbir_slow.lib``
+     - 225,700
+     - ``e8876747ca9c14d7``
+   * - ``ditso_rgbir_typ.lib``
+     - 225,698
+     - ``422f9701a9c456a3``
+   * - ``ditso_rgbir_fast.lib``
+     - 225,699
+     - ``1188eade592c09c8``
+   * - ``ditso_rgbir_slow.spef``
+     - 50,289,873
+     - ``0c709cdf4ee2033c``
+   * - ``ditso_rgbir_typ.spef``
+     - 50,289,870
+     - ``ef7905a22f241974``
+   * - ``ditso_rgbir_fast.spef``
+     - 50,289,873
+     - ``ab188118b52e3337``
