@@ -286,7 +286,9 @@ states, ``make views`` builds every view and the view checks pass. Run S2 meets 
 SIGNOFF FAIL, but ``make check-models`` fails at every corner for the model writer's limits listed in the
 implementation guide, and the block is not signed off (setup slack, slew and capacitance, one router marker). The
 views of S2 are the best hand-off available. They were written by ``make views`` at commit 5e70458 with the views
-stage of commit e9500e7, and ``make check-abstract`` and ``make check-sdc`` pass on them.
+stage of commit e9500e7, and ``make check-abstract`` and ``make check-sdc`` pass on them. ``signoff run
+signoff/ditso_rgbir.toml --release`` on the same build ended SIGNOFF FAIL, with 27 checks passed and routing, slack
+and electrical failed, as the run without it (the release bar leaves out the kit's extra DRC rules at this size).
 
 .. list-table:: Views of run S2 (SHA-256, first 16 digits)
    :header-rows: 1

@@ -106,3 +106,16 @@ The kit gives one set of extraction rules, nominal. The slow and fast SPEF files
 capacitance unit scaled by 1.12 and 0.88, and the typical file is the nominal one, as sign-off reads the layout.
 Resistance is nominal in all three. The header of each file names its unit (``*C_UNIT 1.12 PF``, ``1 PF`` and
 ``0.88 PF``).
+
+Release run
+-----------
+
+``signoff run signoff/ditso_rgbir.toml --release`` on the build of S2 ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ditso_rgbir (not signed off): 27 passed; failed: routing, slack, electrical; not applicable: frozen,
+   rebuilt, levels, faults
+
+It found the same three failures as S2. At this size the release bar leaves out the kit's extra DRC rules, and the
+remaining rules found nothing.
