@@ -24,7 +24,7 @@ MACRO_SETTINGS := SRAM_MASTER SRAM_CHANNEL SRAM_BACK_GAP SRAM_HALO
 PIN_SETTINGS := SRAM_MASTER PIN_LAYER_H PIN_LAYER_V PIN_PITCH_TRACKS PIN_LENGTH
 GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET SRAM_STRAP_WIDTH \
   SRAM_STRAP_SPACING SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
-SLICE_SETTINGS := SRAM_MASTER SRAM_HALO
+SLICE_SETTINGS := SRAM_MASTER SRAM_HALO CAPTURE_MASTER
 FENCE_SETTINGS := SRAM_MASTER SRAM_HALO SPINE_FENCE_MARGIN SPINE_FENCE_LIFT FENCE_MAX_FILL
 STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE REPAIR_DONT_USE
@@ -43,7 +43,7 @@ GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_N
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
 ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_SCALES MODE_PORTS SLEW_MARGIN \
   CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT ECO_ANTENNA_ROUNDS \
-  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN
+  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN ECO_DONT_USE
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS
@@ -146,7 +146,7 @@ eco: route
 	@$(STAGE) routed_extract --out $(B)/routed_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/routed.odb \
 	  --settings $(EXTRACT_SETTINGS) -- env INPUT_DB=$(B)/routed.odb SPEF_PREFIX=routed $(OPENROAD) flow/extract.tcl
 	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
-	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt \
+	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) -- \
 	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
 
@@ -154,7 +154,7 @@ eco: route
 # Rounds of slew, capacitance and fanout repair, each judged on a fresh extraction, until none is left
 eco_electrical: eco
 	@$(STAGE) eco_electrical --out $(B)/electrical.odb --in flow/eco_rounds.py flow/eco_electrical.tcl flow/reroute.tcl \
-	  flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb $(B)/reports/eco_drc.rpt \
+	  flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb $(B)/reports/eco_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS -- \
 	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb
 

@@ -59,6 +59,7 @@ set before [note_cells $block]
 # Repair slew, setup and hold on the extracted wires
 # The mode inputs are freed from case analysis for the slew repair, as in the earlier stages.
 global_route -start_incremental -allow_congestion
+set_dont_use $::env(ECO_DONT_USE)
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
 # Repair on the wires' real load, with no wire-length limit
 # Placement already split the long wires. With the 500 um limit here too, the first eco of run R3 split 188 more
@@ -69,6 +70,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(R
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
+refix_slices $block $::env(SLICE_FILE)
 
 # Route again every net whose cells changed or moved, and those that the router left markers on
 set changed [changed_nets $block $before]

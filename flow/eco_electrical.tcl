@@ -42,13 +42,20 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "$tag: $blocked Metal4 blockages at router markers beside an SRAM"
 
-# Repair on the extracted wires; the scripted registers keep their size (flow/corners.tcl)
+# Repair on the extracted wires: upsize the drivers of the nets with misses, and leave to repair_design only the
+# nets whose driver cannot grow. The scripted registers keep their size (flow/corners.tcl), and no repair here
+# chooses the cells of ECO_DONT_USE.
 set before [note_cells $block]
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set dont_use [concat $::env(REPAIR_DONT_USE) $::env(ECO_DONT_USE)]
+set_dont_use $::env(ECO_DONT_USE)
+if {[upsize_drivers $block $reports/${tag}_before.txt $dont_use]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 source flow/timing.tcl
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
+refix_slices $block $::env(SLICE_FILE)
 
 # Route again what the repair touched and what the last route left markers on
 set changed [changed_nets $block $before]

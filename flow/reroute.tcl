@@ -152,3 +152,145 @@ proc electrical_misses {block report} {
   close $handle
   return [list $slew $capacitance $fanout]
 }
+
+# Fix the scripted registers again
+# A repair that neither moves nor resizes a fixed register can still set it placed, as the timing repair of the eco
+# stage did to 7 of them in run S2. Each scripted register that is on its site, in its orientation and of its size
+# is fixed again; any other is reported, and the slice check fails on it.
+proc refix_slices {block slice_file} {
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $slice_file]
+  set header [split [gets $handle] "\t"]
+  set refixed 0
+  set kept 0
+  set off 0
+  while {[gets $handle line] >= 0} {
+    set row [dict create]
+    foreach key $header value [split $line "\t"] {
+      dict set row $key $value
+    }
+    set name [dict get $row instance]
+    if {![dict exists $insts $name]} {
+      puts "refix: $name is missing"
+      incr off
+      continue
+    }
+    set inst [dict get $insts $name]
+    set wanted [list [expr {round([dict get $row x_um] * $dbu)}] [expr {round([dict get $row y_um] * $dbu)}]]
+    if {[$inst getLocation] ne $wanted || [$inst getOrient] ne [dict get $row orient]
+        || [[$inst getMaster] getName] ne [dict get $row master]} {
+      puts "refix: $name is at [$inst getLocation] [$inst getOrient] as [[$inst getMaster] getName], scripted\
+        $wanted [dict get $row orient] as [dict get $row master]"
+      incr off
+      continue
+    }
+    if {[$inst isFixed]} {
+      incr kept
+    } else {
+      $inst setPlacementStatus FIRM
+      incr refixed
+    }
+  }
+  close $handle
+  puts "refix: $kept scripted registers still fixed, $refixed fixed again, $off off their site or size"
+}
+
+# Upsize the drivers of the nets that a check report names
+# A repair on the extracted wires sizes its buffers from wire-load models (EST-0027, no estimated parasitics), and
+# the electrical rounds of run S2 added sg13g2_buf_1 repeaters that broke setup. Here the driver of each net with a
+# slew or capacitance miss is swapped for the smallest size of its kind with at least four times its drive, or the
+# largest, keeping the cell's place; scripted registers, SRAMs and cells that no repair may choose are left.
+# Returns the number of nets left to the repair.
+proc upsize_drivers {block report dont_use} {
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set scripted [dict create]
+  set handle [open $::env(SLICE_FILE)]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    dict set scripted [lindex [split $line "\t"] 0] 1
+  }
+  close $handle
+  set db [ord::get_db]
+  set nets [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> inst_name pin]} continue
+    if {![dict exists $insts $inst_name]} {
+      error "upsize: no instance $inst_name in $report"
+    }
+    set iterm [[dict get $insts $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "upsize: no net on $inst_name/$pin in $report"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $handle
+  set left 0
+  set swapped 0
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "upsize: $name has no cell driver"
+      incr left
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set plain [string map {\\ {}} [$driver getName]]
+    if {[dict exists $scripted $plain] || ![regexp {^(sg13g2_.*_)(\d+)$} $master -> kind drive]} {
+      puts "upsize: $name is driven by $plain ($master), which keeps its size"
+      incr left
+      continue
+    }
+    set sizes {}
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        set candidate_name [$candidate getName]
+        if {[regexp "^[string map {. \\.} $kind](\\d+)\$" $candidate_name -> size] && $size > $drive
+            && $candidate_name ni $dont_use} {
+          lappend sizes [list $size $candidate]
+        }
+      }
+    }
+    set sizes [lsort -integer -index 0 $sizes]
+    if {![llength $sizes]} {
+      puts "upsize: $name is driven by $plain, and $master has no larger size"
+      incr left
+      continue
+    }
+    set chosen [lindex $sizes end 1]
+    foreach entry $sizes {
+      if {[lindex $entry 0] >= 4 * $drive} {
+        set chosen [lindex $entry 1]
+        break
+      }
+    }
+    set pins_match 1
+    foreach mterm [[$driver getMaster] getMTerms] {
+      if {[$chosen findMTerm [$mterm getName]] eq "NULL"} {
+        set pins_match 0
+      }
+    }
+    if {!$pins_match} {
+      puts "upsize: $name: [$chosen getName] lacks a pin of $master"
+      incr left
+      continue
+    }
+    $driver swapMaster $chosen
+    puts "upsize: $name: $plain from $master to [$chosen getName]"
+    incr swapped
+  }
+  puts "upsize: [dict size $nets] nets with misses, $swapped drivers upsized, $left left to the repair"
+  return $left
+}

@@ -92,6 +92,10 @@ export SRAM_STRAP_OFFSET ?= 4.0
 
 # Slice placement
 export SLICE_FILE ?= $(BUILD_DIR)/slices.tsv
+# Size of the capture registers under the SRAM data pins. Their read data crosses the channel to the logic: in run
+# S2 five of them drove 303 to 380 fF, over the 300 fF limit of the first size, and the repeaters that placement
+# gave those wires were legalized beside the SRAM, 515 um away. The second size has a 600 fF limit.
+export CAPTURE_MASTER ?= sg13g2_sdfrbpq_2
 
 # Fences
 # Each pin channel is a fence for the cells that serve only its pair, and the upper spine a fence for the rest of
@@ -113,8 +117,7 @@ export CAP_MARGIN ?= 10
 # at the far end of a channel, 790 um from its mouth, drove up to 359 fF against the cells' 300 fF limit.
 export MAX_WIRE_LENGTH ?= 500
 # Cells that no repair may choose: the second size of the scan flip-flop, so that the registers that the slice stage
-# places keep their size, site and fixed status through every repair, which buffers their long wires instead. Both
-# sizes have the same 300 fF capacitance limit, so upsizing never cleared a capacitance miss.
+# places keep their size, site and fixed status through every repair, which buffers their long wires instead.
 export REPAIR_DONT_USE ?= sg13g2_sdfrbpq_2
 export PORT_BUFFER ?= sg13g2_buf_4
 export MODE_PORTS ?= scan_en test_mode
@@ -181,6 +184,10 @@ export DRT_END_ITERATION ?= 20
 # Hold is repaired with a small margin, because the hold repair after the tree reads placement estimates
 export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.03
+# Cells that the repairs on the routed database may not choose. They size buffers from wire-load models there
+# (EST-0027), and the electrical rounds of run S2 strung sg13g2_buf_1 repeaters into an SRAM input path that then
+# missed setup by 0.198 ns.
+export ECO_DONT_USE ?= sg13g2_buf_1
 # Rounds of diodes and rerouting after the repair, since the routed nets broke the antenna rule on 37 nets that were
 # clean on the global route
 export ECO_ANTENNA_ROUNDS ?= 3

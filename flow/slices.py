@@ -101,7 +101,7 @@ def place(inst, x, y, array, stage, bit):
     inst.setOrient(row.getOrient())
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
-    sites.append((plain(inst.getName()), array, stage, bit, x, y, row.getOrient()))
+    sites.append((plain(inst.getName()), array, stage, bit, x, y, row.getOrient(), inst.getMaster().getName()))
 
 
 def first_row_beyond(edge, downward):
@@ -115,6 +115,9 @@ def first_row_beyond(edge, downward):
 srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == env["SRAM_MASTER"]]
 halo = to_dbu(float(env["SRAM_HALO"]))
 captured = 0
+capture_master = design.getDb().findMaster(env["CAPTURE_MASTER"])
+if capture_master is None:
+    sys.exit("no master %s for the capture registers" % env["CAPTURE_MASTER"])
 for sram in srams:
     box = sram.getBBox()
     pins_down = sram.getOrient() == "R0"
@@ -135,6 +138,10 @@ for sram in srams:
         pin_box = iterm.getBBox()
         centre = (pin_box.xMin() + pin_box.xMax()) // 2
         flop = flops[0]
+        # The capture register drives its read data across the channel to the logic: the stronger size keeps the
+        # load of that wire (up to 380 fF in run S2) under its drive's capacitance limit, with no repeater beside it
+        if flop.getMaster().getName() != capture_master.getName():
+            flop.swapMaster(capture_master)
         place(flop, centre - flop.getMaster().getWidth() // 2, near if bit % 2 == 0 else far,
               "capture_%s" % names[0].group(1), 0, bit)
         captured += 1
@@ -201,8 +208,9 @@ if failures:
 
 # Record the scripted sites for the later comparison
 with open(slice_file, "w") as handle:
-    handle.write("instance\tarray\tstage\tbit\tx_um\ty_um\torient\n")
-    for name, array, stage, bit, x, y, orient in sites:
-        handle.write("%s\t%s\t%d\t%d\t%.3f\t%.3f\t%s\n" % (name, array, stage, bit, x / dbu, y / dbu, orient))
+    handle.write("instance\tarray\tstage\tbit\tx_um\ty_um\torient\tmaster\n")
+    for name, array, stage, bit, x, y, orient, master in sites:
+        handle.write("%s\t%s\t%d\t%d\t%.3f\t%.3f\t%s\t%s\n" % (name, array, stage, bit, x / dbu, y / dbu, orient,
+                                                         master))
 print("STAGE slices: %d registers fixed, sites in %s" % (len(sites), slice_file))
 design.writeDb(output_db)

@@ -52,6 +52,10 @@ def main():
                                     % (location[0] / dbu, location[1] / dbu, wanted[0] / dbu, wanted[1] / dbu))
                 if inst.getOrient() != row["orient"]:
                     problems.append("orientation %s, scripted %s" % (inst.getOrient(), row["orient"]))
+                if "master" not in row:
+                    problems.append("no scripted size in the site file")
+                elif inst.getMaster().getName() != row["master"]:
+                    problems.append("size %s, scripted %s" % (inst.getMaster().getName(), row["master"]))
                 if not inst.isFixed():
                     problems.append("status %s, not fixed" % inst.getPlacementStatus())
                 problem = ", ".join(problems)
