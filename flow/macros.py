@@ -94,5 +94,27 @@ for upper, lower in zip(srams[0::2], srams[1::2]):
 for above, below in zip(srams[1::2], srams[2::2]):
     odb.dbBlockage_create(block, core.xMin(), below.getBBox().yMax(), right, above.getBBox().yMin())
 
+# Clear a back gap under the lowest SRAM
+# Sign-off's DRC replaces each SRAM by a copy that keeps only the NWell near the cells' NWell, with no tap. Along
+# the lowest SRAM's back edge, 2.41 um above the rows below, that copy kept the 260 NWell strips of the bit array,
+# each then a net of its own, and the deck's NWell table reported NW.b1 in the 258 gaps of 1.66 um between them
+# (run S2). The rows under that edge are cut back to the column's right edge and its halo, and the band is blocked.
+bottom = srams[-1].getBBox().yMin()
+band = bottom - back_gap
+edge = right + halo
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMax() <= band or box.yMin() >= bottom or box.xMin() >= edge:
+        continue
+    site = row.getSite()
+    start = edge + (-(edge - box.xMin()) % site.getWidth())
+    sites = (box.xMax() - start) // site.getWidth()
+    name, orient = row.getName(), row.getOrient()
+    odb.dbRow_destroy(row)
+    if sites > 0:
+        odb.dbRow_create(block, name, site, start, box.yMin(), orient, "HORIZONTAL", sites, site.getWidth())
+    print("row %s at %.2f um cut back to start at %.2f um" % (name, box.yMin() / dbu, start / dbu))
+odb.dbBlockage_create(block, core.xMin(), band, edge, bottom)
+
 print("STAGE macros: %d SRAMs placed in R0 and MX" % len(srams))
 design.writeDb(output_db)
