@@ -118,6 +118,14 @@ those two rows and one row in the back gap above the fifth SRAM, about 9,000 um2
 moves the first site right of the column by one site. The channels keep their height, so every horizontal track
 across them stays.
 
+Sign-off's DRC reads each SRAM as a reduced copy that keeps only the SRAM's NWell near the cells' NWell, with no tap
+or contact. The lowest SRAM is placed MX, so its back edge faces the rows below the column, and in run S2 those rows
+came 2.41 um under it. The reduced copy then kept the 260 NWell strips of the bit array that reach that edge, each a
+net of its own, and the deck's NWell table reported NW.b1 in the 258 gaps of 1.66 um between them. Sign-off did not
+count these markers, but the rows under that edge are now cut back to the column's right edge and its halo over a
+band as deep as the back gap (10 um, two rows of 787 um, about 5,950 um2), and the band is blocked. The reduction rule was
+inferred from the shapes in sign-off's copy of the layout, so the band is checked on the next sign-off run.
+
 Check the halo with ``make check-nwell``, which fills a copy of the placed rows as the finish stage does, streams it
 to GDS, measures every SRAM NWell against every row NWell, and runs the kit's deck with its NWell table alone. On the
 2 um halo it reports the two rows above, and on the 2.5 um halo nothing.
@@ -200,9 +208,12 @@ direct register-to-register connection of an array crosses rows.
      - 11 x 28
      - bottom arm, below the column's right end and the spine, two rows per bit
 
-The capture registers take two rows per SRAM because a scan flip-flop (16.8 um) is wider than the pin pitch
-(11.24 um). Even bits sit in the row next to the pin edge and odd bits one row further out, so neighbours of one row
-are 22.48 um apart. A quotient bit keeps the row of its final significance, since the quotient shifts up by one bit
+The capture registers take two rows per SRAM because a scan flip-flop is wider than the pin pitch (11.24 um). Even
+bits sit in the row next to the pin edge and odd bits one row further out, so neighbours of one row are 22.48 um
+apart. The slice stage gives them the second size, ``sg13g2_sdfrbpq_2`` (19.2 um, ``CAPTURE_MASTER``). Their read
+data crosses the channel to the spine, and in run S2 five capture registers of the first size drove 303 to 380 fF,
+over that size's 300 fF limit. The second size has a limit of 600 fF. The site file records each register's size as
+well, and the slice check compares it. A quotient bit keeps the row of its final significance, since the quotient shifts up by one bit
 in every stage.
 
 Pins
@@ -681,10 +692,17 @@ count towards fanout), and if any is left it repairs them, routes the touched ne
 once more. It stops at the first extraction that shows no miss, or after ``ECO_ELECTRICAL_ROUNDS`` repairs, and the
 finish stage takes its result. A miss that outlives the rounds is printed and left to sign-off, which fails on it.
 
+A round repairs by upsizing the driver of each net with a miss, in place, to the smallest size of its kind with at
+least four times its drive. Only a net whose driver cannot grow goes to ``repair_design``. On the extracted wires
+that command sizes its buffers from wire-load models (EST-0027, no estimated parasitics), and in run S2 it strung two
+``sg13g2_buf_1`` repeaters into ``A_DIN[2]`` of ``g_buffer[3]``, which then missed setup by 0.198 ns. For the same
+reason neither routed repair may choose ``sg13g2_buf_1`` (``ECO_DONT_USE``). The ``A_DIN`` misses of S2 were
+driven by ``sg13g2_buf_4`` repeaters in the spine, 640 um from their pins, with 316 fF of wire.
+
 No repair may resize a register that the slice stage placed, because ``sg13g2_sdfrbpq_2`` is barred
-(``REPAIR_DONT_USE``). The scripted registers then keep their size, site and fixed status to the end, and their long
-wires get repeaters. Both sizes of the flip-flop share the Liberty default limit of 300 fF, so a larger size would
-clear no capacitance miss.
+(``REPAIR_DONT_USE``), and the upsizing leaves them alone. The timing repair of the eco stage can still set such a
+register placed without moving or resizing it, as it did to 7 of them in run S2, so each repair stage ends by fixing
+again every scripted register that is on its site, in its orientation and of its size, and reports any other.
 
 Flow timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

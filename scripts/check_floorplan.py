@@ -326,14 +326,15 @@ def main():
         moved = []
         total = 0
         with open(slice_file) as handle:
-            next(handle)
+            header = next(handle).rstrip("\n").split("\t")
             for line in handle:
-                name, array, stage, bit, x, y, orient = line.rstrip("\n").split("\t")
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
                 total += 1
-                inst = instances.get(name)
-                if inst is None or tuple(inst.getLocation()) != (dbu_of(float(x)), dbu_of(float(y))) \
-                        or inst.getOrient() != orient or not inst.isFixed():
-                    moved.append(name)
+                inst = instances.get(row["instance"])
+                if inst is None or tuple(inst.getLocation()) != (dbu_of(float(row["x_um"])), dbu_of(float(row["y_um"]))) \
+                        or inst.getOrient() != row["orient"] or inst.getMaster().getName() != row["master"] \
+                        or not inst.isFixed():
+                    moved.append(row["instance"])
         report(total > 0 and not moved, "slices", "%d of %d registers at their scripted sites%s"
                % (total - len(moved), total, (", moved: " + " ".join(moved[:3])) if moved else ""))
 

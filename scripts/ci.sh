@@ -79,6 +79,9 @@ step check_slices openroad -python -exit scripts/check_slices.py "$placed"
 awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $5 = sprintf("%.3f", $5 + 4.8) } { print }' \
   build/flow/ditso_rgbir/slices.tsv > "$log_dir/slices_moved.tsv"
 step_bad check_slices_bad "1 failed" openroad -python -exit scripts/check_slices.py "$placed" "$log_dir/slices_moved.tsv"
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $8 = ($8 == "sg13g2_sdfrbpq_1" ? "sg13g2_sdfrbpq_2" : "sg13g2_sdfrbpq_1") } { print }' \
+  build/flow/ditso_rgbir/slices.tsv > "$log_dir/slices_resized.tsv"
+step_bad check_slices_resized "1 failed" openroad -python -exit scripts/check_slices.py "$placed" "$log_dir/slices_resized.tsv"
 
 # Hold the constraints to the limits on the placed database
 step signoff_early signoff run signoff/ditso_rgbir.toml --early "$placed"
