@@ -775,18 +775,30 @@ negative.
 
 The models do not match flat timing within the 20 ps of ``make check-models``, for reasons of the model writer:
 
-* ``write_timing_model`` writes nominal arcs, since it ignores ``set_timing_derate``. The check applies the
-  constraints' 5% derates to the wrapper, as a chip's own derates would apply to the model, but the model's setup and
-  hold values are timing checks, which no delay derate reaches, so input checks stay 0.10 to 0.23 ns optimistic.
+* ``write_timing_model`` writes nominal arcs, since it ignores ``set_timing_derate``: a late derate of 2.0 and an
+  early one of 0.5 give the same model as none. The check applies the constraints' 5% derates to the wrapper, as a
+  chip's own derates would apply to the model, but the model's setup and hold values are timing checks, which no
+  delay derate reaches, so input checks stay 0.10 to 0.23 ns optimistic.
 * The output tables are written with the SDC's ``set_load`` in place and then add each table load on top, so an
-  output's load is counted twice. Skipping ``set_load`` while the models are written removes this, but on the final
-  database it made the slow model's output setup 0.07 to 0.11 ns optimistic instead of 0.03 to 0.05 ns pessimistic,
-  because of the next item, so it was not adopted.
+  output's load is counted twice; at slow the ``m_axis_*`` tables sit 0.115 ns high. Skipping ``set_load`` while the
+  models are written removes this, but on its own it made the slow model's output setup 0.07 to 0.11 ns optimistic
+  instead of 0.03 to 0.05 ns pessimistic, because of the next item, so it was not adopted.
 * Clock and data ports are modelled as ideal sources, so the first cell behind each port loses the slew of its
-  driver. At slow this puts the ``clk`` insertion of the final database about 0.1 ns early.
-* An output has one clock-to-output table for both the late and the early path, which makes output hold optimistic.
+  driver. At slow this puts the ``clk`` insertion of the final database about 0.1 ns early. The driving cell cannot
+  stay on the clock ports: the writer adds its delay to the clock tree paths and every arc (0.26 ns at slow), which
+  the chip's own driver then adds again, and it ignores a ``set_clock_latency -source`` that would take it off.
+* An output has one clock-to-output table, from the late path, for both the late and the early path, which makes
+  output hold optimistic. The early path is shorter even without derates, because the early analysis takes the
+  libraries' smaller pin capacitances; the ``clk`` port net alone is 0.2205 pF early against 0.2251 pF late, and at
+  slow the early clock reaches the ``m_axis_tdata[9]`` register 44 ps sooner.
 * The resets' bound (``set_max_delay -ignore_clock_latency``) becomes an ordinary setup arc with the insertion taken
   off, optimistic by about the insertion delay.
+
+Models written without ``set_load`` and with each clock port at the transition that gives the port net's loads the
+slew of the SDC's driver put the ``pclk`` insertion within 9 ps and the ``clk`` insertion 23 to 25 ps late at every
+corner, the ``apb_*`` output setup within 2 ps and the other outputs' setup 18 to 22 ps pessimistic. They are not
+used: the early clock of the present models hides part of the derate share, and without it the input setup at slow is
+0.06 to 0.12 ns more optimistic and the ``bist_*`` output hold 0.06 ns more. ``runs/views_s2.rst`` gives the figures.
 
 Time the block at the top level with the netlist, its SPEF and the standalone SDC for sign-off, and use the models
 for planning.

@@ -96,6 +96,50 @@ A positive figure means that the model is optimistic. The check names a cause fo
   optimistic, because of the second, so it was not adopted. The check itself cannot tell the two apart per item and
   labels them "cause not established".
 
+Other ways of writing the models were timed with the same check on the database and SPEF of S2. Figures at slow,
+model less flat slack with the derates, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models written
+     - Input setup / hold, ``s_axis_*`` ``apb_*`` ``bist_*`` ``scan_*``
+     - Output setup / hold, ``m_axis_*`` ``apb_*`` ``bist_*`` ``scan_*``
+     - ``clk``, ``pclk`` insertion
+   * - As in S2
+     - +0.074/+0.205, +0.229/+0.164, +0.072/+0.219, +0.103/+0.225
+     - -0.034/+0.070, -0.046/+0.059, +0.039/+0.021, -0.030/+0.063
+     - -0.106, -0.066
+   * - Without ``set_load``
+     - as in S2
+     - +0.089/-0.032, +0.069/-0.029, +0.107/-0.039, +0.107/-0.032
+     - -0.106, -0.066
+   * - Without ``set_load``, driving cell kept on the clock ports
+     - +0.415/-0.165, +0.365/-0.048, +0.414/-0.173, +0.461/-0.163
+     - -0.275/+0.302, -0.083/+0.117, -0.275/+0.311, -0.275/+0.316
+     - +0.276, +0.084
+   * - Without ``set_load``, clock ports at the slew of their driver at the port net's loads
+     - +0.179/+0.101, +0.293/+0.099, +0.178/+0.102, +0.225/+0.112
+     - -0.020/+0.072, +0.001/+0.040, -0.021/+0.081, -0.021/+0.086
+     - +0.025, +0.009
+   * - The same, with the data ports also at their driver's slew
+     - +0.162/+0.117, +0.277/+0.121, +0.161/+0.117, +0.174/+0.188
+     - as the row above
+     - +0.025, +0.009
+
+A derate of 2.0 late and 0.5 early, or a ``set_clock_latency -source`` on the clocks, leaves the written model
+unchanged. The driving cell on a clock port adds its delay, 0.26 ns at slow, to every arc, and the wrapper's driver
+adds it again. A port's own transition does not replace the driver either: the writer takes it as an ideal ramp at
+the port, which the ``clk`` port net (0.19 pF of wire to two buffers) then degrades; at the port's driven slew the
+``clk`` insertion came out 43 ps late, so the rows above set each clock port to the transition that gives the slower
+of its loads its driven slew (0.286 ns rise at slow, against 0.368 ns at the port). What is left of the ``clk``
+insertion, 23 to 25 ps late at every corner, is the driver's delay into the model pin's lumped capacitance against
+its delay into the port net's resistance and capacitance. Without ``set_load`` and at the driven slew the outputs
+agree within 22 ps in setup at every corner, but the input setup with the derates grows 0.06 to 0.12 ns more
+optimistic at slow (0.02 to 0.05 ns at typical and fast), and the ``bist_*`` output hold at slow 0.06 ns more, so the
+models of S2 are kept. Without derates in either run the fourth row is within 0.08 ns on every input and the fifth
+within 0.04 ns.
+
 The models are therefore for planning, and the integration notes tell the chip's engineer to time the block with the
 netlist, its SPEF and the standalone SDC.
 
