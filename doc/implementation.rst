@@ -798,7 +798,7 @@ Models written without ``set_load`` and with each clock port at the transition t
 slew of the SDC's driver put the ``pclk`` insertion within 9 ps and the ``clk`` insertion 23 to 25 ps late at every
 corner, the ``apb_*`` output setup within 2 ps and the other outputs' setup 18 to 22 ps pessimistic. They are not
 used: the early clock of the present models hides part of the derate share, and without it the input setup at slow is
-0.06 to 0.12 ns more optimistic and the ``bist_*`` output hold 0.06 ns more. ``runs/views_s2.rst`` gives the figures.
+0.06 to 0.12 ns more optimistic and the ``bist_*`` output hold 0.06 ns more. The record Hand-off views of S2 gives the figures.
 
 Time the block at the top level with the netlist, its SPEF and the standalone SDC for sign-off, and use the models
 for planning.
