@@ -155,3 +155,18 @@ flow run that covers each finding.
        50 fF on ``bist_dout``.
      - sign-off's slack and electrical checks on run S2
 
+   * - DR-20
+     - medium
+     - Sign-off's DRC reads each SRAM as a reduced copy without taps. Rows 2.41 um below the lowest SRAM's back edge
+       made that copy keep the bit array's NWell strips, and the deck's NWell table reported 258 NW.b1 markers
+       between them (run S2), which sign-off does not count.
+     - The rows under that edge are cut back to the column's right edge over a 10 um band, which is blocked
+       (implementation guide, SRAM column).
+     - sign-off's drc and its NWell table on run S3
+   * - DR-21
+     - medium
+     - Capture registers of the first size drove up to 380 fF of channel wire against their 300 fF limit, and the
+       routed repair strung ``sg13g2_buf_1`` repeaters into an SRAM input path that then missed setup (run S2).
+     - The slice stage gives the capture registers the second size (600 fF), the electrical rounds upsize drivers in
+       place, and the routed repairs may not choose ``sg13g2_buf_1`` (implementation guide, Routing and repair).
+     - sign-off's electrical and slack checks on run S3, the slice check on its final database

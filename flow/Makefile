@@ -39,11 +39,11 @@ CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_C
   CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT MODE_PORTS
 GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_NETS GRT_ALLOW_CONGESTION \
   GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
-  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
 ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_SCALES MODE_PORTS SLEW_MARGIN \
   CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT ECO_ANTENNA_ROUNDS \
-  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN ECO_DONT_USE
+  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER ECO_DONT_USE
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS

@@ -19,41 +19,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before.txt
 
-# Keep Metal4 off the ends of the SRAMs' Metal4 supply pins
-# The SRAMs' Metal4 supply pins run to their pin edges, and a signal wire that the router ended on Metal4 there, to
-# reach Metal5 over the SRAM, broke the spacing to them in R1 and R2 after every pass. A blockage 1 um deep and
-# SRAM_EDGE_MARGIN wider than each such pin keeps Metal4 away. A blockage along the whole edge, as in R2, also
-# barred the Metal4 access between the supply pins and left 12 shorts with it in the first eco of R3.
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set strip [expr {round($::env(SRAM_EDGE_STRIP) * $dbu)}]
-set margin [expr {round($::env(SRAM_EDGE_MARGIN) * $dbu)}]
-set metal4 [$tech findLayer Metal4]
-set blocked 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne $::env(SRAM_MASTER)} continue
-  lassign [$inst getLocation] x0 y0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $metal4 || [$shape yMin] != 0} continue
-        set left [expr {$x0 + [$shape xMin] - $margin}]
-        set right [expr {$x0 + [$shape xMax] + $margin}]
-        if {[$inst getOrient] eq "R0"} {
-          odb::dbObstruction_create $block $metal4 $left [expr {$y0 - $strip}] $right $y0
-        } else {
-          set edge [expr {$y0 + [$master getHeight]}]
-          odb::dbObstruction_create $block $metal4 $left $edge $right [expr {$edge + $strip}]
-        }
-        incr blocked
-      }
-    }
-  }
-}
-puts "eco: $blocked Metal4 blockages at the ends of the SRAMs' supply pins"
-
 set before [note_cells $block]
 
 # Repair slew, setup and hold on the extracted wires

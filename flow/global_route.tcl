@@ -14,6 +14,32 @@ foreach adjustment $::env(GRT_ADJUSTMENTS) {
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
+# Keep Metal4 off the SRAMs' pin edges
+# The SRAM's Metal4 obstructions reach its pin edge. A channel net that climbed to Metal5 there, to run along the edge
+# to the spine, broke the Metal4 spacing to them after every repair pass of runs S2 and S3. A strip along each pin
+# edge, in place before any wire, keeps every Metal4 shape and via clear of it. Added after routing, in R3, the same
+# strip left 12 shorts with the wires already in it.
+set block [ord::get_db_block]
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($::env(SRAM_EDGE_STRIP) * $dbu)}]
+set margin [expr {round($::env(SRAM_EDGE_MARGIN) * $dbu)}]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set low [expr {[$box yMin] - $strip}]
+    set high [$box yMin]
+  } else {
+    set low [$box yMax]
+    set high [expr {[$box yMax] + $strip}]
+  }
+  odb::dbObstruction_create $block $metal4 [expr {[$box xMin] - $margin}] $low [expr {[$box xMax] + $margin}] $high
+  incr strips
+}
+puts "global_route: Metal4 kept off the pin edges of $strips SRAMs"
+
 # Route and keep the congestion map
 set options {}
 if {$::env(GRT_ALLOW_CONGESTION)} {
@@ -25,7 +51,6 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_fi
 # Drop the channel fences
 # Repair and antenna repair legalize their cells inside the command, where a buffer on an SRAM or a diode in a
 # channel found no legal site outside the fences (DPL-0036).
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   if {[string match fence_* [$group getName]]} {
     set region [$group getRegion]

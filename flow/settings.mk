@@ -159,6 +159,9 @@ export HOLD_MARGIN ?= 0.05
 export GRT_ADJUSTMENTS ?= Metal2:0.3 Metal3:0.3 Metal4:0.1 Metal5:0.1
 # The fenced placement left one overflowing edge at a channel mouth after 15 congestion iterations and none after 18
 export GRT_ITERATIONS ?= 50
+# Depth of the Metal4 strip along each SRAM pin edge, inside the halo, and its reach beyond the SRAM's sides (um)
+export SRAM_EDGE_STRIP ?= 1.0
+export SRAM_EDGE_MARGIN ?= 1.0
 # Timing-driven weighting of critical nets times every congestion iteration at both corners, which made a
 # single iteration take minutes
 export GRT_CRITICAL_NETS ?= 0
@@ -193,10 +196,6 @@ export ECO_DONT_USE ?= sg13g2_buf_1
 export ECO_ANTENNA_ROUNDS ?= 3
 # Rounds of slew, capacitance and fanout repair after the eco stage, each judged on a fresh extraction
 export ECO_ELECTRICAL_ROUNDS ?= 3
-# Metal4 routing blockage at the end of each SRAM Metal4 supply pin on its pin edge, inside the halo (um)
-export SRAM_EDGE_STRIP ?= 1.0
-# Sideways margin of each such blockage beyond its supply pin (um)
-export SRAM_EDGE_MARGIN ?= 1.0
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
