@@ -294,3 +294,63 @@ proc upsize_drivers {block report dont_use} {
   puts "upsize: [dict size $nets] nets with misses, $swapped drivers upsized, $left left to the repair"
   return $left
 }
+
+# Delay the clock of flip-flops that still miss setup
+# The repairs on the extracted wires can size but not buffer (RSZ-0075 without estimated parasitics), and in run S3
+# they left paths into the estimator's selection registers, clocked 0.19 ns before their launching register, short of
+# setup. Each flip-flop that misses setup gets a chain of buffers on its clock pin, one for each step of delay that it
+# needs. The last buffer comes off again while the hold or removal at its other inputs, or the setup of the paths that
+# it launches, falls under its margin with the mode inputs free. Returns the number of buffers left in.
+proc skew_setup_misses {block setup_margin hold_margin cell step max_buffers tag} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_margin - 1e-6}] -group_path_count 200 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] ne "D" || ![string match sg13g2_*df* [get_property $inst ref_name]]} {
+      puts "skew: [get_full_name $pin] misses setup by [format %.3f [get_property $path slack]] ns and is no flip-flop's D"
+      continue
+    }
+    lappend candidates [list [get_full_name $inst] [get_property $path slack]]
+  }
+  unset_case_analysis [get_ports $::env(MODE_PORTS)]
+  set inserted 0
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate name slack
+    set inst [get_cells $name]
+    set clock_iterm [[sta::sta_to_db_inst $inst] findITerm CLK]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffers [expr {min($max_buffers, int(ceil(($setup_margin - $slack) / $step)))}]
+    for {set index 0} {$index < $buffers} {incr index} {
+      incr count
+      set clock_pin [get_pins $name/CLK]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location $location -buffer_name ${tag}_skew_$count -net_name ${tag}_skew_$count
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction==input&&lib_pin_name!=CLK"]
+    while {1} {
+      set capture [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -sort_by_slack]
+      set hold_slack [expr {[llength $capture] ? [get_property [lindex $capture 0] slack] : 1e9}]
+      set launch [find_timing_paths -path_delay max -from $inst -group_path_count 1 -sort_by_slack]
+      set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e9}]
+      if {!$buffers || ($hold_slack >= $hold_margin && $launch_slack >= $setup_margin)} break
+      set clock_net [$clock_iterm getNet]
+      set buffer [[$clock_net getFirstOutput] getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $input_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $clock_net
+      incr buffers -1
+    }
+    puts "skew: $name missed setup by [format %.3f $slack] ns: $buffers x $cell on its clock pin, hold slack\
+      [format %.3f $hold_slack] ns and launch slack [format %.3f $launch_slack] ns after them"
+    incr inserted $buffers
+  }
+  source flow/timing.tcl
+  puts "skew: [llength $candidates] flip-flops miss setup by more than the margin, $inserted buffers on their clock pins"
+  return $inserted
+}
