@@ -1,4 +1,4 @@
-# One round of slew, capacitance and fanout repair on the extracted routed wires
+# One round of slew, capacitance, fanout and setup repair on the extracted routed wires
 # The round reads the wires that flow/extract.tcl extracted from its input in a session of its own, counts the misses
 # with the mode inputs free (so that both modes are covered), and when any is left repairs them, routes the touched
 # nets again and adds diodes where the new routes need them. flow/eco_rounds.py extracts again and repeats.
@@ -18,8 +18,10 @@ foreach {corner scale} $::env(RCX_SCALES) {
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
 lassign [electrical_misses $block $reports/${tag}_before.txt] slew capacitance fanout
 set markers [marker_nets $block $::env(ROUTE_REPORT)]
-puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout markers [dict size $markers]"
-if {$slew + $capacitance + $fanout + [dict size $markers] == 0 || !$::env(ROUND_REPAIR)} {
+source flow/timing.tcl
+set setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout markers [dict size $markers] setup $setup"
+if {$slew + $capacitance + $fanout + [dict size $markers] + $setup == 0 || !$::env(ROUND_REPAIR)} {
   exit
 }
 
@@ -49,10 +51,15 @@ set before [note_cells $block]
 global_route -start_incremental -allow_congestion
 set dont_use [concat $::env(REPAIR_DONT_USE) $::env(ECO_DONT_USE)]
 set_dont_use $::env(ECO_DONT_USE)
+unset_case_analysis [get_ports $::env(MODE_PORTS)]
 if {[upsize_drivers $block $reports/${tag}_before.txt $dont_use]} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 source flow/timing.tcl
+
+# Delay the clock of the flip-flops that still miss setup
+# One sg13g2_buf_2 on a leaf adds about 0.09 ns at slow and 0.05 ns at fast; eight at most for one flip-flop.
+skew_setup_misses $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) sg13g2_buf_2 0.08 8 $tag
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 refix_slices $block $::env(SLICE_FILE)
@@ -61,6 +68,11 @@ refix_slices $block $::env(SLICE_FILE)
 set changed [changed_nets $block $before]
 dict for {name net} $markers {
   dict set changed $name $net
+}
+if {![dict size $changed]} {
+  puts "ROUND $tag: no change"
+  write_db $::env(OUTPUT_DB)
+  exit
 }
 reroute_nets $changed $reports $tag
 puts "ROUND $tag: repaired and routed again"

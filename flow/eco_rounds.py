@@ -40,20 +40,30 @@ for number in range(1, rounds + 2):
     text = run("flow/eco_electrical.tcl", tag + ".log", INPUT_DB=current, SPEF_PREFIX=tag, ROUND_TAG=tag,
                ROUND_REPAIR="1" if repair else "0", OUTPUT_DB=os.path.join(build, tag + ".odb"),
                ROUTE_REPORT=route_report)
-    found = re.search(r"^ROUND \S+ misses: slew (\d+) capacitance (\d+) fanout (\d+) markers (\d+)$", text, re.M)
+    found = re.search(r"^ROUND \S+ misses: slew (\d+) capacitance (\d+) fanout (\d+) markers (\d+) setup (\d+)$",
+                      text, re.M)
     if not found:
         sys.exit("eco_rounds: no count of misses in logs/%s.log" % tag)
-    slew, capacitance, fanout, markers = (int(value) for value in found.groups())
-    print("%s: %d slew, %d capacitance and %d fanout misses, %d nets with router markers on %s"
-          % (tag, slew, capacitance, fanout, markers, os.path.basename(current)), flush=True)
-    if slew + capacitance + fanout + markers == 0:
+    slew, capacitance, fanout, markers, setup = (int(value) for value in found.groups())
+    print("%s: %d slew, %d capacitance and %d fanout misses, %d nets with router markers, %d setup misses on %s"
+          % (tag, slew, capacitance, fanout, markers, setup, os.path.basename(current)), flush=True)
+    if slew + capacitance + fanout + markers + setup == 0:
         shutil.copyfile(current, output_db)
         print("STAGE eco_electrical: no miss after %d repair rounds" % (number - 1))
         sys.exit(0)
     if not repair:
         break
+
+    # A round that changed nothing leaves the rest to sign-off
+    if re.search(r"^ROUND \S+: no change$", text, re.M):
+        shutil.copyfile(current, output_db)
+        print("STAGE eco_electrical: %d slew, %d capacitance and %d fanout misses and %d setup misses that no repair "
+              "here can take, after %d repair rounds; see reports/%s_before.txt" % (slew, capacitance, fanout, setup,
+                                                                               number - 1, tag))
+        sys.exit(0)
     current = os.path.join(build, tag + ".odb")
     route_report = os.path.join(build, "reports", tag + "_drc.rpt")
 shutil.copyfile(current, output_db)
-print("STAGE eco_electrical: %d slew, %d capacitance and %d fanout misses and %d nets with router markers left after "
-      "%d repair rounds; see reports/%s_before.txt" % (slew, capacitance, fanout, markers, rounds, tag))
+print("STAGE eco_electrical: %d slew, %d capacitance and %d fanout misses, %d nets with router markers and %d setup "
+      "misses left after %d repair rounds; see reports/%s_before.txt" % (slew, capacitance, fanout, markers, setup,
+                                                                        rounds, tag))
