@@ -662,18 +662,17 @@ Routing and repair
 ------------------
 
 Global routing uses Metal2 to Metal5 with 0.3 of Metal2 and Metal3 and 0.1 of Metal4 and Metal5 held back, and up to
-50 congestion iterations. Two rounds of antenna repair follow. Repair on the global-route estimate is off
+50 congestion iterations. Before it, the stage blocks Metal4 in a strip 1 um deep along each SRAM's pin edge and 1 um
+beyond its sides (``SRAM_EDGE_STRIP``, ``SRAM_EDGE_MARGIN``). The SRAM's Metal4 supply pins and obstructions reach
+that edge, and a channel net that climbed to Metal5 there, to run along the edge to the spine, broke the Metal4
+spacing to them after every repair pass (one marker each in runs S2 and S3). The signal pins of the SRAM are on
+Metal2, so no net needs Metal4 there. Until run S3 the eco stage blocked only the ends of the supply pins, since a
+strip added after routing left 12 shorts with the wires already in it (run R3). Two rounds of antenna repair follow. Repair on the global-route estimate is off
 (``GRT_REPAIR``), because it legalized the whole design after each of its steps. Detailed routing runs up to 20
 passes on 8 threads.
 
 The ``eco`` stage repairs the routed design on its extracted wires. Extraction runs in a session of its own first,
-because it drops the router's patches from the database and the router then stops on the odd wires it finds. The
-repair session adds a Metal4 routing blockage, 1 um deep and 1 um wider on each side, at the end of every Metal4
-supply pin that meets an SRAM's pin edge: those pins run to the edge, and a signal wire that the router ended on Metal4
-there, to reach Metal5 over the SRAM, broke the spacing to them after every pass. A blockage along the whole edge also
-barred the Metal4 access between the pins, and in run R3 it left 12 shorts with the blockage and an incremental route
-that ended congested. The SRAM's Metal4 obstructions also meet the edge between the supply pins, so the edge has no
-free Metal4 at all, and the router keeps its own spacing to them. The signal pins of the SRAM are on Metal2. It then
+because it drops the router's patches from the database and the router then stops on the odd wires it finds. It then
 repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 ns) at both corners, takes the
 wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
 three rounds.
@@ -698,6 +697,15 @@ that command sizes its buffers from wire-load models (EST-0027, no estimated par
 ``sg13g2_buf_1`` repeaters into ``A_DIN[2]`` of ``g_buffer[3]``, which then missed setup by 0.198 ns. For the same
 reason neither routed repair may choose ``sg13g2_buf_1`` (``ECO_DONT_USE``). The ``A_DIN`` misses of S2 were
 driven by ``sg13g2_buf_4`` repeaters in the spine, 640 um from their pins, with 316 fF of wire.
+
+The rounds also count the setup misses in functional mode. The repairs on the extracted wires can size cells but not
+buffer them (RSZ-0075, for the same lack of estimated parasitics), and in run S3 they left the paths into the
+estimator's selection registers short, since those registers are clocked 0.19 ns before the register that launches
+them. Each flip-flop that still misses setup gets a chain of ``sg13g2_buf_2`` buffers on its clock pin, one for
+each 0.08 ns that it lacks and eight at most. A buffer adds about 0.09 ns at slow and 0.05 ns at fast. The last
+buffer is taken off again while the hold or removal at any other input of the flip-flop, or the setup of any path
+that it launches, is under its margin (0.03 and 0.02 ns) with the mode inputs free. This useful skew moves no
+timing exception. A round that changes nothing ends the stage.
 
 No repair may resize a register that the slice stage placed, because ``sg13g2_sdfrbpq_2`` is barred
 (``REPAIR_DONT_USE``), and the upsizing leaves them alone. The timing repair of the eco stage can still set such a
