@@ -337,9 +337,10 @@ def main():
     l_area = width * height - (width - notch_x) * (height - notch_y)
     overlap_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in macro["overlap"])
     described = bool(macro["overlap"]) and covered(notch, macro["overlap"]) == 0 and abs(overlap_area - l_area) < 0.01
-    if all(share == 1.0 for share in shares.values()):
+    # Compare the shares with a tolerance, since the union's area sums round (Metal3 gave 1.0000000000000002 in S3)
+    if all(abs(share - 1.0) < 1e-9 for share in shares.values()):
         report(not pins_in_notch, "notch", "obstructed on every layer from %s to %s" % (routing[0], routing[-1]))
-    elif all(share == 0.0 for share in shares.values()) and described:
+    elif all(share < 1e-9 for share in shares.values()) and described:
         report(not pins_in_notch, "notch", "left free, and the OVERLAP outline of the LEF is the L")
     else:
         report(False, "notch", "neither obstructed on every layer nor left free under an OVERLAP outline of the L")
