@@ -4,8 +4,9 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. The figures are from run S2, ``make signoff`` on the routed design R3 of commit
-5e70458, unless a row names another run. That run is not signed off, and the section Release says what is open.
+its supplies and clocks, and time it at the top level. The figures are from run S3, ``make signoff`` from a clean clone of
+commit 71c65b3, unless a row names another run. That run is not signed off, and the section Release says what is
+open.
 
 Views
 -----
@@ -91,7 +92,7 @@ VDD and VSS are the block's TopMetal1 straps, 2.2 um wide, upright across the co
 13.6 um. Join them from the chip's TopMetal2 straps with TopVia2 wherever they cross. The block's static IR drop was
 judged with TopMetal2 straps of each net every 151.2 um, horizontal, VDD from y = 37.8 um and VSS half a pitch above,
 fed where they cross a TopMetal1 strap of the same net (220 points for VDD and 210 for VSS). On that model the drop
-inside the block was 0.27% on VDD and 0.25% on VSS at 108 mW (the workload at the typical corner).
+inside the block was 0.21% on VDD and 0.23% on VSS at 107.5 mW (the workload at the typical corner).
 
 The chip's budget for static drop is 3% of each rail from the pad to the cells. The block takes its own drop above,
 which leaves the rest of the 3% to the chip's grid down to the TopMetal2 straps over the block. If your straps are
@@ -128,13 +129,13 @@ delay, from the clock port to its registers, is carried in the timing models as 
      - Typical
      - Fast
    * - ``clk``
-     - 2.23 (2.04 to 2.61)
-     - 1.41 (mean)
-     - 0.96 (0.88 to 1.18)
+     - 2.24 (2.01 to 2.57)
+     - 1.42 (mean)
+     - 0.97 (0.85 to 1.19)
    * - ``pclk``
-     - 1.11 (1.02 to 1.17)
-     - 0.71 (mean)
-     - 0.48 (0.44 to 0.50)
+     - 1.12 (1.03 to 1.20)
+     - 0.72 (mean)
+     - 0.48 (0.44 to 0.51)
 
 The slow and fast figures are the mean and range over the flip-flops, from ``make clock-report`` on the extracted
 layout; the typical ones are the mean that sign-off's clock check measured. The timing models place the ``clk``
@@ -142,7 +143,7 @@ insertion about 0.1 ns early at slow, because they take the clock port as an ide
 
 The port budgets count from the mean arrival at the block's registers. A chip register that launches into
 ``s_axis_*`` must therefore be clocked about one mean insertion delay earlier than the ``clk`` port, or the budget
-below must be taken from its own clock. The SRAMs are clocked about 0.9 ns before the flip-flops inside the block,
+below must be taken from its own clock. The SRAMs are clocked about 0.85 ns before the flip-flops inside the block,
 which the models already hold.
 
 Port budgets and loads
@@ -281,54 +282,53 @@ What the block does not guarantee
 Release
 -------
 
-No release has been made. Release 1.0 needs a build on which ``make signoff`` gives the verdict that the README
-states, ``make views`` builds every view and the view checks pass. Run S2 meets the first two, with the verdict
-SIGNOFF FAIL, but ``make check-models`` fails at every corner for the model writer's limits listed in the
-implementation guide, and the block is not signed off (setup slack, slew and capacitance, one router marker). The
-views of S2 are the best hand-off available. They were written by ``make views`` at commit 5e70458 with the views
-stage of commit e9500e7, and ``make check-abstract`` and ``make check-sdc`` pass on them. ``signoff run
-signoff/ditso_rgbir.toml --release`` on the same build ended SIGNOFF FAIL, with 27 checks passed and routing, slack
-and electrical failed, as the run without it (the release bar leaves out the kit's extra DRC rules at this size).
+Release 1.0 is the commit tagged ``v1.0``. Its hand-off views come from run S3, ``make signoff`` from a clean clone of
+commit 71c65b3 with an empty build folder, which built every view with ``make views``. The block is not signed off:
+S3 ends SIGNOFF FAIL with setup slack (-0.086 ns on one endpoint at slow) and one router marker at an SRAM pin edge
+open, as ``signoff/pending`` lists. ``make check-abstract`` (22 of 22) and ``make check-sdc`` (12 of 12) pass on
+these views, and ``make check-models`` fails at every corner for the model writer's limits that the implementation
+guide lists (Hand-off views), so time the block at the top level with the netlist, its SPEF and the standalone SDC.
+``signoff run signoff/ditso_rgbir.toml --release`` on the same build ended RELEASE_VERDICT.
 
-.. list-table:: Views of run S2 (SHA-256, first 16 digits)
+.. list-table:: Views of release 1.0, from run S3 (SHA-256, first 16 digits)
    :header-rows: 1
 
    * - File
      - Bytes
      - SHA-256
    * - ``ditso_rgbir.gds``
-     - 56,560,638
-     - ``725890a8684c8349``
+     - 56,727,334
+     - ``79a2972f603381a0``
    * - ``ditso_rgbir.lef``
-     - 417,035
-     - ``8cebbf61041aa652``
+     - 419,723
+     - ``53c8a21253d18794``
    * - ``ditso_rgbir.sdc``
-     - 152,260
-     - ``3b5530cb78de45c6``
+     - 154,098
+     - ``46490e6a196e6d37``
    * - ``ditso_rgbir_shift.sdc``
-     - 151,809
-     - ``9805a346d025c00c``
+     - 153,647
+     - ``8e8174f369c5e020``
    * - ``ditso_rgbir.v``
-     - 9,261,585
-     - ``6844e989bce37835``
+     - 9,253,490
+     - ``b7f2dbdeeb0da051``
    * - ``ditso_rgbir_pg.v``
-     - 12,737,733
-     - ``aab48da0ba3356f3``
+     - 12,724,388
+     - ``c66e76240ddb7219``
    * - ``ditso_rgbir_slow.lib``
-     - 225,700
-     - ``e8876747ca9c14d7``
+     - 225,699
+     - ``c0eb461ff37dee48``
    * - ``ditso_rgbir_typ.lib``
      - 225,698
-     - ``422f9701a9c456a3``
+     - ``5490f00c9384b184``
    * - ``ditso_rgbir_fast.lib``
      - 225,699
-     - ``1188eade592c09c8``
+     - ``a2ede731c1d3be4f``
    * - ``ditso_rgbir_slow.spef``
-     - 50,289,873
-     - ``0c709cdf4ee2033c``
+     - 50,367,141
+     - ``9ec4145c02fd6608``
    * - ``ditso_rgbir_typ.spef``
-     - 50,289,870
-     - ``ef7905a22f241974``
+     - 50,367,138
+     - ``cd8b5bcca3e2cd22``
    * - ``ditso_rgbir_fast.spef``
-     - 50,289,873
-     - ``ab188118b52e3337``
+     - 50,367,141
+     - ``01684fc9630fbcd6``

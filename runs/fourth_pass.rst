@@ -114,3 +114,49 @@ The global route of S4 had no overflow, as S3 (Metal4 use 9.43% against 9.38%). 
 both between ``channel_net_10015518`` (``A_DIN[53]`` of ``g_buffer[3]``) and the new strip itself, 0.035 um from its
 edge; the eco stage's three diode rounds kept one net with markers against the strip. Its routed timing began at
 -1.160 ns in the flow's view (S3: -0.668 ns), on BIST read data, and the eco stage's repair ended at -0.172 ns.
+
+Views of S3
+-----------
+
+``make signoff`` built all twelve views from S3's final database in 246 seconds. The view checks ran on them from
+commit 1f48af6, with ``scripts/check_abstract.py`` of the next commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-abstract``
+     - 22 passed, 0 failed. The first run failed on the notch with every layer shown as 100% obstructed: two
+       layers summed to 1.0000000000000002, which the exact comparison refused. The comparison now has a tolerance
+       of 1e-9, and ``--damage`` still fails (20 passed, 2 failed).
+   * - ``make check-sdc``
+     - 12 passed, 0 failed
+   * - ``make check-models``
+     - 0 passed, 3 failed, for the limits of the model writer (record Hand-off views of S2)
+
+Worst differences of the models from flat timing, model slack less flat slack with the derates, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Typical
+     - Fast
+   * - inputs, setup / hold
+     - +0.230 / +0.228
+     - +0.143 / +0.116
+     - +0.096 / +0.062
+   * - outputs, setup / hold
+     - -0.050 / +0.083
+     - -0.062 / +0.085
+     - -0.057 / +0.079
+   * - ``rst_n``, ``presetn``
+     - +1.927, +0.978
+     - +1.260, +0.621
+     - +0.891, +0.430
+   * - ``clk``, ``pclk`` insertion
+     - -0.090, -0.071
+     - -0.025, -0.040
+     - +0.005, -0.018 (within 20 ps)

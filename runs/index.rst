@@ -188,5 +188,15 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 1 (routing check), 0 (DRC)
      - 894,857 um2
      - Third pass: NWell halo, long channel wires and electrical rounds
+   * - S3
+     - 71c65b3
+     - ``make signoff`` from an empty build folder: capture size, back band, upsizing rounds, through sign-off
+     - -0.086 ns
+     - -0.086 ns
+     - +0.054 ns
+     - 0
+     - 1 (routing check), 0 (DRC)
+     - 892,920 um2
+     - Fourth pass: capture size, back band, pin-edge strip and clock skew
 
-The layout picture (layout.png) is of the routed design of R3, drawn by scripts/layout_picture.py from its GDS.
+The layout picture (layout.png) is of the routed design of S3, drawn by scripts/layout_picture.py from its GDS.
