@@ -170,3 +170,10 @@ flow run that covers each finding.
      - The slice stage gives the capture registers the second size (600 fF), the electrical rounds upsize drivers in
        place, and the routed repairs may not choose ``sg13g2_buf_1`` (implementation guide, Routing and repair).
      - sign-off's electrical and slack checks on run S3, the slice check on its final database
+   * - DR-22
+     - medium
+     - A channel net that climbed to Metal5 at an SRAM's pin edge broke the Metal4 spacing to the SRAM's
+       obstructions after every repair pass, one router marker in each of runs S2 and S3.
+     - Metal4 is blocked in a strip 1 um deep along every SRAM pin edge from global routing on, and the finish stage
+       takes the strip off again (implementation guide, Routing and repair).
+     - sign-off's routing check on run S4

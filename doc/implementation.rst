@@ -667,7 +667,10 @@ beyond its sides (``SRAM_EDGE_STRIP``, ``SRAM_EDGE_MARGIN``). The SRAM's Metal4 
 that edge, and a channel net that climbed to Metal5 there, to run along the edge to the spine, broke the Metal4
 spacing to them after every repair pass (one marker each in runs S2 and S3). The signal pins of the SRAM are on
 Metal2, so no net needs Metal4 there. Until run S3 the eco stage blocked only the ends of the supply pins, since a
-strip added after routing left 12 shorts with the wires already in it (run R3). Two rounds of antenna repair follow. Repair on the global-route estimate is off
+strip added after routing left 12 shorts with the wires already in it (run R3). The strip and the electrical rounds'
+blockages at router markers steer the router only, so the finish stage takes every Metal4 blockage over the SRAM
+column off again. In run S4 the router's two markers against the strip itself, 0.035 um from its edge, were routed
+away in the eco stage's rounds, and sign-off's routing check found no marker. Two rounds of antenna repair follow. Repair on the global-route estimate is off
 (``GRT_REPAIR``), because it legalized the whole design after each of its steps. Detailed routing runs up to 20
 passes on 8 threads.
 

@@ -4,8 +4,8 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. The figures are from run S3, ``make signoff`` from a clean clone of
-commit 71c65b3, unless a row names another run. That run is not signed off, and the section Release says what is
+its supplies and clocks, and time it at the top level. The figures are from run S4, ``make signoff`` from a clean clone
+with an empty build folder, unless a row names another run. That run is not signed off, and the section Release says what is
 open.
 
 Views
@@ -92,7 +92,7 @@ VDD and VSS are the block's TopMetal1 straps, 2.2 um wide, upright across the co
 13.6 um. Join them from the chip's TopMetal2 straps with TopVia2 wherever they cross. The block's static IR drop was
 judged with TopMetal2 straps of each net every 151.2 um, horizontal, VDD from y = 37.8 um and VSS half a pitch above,
 fed where they cross a TopMetal1 strap of the same net (220 points for VDD and 210 for VSS). On that model the drop
-inside the block was 0.21% on VDD and 0.23% on VSS at 107.5 mW (the workload at the typical corner).
+inside the block was 0.21% on VDD and 0.23% on VSS at 107.7 mW (the workload at the typical corner).
 
 The chip's budget for static drop is 3% of each rail from the pad to the cells. The block takes its own drop above,
 which leaves the rest of the 3% to the chip's grid down to the TopMetal2 straps over the block. If your straps are
@@ -129,9 +129,9 @@ delay, from the clock port to its registers, is carried in the timing models as 
      - Typical
      - Fast
    * - ``clk``
-     - 2.24 (2.01 to 2.57)
+     - 2.24 (2.02 to 2.65)
      - 1.42 (mean)
-     - 0.97 (0.85 to 1.19)
+     - 0.96 (0.85 to 1.16)
    * - ``pclk``
      - 1.12 (1.03 to 1.20)
      - 0.72 (mean)
@@ -282,53 +282,54 @@ What the block does not guarantee
 Release
 -------
 
-Release 1.0 is the commit tagged ``v1.0``. Its hand-off views come from run S3, ``make signoff`` from a clean clone of
-commit 71c65b3 with an empty build folder, which built every view with ``make views``. The block is not signed off:
-S3 ends SIGNOFF FAIL with setup slack (-0.086 ns on one endpoint at slow) and one router marker at an SRAM pin edge
-open, as ``signoff/pending`` lists. ``make check-abstract`` (22 of 22) and ``make check-sdc`` (12 of 12) pass on
-these views, and ``make check-models`` fails at every corner for the model writer's limits that the implementation
-guide lists (Hand-off views), so time the block at the top level with the netlist, its SPEF and the standalone SDC.
-``signoff run signoff/ditso_rgbir.toml --release`` on the same build ended RELEASE_VERDICT.
+Release 1.0 is the commit tagged ``v1.0``. Its hand-off views come from run S4, ``make signoff`` from a clean clone
+with an empty build folder, which built every view with ``make views``. The block is not signed off: S4 ends SIGNOFF
+FAIL with one open check, four slew misses on two SRAM inputs of ``g_buffer[3]`` and one internal net, as
+``signoff/pending`` lists. Setup and hold pass in both modes at every corner. ``make check-abstract`` and ``make
+check-sdc`` pass on these views, and ``make check-models`` fails at every corner for the model writer's limits that
+the implementation guide lists (Hand-off views), so time the block at the top level with the netlist, its SPEF and
+the standalone SDC. ``signoff run signoff/ditso_rgbir.toml --release`` on the same build, with the pending list of
+the release, ended SIGNOFF FAIL with 29 checks passed and ``electrical`` failed.
 
-.. list-table:: Views of release 1.0, from run S3 (SHA-256, first 16 digits)
+.. list-table:: Views of release 1.0, from run S4 (SHA-256, first 16 digits)
    :header-rows: 1
 
    * - File
      - Bytes
      - SHA-256
    * - ``ditso_rgbir.gds``
-     - 56,727,334
-     - ``79a2972f603381a0``
+     - 57,092,734
+     - ``2d3ff2aea97d9f15``
    * - ``ditso_rgbir.lef``
-     - 419,723
-     - ``53c8a21253d18794``
+     - 417,260
+     - ``14d1688d7f7078c2``
    * - ``ditso_rgbir.sdc``
-     - 154,098
-     - ``46490e6a196e6d37``
+     - 151,442
+     - ``aeb1ea7794dbe372``
    * - ``ditso_rgbir_shift.sdc``
-     - 153,647
-     - ``8e8174f369c5e020``
+     - 150,991
+     - ``f6f2fc8230bf696f``
    * - ``ditso_rgbir.v``
-     - 9,253,490
-     - ``b7f2dbdeeb0da051``
+     - 9,258,459
+     - ``cb14fd58efbf06a0``
    * - ``ditso_rgbir_pg.v``
-     - 12,724,388
-     - ``c66e76240ddb7219``
+     - 12,730,545
+     - ``626ee2d5f44cdbe9``
    * - ``ditso_rgbir_slow.lib``
-     - 225,699
-     - ``c0eb461ff37dee48``
+     - 225,700
+     - ``8754df50ff5e6333``
    * - ``ditso_rgbir_typ.lib``
-     - 225,698
-     - ``5490f00c9384b184``
+     - 225,697
+     - ``17a91ba57e31c765``
    * - ``ditso_rgbir_fast.lib``
      - 225,699
-     - ``a2ede731c1d3be4f``
+     - ``229f29f9929f4771``
    * - ``ditso_rgbir_slow.spef``
-     - 50,367,141
-     - ``9ec4145c02fd6608``
+     - 50,713,104
+     - ``6d97d6a76e6e4442``
    * - ``ditso_rgbir_typ.spef``
-     - 50,367,138
-     - ``cd8b5bcca3e2cd22``
+     - 50,713,101
+     - ``890fc950af207977``
    * - ``ditso_rgbir_fast.spef``
-     - 50,367,141
-     - ``01684fc9630fbcd6``
+     - 50,713,104
+     - ``f39db2d0ce62264e``

@@ -43,5 +43,9 @@ dict for {name net} [marker_nets $block $reports/route_drc.rpt] {
   dict set changed $name $net
 }
 reroute_nets $changed $reports eco
+
+# Fix the scripted registers again after the diode rounds
+# The diode rounds set capture[10] of g_buffer[2] placed, on its site, in the last electrical round of run S4.
+refix_slices $block $::env(SLICE_FILE)
 puts "STAGE eco: done"
 write_db $::env(OUTPUT_DB)

@@ -75,5 +75,9 @@ if {![dict size $changed]} {
   exit
 }
 reroute_nets $changed $reports $tag
+
+# Fix the scripted registers again after the diode rounds
+# The diode rounds set capture[10] of g_buffer[2] placed, on its site, in the last electrical round of run S4.
+refix_slices $block $::env(SLICE_FILE)
 puts "ROUND $tag: repaired and routed again"
 write_db $::env(OUTPUT_DB)

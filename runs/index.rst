@@ -198,5 +198,16 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 1 (routing check), 0 (DRC)
      - 892,920 um2
      - Fourth pass: capture size, back band, pin-edge strip and clock skew
+   * - S4
+     - 74c159e, c6f6cbd from the eco stage on
+     - ``make signoff`` from an empty build folder: S3's changes, Metal4 strip at the SRAM pin edges, clock skew in
+       the electrical rounds, through sign-off
+     - +0.043 ns
+     - 0
+     - +0.060 ns
+     - 0
+     - 0 (routing check), 0 (DRC)
+     - 893,950 um2
+     - Fourth pass: capture size, back band, pin-edge strip and clock skew
 
-The layout picture (layout.png) is of the routed design of S3, drawn by scripts/layout_picture.py from its GDS.
+The layout picture (layout.png) is of the routed design of S4, drawn by scripts/layout_picture.py from its GDS.
