@@ -282,8 +282,9 @@ What the block does not guarantee
 Release
 -------
 
-Release 1.0 is the commit tagged ``v1.0``. Its hand-off views come from run S4, ``make signoff`` from a clean clone
-with an empty build folder, which built every view with ``make views``. The block is not signed off: S4 ends SIGNOFF
+Release 1.0 is tag ``v1.0`` on commit c6f6cbd. Its hand-off views come from run S4, ``make signoff`` from a clean
+clone with an empty build folder whose every stage ran on the scripts of that commit, and which built every view with
+``make views``. The block is not signed off: S4 ends SIGNOFF
 FAIL with one open check, four slew misses on two SRAM inputs of ``g_buffer[3]`` and one internal net, as
 ``signoff/pending`` lists. Setup and hold pass in both modes at every corner. ``make check-abstract`` and ``make
 check-sdc`` pass on these views, and ``make check-models`` fails at every corner for the model writer's limits that

@@ -21,7 +21,7 @@ so do routing, DRC (every table of the deck, NWell included), LVS, IR drop, ante
 and the own scripts but one: the slice check finds one register on its site and of its size that the last
 electrical round left placed instead of fixed. Its `slack` and `routing` checks failed only because their pending rows, left from run S3, no longer
 matched any miss; the rows are removed. The timing models of the hand-off miss the project's 20 ps check against flat
-timing. Release 1.0 (tag `v1.0`) hands off the views of S4.
+timing. Release 1.0 (tag `v1.0`, commit c6f6cbd) hands off the views of S4.
 
 ## Targets and results
 
@@ -110,8 +110,9 @@ the one left is on its site and of its size but was set placed by the diode roun
 the repair stages now fix the scripted registers again after their diode rounds too (not yet run in full).
 
 `signoff run signoff/ditso_rgbir.toml --release` on S4's build ended SIGNOFF FAIL with 29 checks passed and
-`electrical` failed. Release 1.0 is the commit tagged `v1.0`, whose views are those of S4 (integration notes,
-section Release).
+`electrical` failed. Release 1.0 is tag `v1.0` on commit c6f6cbd, the scripts on which every stage of S4 ran, so that
+`make signoff` of that commit rebuilds S4's database; its views are those of S4 (integration notes, section
+Release). Later commits add the records of S4 and the fix of the slice check's one miss, which has not run in full.
 
 Run S3 (`make signoff` from a clean clone of 71c65b3) ended with setup slack (-0.086 ns) and one router marker open
 and no slew miss. S4 added the Metal4 strip along the SRAM pin edges and the clock skew in the electrical rounds,
