@@ -158,10 +158,7 @@ proc electrical_misses {block report} {
 # stage did to 7 of them in run S2. Each scripted register that is on its site, in its orientation and of its size
 # is fixed again; any other is reported, and the slice check fails on it.
 proc refix_slices {block slice_file} {
-  set insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set insts [string map {\\ {}} [$inst getName]] $inst
-  }
+  set insts [cells_by_name $block]
   set dbu [$block getDbUnitsPerMicron]
   set handle [open $slice_file]
   set header [split [gets $handle] "\t"]
@@ -199,17 +196,17 @@ proc refix_slices {block slice_file} {
   puts "refix: $kept scripted registers still fixed, $refixed fixed again, $off off their site or size"
 }
 
-# Upsize the drivers of the nets that a check report names
-# A repair on the extracted wires sizes its buffers from wire-load models (EST-0027, no estimated parasitics), and
-# the electrical rounds of run S2 added sg13g2_buf_1 repeaters that broke setup. Here the driver of each net with a
-# slew or capacitance miss is swapped for the smallest size of its kind with at least four times its drive, or the
-# largest, keeping the cell's place; scripted registers, SRAMs and cells that no repair may choose are left.
-# Returns the number of nets left to the repair.
-proc upsize_drivers {block report dont_use} {
+# Every cell by its name without escapes
+proc cells_by_name {block} {
   set insts [dict create]
   foreach inst [$block getInsts] {
     dict set insts [string map {\\ {}} [$inst getName]] $inst
   }
+  return $insts
+}
+
+# The scripted registers of the slice file, by name
+proc scripted_registers {} {
   set scripted [dict create]
   set handle [open $::env(SLICE_FILE)]
   gets $handle
@@ -217,7 +214,36 @@ proc upsize_drivers {block report dont_use} {
     dict set scripted [lindex [split $line "\t"] 0] 1
   }
   close $handle
-  set db [ord::get_db]
+  return $scripted
+}
+
+# The larger sizes of a cell's kind that a repair may choose, as {drive master} pairs from the smallest
+proc larger_sizes {master dont_use} {
+  if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> kind drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $kind](\\d+)\$" $candidate_name -> size] && $size > $drive
+          && $candidate_name ni $dont_use} {
+        lappend sizes [list $size $candidate]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $sizes]
+}
+
+# Upsize the drivers of the nets that a check report names
+# A repair on the extracted wires sizes its buffers from wire-load models (EST-0027, no estimated parasitics), and
+# the electrical rounds of run S2 added sg13g2_buf_1 repeaters that broke setup. Here the driver of each net with a
+# slew or capacitance miss is swapped for the smallest size of its kind with at least four times its drive, or the
+# largest, keeping the cell's place; scripted registers, SRAMs and cells that no repair may choose are left.
+# Returns the number of nets left to the repair.
+proc upsize_drivers {block report dont_use} {
+  set insts [cells_by_name $block]
+  set scripted [scripted_registers]
   set nets [dict create]
   set handle [open $report]
   while {[gets $handle line] >= 0} {
@@ -248,22 +274,12 @@ proc upsize_drivers {block report dont_use} {
     }
     set master [[$driver getMaster] getName]
     set plain [string map {\\ {}} [$driver getName]]
-    if {[dict exists $scripted $plain] || ![regexp {^(sg13g2_.*_)(\d+)$} $master -> kind drive]} {
+    if {[dict exists $scripted $plain] || ![regexp {^sg13g2_.*_(\d+)$} $master -> drive]} {
       puts "upsize: $name is driven by $plain ($master), which keeps its size"
       incr left
       continue
     }
-    set sizes {}
-    foreach lib [$db getLibs] {
-      foreach candidate [$lib getMasters] {
-        set candidate_name [$candidate getName]
-        if {[regexp "^[string map {. \\.} $kind](\\d+)\$" $candidate_name -> size] && $size > $drive
-            && $candidate_name ni $dont_use} {
-          lappend sizes [list $size $candidate]
-        }
-      }
-    }
-    set sizes [lsort -integer -index 0 $sizes]
+    set sizes [larger_sizes $master $dont_use]
     if {![llength $sizes]} {
       puts "upsize: $name is driven by $plain, and $master has no larger size"
       incr left

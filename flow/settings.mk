@@ -194,8 +194,11 @@ export ECO_DONT_USE ?= sg13g2_buf_1
 # Rounds of diodes and rerouting after the repair, since the routed nets broke the antenna rule on 37 nets that were
 # clean on the global route
 export ECO_ANTENNA_ROUNDS ?= 3
-# Rounds of slew, capacitance and fanout repair after the eco stage, each judged on a fresh extraction
-export ECO_ELECTRICAL_ROUNDS ?= 3
+# Rounds of slew, capacitance and fanout repair after the eco stage, each judged on a fresh extraction. Run S4 ended
+# its three rounds with four slew misses, each round's reroute having made others.
+export ECO_ELECTRICAL_ROUNDS ?= 4
+# The buffer that the electrical rounds put beside an SRAM input with a slew miss, or beside a driver that cannot grow
+export ECO_REPEATER ?= sg13g2_buf_8
 
 # Fill, without decap cells
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
