@@ -691,10 +691,22 @@ pass) and still left 150 markers after seven passes.
 The ``eco_electrical`` stage then judges the result the way sign-off does. It extracts the database in a session of
 its own, counts slew, capacitance and fanout misses at both corners with the mode inputs free (antenna diodes do not
 count towards fanout), and if any is left it repairs them, routes the touched nets again, adds diodes and extracts
-once more. It stops at the first extraction that shows no miss, or after ``ECO_ELECTRICAL_ROUNDS`` repairs, and the
-finish stage takes its result. A miss that outlives the rounds is printed and left to sign-off, which fails on it.
+once more. It stops at the first extraction that shows no miss, or after ``ECO_ELECTRICAL_ROUNDS`` (four) repairs,
+and the finish stage takes its result. A miss that outlives the rounds is printed and left to sign-off, which fails
+on it.
 
-A round repairs by upsizing the driver of each net with a miss, in place, to the smallest size of its kind with at
+A round first buffers the loads that no size of their driver can reach (``flow/electrical_repair.tcl``). Each SRAM input
+with a slew miss gets a buffer of its own (``ECO_REPEATER``, ``sg13g2_buf_8``) in its channel, four rows beyond the
+halo from its pin, so that the long wire ends at a cell input, whose limit is 2.507 ns, and the SRAM pin is driven
+over a few microns. In run S4 two such inputs of ``g_buffer[3]``, ``A_DIN[36]`` and ``A_ADDR[2]``, still missed after
+three rounds with ``sg13g2_buf_16`` drivers: their routes ran 1,809 and 2,025 um, out of the full channel through the
+10 um gap behind the SRAM and down the column's left margin, against about 500 um straight. A net whose driver cannot
+grow and is weaker than the buffer, such as the ``sg13g2_a221oi_1`` ``_68156_`` of S4 on 522 um of wire, gets the
+buffer beside its driver, which then takes every load. On S4's last electrical database one such round cleared all
+four misses that S4 left, and the worst setup path through each of them gained 0.4 to 1.8 ns in the flow's timing
+(run E1 in the table of runs).
+
+The round then upsizes the driver of each other net with a miss, in place, to the smallest size of its kind with at
 least four times its drive. Only a net whose driver cannot grow goes to ``repair_design``. On the extracted wires
 that command sizes its buffers from wire-load models (EST-0027, no estimated parasitics), and in run S2 it strung two
 ``sg13g2_buf_1`` repeaters into ``A_DIN[2]`` of ``g_buffer[3]``, which then missed setup by 0.198 ns. For the same

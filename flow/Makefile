@@ -154,7 +154,7 @@ eco: route
 # Rounds of slew, capacitance and fanout repair, each judged on a fresh extraction, until none is left
 eco_electrical: eco
 	@$(STAGE) eco_electrical --out $(B)/electrical.odb --in flow/eco_rounds.py flow/eco_electrical.tcl flow/reroute.tcl \
-	  flow/repeaters.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
+	  flow/electrical_repair.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
 	  $(B)/reports/eco_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS ECO_REPEATER SRAM_HALO TIE_ROWS -- \
 	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb

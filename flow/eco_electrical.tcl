@@ -8,7 +8,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/reroute.tcl
-source flow/repeaters.tcl
+source flow/electrical_repair.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set tag $::env(ROUND_TAG)
@@ -45,10 +45,10 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "$tag: $blocked Metal4 blockages at router markers beside an SRAM"
 
-# Repair on the extracted wires: a buffer beside each SRAM input with a slew miss and beside each driver that cannot
-# grow (flow/repeaters.tcl), then upsize the drivers of the other nets with misses, and leave to repair_design only
-# what is left. The scripted registers keep their size (flow/corners.tcl), and no repair here chooses the cells of
-# ECO_DONT_USE.
+# Repair on the extracted wires (flow/electrical_repair.tcl): a buffer beside each SRAM input with a slew miss and
+# beside each weak driver that cannot grow, then upsize the drivers of the other nets with misses, and leave to
+# repair_design only what is left. The scripted registers keep their size (flow/corners.tcl), and no repair here
+# chooses the cells of ECO_DONT_USE.
 set before [note_cells $block]
 global_route -start_incremental -allow_congestion
 set dont_use [concat $::env(REPAIR_DONT_USE) $::env(ECO_DONT_USE)]
