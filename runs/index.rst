@@ -209,5 +209,25 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0 (routing check), 0 (DRC)
      - 893,950 um2
      - Fourth pass: capture size, back band, pin-edge strip and clock skew
+   * - E1
+     - before 8b9de37
+     - one electrical round with repeaters on S4's last electrical database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Fifth pass: repeaters at the far loads
+   * - E2
+     - 8774ba5
+     - electrical stage with repeaters on S4's eco database, finish, GDS and sign-off
+     - +0.123 ns
+     - 0
+     - +0.061 ns
+     - -
+     - 0 (routing check), 0 (DRC)
+     - 893,360 um2
+     - Fifth pass: repeaters at the far loads
 
 The layout picture (layout.png) is of the routed design of S4, drawn by scripts/layout_picture.py from its GDS.

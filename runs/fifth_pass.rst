@@ -1,0 +1,135 @@
+Fifth pass: repeaters at the far loads
+======================================
+
+Run S4 ended with four slew misses that its three electrical rounds could not remove. This pass finds their cause on
+S4's database, adds a repair for them to the electrical rounds, tries it on S4's databases (runs E1 and E2), and then
+runs ``make signoff`` from a clean clone with an empty build folder (run S5).
+
+Cause
+-----
+
+The four misses of S4, read on its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Driver
+     - Route
+   * - ``A_DIN[36]`` of ``g_buffer[3]``, 0.776 ns
+     - ``channel_buffer_15015580``, ``sg13g2_buf_16`` after two upsizings, at (803.04, 1105.86) in the spine
+     - 1,809 um: right into the spine, up through the 10 um gap behind ``g_buffer[2]`` (y 1192 to 1197) to the
+       column's left margin, down it on Metal2 at x 12.48 to y 1033, and along the channel to the pin at
+       (491.0, 982.75)
+   * - ``A_ADDR[2]`` of ``g_buffer[3]``, 0.654 ns
+     - ``wire19672``, ``sg13g2_buf_16``, at (800.64, 1086.96)
+     - 2,025 um
+   * - ``_68156_/Y`` and ``_68158_/A1``, 2.57 ns
+     - ``_68156_``, ``sg13g2_a221oi_1``, at (852.48, 1241.94)
+     - 522 um to the ``sg13g2_a21oi_1`` at (850.56, 863.94)
+
+The straight route from either buffer to its pin is about 500 um. The channel between ``g_buffer[2]`` and
+``g_buffer[3]`` had no horizontal track left for these two nets after the earlier rounds had routed others again,
+so the router took them round the SRAM. A larger driver cannot mend the resistance of such a route, and the
+``sg13g2_a221oi_1`` has no larger size; ``repair_design`` on extracted wires cannot buffer (RSZ-0075).
+
+Change
+------
+
+The electrical rounds now buffer such loads first (``flow/electrical_repair.tcl``, implementation guide, section
+Routing and repair): an SRAM input with a slew miss gets an ``sg13g2_buf_8`` in its channel, four rows beyond the
+halo from its pin, and a net whose driver cannot grow and is weaker than that buffer gets one beside its driver.
+The other nets are upsized as before. The rounds may now run four times.
+
+E1: one round on S4's last electrical database
+----------------------------------------------
+
+One round of ``flow/eco_electrical.tcl`` on S4's ``electrical_3.odb`` with S4's last extraction, then a fresh
+extraction and a count (the first version of the procedure, which differs from the committed one only in its
+structure; the committed one inserts the same three buffers on that database):
+
+.. code-block:: text
+
+   ROUND t5a misses: slew 4 capacitance 0 fanout 0 markers 0 setup 10
+   repeaters: u_linebuf.g_buffer[3].u_ram.u_macro/A_DIN[36] missed its slew on channel_net_15015568: sg13g2_buf_8 at (491.02, 1000.50)
+   repeaters: u_linebuf.g_buffer[3].u_ram.u_macro/A_ADDR[2] missed its slew on net19660: sg13g2_buf_8 at (409.66, 1000.50)
+   repeaters: _30853_ is driven by _68156_ (sg13g2_a221oi_1), which cannot grow: sg13g2_buf_8 beside it
+   ROUND t5b misses: slew 0 capacitance 0 fanout 0 markers 0 setup 10
+
+The legalizer put the two channel buffers at (491.04, 1000.02) and (409.44, 1000.02), 20 and 24 um of wire from
+their pins, and the reroute shortened the two long nets to 881 and 956 um. The worst setup path through each pin, in
+the flow's timing at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - S4
+     - After E1
+   * - ``A_DIN[36]`` of ``g_buffer[3]``
+     - 1.726 ns
+     - 2.344 ns
+   * - ``A_ADDR[2]`` of ``g_buffer[3]``
+     - 1.929 ns
+     - 2.357 ns
+   * - ``_68158_/A1``
+     - 0.142 ns
+     - 1.965 ns
+
+The ten setup misses that the flow counts before and after are the same endpoints, all of them passing in S4's
+sign-off (the flow reads the kit's slower Liberty, implementation guide, Flow timing against sign-off).
+
+E2: the electrical stage on S4's eco database, and sign-off
+------------------------------------------------------------
+
+The electrical stage of commit 8774ba5 (``flow/eco_rounds.py`` on 8 threads) ran on S4's ``eco.odb`` in a scratch
+folder, and the finish and GDS stages and ``signoff run signoff/ditso_rgbir.toml -j 4`` followed on its result, with
+S4's synthesis netlist, in a scratch clone of the same commit. S4's eco stage differs from the present one only in
+not fixing the scripted registers again after its diode rounds (5 were placed; the first electrical round fixed
+them again). The rounds counted, on a fresh extraction each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Slew
+     - Capacitance
+     - Router marker nets
+     - Setup misses (flow's view)
+     - Repair
+   * - 1
+     - 8
+     - 0
+     - 1
+     - 8
+     - 7 buffers: six beside ``A_DIN`` inputs of ``g_buffer[3]`` and one after ``_68156_``; 15 skew buffers on
+       11 flip-flops
+   * - 2
+     - 0
+     - 0
+     - 0
+     - 2
+     - 2 skew buffers
+   * - 3 (final)
+     - 0
+     - 0
+     - 0
+     - 1
+     - none; the round changed nothing and the stage ended
+
+The setup miss left in the flow's view is the clock gate ``u_frame.u_line_gate.u_icg/GATE`` at -0.008 ns, which no
+skew buffer may take. The stage took about 30 minutes, against 87 for S4's. Sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 347 s
+           fail pending/*: nothing fails under the pending row ditso_rgbir:electrical: remove the row
+   PASS  slack        39 of 39 items passed, 348 s
+   PASS  routing      6 of 6 items passed, 420 s
+   figures: ... cell_area_um2=8.9336e+05 wire_length_um=2.944e+06 power_mw=107.6 period_ns=6.734
+   setup_slack_ns=0.1228 hold_slack_ns=0.060743 timed_endpoints=44975 exceptions=26 excepted_endpoints=15221
+   SIGNOFF FAIL ditso_rgbir (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every slew, capacitance and fanout check passed; ``electrical`` failed only on its pending row, which is removed.
+Every other check passed, DRC and LVS among them. The slice check passed on all 3,022 registers of its final
+database. E2 is a trial on S4's routed database, not a clean build; S5 below is the run of record.
