@@ -4,9 +4,9 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. The figures are from run S4, ``make signoff`` from a clean clone
-with an empty build folder, unless a row names another run. That run is not signed off, and the section Release says what is
-open.
+its supplies and clocks, and time it at the top level. The figures are from run S5, ``make signoff`` from a clean clone
+with an empty build folder, unless a row names another run. That run is signed off (SIGNOFF PASS), and the section
+Release says what the hand-off still lacks.
 
 Views
 -----
@@ -92,7 +92,7 @@ VDD and VSS are the block's TopMetal1 straps, 2.2 um wide, upright across the co
 13.6 um. Join them from the chip's TopMetal2 straps with TopVia2 wherever they cross. The block's static IR drop was
 judged with TopMetal2 straps of each net every 151.2 um, horizontal, VDD from y = 37.8 um and VSS half a pitch above,
 fed where they cross a TopMetal1 strap of the same net (220 points for VDD and 210 for VSS). On that model the drop
-inside the block was 0.21% on VDD and 0.23% on VSS at 107.7 mW (the workload at the typical corner).
+inside the block was 0.21% on VDD and 0.23% on VSS at 107.6 mW (the workload at the typical corner).
 
 The chip's budget for static drop is 3% of each rail from the pad to the cells. The block takes its own drop above,
 which leaves the rest of the 3% to the chip's grid down to the TopMetal2 straps over the block. If your straps are
@@ -129,12 +129,12 @@ delay, from the clock port to its registers, is carried in the timing models as 
      - Typical
      - Fast
    * - ``clk``
-     - 2.24 (2.02 to 2.65)
+     - 2.24 (2.01 to 2.60)
      - 1.42 (mean)
-     - 0.96 (0.85 to 1.16)
+     - 0.96 (0.84 to 1.17)
    * - ``pclk``
      - 1.12 (1.03 to 1.20)
-     - 0.72 (mean)
+     - 0.71 (mean)
      - 0.48 (0.44 to 0.51)
 
 The slow and fast figures are the mean and range over the flip-flops, from ``make clock-report`` on the extracted
@@ -282,55 +282,58 @@ What the block does not guarantee
 Release
 -------
 
-Release 1.0 is tag ``v1.0`` on commit c6f6cbd. Its hand-off views come from run S4, ``make signoff`` from a clean
-clone with an empty build folder whose every stage ran on the scripts of that commit, and which built every view with
-``make views``. The block is not signed off: S4 ends SIGNOFF
-FAIL with one open check, four slew misses on two SRAM inputs of ``g_buffer[3]`` and one internal net, as
-``signoff/pending`` lists. Setup and hold pass in both modes at every corner. ``make check-abstract`` and ``make
-check-sdc`` pass on these views, and ``make check-models`` fails at every corner for the model writer's limits that
-the implementation guide lists (Hand-off views), so time the block at the top level with the netlist, its SPEF and
-the standalone SDC. ``signoff run signoff/ditso_rgbir.toml --release`` on the same build, with the pending list of
-the release, ended SIGNOFF FAIL with 29 checks passed and ``electrical`` failed.
+Release 1.1 is tag ``v1.1``. Its hand-off views come from run S5, ``make signoff`` from a clean clone with an empty
+build folder whose every stage ran on the scripts of commit b5cc15f, and which built every view with ``make views``;
+the commits up to the tag change no input of any stage. The block is signed off: S5 ends
+``SIGNOFF PASS ditso_rgbir: 29 passed`` in both modes at every corner, and ``signoff run signoff/ditso_rgbir.toml
+--release`` on the same build ended SIGNOFF PASS with 30 checks passed. ``make check-abstract`` and ``make check-sdc``
+pass on these views, and ``make check-models`` fails at every corner for the model writer's limits that the
+implementation guide lists (Hand-off views), a miss that ``signoff/pending`` lists; time the block at the top level
+with the netlist, its SPEF and the standalone SDC. The GDS and SPEF files carry the date of their writing, so a
+rebuild gives the same contents under other checksums.
 
-.. list-table:: Views of release 1.0, from run S4 (SHA-256, first 16 digits)
+Release 1.0 (tag ``v1.0``, commit c6f6cbd) handed off the views of run S4, which ended SIGNOFF FAIL with four slew
+misses open; release 1.1 replaces it.
+
+.. list-table:: Views of release 1.1, from run S5 (SHA-256, first 16 digits)
    :header-rows: 1
 
    * - File
      - Bytes
      - SHA-256
    * - ``ditso_rgbir.gds``
-     - 57,092,734
-     - ``2d3ff2aea97d9f15``
+     - 56,890,408
+     - ``776465061e5f15c3``
    * - ``ditso_rgbir.lef``
-     - 417,260
-     - ``14d1688d7f7078c2``
+     - 422,042
+     - ``73071f07f1e9a94c``
    * - ``ditso_rgbir.sdc``
      - 151,442
-     - ``aeb1ea7794dbe372``
+     - ``697bd510fa3d4619``
    * - ``ditso_rgbir_shift.sdc``
      - 150,991
-     - ``f6f2fc8230bf696f``
+     - ``18eb8e5ad65b0b13``
    * - ``ditso_rgbir.v``
-     - 9,258,459
-     - ``cb14fd58efbf06a0``
+     - 9,257,259
+     - ``755b95faffc4b53d``
    * - ``ditso_rgbir_pg.v``
-     - 12,730,545
-     - ``626ee2d5f44cdbe9``
+     - 12,729,075
+     - ``087b6e2cbe9b0d6b``
    * - ``ditso_rgbir_slow.lib``
      - 225,700
-     - ``8754df50ff5e6333``
+     - ``3b245f861c2047f1``
    * - ``ditso_rgbir_typ.lib``
      - 225,697
-     - ``17a91ba57e31c765``
+     - ``32fdf2c29d4b6863``
    * - ``ditso_rgbir_fast.lib``
      - 225,699
-     - ``229f29f9929f4771``
+     - ``8895a5b1198d763b``
    * - ``ditso_rgbir_slow.spef``
-     - 50,713,104
-     - ``6d97d6a76e6e4442``
+     - 50,473,392
+     - ``7f7b11b5c325ac4e``
    * - ``ditso_rgbir_typ.spef``
-     - 50,713,101
-     - ``890fc950af207977``
+     - 50,473,389
+     - ``9a9476e4ec45cc02``
    * - ``ditso_rgbir_fast.spef``
-     - 50,713,104
-     - ``f39db2d0ce62264e``
+     - 50,473,392
+     - ``291118f03a8901e0``

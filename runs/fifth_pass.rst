@@ -133,3 +133,101 @@ skew buffer may take. The stage took about 30 minutes, against 87 for S4's. Sign
 Every slew, capacitance and fanout check passed; ``electrical`` failed only on its pending row, which is removed.
 Every other check passed, DRC and LVS among them. The slice check passed on all 3,022 registers of its final
 database. E2 is a trial on S4's routed database, not a clean build; S5 below is the run of record.
+
+S5: ``make signoff`` from a clean clone
+---------------------------------------
+
+S5 started as ``make eco`` in a clean clone of commit d85c104 with an empty build folder, on 4 threads and detailed
+routing and the routed repairs on 8. The clone was brought to 8774ba5 before the eco stage began and to b5cc15f
+(which changes only the pending list and the run records) before its sign-off, and ``make signoff`` then went on in
+the same build: it found every stage up to ``eco`` up to date against the files of b5cc15f and ran the rest. Every
+stage of S5 therefore ran on the scripts of b5cc15f. Synthesis, placement, the clock tree, global and detailed
+routing gave databases byte for byte equal to S4's. Its eco stage fixed 5 scripted registers again after its diode
+rounds, which S4's did not, and from there the electrical stage's database came out byte for byte equal to E2's.
+
+The electrical rounds counted as in E2 (8 slews, then 0, 0; 7 repeaters and 17 skew buffers) and ended after two
+repairs, in 21 minutes (S4: 87). The flow's own timing of the final database, with the kit's Liberty:
+
+.. code-block:: text
+
+   func   slow  setup  -0.008 ns  tns   -0.008 ns  hold   0.101 ns
+   func   fast  setup   2.459 ns  tns    0.000 ns  hold   0.030 ns
+   shift  slow  setup  21.850 ns  tns    0.000 ns  hold   0.101 ns
+   shift  fast  setup  22.956 ns  tns    0.000 ns  hold   0.030 ns
+
+The -0.008 ns is the clock gate ``u_frame.u_line_gate.u_icg/GATE`` above. Sign-off:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 100 s
+   PASS  slack        39 of 39 items passed, 102 s
+   PASS  clocks       16 of 16 items passed, 202 s
+   PASS  routing      6 of 6 items passed, 335 s
+   PASS  lvs          10 of 10 items passed, 570 s
+   figures: bench_cycles=44213 bench_latency_cycles=4983 bench_stall_cycles=0 synth_cells=44453
+   die_area_um2=3.0937e+06 core_area_um2=2.9991e+06 cell_area_um2=8.9336e+05 wire_length_um=2.944e+06
+   power_mw=107.6 period_ns=6.734 setup_slack_ns=0.1228 hold_slack_ns=0.060743 timed_endpoints=44975
+   exceptions=26 excepted_endpoints=15221 max_delays_ns=66.734
+   SIGNOFF PASS ditso_rgbir: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed in both modes at every corner. The worst setup path is the core reset's recovery into
+``capture[12]`` of ``g_buffer[4]`` at slow (+0.123 ns), and the worst hold path ``bist_rsel[0]`` into
+``u_bist.edge_rsel[0]`` at fast (+0.061 ns); ``s5_worst_paths.txt`` holds the worst setup and hold paths at slow and
+fast. The worst slew is ``A_DIN[3]`` of ``g_buffer[3]`` at 0.530 ns against 0.595 ns at slow. With fewer skew
+buffers, the port registers of ``clk`` are within 0.196 ns of their mean at slow (S4: 0.406 ns, limit 0.5 ns), the
+furthest being ``u_bist.bist_dout[62]``. DRC ran the deck's 862 rules with no marker; IR drop is 0.21% on VDD and
+0.23% on VSS.
+
+``signoff run signoff/ditso_rgbir.toml --release -j 6`` on the same build, with the same pending list, ended
+``SIGNOFF PASS ditso_rgbir: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+.. list-table:: Own checks on S5
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - reset simulation
+     - 3 passed, 0 failed
+   * - scan shift
+     - 9 passed, 0 failed, all eight chains (1,005, six of 1,006 and 247 flip-flops)
+   * - floorplan check
+     - 29 passed, 0 failed
+   * - slice check
+     - 3,022 passed, 0 failed
+   * - NWell check on the final GDS
+     - pass, no marker and no clearance under 1.8 um
+   * - clock report, routed
+     - ``clk`` mean 2.239 ns at slow (2.007 to 2.597, middle 90% within 0.156 ns), 0.962 ns at fast; SRAM advance
+       0.85, 0.85 and 0.87 ns by pair at slow (0.858 ns over all six) and 0.40 ns at fast
+
+Views of S5
+-----------
+
+``make signoff`` built all twelve views from S5's final database in 177 seconds, and the view checks ran on them at
+commit b5cc15f: ``make check-abstract`` 22 passed, ``make check-sdc`` 12 passed, ``make check-models`` 0 passed and 3
+failed, for the limits of the model writer (record Hand-off views of S2). Worst differences of the models from flat
+timing, model slack less flat slack with the derates, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Typical
+     - Fast
+   * - inputs, setup / hold
+     - +0.235 / +0.243
+     - +0.146 / +0.129
+     - +0.098 / +0.070
+   * - outputs, setup / hold
+     - -0.041 / +0.071
+     - -0.054 / +0.078
+     - -0.052 / +0.074
+   * - ``rst_n``, ``presetn``
+     - +1.902, +0.977
+     - +1.241, +0.620
+     - +0.876, +0.430
+   * - ``clk``, ``pclk`` insertion
+     - -0.092, -0.070
+     - -0.037, -0.039
+     - within 20 ps

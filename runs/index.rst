@@ -229,5 +229,15 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0 (routing check), 0 (DRC)
      - 893,360 um2
      - Fifth pass: repeaters at the far loads
+   * - S5
+     - b5cc15f (every stage)
+     - ``make signoff`` from an empty build folder: repeaters in the electrical rounds, through sign-off
+     - +0.123 ns
+     - 0
+     - +0.061 ns
+     - 0
+     - 0 (routing check), 0 (DRC)
+     - 893,360 um2
+     - Fifth pass: repeaters at the far loads
 
-The layout picture (layout.png) is of the routed design of S4, drawn by scripts/layout_picture.py from its GDS.
+The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS.
