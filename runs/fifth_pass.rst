@@ -231,3 +231,18 @@ timing, model slack less flat slack with the derates, in ns:
      - -0.092, -0.070
      - -0.037, -0.039
      - within 20 ps
+
+Other figures of S5
+-------------------
+
+* Antennas: the flow's own antenna check after the last reroute of the electrical rounds found 0 nets over the
+  ratio, as did sign-off's ``antenna`` check. The two nets that the flow kept reporting in run R2 are no longer
+  reported by either.
+* Clock spread: ``clk`` spreads 0.59 ns at slow over all flip-flops (9% of the period) and 0.156 ns over the middle
+  90%, set by its tails as the run record Third pass: NWell halo, long channel wires and electrical rounds explains;
+  the 17 skew buffers of the electrical rounds move the flip-flops that they delay by 0.09 ns each at slow.
+* Flow against sign-off: the flow's worst setup slack at slow is -0.008 ns (the clock gate above) and sign-off's
+  +0.123 ns (the reset recovery into ``capture[12]`` of ``g_buffer[4]``); sign-off's worst setup check of any data or
+  clock-gate input is +0.166 ns (into ``u_bist.u_dout_gate``), so that clock gate passes by at least as
+  much. The flow reads the kit's newer Liberty files, as the implementation guide explains (Flow timing against
+  sign-off).
