@@ -146,7 +146,11 @@ routing gave databases byte for byte equal to S4's. Its eco stage fixed 5 script
 rounds, which S4's did not, and from there the electrical stage's database came out byte for byte equal to E2's.
 
 The electrical rounds counted as in E2 (8 slews, then 0, 0; 7 repeaters and 17 skew buffers) and ended after two
-repairs, in 21 minutes (S4: 87). The flow's own timing of the final database, with the kit's Liberty:
+repairs, in 21 minutes (S4: 87). On the final database the six repeaters beside ``A_DIN[2]``, ``[4]``, ``[8]``,
+``[14]``, ``[22]`` and ``[25]`` of ``g_buffer[3]`` stand at their pins' x, 20 to 21 um of wire from them, with 562
+to 849 um of wire before them, and the one after ``_68156_`` drives its 518 um. The procedure does not check where
+the legalizer puts a repeater: in a full channel it could land far from its pin, and only the next round's count
+would show it. The flow's own timing of the final database, with the kit's Liberty:
 
 .. code-block:: text
 
