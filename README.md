@@ -89,7 +89,8 @@ make ci
 `make ci` (which `.ci/run` calls) runs the model's self-check, the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed
 placement, the floorplan check, `signoff run --early` on the placed database and the scan-shift simulation, and ends
-with `N passed, M failed`. It took 11 minutes on 8 threads in a clean clone with an empty HOME.
+with `N passed, M failed`. In a clean clone with an empty HOME it took 5 minutes on a 15-core machine (14 passed,
+0 failed, on the commit that records run S5).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff` and the project's own checks.
