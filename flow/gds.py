@@ -45,8 +45,13 @@ if empty or orphans:
         print("ERROR: cell %s is placed nowhere" % name)
     sys.exit(1)
 
-# Write and count
-stream.write(gds_file)
+# Write without time stamps, so that the same database gives the same bytes
+options = kdb.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+stream.write(gds_file, options)
+
+# Count the instances
 masters = {}
 for instance in stream.cell(design).each_inst():
     name = instance.cell.name
