@@ -766,15 +766,15 @@ view is missing or empty, and it prints the size of each view.
    * - ``ditso_rgbir_pg.v``
      - Final netlist with VDD and VSS on every cell
      - ``write_verilog -include_pwr_gnd``
-   * - ``ditso_rgbir_slow.lib``
-     - Timing model at 1.08 V and 125 C, slow extraction
-     - ``write_timing_model``
-   * - ``ditso_rgbir_typ.lib``
-     - Timing model at 1.20 V and 25 C, nominal extraction
-     - ``write_timing_model``
-   * - ``ditso_rgbir_fast.lib``
-     - Timing model at 1.32 V and -40 C (SRAMs at -55 C), fast extraction
-     - ``write_timing_model``
+   * - ``ditso_rgbir_slow_max.lib``, ``ditso_rgbir_slow_min.lib``
+     - Late and early timing model at 1.08 V and 125 C, slow extraction
+     - ``flow/timing_model.py`` from ``flow/characterize.tcl``
+   * - ``ditso_rgbir_typ_max.lib``, ``ditso_rgbir_typ_min.lib``
+     - Late and early timing model at 1.20 V and 25 C, nominal extraction
+     - ``flow/timing_model.py`` from ``flow/characterize.tcl``
+   * - ``ditso_rgbir_fast_max.lib``, ``ditso_rgbir_fast_min.lib``
+     - Late and early timing model at 1.32 V and -40 C (SRAMs at -55 C), fast extraction
+     - ``flow/timing_model.py`` from ``flow/characterize.tcl``
    * - ``ditso_rgbir_slow.spef``, ``ditso_rgbir_fast.spef``
      - Extraction scaled by 1.12 and 0.88
      - copies from ``extract``
@@ -786,45 +786,78 @@ view is missing or empty, and it prints the size of each view.
      - ``write_sdc`` after the project constraints are read on the final netlist
    * - ``ditso_rgbir.gds``
      - Final layout
-     - copy of ``final.gds``
+     - copy of ``final.gds``, written without time stamps
 
-Each timing model is written in its own OpenROAD session that holds the libraries of that corner alone. With
-several corners loaded, the fast model would take the clock-to-output of the slow corner and hide hold misses at the
-top level. The models are written in functional mode with the clocks propagated. ``set_driving_cell`` is replaced
-by an empty command while the SDC is read, because ``write_timing_model`` adds the delay of the clock port's driving
-cell to every arc. The models carry the clock insertion delay of each clock as its minimum and maximum clock tree
-path. Their clock-to-output delays and input constraints include that insertion, so an input setup is usually
-negative.
+The GDS is written without time stamps and the SPEF files with a fixed ``*DATE`` line, so that the same database gives
+the same bytes in every view.
 
-The models do not match flat timing within the 20 ps of ``make check-models``, for reasons of the model writer:
+Timing models
+~~~~~~~~~~~~~
 
-* ``write_timing_model`` writes nominal arcs, since it ignores ``set_timing_derate``: a late derate of 2.0 and an
-  early one of 0.5 give the same model as none. The check applies the constraints' 5% derates to the wrapper, as a
-  chip's own derates would apply to the model, but the model's setup and hold values are timing checks, which no
-  delay derate reaches, so input checks stay 0.10 to 0.23 ns optimistic.
-* The output tables are written with the SDC's ``set_load`` in place and then add each table load on top, so an
-  output's load is counted twice; at slow the ``m_axis_*`` tables sit 0.115 ns high. Skipping ``set_load`` while the
-  models are written removes this, but on its own it made the slow model's output setup 0.07 to 0.11 ns optimistic
-  instead of 0.03 to 0.05 ns pessimistic, because of the next item, so it was not adopted.
-* Clock and data ports are modelled as ideal sources, so the first cell behind each port loses the slew of its
-  driver. At slow this puts the ``clk`` insertion of the final database about 0.1 ns early. The driving cell cannot
-  stay on the clock ports: the writer adds its delay to the clock tree paths and every arc (0.26 ns at slow), which
-  the chip's own driver then adds again, and it ignores a ``set_clock_latency -source`` that would take it off.
-* An output has one clock-to-output table, from the late path, for both the late and the early path, which makes
-  output hold optimistic. The early path is shorter even without derates, because the early analysis takes the
-  libraries' smaller pin capacitances; the ``clk`` port net alone is 0.2205 pF early against 0.2251 pF late, and at
-  slow the early clock reaches the ``m_axis_tdata[9]`` register 44 ps sooner.
-* The resets' bound (``set_max_delay -ignore_clock_latency``) becomes an ordinary setup arc with the insertion taken
-  off, optimistic by about the insertion delay.
+The timing models are characterized from the block's own flat timing. ``flow/characterize.tcl`` times the final
+netlist with the SPEF of one corner in one OpenSTA session, in functional mode with the clocks propagated and the
+constraints' 5% derates in place, and ``flow/timing_model.py`` writes two Liberty files from the measurements: a late
+model (``_max.lib``) and an early one (``_min.lib``). The three corners run side by side, each in its own session, so
+that no corner's delays reach another's model.
 
-Models written without ``set_load`` and with each clock port at the transition that gives the port net's loads the
-slew of the SDC's driver put the ``pclk`` insertion within 9 ps and the ``clk`` insertion 23 to 25 ps late at every
-corner, the ``apb_*`` output setup within 2 ps and the other outputs' setup 18 to 22 ps pessimistic. They are not
-used: the early clock of the present models hides part of the derate share, and without it the input setup at slow is
-0.06 to 0.12 ns more optimistic and the ``bist_*`` output hold 0.06 ns more. The record Hand-off views of S2 gives the figures.
+The session reads the project constraints with the port drivers and budgets set aside, because an input delay with a
+reference pin can be neither replaced nor unset in OpenSTA. Every port then gets a budget of zero against the ideal
+edge of the clock that its budget names, and the clock uncertainty is set to zero, so that each slack reads as an
+arc. These are measured:
 
-Time the block at the top level with the netlist, its SPEF and the standalone SDC for sign-off, and use the models
-for planning.
+.. list-table:: Characterized arcs
+   :header-rows: 1
+
+   * - Arc
+     - Measured as
+     - Index
+   * - Input setup and hold against the capturing clock
+     - the period minus the setup slack, and the negative hold slack, for a rising and a falling input
+     - clock pin transition by input transition
+   * - ``rst_n`` and ``presetn``: recovery and removal at the synchronizers' first stages
+     - recovery as the constraints bound it, one period with the clock latency ignored, minus the slack; removal with
+       the hold exception lifted
+     - clock pin transition by input transition
+   * - Clock to output, late and early
+     - the arrival at the port, from the clock edge at the clock port
+     - clock pin transition by output load
+   * - Insertion delay of ``clk`` and ``pclk``
+     - the earliest and latest arrival at the clock's registers, as minimum and maximum clock tree path
+     - clock pin transition
+   * - Pin capacitance of each input
+     - the net's pin and wire capacitance from the netlist and its SPEF
+     - none
+
+The transitions are those of a chip driver, ``MODEL_CLOCK_SLEWS`` (0.05 to 0.5 ns) at the clock pins and
+``MODEL_DATA_SLEWS`` (0.02 to 0.5 ns) at the data pins, and the loads ``MODEL_LOADS`` hold the specification's
+port loads (10, 50, 70 and 90 fF) and 200 fF, so that every load the specification derives falls on a measured point
+and a transition of the specification's driver lies inside the tables. The SPEF is read again after every change of
+load, because OpenSTA keeps the reduced parasitics of a port's net with the load that it had when they were first
+reduced: without it, every load up to 90 fF gave the ``m_axis_tdata[3]`` delay of 90 fF.
+
+The late model holds the late clock-to-output delays and transitions, the early model the early ones. Both hold the
+same input checks and clock tree paths. Read them with ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, or
+as the max and min library of a corner in another tool. Every arc carries the block's own on-chip variation, because
+it is measured with the constraints' derates, so the chip must apply no derate to the block's arcs
+(``set_timing_derate -cell_delay 1.0`` and ``-cell_check 1.0`` on the model's cell) and its own derates to everything
+outside.
+
+The clock ports need one more step. Each clock's port net runs from the bottom edge to the root of its tree (0.21 to
+0.26 pF on ``clk``), and the chip's driver sees its resistance, so that driver is faster into the routed net than
+into the net's total capacitance as a lumped load. With the total capacitance the ``clk`` insertion came out 0.1 ns
+late at slow. The session therefore also measures the insertion with the constraints' driver (``sg13g2_buf_4``) on
+the clock ports, and the model gives each clock pin the lumped capacitance at which that driver, counted beyond its
+unloaded delay as a driving cell is, plus the model's insertion at the driver's transition give the same insertion.
+The late model takes the capacitance that matches the latest arrival, the early model the one that matches the
+earliest. The data ports' nets are short (11 fF at most), and their models keep the total capacitance.
+
+``make check-models`` compares the models with flat timing. It times the final netlist with each corner's SPEF and
+the project constraints, and a wrapper of the late and the early model with the same budgets, its reference pins
+replaced by their flat clock arrivals, the constraints' derates on everything but the model, and the model's arcs
+underated. For every port group and check, the wrapper's worst slack must lie within 20 ps of flat timing and never
+more than 5 ps above it, and the insertion range of each clock within 20 ps at both ends and never narrower than flat
+by more than 5 ps. A model of another corner fails the check (``CHECK_OPTIONS="--model-corner fast --flat-corner
+slow"``). The record Timing models from flat timing gives the results.
 
 The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
 with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold

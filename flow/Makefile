@@ -184,10 +184,11 @@ final-timing: extract
 
 # Hand-off views for chip integration, one session for each timing corner
 VIEWS_SETTINGS := THREADS DESIGN SDC_FILE CELL_LIB SRAM_LIB CELL_LIB_TYP SRAM_LIB_TYP CELL_LIB_FAST SRAM_LIB_FAST \
-  VIEWS_DIR VIEWS_LEF_BLOAT VIEWS_OBS_LAYERS VIEWS_SUPPLY_LAYER
+  VIEWS_DIR VIEWS_LEF_BLOAT VIEWS_OBS_LAYERS VIEWS_SUPPLY_LAYER MODEL_CLOCK_SLEWS MODEL_DATA_SLEWS MODEL_LOADS
 .PHONY: views
 views: gds extract
-	@$(STAGE) views --out $(VIEWS_DIR)/manifest.txt --in flow/views.py flow/views.tcl flow/timing.tcl $(SDC_FILE) \
+	@$(STAGE) views --out $(VIEWS_DIR)/manifest.txt --in flow/views.py flow/views.tcl flow/characterize.tcl \
+	  flow/timing_model.py flow/timing.tcl $(SDC_FILE) \
 	  $(B)/final.odb $(B)/final.gds $(B)/final_slow.spef $(B)/final_fast.spef --settings $(VIEWS_SETTINGS) -- \
 	  env INPUT_DB=$(B)/final.odb INPUT_GDS=$(B)/final.gds $(PYTHON) flow/views.py
 
@@ -244,3 +245,4 @@ clean:
 trial-units:
 	@mkdir -p $(TRIAL_DIR)
 	yosys -c flow/synth_units.tcl > $(TRIAL_DIR)/synth_units.log
+

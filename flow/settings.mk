@@ -222,3 +222,7 @@ export SRAM_LIB_TYP := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_ty
 export VIEWS_LEF_BLOAT ?= 10
 export VIEWS_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 export VIEWS_SUPPLY_LAYER ?= TopMetal1
+# Timing model tables: transitions of a chip driver at the clock and data pins (ns), and output loads (pF)
+export MODEL_CLOCK_SLEWS ?= 0.05 0.1 0.2 0.5
+export MODEL_DATA_SLEWS ?= 0.02 0.05 0.2 0.5
+export MODEL_LOADS ?= 0.01 0.05 0.07 0.09 0.2

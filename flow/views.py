@@ -8,6 +8,11 @@ import sys
 
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 CORNERS = ["slow", "typ", "fast"]
+SIDES = ["max", "min"]
+STA = ["sta", "-no_init", "-no_splash", "-exit"]
+LIBRARIES = {"slow": ("CELL_LIB", "SRAM_LIB"), "typ": ("CELL_LIB_TYP", "SRAM_LIB_TYP"),
+             "fast": ("CELL_LIB_FAST", "SRAM_LIB_FAST")}
+SPEF_DATE = '*DATE "00:00:00 Thursday January 01, 1970"\n'
 MODES = {"func": "", "shift": "_shift"}
 
 
@@ -21,6 +26,48 @@ def run_session(view):
     status = subprocess.run(OPENROAD + ["flow/views.tcl"], env=dict(os.environ, VIEW=view)).returncode
     if status:
         fail("session %s exited with %d" % (view, status))
+
+
+def copy_parasitics(source, target):
+    # Copy a SPEF with a fixed date line, so that the same database gives the same bytes
+    dated = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*DATE ") and not dated:
+                line = SPEF_DATE
+                dated += 1
+            writer.write(line)
+    if dated != 1:
+        fail("no *DATE line in %s" % source)
+
+
+def characterize(corners, base, work):
+    # Measure the boundary of every corner in its own sta session, all corners at once
+    os.makedirs(work, exist_ok=True)
+    processes = {}
+    for corner in corners:
+        log = open(os.path.join(work, corner + ".log"), "w")
+        environment = dict(os.environ, CHARACTERIZE_OUT=os.path.join(work, corner + ".txt"),
+                           CHARACTERIZE_NETLIST=base + ".v", CHARACTERIZE_SPEF="%s_%s.spef" % (base, corner),
+                           CHARACTERIZE_CELL_LIB=os.environ[LIBRARIES[corner][0]],
+                           CHARACTERIZE_SRAM_LIB=os.environ[LIBRARIES[corner][1]])
+        print("views: characterization of %s started" % corner, flush=True)
+        processes[corner] = (subprocess.Popen(STA + ["flow/characterize.tcl"], env=environment, stdout=log,
+                                              stderr=subprocess.STDOUT), log)
+    for corner, (process, log) in processes.items():
+        status = process.wait()
+        log.close()
+        if status or not os.path.exists(os.path.join(work, corner + ".txt")):
+            fail("characterization of %s exited with %d, see %s" % (corner, status, os.path.join(work, corner + ".log")))
+        print("views: characterization of %s done" % corner, flush=True)
+
+
+def bounding_area(path):
+    with open(path) as handle:
+        match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", handle.read(), flags=re.MULTILINE)
+    if not match:
+        fail("no SIZE in %s" % path)
+    return float(match.group(1)) * float(match.group(2))
 
 
 def netlist_ports(path):
@@ -95,7 +142,7 @@ def main():
     views = os.environ["VIEWS_DIR"]
     base = os.path.join(views, design)
     names = [design + suffix for suffix in [".lef", ".v", "_pg.v"]]
-    names += ["%s_%s.lib" % (design, corner) for corner in CORNERS]
+    names += ["%s_%s_%s.lib" % (design, corner, side) for corner in CORNERS for side in SIDES]
     names += ["%s_%s.spef" % (design, corner) for corner in CORNERS]
     names += [design + suffix + ".sdc" for suffix in MODES.values()]
     names += [design + ".gds"]
@@ -110,7 +157,7 @@ def main():
     # Copy the layout and parasitics
     shutil.copyfile(os.environ["INPUT_GDS"], base + ".gds")
     for corner in ["slow", "fast"]:
-        shutil.copyfile(os.path.join(build, "final_%s.spef" % corner), "%s_%s.spef" % (base, corner))
+        copy_parasitics(os.path.join(build, "final_%s.spef" % corner), "%s_%s.spef" % (base, corner))
     print("views: layout and parasitics copied", flush=True)
 
     # Derive the nominal parasitics for the typical corner
@@ -129,8 +176,19 @@ def main():
     # Write the abstract, the netlists and one timing model for each corner
     run_session("abstract")
     free_top_metal(base + ".lef")
+    # Time the final netlist flat at each corner and write a late and an early model from it
+    work = os.path.join(views, "characterization")
+    characterize(CORNERS, base, work)
+    area = bounding_area(base + ".lef")
     for corner in CORNERS:
-        run_session(corner)
+        for side in SIDES:
+            command = [sys.executable, "flow/timing_model.py", os.path.join(work, corner + ".txt"),
+                       "--netlist", base + ".v", "--design", design, "--corner", corner, "--side", side,
+                       "--cell-library", os.environ[LIBRARIES[corner][0]], "--area", "%.3f" % area,
+                       "--clock-slews", os.environ["MODEL_CLOCK_SLEWS"], "--data-slews", os.environ["MODEL_DATA_SLEWS"],
+                       "--loads", os.environ["MODEL_LOADS"], "--output", "%s_%s_%s.lib" % (base, corner, side)]
+            if subprocess.run(command).returncode:
+                fail("model %s %s not written" % (corner, side))
     run_session("readback")
 
     # Write standalone constraints for each mode
@@ -185,11 +243,13 @@ def main():
 
     # Check the model pins against the netlist
     for corner in CORNERS:
-        with open("%s_%s.lib" % (base, corner)) as handle:
-            model = set(re.findall(r'^\s*pin\("([^"]+)"\)', handle.read(), flags=re.MULTILINE))
-        if model != set(ports) | supplies:
-            fail("%s_%s.lib pins differ from the netlist, missing %s, extra %s"
-                 % (design, corner, sorted(set(ports) - model)[:10], sorted(model - set(ports) - supplies)[:10]))
+        for side in SIDES:
+            with open("%s_%s_%s.lib" % (base, corner, side)) as handle:
+                model = set(re.findall(r'^\s*(?:pg_)?pin \("([^"]+)"\)', handle.read(), flags=re.MULTILINE))
+            if model != set(ports) | supplies:
+                fail("%s_%s_%s.lib pins differ from the netlist, missing %s, extra %s"
+                     % (design, corner, side, sorted(set(ports) - model)[:10],
+                        sorted(model - set(ports) - supplies)[:10]))
 
     # Report the sizes
     with open(os.path.join(views, "manifest.txt"), "w") as handle:

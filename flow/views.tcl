@@ -16,34 +16,6 @@ if {$view eq "abstract"} {
   write_verilog -include_pwr_gnd $views/${design}_pg.v
   puts "views: abstract and netlists written"
 
-} elseif {$view in {slow typ fast}} {
-  # Read the libraries of one corner only. With several corners loaded, the fast model gets the clock-to-output of
-  # the slow corner, which hides hold misses at the top level.
-  set corner $view
-  set libraries [dict create slow {CELL_LIB SRAM_LIB} typ {CELL_LIB_TYP SRAM_LIB_TYP} fast {CELL_LIB_FAST SRAM_LIB_FAST}]
-  foreach name [dict get $libraries $corner] {
-    read_liberty $::env($name)
-  }
-  read_db $::env(INPUT_DB)
-  read_spef $views/${design}_$corner.spef
-
-  # Read the functional constraints without input drivers
-  # write_timing_model adds the driving cell of the clock port to every arc, so set_driving_cell does nothing while
-  # the SDC is read. The drivers at the block's ports are then those of the chip.
-  set ::env(SDC_MODE) func
-  rename set_driving_cell flow_set_driving_cell
-  proc set_driving_cell {args} {
-    puts "views: set_driving_cell left out on [llength [lindex $args end]] ports"
-  }
-  set ::clock_tree_built 1
-  source flow/timing.tcl
-  rename set_driving_cell {}
-  rename flow_set_driving_cell set_driving_cell
-
-  # Write the timing model
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-  puts "views: $corner model written"
-
 } elseif {[regexp {^constraints_(func|shift)$} $view -> mode]} {
   # Read all three corners, so that each port budget refers to the register nearest the mean clock arrival at
   # every corner. The register is chosen once here and named in the written file.
@@ -71,16 +43,18 @@ if {$view eq "abstract"} {
 } elseif {$view eq "readback"} {
   # Read the models back
   foreach corner {slow typ fast} {
-    set library ${design}_$corner
-    read_liberty $views/$library.lib
-    set bits 0
-    foreach port [get_lib_pins $library/$design/*] {
-      if {![$port is_bus]} { incr bits }
+    foreach side {max min} {
+      set library ${design}_${corner}_$side
+      read_liberty $views/$library.lib
+      set bits 0
+      foreach port [get_lib_pins $library/$design/*] {
+        if {![$port is_bus]} { incr bits }
+      }
+      if {!$bits} {
+        error "$library.lib has no ports on $design"
+      }
+      puts "views: $library.lib reads back with $bits ports"
     }
-    if {!$bits} {
-      error "$library.lib has no ports on $design"
-    }
-    puts "views: $library.lib reads back with $bits ports"
   }
 
 } else {

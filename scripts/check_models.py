@@ -1,6 +1,7 @@
 # Timing model check
 
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -14,6 +15,7 @@ LIBRARIES = {"slow": ("CELL_LIB", "SRAM_LIB"), "typ": ("CELL_LIB_TYP", "SRAM_LIB
              "fast": ("CELL_LIB_FAST", "SRAM_LIB_FAST")}
 GROUPS = ["s_axis_*", "m_axis_*", "apb_*", "bist_*", "scan_*", "rst_n", "presetn"]
 CHECKS = [("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")]
+OPTIMISM = 0.005
 
 FLAT_TCL = """\
 # Find the worst slack of the paths from or to one port
@@ -66,26 +68,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
   puts $results "port [get_full_name $port] [get_property $port direction]\\
     [port_slack $port max] [port_slack $port min]"
 }
-
-# Report the same without the derates, to tell their share of each difference
-unset_timing_derate
-foreach name [dict keys $references] {
-  set pin [get_pins $name]
-  puts $results "nominal_reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
-}
-foreach clock [all_clocks] {
-  set early 1e30
-  set late -1e30
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set early [expr {min($early, [get_property $pin arrival_min_rise])}]
-    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
-  }
-  puts $results "nominal_insertion [get_name $clock] $early $late"
-}
-foreach port [concat [all_inputs] [all_outputs]] {
-  puts $results "nominal_port [get_full_name $port] [get_property $port direction]\\
-    [port_slack $port max] [port_slack $port min]"
-}
 puts $results "end"
 close $results
 puts "flat: done"
@@ -98,20 +80,31 @@ proc port_slack {port side} {
   set ends [find_timing_paths $option $port -path_delay $side]
   return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "INF"}]
 }
-read_liberty @MODEL@
+read_liberty -max @MODEL_MAX@
+read_liberty -min @MODEL_MIN@
 read_liberty @CELL_LIB@
 read_verilog @WORK@/wrapper.v
 link_design @DESIGN@_wrapper
 read_sdc @WORK@/@NAME@.sdc
+
+# Leave the model's arcs underated
+# The models carry the block's own on-chip variation, so the chip's derates apply only outside the block.
+foreach library {@MAX_LIBRARY@ @MIN_LIBRARY@} {
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay 1.0 [get_lib_cells $library/@DESIGN@]
+    set_timing_derate $side -cell_check 1.0 [get_lib_cells $library/@DESIGN@]
+  }
+}
 set results [open @WORK@/@NAME@.txt w]
 
 # Update the timing before any arrival is read, because sta crashes on an arrival query before the first update
 report_worst_slack -max
 
-# Report the clock arrival at the model's clock pins
+# Report the clock arrival and transition at the model's clock pins
 foreach clock [all_clocks] {
   set pin [get_pins u_model/[get_name $clock]]
-  puts $results "clock [get_name $clock] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+  puts $results "clock [get_name $clock] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]\\
+    [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]"
 }
 
 # Report the worst slack of the paths from or to every port
@@ -323,40 +316,32 @@ def run(command, log):
 
 
 def model_insertion(path, clock):
-    """Minimum and maximum clock tree path (rise) of one clock pin in a Liberty model."""
+    """Minimum and maximum clock tree path tables (rise) of one clock pin, as lists of (transition, delay)."""
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r'pin\("%s"\)\s*\{(.*?)\n    \}' % re.escape(clock), text, flags=re.DOTALL)
+    match = re.search(r'pin \("%s"\) \{(.*?)\n    \}' % re.escape(clock), text, flags=re.DOTALL)
     if not match:
         return None
     found = {}
-    for group in re.findall(r"timing\(\)\s*\{(.*?)\n      \}", match.group(1), flags=re.DOTALL):
-        kind = re.search(r"timing_type\s*:\s*(\w+)", group)
-        rise = re.search(r'cell_rise\(scalar\)\s*\{\s*values\("([^"]+)"\)', group)
-        if kind and rise and kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
-            found[kind.group(1)[:3]] = float(rise.group(1))
+    for kind, group in re.findall(r"timing \(\) \{\s*timing_type : (\w+);(.*?)\n      \}", match.group(1),
+                                  flags=re.DOTALL):
+        rise = re.search(r'cell_rise \(insertion\) \{\s*index_1 \("([^"]+)"\);\s*values \("([^"]+)"\);', group)
+        if rise and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            index = [float(value) for value in rise.group(1).split(",")]
+            values = [float(value) for value in rise.group(2).split(",")]
+            found[kind[:3]] = list(zip(index, values))
     return (found["min"], found["max"]) if len(found) == 2 else None
 
 
-def output_tables(path):
-    """Most clock-to-output timing groups that one output of a Liberty model has for one related clock."""
-    with open(path) as handle:
-        text = handle.read()
-    found = {}
-    for name, body in re.findall(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, flags=re.DOTALL):
-        if not re.search(r"direction\s*:\s*output", body):
-            continue
-        counts = {}
-        for group in re.findall(r"timing\(\)\s*\{(.*?)\n      \}", body, flags=re.DOTALL):
-            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
-            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
-            if kind and related and kind.group(1) in ("rising_edge", "falling_edge"):
-                counts[related.group(1)] = counts.get(related.group(1), 0) + 1
-        found[name] = max(counts.values()) if counts else 0
-    return found
+def interpolate(points, value):
+    """Linear interpolation in a table of (index, value), extrapolated at its ends as Liberty readers do."""
+    indexes = [index for index, _ in points]
+    position = min(max(bisect.bisect_left(indexes, value), 1), len(points) - 1)
+    (low, low_value), (high, high_value) = points[position - 1], points[position]
+    return low_value + (high_value - low_value) * (value - low) / (high - low)
 
 
-def time_wrapper(folder, name, lines, model, cell_library, design):
+def time_wrapper(folder, name, lines, models, cell_library, design):
     """Time the model wrapper with one set of budgets. Returns its results, or None."""
     with open(os.path.join(folder, name + ".sdc"), "w") as handle:
         handle.write("# Port budgets for the model wrapper, written by scripts/check_models.py\n")
@@ -364,8 +349,10 @@ def time_wrapper(folder, name, lines, model, cell_library, design):
     if os.path.exists(os.path.join(folder, name + ".txt")):
         os.remove(os.path.join(folder, name + ".txt"))
     script = WRAPPER_TCL
-    for key, value in {"MODEL": model, "CELL_LIB": cell_library, "WORK": folder, "DESIGN": design,
-                       "NAME": name}.items():
+    for key, value in {"MODEL_MAX": models["max"], "MODEL_MIN": models["min"],
+                       "MAX_LIBRARY": os.path.basename(models["max"])[:-4],
+                       "MIN_LIBRARY": os.path.basename(models["min"])[:-4],
+                       "CELL_LIB": cell_library, "WORK": folder, "DESIGN": design, "NAME": name}.items():
         script = script.replace("@%s@" % key, value)
     with open(os.path.join(folder, name + ".tcl"), "w") as handle:
         handle.write(script)
@@ -378,13 +365,14 @@ def time_wrapper(folder, name, lines, model, cell_library, design):
 
 
 def compare_ports(flat_ports, wrapper_ports):
-    """Worst slack difference, model minus flat, of each group and check, with the ports timed on one side only."""
+    """Per group and check: the largest slack difference (model minus flat), the most optimistic one, and the ports
+    timed on one side only."""
     found = {}
     for group in GROUPS:
         members = [name for name in sorted(flat_ports) if fnmatch.fnmatchcase(name, group) and name in wrapper_ports]
         for direction, check in CHECKS:
             index = 1 if check == "setup" else 2
-            worst, unconstrained, one_sided = None, 0, []
+            worst, optimistic, unconstrained, one_sided = None, None, 0, []
             for name in members:
                 if flat_ports[name][0] != direction:
                     continue
@@ -393,14 +381,17 @@ def compare_ports(flat_ports, wrapper_ports):
                     unconstrained += 1
                 elif ours is None or theirs is None:
                     one_sided.append((name, "flat run" if ours is None else "model"))
-                elif worst is None or abs(ours - theirs) > abs(worst[0]):
-                    worst = (ours - theirs, name)
-            found[group, direction, check] = (worst, unconstrained, one_sided)
+                else:
+                    if worst is None or abs(ours - theirs) > abs(worst[0]):
+                        worst = (ours - theirs, name)
+                    if optimistic is None or ours - theirs > optimistic[0]:
+                        optimistic = (ours - theirs, name)
+            found[group, direction, check] = (worst, optimistic, unconstrained, one_sided)
     return found
 
 
 def print_table(flat_ports, wrapper_ports, found):
-    print("  %-9s %5s %7s  %-22s %-22s %-22s %-22s" % ("group", "ports", "no path", "input setup", "input hold",
+    print("  %-9s %5s %7s  %-24s %-24s %-24s %-24s" % ("group", "ports", "no path", "input setup", "input hold",
                                                         "output setup", "output hold"), flush=True)
     for group in GROUPS:
         members = [name for name in flat_ports if fnmatch.fnmatchcase(name, group)]
@@ -408,14 +399,14 @@ def print_table(flat_ports, wrapper_ports, found):
                 and all(slack(value) is None for value in flat_ports[name][1:] + wrapper_ports[name][1:])]
         cells = []
         for direction, check in CHECKS:
-            worst, unconstrained, _ = found[group, direction, check]
+            worst, optimistic, unconstrained, _ = found[group, direction, check]
             if worst:
-                cells.append("%+.3f %s" % (worst[0], worst[1][:15]))
+                cells.append("%+.4f %s" % (worst[0], worst[1][:16]))
             elif unconstrained:
                 cells.append("unconstrained (%d)" % unconstrained)
             else:
                 cells.append("-")
-        print("  %-9s %5d %7d  %-22s %-22s %-22s %-22s" % ((group, len(members), len(idle)) + tuple(cells)),
+        print("  %-9s %5d %7d  %-24s %-24s %-24s %-24s" % ((group, len(members), len(idle)) + tuple(cells)),
               flush=True)
 
 
@@ -439,13 +430,14 @@ def main():
         pairs = [(corner, corner) for corner in args.corners]
     netlist = os.path.abspath(os.path.join(args.views, design + ".v"))
     work = os.path.abspath(args.work)
-    print("tolerance %.0f ps on every port slack and insertion delay" % (1000 * args.tolerance), flush=True)
+    print("tolerance %.0f ps on every port slack and insertion delay, and at most %.0f ps optimistic"
+          % (1000 * args.tolerance, 1000 * OPTIMISM), flush=True)
 
     # Check the inputs
     needed = [netlist, os.path.abspath(config["SDC_FILE"])]
     for model_corner, flat_corner in pairs:
-        needed += [os.path.join(args.views, "%s_%s.lib" % (design, model_corner)),
-                   os.path.join(args.views, "%s_%s.spef" % (design, flat_corner))]
+        needed += [os.path.join(args.views, "%s_%s_%s.lib" % (design, model_corner, side)) for side in ("max", "min")]
+        needed += [os.path.join(args.views, "%s_%s.spef" % (design, flat_corner))]
         needed += [config[name] for name in LIBRARIES[flat_corner] + LIBRARIES[model_corner]]
     missing = sorted({path for path in needed if not os.path.isfile(path)})
     if missing:
@@ -503,7 +495,7 @@ def main():
             verdicts[label] = False
             continue
 
-        # Build the wrapper and its budgets, with the derates and without them
+        # Build the wrapper and its budgets
         folder = os.path.join(work, "wrapper_%s_%s" % (model_corner, flat_corner))
         os.makedirs(folder, exist_ok=True)
         write_wrapper(os.path.join(folder, "wrapper.v"), design, ports)
@@ -512,34 +504,28 @@ def main():
             sdc = handle.read()
         references = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("reference", [])}
         lines, notes, problems = wrapper_constraints(sdc, references, registers)
-        underated_lines = wrapper_constraints(sdc, references, registers, derates=False)[0]
-        references = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("nominal_reference", [])}
-        nominal_lines = wrapper_constraints(sdc, references, registers, derates=False)[0]
         for problem in problems:
             print("FAIL %s: %s" % (label, problem), flush=True)
         print("%s: wrapper budgets with %d reference pins replaced by their clock arrival, %d internal exceptions "
               "left out" % (label, notes["reference pins replaced"], notes["internal exceptions"]), flush=True)
 
         # Time the wrapper
-        model = os.path.abspath(os.path.join(args.views, "%s_%s.lib" % (design, model_corner)))
+        models = {side: os.path.abspath(os.path.join(args.views, "%s_%s_%s.lib" % (design, model_corner, side)))
+                  for side in ("max", "min")}
         cell_library = config[LIBRARIES[model_corner][0]]
-        wrapper = time_wrapper(folder, "wrapper", lines, model, cell_library, design)
-        nominal = time_wrapper(folder, "nominal", nominal_lines, model, cell_library, design)
-        underated = time_wrapper(folder, "underated", underated_lines, model, cell_library, design)
-        if wrapper is None or nominal is None or underated is None:
+        wrapper = time_wrapper(folder, "wrapper", lines, models, cell_library, design)
+        if wrapper is None:
             print("FAIL %s: wrapper timing gave no complete report, see the logs in %s" % (label, folder), flush=True)
             verdicts[label] = False
             continue
-        print("%s: wrapper timed with %s_%s.lib and the derates of the SDC (%s), which reach the model's delay arcs "
-              "and the port drivers but not the model's setup and hold checks"
-              % (label, design, model_corner, "; ".join(notes["derates"]) or "none"), flush=True)
+        print("%s: wrapper timed with %s_%s_max.lib (late) and _min.lib (early), the model's arcs underated and the "
+              "derates of the SDC (%s) on the rest" % (label, design, model_corner,
+                                                       "; ".join(notes["derates"]) or "none"), flush=True)
 
         # Compare the port slacks by group
         flat_ports = {fields[0]: fields[1:] for fields in flat["port"]}
         wrapper_ports = {fields[0]: fields[1:] for fields in wrapper["port"]}
         found = compare_ports(flat_ports, wrapper_ports)
-        nominal_found = compare_ports({fields[0]: fields[1:] for fields in flat.get("nominal_port", [])},
-                                      {fields[0]: fields[1:] for fields in nominal["port"]})
         passed = not problems
         if set(flat_ports) != set(wrapper_ports):
             print("FAIL %s: port sets differ, flat only %s, wrapper only %s"
@@ -550,104 +536,56 @@ def main():
             if not any(fnmatch.fnmatchcase(name, group) for name in flat_ports):
                 print("FAIL %s: no port matches %s" % (label, group), flush=True)
                 passed = False
-        print("%s: slack of the model minus flat slack (ns), worst per group, both with the derates" % label,
-              flush=True)
+        print("%s: slack of the model minus flat slack (ns), largest per group" % label, flush=True)
         print_table(flat_ports, wrapper_ports, found)
-        print("%s: the same with the derates left out of both runs" % label, flush=True)
-        print_table(flat_ports, wrapper_ports, nominal_found)
-        underated_found = compare_ports(flat_ports, {fields[0]: fields[1:] for fields in underated["port"]})
-        closed = ["%s %s %s" % key for key, (worst, _, _) in found.items()
-                  if worst and abs(worst[0]) <= args.tolerance
-                  and underated_found[key][0] and abs(underated_found[key][0][0]) > args.tolerance]
-        print("%s: within the tolerance only with the derates in the wrapper: %s"
-              % (label, ", ".join(closed) or "none"), flush=True)
-
-        # Name the cause of each difference beyond the tolerance
-        tables = output_tables(model)
-        sinks = {fields[1].rsplit("/", 1)[0]: (float(fields[3]), float(fields[4])) for fields in flat.get("sink", [])}
-        items = {"limit of the model": 0, "derates": 0, "cause not established": 0}
         for group in GROUPS:
             for direction, check in CHECKS:
-                worst, _, one_sided = found[group, direction, check]
+                worst, optimistic, _, one_sided = found[group, direction, check]
                 for name, side in one_sided:
                     print("FAIL %s: %s %s constrained only in the %s" % (label, name, check, side), flush=True)
-                    items["cause not established"] += 1
-                if not worst or abs(worst[0]) <= args.tolerance:
-                    continue
-                difference, name = worst
-                nominal_worst = nominal_found[group, direction, check][0]
-                without = "%+.3f ns without derates" % nominal_worst[0] if nominal_worst else "no nominal comparison"
-                bounded = sorted(notes["bounds"].get(name, ()))
-                arrivals = [sinks[instance] for instance in bounded if instance in sinks]
-                latest = max((late for late, _ in arrivals), default=0.0)
-                if direction == "output" and check == "hold" and tables.get(name) == 1 and difference > 0:
-                    kind = "limit of the model"
-                    reason = ("one clock-to-output table per output serves setup and hold, so hold takes the late "
-                              "path (%s)" % without)
-                elif check == "setup" and arrivals and 0 < difference <= latest + args.tolerance:
-                    kind = "limit of the model"
-                    reason = ("the set_max_delay -ignore_clock_latency bound became a setup arc, which takes off "
-                              "the clock arrival at %s (%.3f to %.3f ns in the flat run)"
-                              % (" ".join(bounded), min(early for _, early in arrivals), latest))
-                else:
-                    kind = "cause not established"
-                    if nominal_worst and abs(nominal_worst[0]) <= args.tolerance:
-                        kind = "derates"
-                    reason = without
-                    if direction == "input" and notes["derates"] and nominal_worst \
-                            and abs(nominal_worst[0]) < abs(difference):
-                        reason += ", and the model's setup and hold checks take no delay derate"
-                items[kind] += 1
-                print("FAIL %s: %s %s %s %+.3f ns at %s, %s: %s"
-                      % (label, group, direction, check, difference, name, kind, reason), flush=True)
-                passed = False
+                    passed = False
+                if worst and abs(worst[0]) > args.tolerance:
+                    print("FAIL %s: %s %s %s differs by %+.4f ns at %s" % (label, group, direction, check,
+                                                                            worst[0], worst[1]), flush=True)
+                    passed = False
+                if optimistic and optimistic[0] > OPTIMISM:
+                    print("FAIL %s: %s %s %s is %.4f ns optimistic at %s" % (label, group, direction, check,
+                                                                              optimistic[0], optimistic[1]), flush=True)
+                    passed = False
 
         # Compare the insertion delay of each clock
-        # The model carries the tree from its clock pin, so the wrapper's arrival at that pin is added to it. The
-        # derates are applied to the carried delays as to any other arc of the model.
-        entries = {fields[0]: (float(fields[1]), float(fields[2])) for fields in wrapper.get("clock", [])}
-        nominal_entries = {fields[0]: (float(fields[1]), float(fields[2])) for fields in nominal.get("clock", [])}
-        flat_nominal = {fields[0]: (float(fields[1]), float(fields[2])) for fields in flat.get("nominal_insertion", [])}
-        early_factor = notes["factors"].get("early", 1.0)
-        late_factor = notes["factors"].get("late", 1.0)
+        # The model carries the tree from its clock pin, looked up at the pin's transition in the wrapper, and the
+        # wrapper's arrival at that pin is added to it.
+        entries = {fields[0]: [float(value) for value in fields[1:5]] for fields in wrapper.get("clock", [])}
         clocks = sorted({fields[0] for fields in flat.get("sink", [])})
         if not clocks or set(clocks) != set(entries):
             print("FAIL %s: clocks with sinks in the flat run %s, clocks at the wrapper %s"
                   % (label, " ".join(clocks) or "none", " ".join(sorted(entries)) or "none"), flush=True)
             passed = False
         for clock in clocks:
-            carried = model_insertion(model, clock)
+            carried = model_insertion(models["max"], clock)
             if carried is None or clock not in entries:
-                print("FAIL %s: no clock tree paths on %s in %s_%s.lib, or no arrival at the wrapper's pin"
+                print("FAIL %s: no clock tree paths on %s in %s_%s_max.lib, or no arrival at the wrapper's pin"
                       % (label, clock, design, model_corner), flush=True)
                 passed = False
                 continue
-            late, early = entries[clock]
+            late, early, late_slew, early_slew = entries[clock]
             arrivals = [(float(fields[3]), float(fields[4])) for fields in flat["sink"] if fields[0] == clock]
             flat_range = (min(value for _, value in arrivals), max(value for value, _ in arrivals))
-            model_range = (early + early_factor * carried[0], late + late_factor * carried[1])
+            model_range = (early + interpolate(carried[0], early_slew), late + interpolate(carried[1], late_slew))
             differences = (model_range[0] - flat_range[0], model_range[1] - flat_range[1])
             worst = max(differences, key=abs)
-            print("  insertion %-4s model %.3f to %.3f ns (%.3f at the pin, %.3f to %.3f inside, derated), flat %.3f "
-                  "to %.3f ns over %d sinks, worst difference %+.3f ns"
-                  % (clock, model_range[0], model_range[1], late, carried[0], carried[1], flat_range[0], flat_range[1],
-                     len(arrivals), worst), flush=True)
-            if abs(worst) <= args.tolerance:
-                continue
-            kind, without = "cause not established", "no nominal comparison"
-            if clock in nominal_entries and clock in flat_nominal:
-                nominal_late, nominal_early = nominal_entries[clock]
-                nominal_worst = max((nominal_early + carried[0] - flat_nominal[clock][0],
-                                     nominal_late + carried[1] - flat_nominal[clock][1]), key=abs)
-                if abs(nominal_worst) <= args.tolerance:
-                    kind = "derates"
-                without = "%+.3f ns without derates" % nominal_worst
-            items[kind] += 1
-            print("FAIL %s: insertion %s %+.3f ns, %s: %s" % (label, clock, worst, kind, without), flush=True)
-            passed = False
-        if not passed:
-            print("%s: beyond the tolerance %s" % (label, ", ".join("%d %s" % (count, kind)
-                                                                    for kind, count in items.items())), flush=True)
+            print("  insertion %-4s model %.4f to %.4f ns (%.4f and %.4f at the pin), flat %.4f to %.4f ns over %d "
+                  "sinks, differences %+.4f and %+.4f ns"
+                  % (clock, model_range[0], model_range[1], early, late, flat_range[0], flat_range[1], len(arrivals),
+                     differences[0], differences[1]), flush=True)
+            if abs(worst) > args.tolerance:
+                print("FAIL %s: insertion %s differs by %+.4f ns" % (label, clock, worst), flush=True)
+                passed = False
+            if differences[0] > OPTIMISM or differences[1] < -OPTIMISM:
+                print("FAIL %s: insertion %s range is narrower than flat by more than %.0f ps"
+                      % (label, clock, 1000 * OPTIMISM), flush=True)
+                passed = False
         verdicts[label] = passed
         print("%s %s" % ("PASS" if passed else "FAIL", label), flush=True)
 
