@@ -121,8 +121,9 @@ flow run that covers each finding.
        The core then loads either the complete pending configuration or none. One narrow case is left: if
        ``presetn`` asserts at the very ``pclk`` edge at which the new synchronizer releases after a core reset,
        the OR of the two synchronized resets can pulse low and reset part of the held bus, which the core would
-       then load. No run covers it, since RTL simulation cannot show it.
-     - ``apb_reset_pending``
+       then load. No run covers it, since RTL simulation cannot show it. ECO 1 removes that case (rows ECO1-1 to
+       ECO1-5).
+     - ``apb_reset_pending``; the remaining case by ECO 1's structural check and runs
    * - DR-16
      - medium
      - The slope rules give 1023 when num is at least den, but a slope of 1.0 or more put through ``num * 1024 // den``
@@ -177,3 +178,59 @@ flow run that covers each finding.
      - Metal4 is blocked in a strip 1 um deep along every SRAM pin edge from global routing on, and the finish stage
        takes the strip off again (implementation guide, Routing and repair).
      - sign-off's routing check on run S4
+
+ECO 1
+-----
+
+The plan of ECO 1, a reset of its own for the held bus, was reviewed before any work on it by a reviewer who had the
+requirements, the architecture, the reset section of the specification and the plan. Each finding came with a
+failing case and the plan was changed for it. The runs named here are in the ECO's testbench patch
+(``eco/held_bus_reset.patch``), and the record ECO 1 in ``runs/`` gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO1-1
+     - medium
+     - With the raw OR of the ports on the synchronizer's asynchronous reset, a near-zero overlap of the two resets
+       gives a runt at the reset pins of both stages, and the second stage can go metastable and reset the held bus
+       in part. Port skew up to one ``pclk`` period also decides whether an overlap resets at all.
+     - The OR drives the first stage's data input, neither stage has a reset from it, and the second stage resolves
+       a runt. The specification requires ``pclk`` to run while both resets are asserted.
+     - ``held_keep_after_core``, ``held_keep_before_core``, ``held_reset_overlap``; ``scripts/check_held_reset.py``
+   * - ECO1-2
+     - medium
+     - The change alters specified behaviour: ``presetn`` asserted 5 ns after ``rst_n`` is released resets the held
+       bus in the frozen design and keeps it after the change.
+     - The specification's reset paragraph and its row for both resets are rewritten for an overlap of the ports of
+       at least two ``pclk`` periods, with the release of each behaviour named.
+     - ``held_keep_after_core`` and ``held_keep_before_core``, which fail on the frozen design
+   * - ECO1-3
+     - medium
+     - A testbench run with ``presetn`` at the release edge cannot be relied on to fail on the frozen design: in RTL
+       the outcome depends on the simulator's update order and is never a partial reset.
+     - Deterministic runs of the changed behaviour, a structural check for the glitch itself, and the edge-aligned
+       case only as a recorded netlist sweep with delays.
+     - the three runs above, ``scripts/check_held_reset.py`` (fails on the frozen netlists),
+       ``scripts/reset_edge_sweep.py``
+   * - ECO1-4
+     - medium
+     - Copying the synthesized fan-in cones into the final database joins the 84 reset pins to a new net, orphans
+       the signed-off reset tree, and needs filler sites that the placement comparison counts as removed cells.
+     - The ECO edits by connection: the existing tree moves to the synchronizer's output, one OR2 and the bypass
+       multiplexer go into opened filler sites, the old OR is removed and only those sites are refilled.
+     - ``flow/eco_held_reset.tcl`` and the ``[frozen]`` table and goals of ``signoff/ditso_rgbir_eco1.toml``
+   * - ECO1-5
+     - low
+     - A structural check that allows only buffers and inverters between the synchronizer and the held bus fails on
+       the correct ECO, because the test-mode bypass is a multiplexer. The plan also named a reset of the clock
+       gate's latch, which has no reset pin.
+     - The check runs with ``test_mode`` and ``scan_en`` at 0 and constants propagated, and checks the test-mode
+       path separately. The clock gate is taken out of the defect.
+     - ``scripts/check_held_reset.py``

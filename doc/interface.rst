@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``. In release 1.3 it must run while both resets are asserted.
    * - ``presetn``
      - in
      - 1
@@ -265,8 +265,9 @@ After the core leaves reset it is not configured. The APB side then raises the r
 bus as it stands, and STATUS.UPDATE_PENDING reads 1 until the core has loaded it. The core loads the held bus only
 at a start of frame at which it sees the request, the first time too, and drops every start of frame before that.
 The held bus keeps the last committed configuration through a reset of either side alone, so after a core reset
-alone the core loads that configuration again. The DITSO-RGBIR specification, section Resets, bounds the time from
-reset to the first accepted start of frame.
+alone the core loads that configuration again. It returns to the reset values when both reset ports are asserted
+together for at least two ``pclk`` periods. The DITSO-RGBIR specification, section Resets, gives the rules of the
+held bus reset for each release and bounds the time from reset to the first accepted start of frame.
 
 Requests that meet
 ------------------
@@ -307,6 +308,13 @@ Requests that meet
    * - Start of frame during a core reset, or after it while the core is not configured and does not yet see the
        update request
      - dropped, with no error bit and not counted in FRAME_COUNT
+   * - ``presetn`` asserted a few ns after ``rst_n`` is released, or ``rst_n`` asserted just after ``presetn`` is
+       released
+     - In release 1.3 the held bus is kept, and the core loads the last committed configuration at its first accepted
+       start of frame. In release 1.2 the held bus returns to the reset values if the second reset asserts within two
+       ``pclk`` edges after the first is released
+   * - Both reset ports asserted together for less than two ``pclk`` periods
+     - In release 1.3 either the whole held bus returns to the reset values or none of it does
    * - APB reset alone while an update is pending
      - the request is cancelled and the held bus is kept. The core either loads the complete held bus, at a start of
        frame in the two ``clk`` cycles in which it still sees the request, or keeps its configuration

@@ -14,7 +14,9 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit 74be810 with ``REG_H`` = 5. Later commits change no file in ``rtl/``, and a change after
-this point is made as an ECO on the frozen design. The outline is fixed with the RTL:
+this point is made as an ECO on the frozen design. The frozen design is release 1.2. Release 1.3 adds ECO 1, which
+gives the held bus a reset of its own (see Resets). A rule that holds for one release only names it. The outline is
+fixed with the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +375,28 @@ Resets
        values, and ``apb_pready`` is 0. The held bus keeps its contents. The core keeps processing. A request that the
        core has not yet served is cancelled. The core still sees it for up to two ``clk`` edges, and a start of frame
        in that time loads the complete held bus. Otherwise the core keeps the configuration that it last loaded.
-   * - both
+   * - both, asserted together at the ports for at least two ``pclk`` periods
      - All of the above, and the held bus returns to the reset values of the working registers.
 
 Both resets assert asynchronously and are released through a two-stage reset synchronizer in their own domain.
-``rst_n`` has a second synchronizer in the ``pclk`` domain. The held bus is reset by the OR of the two synchronized
-active-low resets in the ``pclk`` domain, so it is reset only while both are asserted, and it is released on a
-``pclk`` edge. While ``test_mode`` is 1 the synchronizers are bypassed.
+While ``test_mode`` is 1 the synchronizers are bypassed.
+
+In release 1.3 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
+are ORed as active-low signals, so the OR is low only while both are asserted, and the OR drives the data input of a
+two-stage synchronizer on ``pclk``. Neither stage is reset by the ports. The second stage resets the held bus
+synchronously, from the second ``pclk`` edge at which both ports are seen asserted until the second ``pclk`` edge
+after either port is released. A glitch on the OR can upset only the first stage, so an overlap of the ports shorter
+than two ``pclk`` periods resets either all of the held bus or none of it. A reset of one port alone never reaches the
+held bus, however close the other port's edge is. ``presetn`` asserted a few ns after ``rst_n`` is released keeps the
+held bus, and so does ``rst_n`` asserted just after ``presetn`` is released. While ``test_mode`` is 1 the synchronizer
+is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports.
+
+For release 1.3 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
+well, because without these edges the held bus is not reset.
+
+In release 1.2 the held bus is also reset when one port asserts within two ``pclk`` edges after the other is
+released, and a ``presetn`` edge that meets the second ``pclk`` edge after the release of ``rst_n`` can reset part of
+it.
 
 While the core is not configured, it loads the held bus only at a start of frame at which it sees the synchronized
 update request, like every later load. It accepts no start of frame before it sees the request. Such a beat is
@@ -422,6 +439,10 @@ Clock-domain crossings
    * - Frame count
      - ``clk`` to ``pclk``
      - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
+   * - Held bus reset (release 1.3)
+     - ``rst_n`` and ``presetn`` to ``pclk``
+     - the ports' OR on the data input of a two-stage synchronizer, whose second stage resets the held bus
+       synchronously to ``pclk``. In ``test_mode`` the reset is ``rst_n | presetn``.
 
 While the core is not configured (after ``rst_n``), the APB side raises the update request itself, without a commit,
 with the held bus as it stands. A commit in the cycle in which it does so is refused. The held bus is therefore
@@ -429,7 +450,8 @@ frozen whenever the core can load it, also for the first load after a core reset
 4 ``pclk`` periods lets the request rise before the core leaves reset when the APB side is already running.
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
-destination clock, with ``set_false_path -hold``.
+destination clock, with ``set_false_path -hold``. In release 1.3 the reset of the held bus is timed from the second
+stage of its synchronizer as an ordinary ``pclk`` recovery and removal path.
 
 Test
 ----

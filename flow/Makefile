@@ -246,3 +246,4 @@ trial-units:
 	@mkdir -p $(TRIAL_DIR)
 	yosys -c flow/synth_units.tcl > $(TRIAL_DIR)/synth_units.log
 
+include flow/eco.mk

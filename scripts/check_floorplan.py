@@ -57,11 +57,23 @@ def bit_key(name):
 
 def main():
     if len(sys.argv) < 2:
-        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py [--damage] PLACED.odb|PLACED.def [ENTRY.odb]")
+        sys.exit("usage: openroad -python -exit scripts/check_floorplan.py [--damage] [--routed] [--build FOLDER] "
+                 "PLACED.odb|PLACED.def [ENTRY.odb]")
     damage = "--damage" in sys.argv
     if damage:
         sys.argv.remove("--damage")
+    routed = "--routed" in sys.argv
+    if routed:
+        sys.argv.remove("--routed")
+
+    # Take the placement entry and the slice file from another build, as for a database made by an ECO
+    build = None
+    if "--build" in sys.argv:
+        position = sys.argv.index("--build")
+        build = sys.argv[position + 1]
+        del sys.argv[position:position + 2]
     path = sys.argv[1]
+    build = build or os.path.dirname(path)
     config = settings()
     kit = os.path.join(config["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     print("checking %s" % path, flush=True)
@@ -124,7 +136,7 @@ def main():
         area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in target_block.getInsts())
         return area / dbu / dbu / core_area
     target = float(config["TARGET_UTIL"])
-    entry_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(path), "slices.odb")
+    entry_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(build, "slices.odb")
     if os.path.exists(entry_path):
         entry_tech = Tech()
         entry_design = Design(entry_tech)
@@ -190,8 +202,11 @@ def main():
         if not any(box.yMin() >= low and box.yMax() <= high and box.xMin() <= core.xMin()
                    and box.xMax() >= upper.getBBox().xMax() for region in fences for box in region.getBoundaries()):
             missing += 1
-    report(srams and not missing, "channel fences",
-           "%d of %d channels with an exclusive fence" % (len(srams) // 2 - missing, len(srams) // 2))
+    if routed:
+        print("note channel fences        not checked, because the fences are taken off after placement", flush=True)
+    else:
+        report(srams and not missing, "channel fences",
+               "%d of %d channels with an exclusive fence" % (len(srams) // 2 - missing, len(srams) // 2))
 
     # Pins
     terms = {plain(term.getName()): term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
@@ -318,7 +333,7 @@ def main():
 
     # Slices against the scripted sites
     slice_file = config["SLICE_FILE"].replace("$(BUILD_DIR)", config.get("BUILD_DIR", ""))
-    slice_file = os.path.join(os.path.dirname(path), os.path.basename(slice_file))
+    slice_file = os.path.join(build, os.path.basename(slice_file))
     if not os.path.exists(slice_file):
         report(False, "slices", "no slice file %s" % slice_file)
     else:
