@@ -6,7 +6,7 @@ RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to t
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
 its supplies and clocks, and time it at the top level. The figures are from run S5, ``make signoff`` from a clean clone
 with an empty build folder, unless a row names another run. That run is signed off (SIGNOFF PASS), and the section
-Release says what the hand-off still lacks.
+Release lists the releases and their views.
 
 Views
 -----
@@ -24,8 +24,10 @@ Views
      - abstract: outline, signal pins, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
    * - ``ditso_rgbir.v``, ``ditso_rgbir_pg.v``
      - final netlist, without and with supply pins
-   * - ``ditso_rgbir_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``ditso_rgbir_slow_max.lib``, ``_typ_max.lib``, ``_fast_max.lib``
+     - late timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``ditso_rgbir_slow_min.lib``, ``_typ_min.lib``, ``_fast_min.lib``
+     - early timing models at the same corners
    * - ``ditso_rgbir_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the final layout for each corner
    * - ``ditso_rgbir.sdc``, ``ditso_rgbir_shift.sdc``
@@ -33,14 +35,34 @@ Views
    * - ``manifest.txt``
      - size of each view
 
-The timing models are written in functional mode with the clock tree propagated, one corner per session. They do
-not match the block's flat timing within 20 ps: they carry no derate, count each output's load twice, take the ports
-as ideal sources and give one clock-to-output table for late and early paths, as the DITSO-RGBIR implementation guide
-(Hand-off views) lists. Use them for planning, and time the block at the chip level with the netlist, its SPEF and
-the standalone SDC. The SPEF files come
-from one extraction with the kit's nominal rules. The kit gives no corner rules, so the slow and fast files scale
-every capacitance by 1.12 and 0.88 (their ``*C_UNIT`` line), and the typical file is the nominal extraction.
-Resistance is nominal in all three. Sign-off reads the layout the same way.
+The timing models are characterized from the block's flat timing: the final netlist with the SPEF of each corner,
+the functional constraints with their 5% derates and the clocks propagated, one OpenSTA session per corner. Each
+corner has a late model (``_max.lib``) and an early model (``_min.lib``). Read them as the max and min library of
+the corner, in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``; a single table would make one side
+optimistic. The models hold:
+
+- setup and hold of every input against the clock of the registers that it reaches, by clock pin and input
+  transition;
+- recovery and removal of ``rst_n`` and ``presetn`` at their synchronizers' first stages, the recovery as the
+  constraints bound it (one period, clock latency ignored);
+- late (max model) and early (min model) clock-to-output delay and transition of every output, by clock pin
+  transition and load;
+- the insertion delay of ``clk`` and ``pclk`` as minimum and maximum clock tree path;
+- the capacitance of every input pin, from the netlist and its SPEF. The clock pins carry the lumped capacitance at
+  which the specification's driver (``sg13g2_buf_4``) gives the block's registers their flat clock arrival, because
+  their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF).
+
+The models carry the block's own on-chip variation. Apply no derate to the block's arcs (``set_timing_derate
+-cell_delay 1.0`` and ``-cell_check 1.0`` on the ``ditso_rgbir`` cell of both libraries) and your own derates to
+everything outside the block. With this convention the models match flat timing within the figures of the section
+Release. The tables span clock transitions of 0.05 to 0.5 ns, input transitions of 0.02 to 0.5 ns and loads of 10 to
+200 fF; outside that range a tool extrapolates. The netlist with its SPEF and the standalone SDC remain the reference
+for sign-off timing at the chip level.
+
+The SPEF files come from one extraction with the kit's nominal rules. The kit gives no corner rules, so the slow and
+fast files scale every capacitance by 1.12 and 0.88 (their ``*C_UNIT`` line), and the typical file is the nominal
+extraction. Resistance is nominal in all three. Sign-off reads the layout the same way. The GDS is written without
+time stamps and each SPEF with a fixed ``*DATE`` line, so a rebuild of the same database gives the same checksums.
 
 Outline and placement
 ---------------------
@@ -138,8 +160,8 @@ delay, from the clock port to its registers, is carried in the timing models as 
      - 0.48 (0.44 to 0.51)
 
 The slow and fast figures are the mean and range over the flip-flops, from ``make clock-report`` on the extracted
-layout; the typical ones are the mean that sign-off's clock check measured. The timing models place the ``clk``
-insertion about 0.1 ns early at slow, because they take the clock port as an ideal source.
+layout; the typical ones are the mean that sign-off's clock check measured. The timing models give the earliest and
+the latest register arrival of each clock as their clock tree paths.
 
 The port budgets count from the mean arrival at the block's registers. A chip register that launches into
 ``s_axis_*`` must therefore be clocked about one mean insertion delay earlier than the ``clk`` port, or the budget
@@ -282,20 +304,45 @@ What the block does not guarantee
 Release
 -------
 
-Release 1.1 is tag ``v1.1``. Its hand-off views come from run S5, ``make signoff`` from a clean clone with an empty
-build folder whose every stage ran on the scripts of commit b5cc15f, and which built every view with ``make views``;
-the commits up to the tag change no input of any stage. The block is signed off: S5 ends
-``SIGNOFF PASS ditso_rgbir: 29 passed`` in both modes at every corner, and ``signoff run signoff/ditso_rgbir.toml
---release`` on the same build ended SIGNOFF PASS with 30 checks passed. ``make check-abstract`` and ``make check-sdc``
-pass on these views, and ``make check-models`` fails at every corner for the model writer's limits that the
-implementation guide lists (Hand-off views), a miss that ``signoff/pending`` lists; time the block at the top level
-with the netlist, its SPEF and the standalone SDC. The GDS and SPEF files carry the date of their writing, so a
-rebuild gives the same contents under other checksums.
+Each release is a commit of this repository. Its views are rebuilt from the commit's sources with ``make signoff``,
+or with ``make views`` on a build of that commit, and the GDS and SPEF files carry no date of their writing, so a
+rebuild of the same database gives the checksums below.
 
-Release 1.0 (tag ``v1.0``, commit c6f6cbd) handed off the views of run S4, which ended SIGNOFF FAIL with four slew
-misses open; release 1.1 replaces it.
+.. list-table:: Releases
+   :header-rows: 1
 
-.. list-table:: Views of release 1.1, from run S5 (SHA-256, first 16 digits)
+   * - Release
+     - Commit
+     - Tag
+     - Views from
+     - Sign-off of that database
+   * - 1.2
+     - the commit that adds this row
+     - ``v1.2``
+     - run V1: S5's final database, views by ``make views`` at commit 03a1bef
+     - SIGNOFF PASS (S5, 29 checks; S5G on the GDS without time stamps, 30 checks)
+   * - 1.1
+     - 3001b71
+     - ``v1.1``
+     - run S5
+     - SIGNOFF PASS, 29 checks
+   * - 1.0
+     - c6f6cbd
+     - ``v1.0``
+     - run S4
+     - SIGNOFF FAIL, four slew misses
+
+Release 1.2 is the signed-off layout of release 1.1 with timing models characterized from flat timing and views that
+rebuild to the same bytes. Its views were built from S5's final database, still in S5's build folder, because no
+stage input before the views had changed but the GDS writer, which now leaves out the time stamps: the new GDS
+equals S5's record for record but for the dates, and ``signoff run`` on it (run S5G) passed as S5 did. On these
+views ``make check-models`` passes at every corner, the largest difference from flat timing being 6.5 ps and the most
+optimistic 1.5 ps (record Timing models from flat timing), ``make check-abstract`` passes with 22 checks and ``make
+check-sdc`` with 12. A second build of the views in another folder gave the same bytes in every file but the first
+line of each model, which names the folder of its measurements. Release 1.2 replaces release 1.1, whose models missed
+flat timing by up to 0.24 ns and 1.9 ns at the resets.
+
+.. list-table:: Views of release 1.2, from run V1 (SHA-256, first 16 digits)
    :header-rows: 1
 
    * - File
@@ -303,7 +350,7 @@ misses open; release 1.1 replaces it.
      - SHA-256
    * - ``ditso_rgbir.gds``
      - 56,890,408
-     - ``776465061e5f15c3``
+     - ``7ea1e5723effc4bc``
    * - ``ditso_rgbir.lef``
      - 422,042
      - ``73071f07f1e9a94c``
@@ -319,21 +366,30 @@ misses open; release 1.1 replaces it.
    * - ``ditso_rgbir_pg.v``
      - 12,729,075
      - ``087b6e2cbe9b0d6b``
-   * - ``ditso_rgbir_slow.lib``
-     - 225,700
-     - ``3b245f861c2047f1``
-   * - ``ditso_rgbir_typ.lib``
-     - 225,697
-     - ``32fdf2c29d4b6863``
-   * - ``ditso_rgbir_fast.lib``
-     - 225,699
-     - ``8895a5b1198d763b``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 578,780
+     - ``860dada461887a89``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 578,781
+     - ``8b2e7dbba8c81011``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 578,761
+     - ``b85fd63cba2fedb4``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 578,762
+     - ``455a8a5c03b04145``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 578,750
+     - ``1b35f669c9feb9df``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 578,751
+     - ``777076c00127e896``
    * - ``ditso_rgbir_slow.spef``
-     - 50,473,392
-     - ``7f7b11b5c325ac4e``
+     - 50,473,393
+     - ``5377665c1a120cc2``
    * - ``ditso_rgbir_typ.spef``
-     - 50,473,389
-     - ``9a9476e4ec45cc02``
+     - 50,473,390
+     - ``48b4650c5fb6bffa``
    * - ``ditso_rgbir_fast.spef``
-     - 50,473,392
-     - ``291118f03a8901e0``
+     - 50,473,393
+     - ``f4c21f0ddd89984a``

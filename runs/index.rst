@@ -239,5 +239,25 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0 (routing check), 0 (DRC)
      - 893,360 um2
      - Fifth pass: repeaters at the far loads
+   * - S5G
+     - 49082fe
+     - S5's database, GDS written again without time stamps, sign-off
+     - +0.123 ns
+     - 0
+     - +0.061 ns
+     - -
+     - 0 (routing check), 0 (DRC)
+     - 893,360 um2
+     - Timing models from flat timing
+   * - V1
+     - 03a1bef
+     - hand-off views of release 1.2 from S5's database, models characterized from flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Timing models from flat timing
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS.

@@ -538,6 +538,11 @@ def main():
                 passed = False
         print("%s: slack of the model minus flat slack (ns), largest per group" % label, flush=True)
         print_table(flat_ports, wrapper_ports, found)
+        optimistic = [(value[1][0], value[1][1], key) for key, value in found.items() if value[1]]
+        if optimistic:
+            most = max(optimistic)
+            print("%s: most optimistic %+.4f ns, %s %s %s at %s" % (label, most[0], most[2][0], most[2][1], most[2][2],
+                                                                     most[1]), flush=True)
         for group in GROUPS:
             for direction, check in CHECKS:
                 worst, optimistic, _, one_sided = found[group, direction, check]

@@ -18,10 +18,9 @@ pins on the left edge and the APB pins on the bottom edge.
 with setup slack +0.123 ns and hold slack +0.061 ns, and `signoff run signoff/ditso_rgbir.toml --release` on the
 same build ends SIGNOFF PASS with 30 checks passed. The project's own scripts pass on the same database: the
 scan-shift simulation through all eight chains, the four-state reset simulation, the floorplan check, the slice check
-(3,022 of 3,022), the NWell check on the final GDS and the clock report. One own check of the hand-off views is open:
-the Liberty timing models differ from flat timing by more than the project's 20 ps (`signoff/pending`), so the
-netlist with its SPEF and the standalone SDC are the timing hand-off. Release 1.1 (tag `v1.1`) hands off the views of
-S5.
+(3,022 of 3,022), the NWell check on the final GDS and the clock report. Release 1.2 (tag `v1.2`)
+hands off the views of that layout with timing models characterized from flat timing, which match it within
+6.5 ps at every corner.
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ Figures from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`run
 | Slice check | every scripted register on its site, of its size and fixed | 3,022 of 3,022 | check_slices on S5 |
 | Four-state reset | every reset leaves the outputs known, from an all-X start | 3 of 3 cases (each reset alone after a joint reset, both from power-up), RTL in Icarus | reset_xsim in S5 |
 | Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS**, 29 checks passed; with `--release`, 30 passed | S5 |
-| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | `make views` built all twelve; the LEF and SDC checks pass; **the timing models are up to 0.24 ns off flat timing** (1.9 ns on the resets), a listed miss | S5 |
+| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | all fifteen views of release 1.2; the LEF (22 of 22) and SDC (12 of 12) checks pass, and the late and early timing models match flat timing within 20 ps and at most 5 ps optimistic (largest difference 6.5 ps, most optimistic 1.5 ps) | V1 |
 
 ## Repository
 
@@ -110,21 +109,21 @@ setup at +0.123 ns and hold at +0.061 ns in both modes at every corner, and the 
 eight chains), four-state reset simulation, floorplan check, slice check (3,022 of 3,022), NWell check on the final
 GDS and clock report pass on the same build. The workload takes 44,213 cycles with no stall and a latency of 4,983
 cycles on that build, within exit criterion E2. `signoff run signoff/ditso_rgbir.toml --release` on S5's build ended
-SIGNOFF PASS with 30 checks passed. Commits after b5cc15f change only documents, run records and the pending list,
-no input of any stage.
+SIGNOFF PASS with 30 checks passed. Commits after b5cc15f changed no stage before the views but the GDS writer, which
+now leaves out the time stamps; run S5G signed off S5's database again with that GDS (SIGNOFF PASS, 30 checks).
 
 S5 closed the last sign-off miss of run S4, four slew misses at two SRAM inputs of `g_buffer[3]` and one weak
 driver's net, by a buffer beside each such load in the electrical rounds. Runs S3 and S4 before it closed the NWell
 markers at the SRAM edges, the capture registers' capacitance, the setup slack and the router markers at the SRAM pin
 edges, and the slice check's misses; the table of runs (`runs/index.rst`) lists every run and its record.
 
-Release 1.1 is tag `v1.1`; its views are those of S5 (integration notes, section Release). Release 1.0 (tag `v1.0`,
-commit c6f6cbd) handed off the views of S4, which was not signed off.
-
-The hand-off timing models (`ditso_rgbir_{slow,typ,fast}.lib`) stay a listed miss of the project's own model check:
-they differ from flat timing by up to 0.24 ns at the inputs and 1.9 ns at the resets, for limits of the model writer
-that the implementation guide lists (Hand-off views); the netlist, its SPEF and the standalone SDC are the timing
-hand-off.
+Every release is a commit; the tags are only names for them. Release 1.2 (tag `v1.2`) is
+the commit that records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
+Timing models from flat timing), with the GDS and SPEF written without dates, so that a rebuild gives the same
+checksums.
+Release 1.1 is commit 3001b71 (tag `v1.1`), the views of S5 with the models of `write_timing_model`, which missed flat
+timing by up to 0.24 ns. Release 1.0 is commit c6f6cbd (tag `v1.0`), the views of S4, which was not signed off. The
+integration notes (section Release) list the views of release 1.2 with their checksums.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
