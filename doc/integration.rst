@@ -317,7 +317,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 1.2
-     - the commit that adds this row
+     - 3eb4e11
      - ``v1.2``
      - run V1: S5's final database, views by ``make views`` at commit 03a1bef
      - SIGNOFF PASS (S5, 29 checks; S5G on the GDS without time stamps, 30 checks)

@@ -18,7 +18,7 @@ pins on the left edge and the APB pins on the bottom edge.
 with setup slack +0.123 ns and hold slack +0.061 ns, and `signoff run signoff/ditso_rgbir.toml --release` on the
 same build ends SIGNOFF PASS with 30 checks passed. The project's own scripts pass on the same database: the
 scan-shift simulation through all eight chains, the four-state reset simulation, the floorplan check, the slice check
-(3,022 of 3,022), the NWell check on the final GDS and the clock report. Release 1.2 (tag `v1.2`)
+(3,022 of 3,022), the NWell check on the final GDS and the clock report. Release 1.2, commit 3eb4e11 (tag `v1.2`),
 hands off the views of that layout with timing models characterized from flat timing, which match it within
 6.5 ps at every corner.
 
@@ -117,8 +117,8 @@ driver's net, by a buffer beside each such load in the electrical rounds. Runs S
 markers at the SRAM edges, the capture registers' capacitance, the setup slack and the router markers at the SRAM pin
 edges, and the slice check's misses; the table of runs (`runs/index.rst`) lists every run and its record.
 
-Every release is a commit; the tags are only names for them. Release 1.2 (tag `v1.2`) is
-the commit that records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
+Every release is a commit; the tags are only names for them. Release 1.2 is commit 3eb4e11 (tag `v1.2`),
+which records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
 Timing models from flat timing), with the GDS and SPEF written without dates, so that a rebuild gives the same
 checksums.
 Release 1.1 is commit 3001b71 (tag `v1.1`), the views of S5 with the models of `write_timing_model`, which missed flat
