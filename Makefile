@@ -67,8 +67,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"
 
 # ECO 1 stages on the frozen design's final database
-.PHONY: eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-checks
-eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report: eco-src
+.PHONY: eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-checks eco-check-models \
+  eco-check-abstract eco-check-sdc
+eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-check-models eco-check-abstract \
+  eco-check-sdc: eco-src
 	@$(FLOW) $@
 
 # The project's own checks on the ECO's database, and the held bus reset structure on both designs

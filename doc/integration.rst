@@ -223,6 +223,19 @@ asserted alone. A core reset (``rst_n``) stops the pixel path and keeps the APB 
 and 4 ``clk`` periods before the first start of frame, since an earlier one can be dropped. The specification's
 section Resets gives what each reset does.
 
+The held bus, the committed configuration that the core loads, keeps its contents through either reset alone and
+returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how:
+
+- In release 1.3 the held bus is reset when both reset ports are asserted together for at least two ``pclk``
+  periods. A shorter overlap resets all of it or none of it, and a reset of one port never reaches it, however close
+  the other port's edge. Its reset comes from a ``pclk`` synchronizer of ``rst_n | presetn`` and asserts and
+  releases on ``pclk`` edges only.
+- ``pclk`` must therefore run while both resets are asserted, for at least three cycles, at power-up as well.
+  Without those edges the held bus is not reset, and the core loads whatever it holds.
+- In release 1.2 and earlier the held bus is also reset when one port asserts within two ``pclk`` edges after the
+  other is released, and a ``presetn`` edge at the ``pclk`` edge where the ``pclk`` copy of ``rst_n`` releases can
+  reset part of it.
+
 Stream timing and latency
 -------------------------
 

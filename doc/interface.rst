@@ -314,7 +314,8 @@ Requests that meet
        start of frame. In release 1.2 the held bus returns to the reset values if the second reset asserts within two
        ``pclk`` edges after the first is released
    * - Both reset ports asserted together for less than two ``pclk`` periods
-     - In release 1.3 either the whole held bus returns to the reset values or none of it does
+     - In release 1.3 either the whole held bus returns to the reset values or none of it does, and none of it when no
+       rising ``pclk`` edge falls inside the overlap
    * - APB reset alone while an update is pending
      - the request is cancelled and the held bus is kept. The core either loads the complete held bus, at a start of
        frame in the two ``clk`` cycles in which it still sees the request, or keeps its configuration

@@ -386,7 +386,8 @@ are ORed as active-low signals, so the OR is low only while both are asserted, a
 two-stage synchronizer on ``pclk``. Neither stage is reset by the ports. The second stage resets the held bus
 synchronously, from the second ``pclk`` edge at which both ports are seen asserted until the second ``pclk`` edge
 after either port is released. A glitch on the OR can upset only the first stage, so an overlap of the ports shorter
-than two ``pclk`` periods resets either all of the held bus or none of it. A reset of one port alone never reaches the
+than two ``pclk`` periods resets either all of the held bus or none of it, and an overlap in which no rising ``pclk``
+edge sees both ports asserted leaves the held bus as it is. A reset of one port alone never reaches the
 held bus, however close the other port's edge is. ``presetn`` asserted a few ns after ``rst_n`` is released keeps the
 held bus, and so does ``rst_n`` asserted just after ``presetn`` is released. While ``test_mode`` is 1 the synchronizer
 is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports.

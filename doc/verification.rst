@@ -83,6 +83,40 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        ``m_axis_tdata`` = 0 from K = 2 cycles after the offending beat, and the next frame unmasked
      - DR-17
 
+ECO 1 runs
+----------
+
+ECO 1 (release 1.3) changes the reset of the held bus. Its testbench runs are in the ECO's patch, applied by ``make
+eco-src`` to a copy of the sources, and run by ``signoff run signoff/ditso_rgbir_eco1.toml``. The patch merges
+``apb_reset`` and ``apb_reset_pending`` into one bench entry, so that the three new runs fit in the twelfth. Each run
+first commits a configuration that differs from the reset values in every field that a frame shows (WIDTH, HEIGHT
+and the six slope limits, and with BYPASS in a second pass), so that a kept and a reset held bus give different
+frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``held_keep_after_core``
+     - ``presetn`` asserted 1.8 to 3.4 ns after ``rst_n`` is released: the held bus is kept, the working registers
+       read their reset values, and the committed frame at the first-load bound is bit-exact
+     - ECO1-1, ECO1-2
+   * - ``held_keep_before_core``
+     - ``rst_n`` asserted 0.8 to 3.6 ns after ``presetn`` is released: the held bus is kept as above
+     - ECO1-1, ECO1-2
+   * - ``held_reset_overlap``
+     - both ports asserted together for exactly three ``pclk`` periods: the whole held bus returns to the reset
+       values, and a frame on the reset configuration is bit-exact
+     - ECO1-1
+
+The first two fail on the frozen design, which resets the held bus in both cases; ``held_reset_overlap`` passes on
+both. The edge-aligned case of the old defect, ``presetn`` asserting at the ``pclk`` edge where the ``pclk``
+synchronizer of ``rst_n`` released, cannot be shown by zero-delay simulation. ``scripts/check_held_reset.py`` covers it
+by structure, and ``scripts/reset_edge_sweep.py`` sweeps it on the routed netlists with delays as evidence (record
+ECO 1).
+
 Results
 -------
 
@@ -174,8 +208,15 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
        scan flip-flops and chains, slice sites
      - ``--damage``, one SRAM turned to R180 in memory (``make check-floorplan-bad``)
    * - ``scripts/reset_xsim.py``
-     - a four-state simulation in Icarus: no output is unknown after each reset alone
-     - ``--inject-x``, a register left without a reset in a scratch copy
+     - a four-state simulation in Icarus: no output is unknown after each reset alone, and ``pclk`` runs for at least
+       three edges while both resets are asserted; ``--design`` names the design description, such as the ECO's
+     - ``--inject-x``, a register left without a reset in a scratch copy; ``--stop-pclk``, ``pclk`` held low during
+       the joint reset
+   * - ``scripts/check_held_reset.py``
+     - the held bus reset in a gate-level netlist: with ``test_mode`` and ``scan_en`` at 0 every reset pin of the 84
+       held-bus flip-flops reaches the second stage of ``u_core_reset_pclk`` through buffers and inverters only, and
+       with ``test_mode`` at 1 its cone is ``rst_n | presetn`` of the ports
+     - the frozen design's netlists, whose cone holds two synchronizer registers through a NAND3
    * - ``scripts/scan_shift.py``
      - a pattern shifted through every scan chain of the netlist, at the length of each chain
      - ``--break cut``, a scratch copy of the netlist with one scan connection of chain 0 cut
@@ -187,8 +228,8 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
        on a filled copy of a placement or on the final GDS
      - the placement with the earlier 2 um SRAM halo (two rows under 1.8 um)
    * - ``scripts/check_models.py``
-     - each corner's timing model in a wrapper against flat timing of the netlist with its SPEF, port slack by group
-       and the clock insertion, within 20 ps
+     - each corner's late and early timing model in a wrapper against flat timing of the netlist with its SPEF, port
+       slack by group and the clock insertion, within 20 ps and never more than 5 ps optimistic
      - the fast model against slow flat timing (``--model-corner fast --flat-corner slow``)
    * - ``scripts/check_abstract.py``
      - the LEF as written against the final database, the netlists and the pin plan: pins, supplies on TopMetal1, no

@@ -3,7 +3,8 @@
 ECO_START := build/flow/$(DESIGN)/final.odb
 ECO_DIR := build/eco/flow
 ECO_SDC ?= build/eco/src/constraints/$(DESIGN).sdc
-ECO_TARGETS := eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report
+ECO_TARGETS := eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-check-models \
+  eco-check-abstract eco-check-sdc
 
 .PHONY: $(ECO_TARGETS)
 
@@ -51,3 +52,14 @@ eco-clock-report: eco-extract
 	env INPUT_DB=$(ECO_DIR)/final.odb CLOCK_SPEF=1 REPORT=$(ECO_DIR)/reports/clock_routed.txt $(OPENROAD) \
 	  scripts/clock_report.tcl
 	@cat $(ECO_DIR)/reports/clock_routed.txt
+
+# Hand-off view checks on the ECO's views, flat timing with the patched constraints
+eco-check-models:
+	$(PYTHON) scripts/check_models.py $(ECO_DIR)/views --work $(ECO_DIR)/checks/models $(CHECK_OPTIONS)
+
+eco-check-abstract:
+	$(OPENROAD_PYTHON) scripts/check_abstract.py $(ECO_DIR)/views $(ECO_DIR)/final.odb --work $(ECO_DIR)/checks/abstract \
+	  $(CHECK_OPTIONS)
+
+eco-check-sdc:
+	$(PYTHON) scripts/check_sdc_standalone.py $(ECO_DIR)/views --work $(ECO_DIR)/checks/sdc $(CHECK_OPTIONS)
