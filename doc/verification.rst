@@ -88,7 +88,7 @@ ECO 1 runs
 
 ECO 1 (release 1.3) changes the reset of the held bus. Its testbench runs are in the ECO's patch, applied by ``make
 eco-src`` to a copy of the sources, and run by ``signoff run signoff/ditso_rgbir_eco1.toml``. The patch merges
-``apb_reset`` and ``apb_reset_pending`` into one bench entry, so that the three new runs fit in the twelfth. Each run
+``apb_reset`` and ``apb_reset_pending`` into one bench entry, so that the four new runs fit in the twelfth. Each run
 first commits a configuration that differs from the reset values in every field that a frame shows (WIDTH, HEIGHT
 and the six slope limits, and with BYPASS in a second pass), so that a kept and a reset held bus give different
 frames.
@@ -110,9 +110,16 @@ frames.
      - both ports asserted together for exactly three ``pclk`` periods: the whole held bus returns to the reset
        values, and a frame on the reset configuration is bit-exact
      - ECO1-1
+   * - ``held_keep_short_overlap``
+     - ``presetn`` pulsed low for half a ``clk`` period inside ``rst_n``, at least 2 ns from each rising ``pclk``
+       edge: no edge sees both ports asserted, so the held bus is kept as above
+     - ECO1-1
 
-The first two fail on the frozen design, which resets the held bus in both cases; ``held_reset_overlap`` passes on
-both. The edge-aligned case of the old defect, ``presetn`` asserting at the ``pclk`` edge where the ``pclk``
+``held_keep_after_core``, ``held_keep_before_core`` and ``held_keep_short_overlap`` fail on the frozen design, which
+resets the held bus in each case; ``held_reset_overlap`` passes on both. ``held_keep_short_overlap`` was added for a
+mutant that survived the first three: ``test_mode`` stuck at 1 in ``ditso_held_reset_sync``, which makes the held
+bus reset the raw OR of the ports. That OR follows the short pulse and resets the held bus, so the run fails on the
+mutant. The edge-aligned case of the old defect, ``presetn`` asserting at the ``pclk`` edge where the ``pclk``
 synchronizer of ``rst_n`` released, cannot be shown by zero-delay simulation. ``scripts/check_held_reset.py`` covers it
 by structure, and ``scripts/reset_edge_sweep.py`` sweeps it on the routed netlists with delays as evidence (record
 ECO 1).

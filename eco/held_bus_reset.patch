@@ -43,7 +43,7 @@
 -      "+test=apb_reset_pending",
 -      "+test=error_fill"
 +      "+test=error_fill",
-+      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap"
++      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap"
      ]
    },
    "spec": "doc/specification.rst",
@@ -129,11 +129,24 @@
  
 --- a/tb/ditso_rgbir_tb.sv
 +++ b/tb/ditso_rgbir_tb.sv
-@@ -1917,6 +1917,220 @@
+@@ -396,6 +396,10 @@
+ 
+   int apb_samples_out_of_reset;
+ 
++  // Restart the count at every presetn assertion, because a pulse shorter than a pclk period can fall between two
++  // samples and still reset the APB side
++  always @(negedge presetn_pin) apb_samples_out_of_reset = 0;
++
+   // Sample late in every pclk cycle, when the drive of the falling edge has settled
+   always @(negedge pclk) begin
+     #5ns;
+@@ -1917,6 +1921,286 @@
        step_done("start of frame inside a line, then a clean frame");
      endtask
  
-+    // Run held_keep_after_core, held_keep_before_core and held_reset_overlap
++    // Run held_keep_after_core, held_keep_before_core, held_keep_short_overlap and held_reset_overlap
++
++    typedef enum int {CORE_THEN_APB, APB_THEN_CORE, APB_PULSE_IN_CORE} held_order_t;
 +
 +    function string config_text(int f);
 +      return $sformatf("CTRL %08h WIDTH %0d HEIGHT %0d SLOPE_R %08h SLOPE_G %08h SLOPE_B %08h", frames[f].ctrl,
@@ -197,6 +210,51 @@
 +      released = $realtime;
 +    endtask
 +
++    // Hold rst_n for several pclk periods and pulse presetn inside it, placed between two rising pclk edges so that
++    // no edge sees both ports asserted. The pulse lasts one clk half period, the shortest that presetn_fast gives.
++    task pulse_apb_in_core(output realtime released);
++      realtime core_asserted;
++      realtime pclk_rise;
++      realtime pulse_start;
++      realtime pulse_end;
++      realtime margin_before;
++      realtime margin_after;
++      @(posedge clk);
++      #1ns;
++      rst_n = 0;
++      @(negedge rst_n_pin);
++      core_asserted = $realtime;
++      repeat (3) @(posedge pclk);
++      pclk_rise = $realtime;
++
++      // centre the pulse within half a clk period on the middle of this pclk period
++      do @(clk); while ($realtime + 1ns < pclk_rise + PCLK_PERIOD / 2 - clk_half_period);
++      #0.5ns;
++      presetn_fast = 0;
++      @(negedge presetn_pin);
++      pulse_start = $realtime;
++      presetn_fast = 1;
++      @(posedge presetn_pin);
++      pulse_end = $realtime;
++      margin_before = pulse_start - pclk_rise;
++      margin_after = pclk_rise + PCLK_PERIOD - pulse_end;
++      $display("run %s: presetn low for %.2f ns inside rst_n, from %.2f ns after a rising pclk edge to %.2f ns %s",
++               test_name, (pulse_end - pulse_start) / 1ns, margin_before / 1ns, margin_after / 1ns,
++               "before the next, pclk running");
++      check(pclk_rise_time == pclk_rise && margin_before >= 2ns && margin_after >= 2ns,
++            "the presetn pulse was not at least 2 ns clear of both rising pclk edges");
++      check(!rst_n_pin, "rst_n released before the end of the presetn pulse");
++
++      repeat (3) @(posedge pclk);
++      @(posedge clk);
++      #1ns;
++      rst_n = 1;
++      @(posedge rst_n_pin);
++      released = $realtime;
++      $display("run %s: rst_n asserted for %.2f ns, %.1f pclk periods, pclk running", test_name,
++               (released - core_asserted) / 1ns, (released - core_asserted) / PCLK_PERIOD);
++    endtask
++
 +    // Send frame reset_like, whose configuration is the reset one apart from HEIGHT. At HEIGHT 960 the core sends
 +    // its first five output rows and then stops on LINE_COUNT. Kept at 8, HEIGHT would give all eight rows.
 +    task reset_config_frame(int reset_like, int sof, string what, output bit on_reset);
@@ -218,7 +276,7 @@
 +    // Commit and run frame f, take both resets through the sequence, and run f again at the first-load bound. The
 +    // working registers must read their reset values and the frame must run on the committed configuration. If it
 +    // does not, one more frame shows whether the core then runs on the reset values.
-+    task held_keep_pass(int f, int reset_like, bit core_first);
++    task held_keep_pass(int f, int reset_like, held_order_t order);
 +      int lp = line_period_of(f, 0);
 +      int entry;
 +      int sof;
@@ -229,8 +287,11 @@
 +
 +      play('{f});
 +      $display("run %s: committed and loaded %s", test_name, config_text(f));
-+      if (core_first) reset_core_then_apb(released);
-+      else reset_apb_then_core(released);
++      case (order)
++        CORE_THEN_APB: reset_core_then_apb(released);
++        APB_THEN_CORE: reset_apb_then_core(released);
++        default:       pulse_apb_in_core(released);
++      endcase
 +
 +      // check the APB side after the later release
 +      do @(negedge pclk); while (!apb_pready);
@@ -259,15 +320,33 @@
 +      apb_expect(ADDR_ERROR, 0, '1, " at the end of the pass");
 +    endtask
 +
-+    task run_held_keep(bit core_first);
++    task run_held_keep(held_order_t order);
 +      int steep;
 +      int wide;
 +      int kept;
 +      int kept_bypass;
-+      start_run(core_first ? "held_keep_after_core" : "held_keep_before_core", 60000);
-+      $display("run %s: %s must keep the held bus, pclk running", test_name,
-+               core_first ? "presetn asserted a few ns after rst_n is released" :
-+                            "rst_n asserted a few ns after presetn is released");
++      string name;
++      string order_text;
++      string step_text;
++      case (order)
++        CORE_THEN_APB: begin
++          name = "held_keep_after_core";
++          order_text = "presetn asserted a few ns after rst_n is released";
++          step_text = "presetn asserted just after rst_n released";
++        end
++        APB_THEN_CORE: begin
++          name = "held_keep_before_core";
++          order_text = "rst_n asserted a few ns after presetn is released";
++          step_text = "rst_n asserted just after presetn released";
++        end
++        default: begin
++          name = "held_keep_short_overlap";
++          order_text = "a presetn pulse inside rst_n that no rising pclk edge sees";
++          step_text = "presetn pulsed between rising pclk edges inside rst_n";
++        end
++      endcase
++      start_run(name, 60000);
++      $display("run %s: %s must keep the held bus, pclk running", test_name, order_text);
 +      steep = load_case("steep");
 +      wide = load_case("wide");
 +      if (steep < 0 || wide < 0) return;
@@ -278,12 +357,10 @@
 +      kept_bypass = bypass_variant(kept);
 +      prime_core();
 +
-+      held_keep_pass(kept, wide, core_first);
-+      step_done(core_first ? "presetn asserted just after rst_n released, held bus kept with the slope limits" :
-+                             "rst_n asserted just after presetn released, held bus kept with the slope limits");
-+      held_keep_pass(kept_bypass, wide, core_first);
-+      step_done(core_first ? "presetn asserted just after rst_n released, held bus kept with BYPASS" :
-+                             "rst_n asserted just after presetn released, held bus kept with BYPASS");
++      held_keep_pass(kept, wide, order);
++      step_done({step_text, ", held bus kept with the slope limits"});
++      held_keep_pass(kept_bypass, wide, order);
++      step_done({step_text, ", held bus kept with BYPASS"});
 +    endtask
 +
 +    task run_held_reset_overlap();
@@ -350,7 +427,7 @@
      // Run the tests of a comma-separated list one after the other, to stay within the bench's count of runs
      task run_list(string names);
        int start = 0;
-@@ -1929,6 +2143,7 @@
+@@ -1929,6 +2213,7 @@
      endtask
  
      task run(string name);
@@ -358,13 +435,14 @@
        stream_idle();
        case (name)
          "workload":     run_workload();
-@@ -1944,9 +2159,14 @@
+@@ -1944,9 +2229,15 @@
          "apb_reset_pending": run_apb_reset_pending();
          "steep_slope":       run_steep_slope();
          "error_fill":        run_error_fill();
-+        "held_keep_after_core":  run_held_keep(1);
-+        "held_keep_before_core": run_held_keep(0);
-+        "held_reset_overlap":    run_held_reset_overlap();
++        "held_keep_after_core":    run_held_keep(CORE_THEN_APB);
++        "held_keep_before_core":   run_held_keep(APB_THEN_CORE);
++        "held_keep_short_overlap": run_held_keep(APB_PULSE_IN_CORE);
++        "held_reset_overlap":      run_held_reset_overlap();
          default:        fail($sformatf("unknown test '%s'", name));
        endcase
        wait_cycles(20);

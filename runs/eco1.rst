@@ -193,4 +193,11 @@ Sign-off of EC1
 ``signoff run signoff/ditso_rgbir_eco1.toml`` on EC1 passed every check but frozen, whose ``except`` list named the
 four fill cells that sign-off does not compare. With them taken out, ``--only frozen,goals`` passed the frozen check.
 The mutant check passed but left a new survivor in the ECO's own module: ``test_mode`` stuck at 1 in
-``ditso_held_reset_sync``, which turns the held bus reset into the raw OR of the ports.
+``ditso_held_reset_sync``, which turns the held bus reset into the raw OR of the ports. None of the three runs could
+tell it apart, since each holds the ports apart or together for whole ``pclk`` periods. The run
+``held_keep_short_overlap`` was added to the patch: ``presetn`` pulsed for 3.37 ns inside ``rst_n``, 7 to 9.6 ns from
+the nearest rising ``pclk`` edges, must keep the held bus. It passes on the ECO's RTL, fails on a copy with that
+mutant (the frame after both resets does not finish, the core runs on the reset values), and fails the same way on
+the frozen RTL. With it, ``--only bench,mutants`` catches the mutant; the two survivors left (the error toggles
+without a reset, and the BIST condition of the line-length check) are those of the frozen design, which the
+verification guide explains.
