@@ -870,6 +870,53 @@ The stage also checks the abstract and the models against the netlist. The LEF m
 ``ditso_rgbir.v``, VDD and VSS as power and ground pins on ``VIEWS_SUPPLY_LAYER``, and obstructions on every layer
 of ``VIEWS_OBS_LAYERS``. Each model must read back into OpenSTA and have the same pins as the netlist.
 
+ECO 1 on the frozen design
+--------------------------
+
+A change to the frozen design is made as an ECO on its final database, so that ``make`` still rebuilds the frozen
+database from ``rtl/``, ``constraints/`` and the flow as they stand. ECO 1 gives the held bus a reset synchronizer of
+its own (specification, section Resets). Its stages run from the top ``Makefile``:
+
+.. list-table:: ECO 1 stages
+   :header-rows: 1
+
+   * - Target
+     - Does
+     - Writes
+   * - ``make eco-src``
+     - copies ``rtl/``, ``tb/``, ``constraints/`` and ``design.json`` and applies ``eco/held_bus_reset.patch`` to the
+       copy, failing on any offset or fuzz
+     - ``build/eco/src``, ``build/eco/design_eco.json`` and ``build/eco/design_frozen.json`` (frozen RTL, patched
+       testbench)
+   * - ``make eco-synth``
+     - synthesizes the patched RTL with the frozen design's synthesis stage, as the reference for equivalence
+     - ``build/eco/synth/synth.v``
+   * - ``make eco-edit``
+     - ``flow/eco_held_reset.tcl`` on ``build/flow/ditso_rgbir/final.odb``: edits by connection, reroutes the
+       changed nets, checks antennas and electrical limits on them and refills the opened sites
+     - ``build/eco/flow/final.odb`` and ``final.def``, ``reports/eco_edits.txt``
+   * - ``make eco-views``, ``eco-final-timing``, ``eco-clock-report``
+     - the frozen flow's GDS, extraction, timing, clock report and views stages on the ECO's database, with the
+       patched constraints
+     - ``build/eco/flow``
+   * - ``make eco-checks``
+     - the project's own checks on the ECO's database, and the held bus reset check on both designs
+     - logs only
+
+The edit script finds each object by query and fails when the start differs from the plan: the port buffers, the two
+synchronizer stages with their tie and reset nets, the NAND3 that ORs the synchronized resets, and the held bus reset
+tree down to its 84 reset pins. It adds an ``sg13g2_or2_1`` of the reset ports' buffers to the first stage's data
+input and an ``sg13g2_mux2_1`` as the test-mode bypass, both in fill sites, ties both stages' reset pins to the
+existing tie-high, moves the tree's net to the multiplexer and removes the NAND3 and the gate that fed only it. It
+then routes only the changed nets, on four threads so that its wires do not follow ``ROUTE_THREADS``, and fails on a
+router marker, an antenna violation, a slew, capacitance or fanout miss on a rerouted net, or a start cell that moved
+or changed size.
+
+``signoff/ditso_rgbir_eco1.toml`` signs the ECO off with the same locked limits. Its ``[frozen]`` table holds pins,
+pin order, outline, placement and clock tree against the frozen final database, with the two removed cells excepted,
+and its goals bound the cells added, removed, resized and moved and the nets rerouted from the patch. ``-D
+rtl=frozen`` runs the patched testbench on the frozen RTL.
+
 Results
 -------
 
