@@ -329,6 +329,11 @@ rebuild of the same database gives the checksums below.
      - Tag
      - Views from
      - Sign-off of that database
+   * - 1.3
+     - the commit that adds this row
+     - ``v1.3``
+     - run S6: ECO 1 on the frozen design's final database, ``make signoff`` from a clean checkout
+     - SIGNOFF PASS, 30 checks (``ditso_rgbir_eco1``); the frozen design in the same run, SIGNOFF PASS, 29 checks
    * - 1.2
      - 3eb4e11
      - ``v1.2``
@@ -344,6 +349,70 @@ rebuild of the same database gives the checksums below.
      - ``v1.0``
      - run S4
      - SIGNOFF FAIL, four slew misses
+
+Release 1.3 is release 1.2 with ECO 1: the held bus gets a reset synchronizer of its own, so that it is reset only
+when both reset ports are asserted together, and completely or not at all (section Resets). ``pclk`` must run while
+both resets are asserted. The layout is the frozen one but for two cells added in fill sites, two removed and 13
+nets rerouted. Pins, pin order, outline, placement and clock tree are those of release 1.2, so the LEF differs only
+in a few obstruction rectangles over the rerouted wires, and the port budgets, loads and clock insertion are
+unchanged. Its views come from run
+S6, ``make signoff`` from a clean checkout with an empty build folder, which also rebuilt release 1.2's fifteen views
+byte for byte. The models are characterized as those of release 1.2. On these views ``make eco-check-models`` passes
+at every corner (largest difference 6.4 ps, most optimistic 1.4 ps), ``make eco-check-abstract`` with 22 checks and
+``make eco-check-sdc`` with 12. Run EC1 had built the same views from the same database in another build folder, with
+the same bytes in every file.
+
+.. list-table:: Views of release 1.3, from run S6 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 56,892,778
+     - ``5c755ad1c5281e11``
+   * - ``ditso_rgbir.lef``
+     - 421,999
+     - ``c16a5bca50969f35``
+   * - ``ditso_rgbir.sdc``
+     - 151,422
+     - ``4a7c42aadc9bfbe5``
+   * - ``ditso_rgbir_shift.sdc``
+     - 151,005
+     - ``4cac2dc3e5e45f24``
+   * - ``ditso_rgbir.v``
+     - 9,257,497
+     - ``a1547b7d61754985``
+   * - ``ditso_rgbir_pg.v``
+     - 12,729,385
+     - ``98210fe62375c179``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 580,356
+     - ``e075d3a021e8909e``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 580,357
+     - ``8f4c3144dd047ffd``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 580,337
+     - ``8276e7ffb5abc7dd``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 580,338
+     - ``290dcf83d3be79c7``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 580,326
+     - ``8b8aa42e6c5ac55d``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 580,327
+     - ``eb36249fb4b4bdba``
+   * - ``ditso_rgbir_slow.spef``
+     - 50,476,178
+     - ``f19cc6f359caa1ff``
+   * - ``ditso_rgbir_typ.spef``
+     - 50,476,175
+     - ``776c869726539ec8``
+   * - ``ditso_rgbir_fast.spef``
+     - 50,476,178
+     - ``a8a38468df2324d9``
 
 Release 1.2 is the signed-off layout of release 1.1 with timing models characterized from flat timing and views that
 rebuild to the same bytes. Its views were built from S5's final database, still in S5's build folder, because no

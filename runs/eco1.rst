@@ -105,8 +105,11 @@ times it.
      - 1.807
      - 0.665
 
-The whole design's worst slacks are unchanged: in the flow's own timing -0.008 ns setup (a clock gate, as in the
-frozen design) and +0.030 ns hold at fast, and in sign-off +0.123 ns and +0.061 ns.
+In the flow's own timing the whole design's worst slacks are unchanged, -0.008 ns setup (a clock gate, as in the
+frozen design) and +0.030 ns hold at fast. In sign-off the worst setup path is the frozen design's, the core reset's
+recovery into a capture register of ``g_buffer[4]``, at +0.117 ns against +0.123 ns: the inverter behind
+``u_core_reset.stage2_reg`` on that path drives 0.6 fF more after the neighbouring nets were rerouted. Hold stays at
++0.061 ns.
 
 Tests on the frozen design and on the ECO
 -----------------------------------------
@@ -201,3 +204,39 @@ mutant (the frame after both resets does not finish, the core runs on the reset 
 the frozen RTL. With it, ``--only bench,mutants`` catches the mutant; the two survivors left (the error toggles
 without a reset, and the BIST condition of the line-length check) are those of the frozen design, which the
 verification guide explains.
+
+Run S6
+------
+
+``make signoff`` in a clean clone with an empty build folder, started at commit 7302cc5 and brought to commit 6365293
+during the frozen flow's routed repair stage, before any stage of ECO 1 began. That commit adds
+``held_keep_short_overlap`` to the patch and changes no input of a frozen stage. The run took 2 h 38 min:
+
+- The frozen design came out byte for byte as before: ``final.odb`` equals S5's, ``final.gds`` equals release 1.2's
+  (``7ea1e5723effc4bc``), and all fifteen views equal release 1.2's. ``signoff run signoff/ditso_rgbir.toml --record``
+  ended ``SIGNOFF PASS ditso_rgbir: 29 passed`` (setup +0.123 ns, hold +0.061 ns), and the own scripts passed: reset
+  3 of 3, scan shift 9 of 9, floorplan 29 of 29, slices 3,022 of 3,022, NWell with no marker, clock report.
+- ECO 1's edit printed the edits above, 507 s, and its database equals EC1's byte for byte (``final.odb`` and
+  ``final.gds``). ``signoff run signoff/ditso_rgbir_eco1.toml --record`` ended
+  ``SIGNOFF PASS ditso_rgbir_eco1: 30 passed``: frozen 6 of 6, goals 9 of 9 (cells added 2, removed 2, resized 0,
+  moved 0, nets rerouted 13), bench 16 of 16 with the four new runs, equivalence with the patched synthesis,
+  crossings, slack (setup +0.117 ns, hold +0.061 ns), electrical, DRC and LVS. The mutant check left only the two
+  survivors of the frozen design.
+- ``make eco-checks`` passed: four-state reset 3 of 3 with 5 ``pclk`` edges in each joint reset, scan shift 9 of 9,
+  floorplan on the routed database 28 of 28 (the fences are taken off after placement and not checked), slices
+  3,022 of 3,022, NWell with no marker, clock report (``clk`` mean 2.240 ns at slow, SRAM advance 0.858 ns, as the
+  frozen design), held bus reset check 168 of 168 on the final netlist and the synthesis, and the frozen netlist
+  failing it.
+- The views of release 1.3 passed ``make eco-check-models`` at every corner (largest difference 6.4 ps, most
+  optimistic 1.4 ps), ``make eco-check-abstract`` (22) and ``make eco-check-sdc`` (12), run by hand on S6's build
+  after the run. EC1 had built the same fifteen views with the same bytes.
+
+Not checked or open
+-------------------
+
+- The ECO's overlap cases, where all or none of the held bus must reset, were not simulated with delays; the sweep
+  holds the ports apart.
+- The timing models of release 1.3 label the bound from ``rst_n`` and ``presetn`` to the first stage's data input as
+  recovery and removal against ``pclk``, as they label the other synchronizers' reset bounds, though that pin is a
+  data input. The values match flat timing (largest difference 0.8 ps).
+- The testbench's note on D compares with a stale constant of 40 cycles, as said above.

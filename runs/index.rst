@@ -259,5 +259,25 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - Timing models from flat timing
+   * - EC1
+     - 7302cc5
+     - ECO 1 on S5's final database: patch, synthesis, edit, views, sign-off of the ECO
+     - +0.117 ns
+     - 0
+     - +0.061 ns
+     - -
+     - 0 (routing check), 0 (DRC)
+     - 893,371 um2
+     - ECO 1: glitch-free reset of the held bus
+   * - S6
+     - 7302cc5 to 6365293
+     - ``make signoff`` from an empty build folder: the frozen design, sign-off, views, then ECO 1 and its sign-off
+     - +0.123 ns (frozen), +0.117 ns (ECO)
+     - 0
+     - +0.061 ns
+     - 0
+     - 0 (routing check), 0 (DRC)
+     - 893,362 um2 (frozen), 893,371 um2 (ECO)
+     - ECO 1: glitch-free reset of the held bus
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS.

@@ -13,18 +13,22 @@ pin channels, the window and regression arrays at the inner corner of the L, the
 and the notch left for the D-PHY receiver. The strip under the column holds no logic, only the wires to the output
 pins on the left edge and the APB pins on the bottom edge.
 
-**The design is signed off.** Run S5, `make signoff` from a clean clone with an empty build folder, ends
+**The design is signed off, with ECO 1.** Run S6, `make signoff` from a clean checkout with an empty build folder,
+rebuilt the frozen design byte for byte (the final database of S5 and the GDS of release 1.2) and ended
 `SIGNOFF PASS ditso_rgbir: 29 passed` in both modes (`func` and `shift`) at the slow, typical and fast corners,
-with setup slack +0.123 ns and hold slack +0.061 ns, and `signoff run signoff/ditso_rgbir.toml --release` on the
-same build ends SIGNOFF PASS with 30 checks passed. The project's own scripts pass on the same database: the
-scan-shift simulation through all eight chains, the four-state reset simulation, the floorplan check, the slice check
-(3,022 of 3,022), the NWell check on the final GDS and the clock report. Release 1.2, commit 3eb4e11 (tag `v1.2`),
-hands off the views of that layout with timing models characterized from flat timing, which match it within
-6.5 ps at every corner.
+with setup slack +0.123 ns and hold slack +0.061 ns. It then built ECO 1, a reset synchronizer of its own for the
+held bus, by editing that final database, and ended `SIGNOFF PASS ditso_rgbir_eco1: 30 passed` for its configuration `ditso_rgbir_eco1` (setup +0.117 ns, hold
++0.061 ns).
+The project's own scripts pass on both databases: the scan-shift simulation through all eight chains, the four-state
+reset simulation, the floorplan check, the slice check (3,022 of 3,022), the NWell check on the final GDS, the clock
+report, and on the ECO the held bus reset check. Release 1.3 (tag `v1.3`) hands off the
+ECO's views; release 1.2, commit 3eb4e11 (tag `v1.2`), the frozen design's. Both carry timing models characterized
+from flat timing, which match it within 6.5 ps at every corner.
 
 ## Targets and results
 
-Figures from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`runs/`), on the commits they name.
+Figures from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`runs/`), on the commits they name. Run
+S6 rebuilt S5's final database byte for byte and gave the same figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -57,7 +61,21 @@ Figures from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`run
 | Slice check | every scripted register on its site, of its size and fixed | 3,022 of 3,022 | check_slices on S5 |
 | Four-state reset | every reset leaves the outputs known, from an all-X start | 3 of 3 cases (each reset alone after a joint reset, both from power-up), RTL in Icarus | reset_xsim in S5 |
 | Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS**, 29 checks passed; with `--release`, 30 passed | S5 |
-| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | all fifteen views of release 1.2; the LEF (22 of 22) and SDC (12 of 12) checks pass, and the late and early timing models match flat timing within 20 ps and at most 5 ps optimistic (largest difference 6.5 ps, most optimistic 1.5 ps) | V1 |
+| Hand-off views | GDS, LEF, netlist, SDC, Liberty at three corners | all fifteen views of release 1.2; the LEF (22 of 22) and SDC (12 of 12) checks pass, and the late and early timing models match flat timing within 20 ps and at most 5 ps optimistic (largest difference 6.5 ps, most optimistic 1.5 ps); S6 rebuilt every view byte for byte | V1, S6 |
+
+ECO 1, the held bus's own reset synchronizer (release 1.3), has its own sign-off configuration with the same limits
+and these targets of its own:
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS**, 30 checks passed, frozen and goals among them; setup +0.117 ns, hold +0.061 ns | S6 |
+| Frozen layout | pins, pin order, outline, placement and clock tree of the frozen database kept | kept; only the old OR and the gate that fed it removed | S6 (frozen) |
+| Cells added, removed, resized, moved | at most 2, 2, 0 and 0, from the patch | 2, 2, 0 and 0 | S6 (goals) |
+| Nets rerouted | at most 15 | 13 | S6 (goals) |
+| Changed behaviour | the four new runs pass on the ECO; three of them fail on the frozen design | as required | S6 (bench), EC1 |
+| Held bus reset structure | every reset pin of the held bus from the second synchronizer stage, or the ports' OR in test mode | 168 of 168 on the ECO; the frozen netlists fail | check_held_reset in S6 |
+| Workload | as the frozen design | 44,213 cycles, latency 4,983, no stall | S6 (bench) |
+| Hand-off views | the twelve view kinds of release 1.2, models by the same method | fifteen files; LEF 22 of 22, SDC 12 of 12, models within 6.4 ps and at most 1.4 ps optimistic | S6 |
 
 ## Repository
 
@@ -116,18 +134,28 @@ cycles on that build, within exit criterion E2. `signoff run signoff/ditso_rgbir
 SIGNOFF PASS with 30 checks passed. Commits after b5cc15f changed no stage before the views but the GDS writer, which
 now leaves out the time stamps; run S5G signed off S5's database again with that GDS (SIGNOFF PASS, 30 checks).
 
+Run S6 is the run of record for both configurations: `make signoff` in a clean clone with an empty build folder,
+started at commit 7302cc5 and brought to commit 6365293 during the frozen flow's routed repair, before any stage of
+ECO 1 began; that commit adds one testbench run to the ECO's patch and changes no input of any frozen stage. It
+rebuilt S5's final database and release 1.2's GDS and fifteen views byte for byte and signed the frozen design off
+again (SIGNOFF PASS, 29 checks). It then built ECO 1 on that database, the same database byte for byte as run EC1,
+and signed it off (SIGNOFF PASS, 30 checks, setup +0.117 ns, hold +0.061 ns). The project's own scripts passed on both. The record ECO 1 gives the edits,
+the tests on both designs and the delay sweep of the old defect.
+
 S5 closed the last sign-off miss of run S4, four slew misses at two SRAM inputs of `g_buffer[3]` and one weak
 driver's net, by a buffer beside each such load in the electrical rounds. Runs S3 and S4 before it closed the NWell
 markers at the SRAM edges, the capture registers' capacitance, the setup slack and the router markers at the SRAM pin
 edges, and the slice check's misses; the table of runs (`runs/index.rst`) lists every run and its record.
 
-Every release is a commit; the tags are only names for them. Release 1.2 is commit 3eb4e11 (tag `v1.2`),
+Every release is a commit; the tags are only names for them. Release 1.3 (tag `v1.3`) is
+the commit that records run S6: the views of ECO 1 from that run, with the held bus reset of the specification's release 1.3, which needs
+`pclk` running while both resets are asserted (integration notes, section Resets). Release 1.2 is commit 3eb4e11 (tag `v1.2`),
 which records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
 Timing models from flat timing), with the GDS and SPEF written without dates, so that a rebuild gives the same
 checksums.
 Release 1.1 is commit 3001b71 (tag `v1.1`), the views of S5 with the models of `write_timing_model`, which missed flat
 timing by up to 0.24 ns. Release 1.0 is commit c6f6cbd (tag `v1.0`), the views of S4, which was not signed off. The
-integration notes (section Release) list the views of release 1.2 with their checksums.
+integration notes (section Release) list the views of releases 1.3 and 1.2 with their checksums.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
