@@ -330,7 +330,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 1.3
-     - the commit that adds this row
+     - f2de1bf
      - ``v1.3``
      - run S6: ECO 1 on the frozen design's final database, ``make signoff`` from a clean checkout
      - SIGNOFF PASS, 30 checks (``ditso_rgbir_eco1``); the frozen design in the same run, SIGNOFF PASS, 29 checks

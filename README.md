@@ -21,7 +21,7 @@ held bus, by editing that final database, and ended `SIGNOFF PASS ditso_rgbir_ec
 +0.061 ns).
 The project's own scripts pass on both databases: the scan-shift simulation through all eight chains, the four-state
 reset simulation, the floorplan check, the slice check (3,022 of 3,022), the NWell check on the final GDS, the clock
-report, and on the ECO the held bus reset check. Release 1.3 (tag `v1.3`) hands off the
+report, and on the ECO the held bus reset check. Release 1.3, commit f2de1bf (tag `v1.3`), hands off the
 ECO's views; release 1.2, commit 3eb4e11 (tag `v1.2`), the frozen design's. Both carry timing models characterized
 from flat timing, which match it within 6.5 ps at every corner.
 
@@ -147,8 +147,8 @@ driver's net, by a buffer beside each such load in the electrical rounds. Runs S
 markers at the SRAM edges, the capture registers' capacitance, the setup slack and the router markers at the SRAM pin
 edges, and the slice check's misses; the table of runs (`runs/index.rst`) lists every run and its record.
 
-Every release is a commit; the tags are only names for them. Release 1.3 (tag `v1.3`) is
-the commit that records run S6: the views of ECO 1 from that run, with the held bus reset of the specification's release 1.3, which needs
+Every release is a commit; the tags are only names for them. Release 1.3 is commit f2de1bf (tag `v1.3`),
+which records run S6: the views of ECO 1 from that run, with the held bus reset of the specification's release 1.3, which needs
 `pclk` running while both resets are asserted (integration notes, section Resets). Release 1.2 is commit 3eb4e11 (tag `v1.2`),
 which records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
 Timing models from flat timing), with the GDS and SPEF written without dates, so that a rebuild gives the same
