@@ -17,9 +17,8 @@ pins on the left edge and the APB pins on the bottom edge.
 rebuilt the frozen design byte for byte (the final database of S5 and the GDS of release 1.2) and ended
 `SIGNOFF PASS ditso_rgbir: 29 passed` in both modes (`func` and `shift`) at the slow, typical and fast corners,
 with setup slack +0.123 ns and hold slack +0.061 ns. It then built ECO 1, a reset synchronizer of its own for the
-held bus, by editing that final database, and ended `SIGNOFF PASS ditso_rgbir_eco1: 30 passed` for its configuration `ditso_rgbir_eco1` (setup +0.117 ns, hold
-+0.061 ns).
-The project's own scripts pass on both databases: the scan-shift simulation through all eight chains, the four-state
+held bus, by editing that final database, and ended `SIGNOFF PASS ditso_rgbir_eco1: 30 passed` for its own
+configuration (setup +0.117 ns, hold +0.061 ns). The project's own scripts pass on both databases: the scan-shift simulation through all eight chains, the four-state
 reset simulation, the floorplan check, the slice check (3,022 of 3,022), the NWell check on the final GDS, the clock
 report, and on the ECO the held bus reset check. Release 1.3, commit f2de1bf (tag `v1.3`), hands off the
 ECO's views; release 1.2, commit 3eb4e11 (tag `v1.2`), the frozen design's. Both carry timing models characterized
@@ -86,9 +85,10 @@ and these targets of its own:
 | `tb/` | self-checking testbench |
 | `model/` | integer Python reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC, with the mode (`func` or `shift`) taken from `SIGNOFF_MODE` |
-| `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS stages under make |
+| `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing, GDS and view stages under make, and the ECO 1 stage |
+| `eco/` | ECO 1's patch of the RTL, constraints and testbench, applied to a copy by `make eco-src` |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the frozen design and of ECO 1, locked limits and the list of open items |
 | `runs/` | table of runs, run records, layout picture |
 
 ## Tools
@@ -147,15 +147,17 @@ driver's net, by a buffer beside each such load in the electrical rounds. Runs S
 markers at the SRAM edges, the capture registers' capacitance, the setup slack and the router markers at the SRAM pin
 edges, and the slice check's misses; the table of runs (`runs/index.rst`) lists every run and its record.
 
-Every release is a commit; the tags are only names for them. Release 1.3 is commit f2de1bf (tag `v1.3`),
-which records run S6: the views of ECO 1 from that run, with the held bus reset of the specification's release 1.3, which needs
-`pclk` running while both resets are asserted (integration notes, section Resets). Release 1.2 is commit 3eb4e11 (tag `v1.2`),
-which records run V1: the views of S5's database, built by run V1 with timing models characterized from the block's flat timing (record
-Timing models from flat timing), with the GDS and SPEF written without dates, so that a rebuild gives the same
-checksums.
-Release 1.1 is commit 3001b71 (tag `v1.1`), the views of S5 with the models of `write_timing_model`, which missed flat
-timing by up to 0.24 ns. Release 1.0 is commit c6f6cbd (tag `v1.0`), the views of S4, which was not signed off. The
-integration notes (section Release) list the views of releases 1.3 and 1.2 with their checksums.
+Every release is a commit; the tags are only names for them.
+
+| Release | Commit | Tag | Views |
+|---|---|---|---|
+| 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
+| 1.2 | 3eb4e11 | `v1.2` | S5's database from run V1, with timing models characterized from flat timing (record Timing models from flat timing) and the GDS and SPEF written without dates |
+| 1.1 | 3001b71 | `v1.1` | S5, with the models of `write_timing_model`, which missed flat timing by up to 0.24 ns |
+| 1.0 | c6f6cbd | `v1.0` | S4, which was not signed off |
+
+A rebuild of the same database gives the same checksums, which the integration notes (section Release) list for
+releases 1.3 and 1.2.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
