@@ -355,9 +355,8 @@ when both reset ports are asserted together, and completely or not at all (secti
 both resets are asserted. The layout is the frozen one but for two cells added in fill sites, two removed and 13
 nets rerouted. Pins, pin order, outline, placement and clock tree are those of release 1.2, so the LEF differs only
 in a few obstruction rectangles over the rerouted wires, and the port budgets, loads and clock insertion are
-unchanged. Its views come from run
-S6, ``make signoff`` from a clean checkout with an empty build folder, which also rebuilt release 1.2's fifteen views
-byte for byte. The models are characterized as those of release 1.2. On these views ``make eco-check-models`` passes
+unchanged. Its views come from run S6, ``make signoff`` from a clean checkout with an empty build folder, which also
+rebuilt release 1.2's fifteen views byte for byte. The models are characterized as those of release 1.2. On these views ``make eco-check-models`` passes
 at every corner (largest difference 6.4 ps, most optimistic 1.4 ps), ``make eco-check-abstract`` with 22 checks and
 ``make eco-check-sdc`` with 12. Run EC1 had built the same views from the same database in another build folder, with
 the same bytes in every file.
