@@ -109,8 +109,8 @@ placement, the floorplan check, `signoff run --early` on the placed database and
 with `N passed, M failed`. For ECO 1 it also patches a copy of the sources (`make eco-src`) and runs
 `signoff run signoff/ditso_rgbir_eco1.toml --only lock,design,bench` on it, the four-state reset simulation on the
 patched RTL, and the held bus reset check on the patched and on the frozen synthesis, which must fail. Every own
-check is also run on a bad input that it must fail. In a clean clone with an empty HOME it took 12 minutes on a
-15-core machine that was also routing (21 passed, 0 failed, on commit a2003b7).
+check is also run on a bad input that it must fail. In a clean clone with an empty HOME it took 7 minutes on a
+15-core machine (21 passed, 0 failed, on commit d0fce84, which records release 1.3).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout, then builds ECO 1 on the frozen design's final database (`make eco-views`), and runs `signoff` and the
