@@ -34,62 +34,33 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: the damaged floorplan failed as expected"; \
 	  else echo "check-floorplan-bad: the damaged floorplan was not caught (exit $$status)"; exit 1; fi
 
-# Full rebuild to GDS, sign-off and the project's own checks, for the frozen design and then for ECO 1
-# The frozen design's sign-off and views run in the background while the ECO is built from its final database. The
-# two sign-off runs go one after the other, because each records its figures in runs/signoff.csv.
+# Full rebuild to GDS, sign-off and the project's own checks
+# Sign-off and the views run in the background while the own checks run on the final database.
 signoff:
 	@$(FLOW) gds
 	@$(FLOW) final-timing
 	@mkdir -p build/logs
 	@failed=""; \
 	echo "signoff: ditso_rgbir and its views in the background, logs in build/logs"; \
-	signoff run signoff/ditso_rgbir.toml --record > build/logs/signoff_ditso_rgbir.log 2>&1 & frozen=$$!; \
+	signoff run signoff/ditso_rgbir.toml --record > build/logs/signoff_ditso_rgbir.log 2>&1 & signoff=$$!; \
 	$(FLOW) views > build/logs/views.log 2>&1 & views=$$!; \
 	python3 scripts/reset_xsim.py || failed="$$failed reset_xsim"; \
 	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final \
 	  || failed="$$failed scan_shift"; \
 	$(FLOW) check-floorplan || failed="$$failed check-floorplan"; \
+	openroad -python -exit scripts/check_floorplan.py --routed --build build/flow/ditso_rgbir build/flow/ditso_rgbir/final.odb \
+	  || failed="$$failed check-floorplan-routed"; \
 	$(FLOW) check-slices || failed="$$failed check-slices"; \
 	$(FLOW) check-nwell NWELL_DB=build/flow/ditso_rgbir/final.gds NWELL_DIR=build/flow/ditso_rgbir/nwell_final \
 	  || failed="$$failed check-nwell"; \
 	$(FLOW) clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory eco-src eco-synth || failed="$$failed eco-synth"; \
-	$(FLOW) eco-views eco-final-timing || failed="$$failed eco-flow"; \
+	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/synth.v || failed="$$failed check-held-reset-synth"; \
 	wait $$views || failed="$$failed views"; \
 	cat build/logs/views.log; \
-	wait $$frozen || failed="$$failed signoff"; \
+	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/views/ditso_rgbir.v || failed="$$failed check-held-reset"; \
+	wait $$signoff || failed="$$failed signoff"; \
 	cat build/logs/signoff_ditso_rgbir.log; \
-	echo "signoff: ditso_rgbir_eco1 in the background, log in build/logs/signoff_ditso_rgbir_eco1.log"; \
-	signoff run signoff/ditso_rgbir_eco1.toml --record > build/logs/signoff_ditso_rgbir_eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	wait $$eco || failed="$$failed signoff-eco1"; \
-	cat build/logs/signoff_ditso_rgbir_eco1.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"
-
-# ECO 1 stages on the frozen design's final database
-.PHONY: eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-checks eco-check-models \
-  eco-check-abstract eco-check-sdc
-eco-edit eco-gds eco-extract eco-final-timing eco-views eco-clock-report eco-check-models eco-check-abstract \
-  eco-check-sdc: eco-src
-	@$(FLOW) $@
-
-# The project's own checks on the ECO's database, and the held bus reset structure on both designs
-ECO_BUILD := build/eco/flow
-eco-checks: eco-src
-	@failed=""; \
-	python3 scripts/reset_xsim.py --design build/eco/design_eco.json --build build/xsim/eco || failed="$$failed reset_xsim"; \
-	python3 scripts/scan_shift.py --netlist $(ECO_BUILD)/final.odb --build build/scan/eco || failed="$$failed scan_shift"; \
-	openroad -python -exit scripts/check_floorplan.py --routed --build build/flow/ditso_rgbir $(ECO_BUILD)/final.odb \
-	  || failed="$$failed check-floorplan"; \
-	$(FLOW) check-slices SLICE_LAYOUT=$(ECO_BUILD)/final.odb || failed="$$failed check-slices"; \
-	$(FLOW) check-nwell NWELL_DB=$(ECO_BUILD)/final.gds NWELL_DIR=$(ECO_BUILD)/nwell_final || failed="$$failed check-nwell"; \
-	$(FLOW) eco-clock-report || failed="$$failed clock-report"; \
-	python3 scripts/check_held_reset.py $(ECO_BUILD)/views/ditso_rgbir.v || failed="$$failed check-held-reset"; \
-	python3 scripts/check_held_reset.py build/eco/synth/synth.v || failed="$$failed check-held-reset-synth"; \
-	if python3 scripts/check_held_reset.py build/flow/ditso_rgbir/views/ditso_rgbir.v > build/eco/held_reset_frozen.log; then \
-	  failed="$$failed check-held-reset-frozen"; echo "eco-checks: the frozen netlist passed the held bus reset check"; \
-	else echo "eco-checks: the frozen netlist fails the held bus reset check, as it must"; fi; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; echo "eco-checks: every check passed"
 
 # Supply feed points for the IR drop, from the grid stage's database (the output is committed)
 .PHONY: power-sources
@@ -106,4 +77,3 @@ trial:
 	done
 
 include flow/checks.mk
-include eco/eco.mk

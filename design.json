@@ -11,6 +11,7 @@
     "rtl/ditso_delay_line.sv",
     "rtl/ditso_divider.sv",
     "rtl/ditso_frame_control.sv",
+    "rtl/ditso_held_reset_sync.sv",
     "rtl/ditso_input_stage.sv",
     "rtl/ditso_interpolator.sv",
     "rtl/ditso_ir_estimator.sv",
@@ -71,10 +72,10 @@
       "+test=bist",
       "+test=errors",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_reset_pending",
       "+test=cfg_first_load",
-      "+test=apb_reset_pending",
-      "+test=error_fill"
+      "+test=error_fill",
+      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap"
     ]
   },
   "spec": "doc/specification.rst",

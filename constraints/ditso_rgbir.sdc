@@ -87,15 +87,18 @@ if {$sdc_mode eq "func"} {
   # presetn likewise reaches only its synchronizer in the pclk domain
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn] \
     -to [get_pins {u_apb_reset.stage1_reg/RESET_B u_apb_reset.stage2_reg/RESET_B}]
-  # rst_n also enters a second synchronizer in the pclk domain, which resets the held bus together with presetn
-  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports rst_n] \
-    -to [get_pins {u_core_reset_pclk.stage1_reg/RESET_B u_core_reset_pclk.stage2_reg/RESET_B}]
+  # Both ports also reach the data input of the held bus synchronizer through their OR, a crossing into the pclk
+  # domain bounded by one pclk period like the other synchronizer inputs. Neither of its stages has a reset from
+  # the ports, so the held bus reset tree is timed from its second stage as an ordinary pclk recovery and removal path.
+  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports {rst_n presetn}] \
+    -to [get_pins u_core_reset_pclk.stage1_reg/D]
 } else {
   # With the synchronizers bypassed, each reset reaches every register of its domain directly from the port
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 }
-# Both resets are asynchronous to their clocks, so their ports get no removal check
+# Both resets are asynchronous to their clocks, so their ports get no removal check and the held bus synchronizer's
+# data input no hold check
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings from pclk to clk

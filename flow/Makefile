@@ -246,4 +246,3 @@ trial-units:
 	@mkdir -p $(TRIAL_DIR)
 	yosys -c flow/synth_units.tcl > $(TRIAL_DIR)/synth_units.log
 
-include flow/eco.mk

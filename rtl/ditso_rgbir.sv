@@ -48,7 +48,6 @@ module ditso_rgbir #(
   localparam int V = (REG_H + 1) / 2;
 
   logic core_rst_n;
-  logic core_rst_pclk_n;
   logic apb_rst_n;
   logic held_rst_n;
 
@@ -125,17 +124,17 @@ module ditso_rgbir #(
     .rst_out_n (apb_rst_n)
   );
 
-  ditso_reset_sync u_core_reset_pclk (
-    .clk       (pclk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_pclk_n)
-  );
-
-  // Reset the held bus only while both resets are asserted
+  // Reset the held bus only while both reset ports are asserted
   // The core can still load the held bus for two clk edges after presetn clears the request, so presetn alone
-  // must not touch it. After a core reset alone the core reloads it.
-  assign held_rst_n = apb_rst_n | core_rst_pclk_n;
+  // must not touch it. After a core reset alone the core reloads it. The instance keeps the name of the rst_n
+  // synchronizer that it replaces, so that its two registers match those of the routed database.
+  ditso_held_reset_sync u_core_reset_pclk (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .presetn   (presetn),
+    .test_mode (test_mode),
+    .rst_out_n (held_rst_n)
+  );
 
   // Connect the APB registers and the core side of the configuration
   ditso_apb_regs #(

@@ -1022,12 +1022,47 @@ def run(args):
     return passed, len(results) - passed
 
 
+DAMAGED_REGISTER = "u_apb_regs.held_bus[0]_reg"
+DAMAGE_SOURCE = "u_apb_reset.stage2_reg"
+
+
+def instance_block(text, name):
+    match = re.search(r"^\s*\S+\s+\\%s\s+\((.*?)\);" % re.escape(name), text, flags=re.M | re.S)
+    if not match:
+        raise CheckError("--damage: no instance %s in the netlist" % name)
+    return match
+
+
+def damage(netlist, path):
+    # Move one held-bus register's reset onto the APB reset synchronizer's output, a reset that asserts with presetn
+    # alone, and write the damaged copy
+    with open(netlist) as handle:
+        text = handle.read()
+    source = instance_block(text, DAMAGE_SOURCE)
+    output = re.search(r"\.Q\(\s*(.*?)\s*\)\s*(,|$)", source.group(1), flags=re.S)
+    if not output:
+        raise CheckError("--damage: %s has no Q connection" % DAMAGE_SOURCE)
+    target = instance_block(text, DAMAGED_REGISTER)
+    body, count = re.subn(r"\.RESET_B\(\s*.*?\s*\)(\s*(,|$))", lambda m: ".RESET_B(%s )%s" % (output.group(1), m.group(1)),
+                          target.group(1), count=1, flags=re.S)
+    if count != 1:
+        raise CheckError("--damage: %s has no RESET_B connection" % DAMAGED_REGISTER)
+    text = text[:target.start(1)] + body + text[target.end(1):]
+    with open(path, "w") as handle:
+        handle.write(text)
+    print("damage: %s/RESET_B moved onto %s (%s/Q) in %s" % (DAMAGED_REGISTER, output.group(1), DAMAGE_SOURCE, path),
+          flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reset structure of the held bus in a gate-level netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="ditso_rgbir")
     parser.add_argument("--liberty", default=None)
     parser.add_argument("--sram-liberty", default=None)
+    parser.add_argument("--damage", metavar="COPY", default=None,
+                        help="write a copy of the netlist with one held-bus register reset by the APB reset alone to "
+                             "COPY, and check the copy; it must fail")
     args = parser.parse_args()
 
     start = time.time()
@@ -1036,6 +1071,9 @@ def main():
             args.liberty = kit_library("sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
         if args.sram_liberty is None:
             args.sram_liberty = kit_library("sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib")
+        if args.damage:
+            damage(args.netlist, args.damage)
+            args.netlist = args.damage
         passed, failed = run(args)
     except CheckError as error:
         print("FAIL %s" % error)

@@ -59,14 +59,6 @@ signoff run signoff/ditso_rgbir.toml --only lock,design,bench,coverage,mutants -
   > "$log_dir/signoff_function.log" 2>&1 &
 function_job=$!
 
-# Patch a copy of the sources for ECO 1, and start its function checks in the background as well
-step eco_src make eco-src
-echo "ci: ECO 1 function checks started in the background"
-started_eco=$SECONDS
-signoff run signoff/ditso_rgbir_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 \
-  > "$log_dir/signoff_eco1.log" 2>&1 &
-eco_job=$!
-
 # Check the reference model
 step model_check python3 model/check_model.py
 step model_check_bad python3 model/check_model.py --self-test-bad
@@ -75,10 +67,9 @@ step model_check_bad python3 model/check_model.py --self-test-bad
 step reset_xsim python3 scripts/reset_xsim.py
 step_bad reset_xsim_bad "1 failed" python3 scripts/reset_xsim.py --inject-x --build build/xsim/bad
 
-# Check that no output is unknown after each reset with the ECO's RTL, and that pclk runs during the joint reset
-step reset_xsim_eco python3 scripts/reset_xsim.py --design build/eco/design_eco.json --build build/xsim/eco
-step_bad reset_xsim_eco_stopped "pclk edges while both resets were asserted" python3 scripts/reset_xsim.py --design build/eco/design_eco.json \
-  --build build/xsim/eco_stopped --stop-pclk
+# Check that pclk runs during the joint reset, which the held bus synchronizer needs
+step_bad reset_xsim_stopped "pclk edges while both resets were asserted" python3 scripts/reset_xsim.py \
+  --build build/xsim/stopped --stop-pclk
 
 # Build through detailed placement, with the scan chains stitched
 step flow_place make place THREADS="$threads"
@@ -103,18 +94,10 @@ step signoff_early signoff run signoff/ditso_rgbir.toml --early "$placed"
 step scan_shift python3 scripts/scan_shift.py --netlist "$placed" --build build/scan/ci
 step_bad scan_shift_bad "never arrived" python3 scripts/scan_shift.py --netlist "$placed" --build build/scan/ci_bad --break cut
 
-# Trace the held bus reset in the ECO's synthesis, and see the frozen synthesis fail the same check
-step eco_synth make eco-synth THREADS="$threads"
-step check_held_reset python3 scripts/check_held_reset.py build/eco/synth/synth.v
-step_bad check_held_reset_frozen "FAIL held-bus reset structure" python3 scripts/check_held_reset.py \
-  build/flow/ditso_rgbir/synth.v
-
-# Collect the ECO's function checks
-echo "ci: waiting for the ECO 1 function checks"
-wait "$eco_job"
-status=$?
-record signoff_eco1 $status $((SECONDS - started_eco))
-tail -n 6 "$log_dir/signoff_eco1.log" | sed 's/^/    /'
+# Trace the held bus reset in the synthesis, and see a copy with one held-bus register on the APB reset fail
+step check_held_reset python3 scripts/check_held_reset.py build/flow/ditso_rgbir/synth.v
+step_bad check_held_reset_bad "FAIL held-bus reset structure" python3 scripts/check_held_reset.py \
+  build/flow/ditso_rgbir/synth.v --damage "$log_dir/synth_held_damaged.v"
 
 # Collect the function checks
 echo "ci: waiting for the signoff function checks"

@@ -515,7 +515,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/ditso_rgbir/views/ditso_rgbir.v")
     parser.add_argument("--spef", default="build/flow/ditso_rgbir/views/ditso_rgbir_slow.spef")
     parser.add_argument("--sdc", default="constraints/ditso_rgbir.sdc")
-    parser.add_argument("--build", default="build/eco/sweep/frozen")
+    parser.add_argument("--build", default="build/sweep")
     parser.add_argument("--harness", default="tests/xsim/reset_edge_sweep_tb.sv")
     parser.add_argument("--offsets", default="-3000:-1000:1000,-800,-600:600:20,-240:0:5,800,1000:3000:1000",
                         help="ps from the pclk edge, comma-separated values or start:stop:step groups")

@@ -92,12 +92,12 @@ from = ["presetn"]
 to = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
 reason = "the APB reset asserts asynchronously and is released through its synchronizer"
 
+# Both reset ports, ORed, into the held bus's own synchronizer
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset_pclk.stage1_reg", "u_core_reset_pclk.stage2_reg"]
-reason = "the core reset also enters a synchronizer in the pclk domain, whose output ORed with the synchronized APB reset resets the held bus only while both resets are asserted"
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset_pclk.stage1_reg"]
+reason = "the held bus is reset from a two-stage pclk synchronizer whose data input is rst_n | presetn, so that it asserts and releases on pclk edges only"
 
 # Held buses, loaded only after a synchronized request
 [[crossing]]

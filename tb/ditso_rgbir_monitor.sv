@@ -130,7 +130,7 @@ module ditso_rgbir_monitor (
     else if (entries[index].alternative_base < 0 && entries[index].mismatches > 0)
       fail($sformatf("frame %s has %0d mismatching beats in its %0d output lines", entries[index].name,
                      entries[index].mismatches, entries[index].rows_out));
-    else
+    else if (entries[index].rows_out > 0)
       $display("monitor: frame %s bit-exact in its %0d output lines", entries[index].name, entries[index].rows_out);
   endfunction
 
