@@ -814,9 +814,10 @@ arc. These are measured:
    * - Input setup and hold against the capturing clock
      - the period minus the setup slack, and the negative hold slack, for a rising and a falling input
      - clock pin transition by input transition
-   * - ``rst_n`` and ``presetn``: recovery and removal at the synchronizers' first stages
-     - recovery as the constraints bound it, one period with the clock latency ignored, minus the slack; removal with
-       the hold exception lifted
+   * - ``rst_n`` and ``presetn``: recovery and removal at the reset synchronizers' first stages, setup at the held
+       bus synchronizer's data input
+     - recovery and setup as the constraints bound them, one period with the clock latency ignored, minus the slack;
+       removal with the hold exception lifted
      - clock pin transition by input transition
    * - Clock to output, late and early
      - the arrival at the port, from the clock edge at the clock port
@@ -827,6 +828,11 @@ arc. These are measured:
    * - Pin capacitance of each input
      - the net's pin and wire capacitance from the netlist and its SPEF
      - none
+
+Each pin that a bound on a reset port names gets the arc of its own check, as OpenSTA reports it for the path into
+that pin, so a ``RESET_B`` pin gives recovery and removal and the held bus synchronizer's ``D`` pin gives setup.
+``presetn`` thus has a recovery and a setup arc against ``pclk``. The ``D`` pin gets no hold arc, because the
+constraints take the hold check off both ports and a synchronizer's first stage samples an asynchronous input.
 
 The transitions are those of a chip driver, ``MODEL_CLOCK_SLEWS`` (0.05 to 0.5 ns) at the clock pins and
 ``MODEL_DATA_SLEWS`` (0.02 to 0.5 ns) at the data pins, and the loads ``MODEL_LOADS`` hold the specification's
@@ -849,15 +855,22 @@ late at slow. The session therefore also measures the insertion with the constra
 the clock ports, and the model gives each clock pin the lumped capacitance at which that driver, counted beyond its
 unloaded delay as a driving cell is, plus the model's insertion at the driver's transition give the same insertion.
 The late model takes the capacitance that matches the latest arrival, the early model the one that matches the
-earliest. The data ports' nets are short (11 fF at most), and their models keep the total capacitance.
+earliest. The data ports' nets are short (11 fF at most), and their models keep the total capacitance. The lumped
+capacitance holds for that driver only: a weaker driver sees more of the net's capacitance through its resistance,
+and a stronger one less, so with ``sg13g2_buf_2`` the registers come out early and with ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` late, by up to 43 ps on ``clk``.
 
 ``make check-models`` compares the models with flat timing. It times the final netlist with each corner's SPEF and
 the project constraints, and a wrapper of the late and the early model with the same budgets, its reference pins
 replaced by their flat clock arrivals, the constraints' derates on everything but the model, and the model's arcs
-underated. For every port group and check, the wrapper's worst slack must lie within 20 ps of flat timing and never
-more than 5 ps above it, and the insertion range of each clock within 20 ps at both ends and never narrower than flat
-by more than 5 ps. A model of another corner fails the check (``CHECK_OPTIONS="--model-corner fast --flat-corner
-slow"``). The record Timing models from flat timing gives the results.
+underated. For every port group and check, and for every check of a reset port by clock and kind, the wrapper's
+worst slack must lie within 20 ps of flat timing and never more than 5 ps above it, and the insertion range of each
+clock within 20 ps at both ends and never narrower than flat by more than 5 ps. With ``sg13g2_buf_2``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` in turn on the clock ports, the insertion range must lie within 50 ps of flat
+timing at both ends. The error moves every register of a clock alike, as skew against the chip's registers, so the
+limit is the constraints' hold uncertainty, which a chip that keeps it on these clocks already covers. A model of
+another corner fails the check (``CHECK_OPTIONS="--model-corner fast --flat-corner slow"``). The record Timing
+models from flat timing gives the results.
 
 The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
 with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold

@@ -43,14 +43,18 @@ optimistic. The models hold:
 
 - setup and hold of every input against the clock of the registers that it reaches, by clock pin and input
   transition;
-- recovery and removal of ``rst_n`` and ``presetn`` at their synchronizers' first stages, the recovery as the
-  constraints bound it (one period, clock latency ignored);
+- recovery and removal of ``rst_n`` (against ``clk``) and ``presetn`` (against ``pclk``) at their reset
+  synchronizers, and setup of both against ``pclk`` at the data input of the held bus synchronizer. Recovery and
+  setup are as the constraints bound them (one period, clock latency ignored). The setup arcs have no hold arc,
+  because the constraints take the hold check off both ports;
 - late (max model) and early (min model) clock-to-output delay and transition of every output, by clock pin
   transition and load;
 - the insertion delay of ``clk`` and ``pclk`` as minimum and maximum clock tree path;
 - the capacitance of every input pin, from the netlist and its SPEF. The clock pins carry the lumped capacitance at
   which the specification's driver (``sg13g2_buf_4``) gives the block's registers their flat clock arrival, because
-  their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF).
+  their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF). With another
+  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 43 ps from their
+  flat arrival (``pclk`` up to 6 ps), so cover that with your clock uncertainty or time the netlist and SPEF.
 
 The models carry the block's own on-chip variation. Apply no derate to the block's arcs (``set_timing_derate
 -cell_delay 1.0`` and ``-cell_check 1.0`` on the ``ditso_rgbir`` cell of both libraries) and your own derates to

@@ -54,8 +54,8 @@ foreach port [all_outputs] {
 puts "characterize: [llength $clock_ports] clock ports, [llength $inputs] inputs, [llength $outputs] outputs"
 
 # Find the bounds on asynchronous inputs
-# A port that the constraints bound with set_max_delay -ignore_clock_latency is an asynchronous reset. Its arcs become
-# recovery and removal against the clock of the bounded pins, with the bound in place of the period.
+# A port that the constraints bound with set_max_delay -ignore_clock_latency is an asynchronous input, and the bound
+# takes the place of the period in each of its arcs.
 write_sdc -no_timestamp $out.sdc
 set handle [open $out.sdc]
 set text [read $handle]
@@ -113,7 +113,7 @@ foreach command {set_input_delay set_output_delay} {
   }
 }
 
-# Find the clocks of every input and output
+# Find the clocks of every input
 set input_arcs {}
 foreach port $inputs {
   foreach clock $clocks {
@@ -129,16 +129,49 @@ foreach port $inputs {
       if {![dict exists $bounds $port $pin]} {
         error "$port reaches $pin on $clock_name outside its bound"
       }
-      lappend input_arcs [list $port $clock_name $launch recovery [dict get $bounds $port $pin]]
     } else {
       if {$launch ne $clock_name} {
         error "$port is launched on $launch and captured on $clock_name without a bound"
       }
-      lappend input_arcs [list $port $clock_name $launch setup [get_property $clock period]]
-      lappend input_arcs [list $port $clock_name $launch hold 0.0]
+      lappend input_arcs [list $port $clock_name $launch setup [get_property $clock period] {}]
+      lappend input_arcs [list $port $clock_name $launch hold 0.0 {}]
     }
   }
 }
+
+# Give each bounded input one arc per clock and check kind of its bounded pins
+# A reset pin gives a recovery arc and a data pin a setup arc. The data pins get no hold arc, because the constraints
+# take the hold check off these ports and a synchronizer's data input has no hold to keep.
+dict for {port targets} $bounds {
+  set groups [dict create]
+  dict for {pin value} $targets {
+    set ends [find_timing_paths -from [get_ports $port] -to [get_pins $pin] -path_delay max]
+    if {![llength $ends]} {
+      error "$port does not reach its bounded pin $pin"
+    }
+    set end [lindex $ends 0]
+    set kind [$end check_role]
+    if {$kind ni {setup recovery}} {
+      error "$port reaches $pin through a $kind check"
+    }
+    set key [list [get_name [get_property $end endpoint_clock]] [get_name [get_property $end startpoint_clock]] $kind]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list $value {}]
+    }
+    lassign [dict get $groups $key] bound pins
+    if {$bound != $value} {
+      error "$port has two bounds on its $kind pins of [lindex $key 0]"
+    }
+    dict set groups $key [list $value [concat $pins [list $pin]]]
+  }
+  dict for {key group} $groups {
+    lassign $key clock_name launch kind
+    lappend input_arcs [list $port $clock_name $launch $kind {*}$group]
+    puts "characterize: $port $kind against $clock_name at [llength [lindex $group 1]] pins, bound [lindex $group 0] ns"
+  }
+}
+
+# Find the clocks of every output
 set output_arcs {}
 foreach port $outputs {
   foreach clock $clocks {
@@ -191,13 +224,17 @@ proc sink_arrivals {results clock prefix} {
 
 proc input_arcs {results arcs clock_slew data_slew kinds} {
   foreach arc $arcs {
-    lassign $arc port clock launch kind reference
+    lassign $arc port clock launch kind reference pins
     if {$kind ni $kinds} {
       continue
     }
     set side [expr {$kind in {setup recovery} ? "max" : "min"}]
+    set targets [get_clocks $clock]
+    if {[llength $pins]} {
+      set targets [get_pins $pins]
+    }
     foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay $side]
+      set ends [find_timing_paths -${edge}_from [get_ports $port] -to $targets -path_delay $side]
       if {![llength $ends]} {
         continue
       }
@@ -261,9 +298,9 @@ foreach port [dict keys $bounds] {
 }
 set removal_arcs {}
 foreach arc $input_arcs {
-  lassign $arc port clock launch kind
+  lassign $arc port clock launch kind reference pins
   if {$kind eq "recovery"} {
-    lappend removal_arcs [list $port $clock $launch removal 0.0]
+    lappend removal_arcs [list $port $clock $launch removal 0.0 $pins]
   }
 }
 foreach clock_slew $clock_slews {

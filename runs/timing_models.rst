@@ -198,3 +198,106 @@ Not checked
 - The models are for functional mode only, and the typical corner's parasitics are the nominal extraction.
 - Rebuilding the views in a second folder gave the same bytes in every file but the first line of each model, which
   names the folder of its measurements.
+
+Reset arcs by check and other clock drivers
+-------------------------------------------
+
+The constraints now bound both reset ports into the data input of the held bus synchronizer
+(``u_core_reset_pclk.stage1_reg/D``, one ``pclk`` period), beside the older bounds into the ``RESET_B`` pins of
+``u_core_reset`` (``clk``) and ``u_apb_reset`` (``pclk``). The characterization gave every bounded port one recovery
+arc per clock, measured on the worst path to that clock, so the setup into ``D`` was written as recovery.
+``presetn`` had a single recovery arc against ``pclk`` that carried the ``D`` path, 0.41 ns above its reset pins at
+slow, and ``rst_n`` a recovery and a removal arc against ``pclk``, the removal being the hold of ``D`` with the
+exception lifted. The per-port slacks of the check could not see this, because each port's worst slack was right.
+
+``flow/characterize.tcl`` now takes the kind of each arc from the check that OpenSTA reports at each bounded pin and
+writes one arc per port, clock and kind. ``RESET_B`` pins give recovery, and removal with the hold exception lifted.
+``D`` gives setup and no hold arc, because the constraints take hold off both ports. ``scripts/check_models.py`` lists
+every path end from each bounded port in the flat and the wrapper timing and compares them by clock and kind, with
+the tolerance of the port groups.
+
+Measured on release 1.3's database, the views of run S6 (netlist ``a1547b7d61754985``, SPEF files as listed in the
+integration notes) and the constraints of this commit. The three corners were characterized side by side with
+``flow/characterize.tcl``, the models written with ``flow/timing_model.py`` as ``flow/views.py`` runs them, and the
+check run on them. Only the pins ``rst_n`` and ``presetn`` changed in each model (58 lines).
+
+.. list-table:: Bounded arcs, model minus flat slack (ps), slow, typical and fast
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.3 models
+     - New models
+   * - ``presetn`` recovery, ``pclk``
+     - -406.5, -251.3, -151.5
+     - -0.4, -0.3, -0.2
+   * - ``presetn`` setup, ``pclk``
+     - no arc (FAIL)
+     - -0.8, -0.5, -0.2
+   * - ``rst_n`` recovery, ``clk``
+     - -0.8, -0.6, -0.4
+     - -0.8, -0.6, -0.4
+   * - ``rst_n`` setup, ``pclk``
+     - written as recovery (FAIL)
+     - -1.2, -0.7, -0.3
+
+The new models end ``3 passed, 0 failed``. The port groups and insertion ranges are those of release 1.3: the largest
+difference is 4.0 ps at slow (``bist_din[11]`` input setup), 2.0 ps at typical and 6.4 ps at fast (``bist_dout[9]``
+output setup and the ``clk`` insertion), and the most optimistic port slack is +1.4, +1.1 and +0.8 ps, each an input
+hold of ``scan_in``. Release 1.3's own models fail the new check at every corner (four failures each), and the fast
+model against slow flat timing fails with 45.
+
+The check also times flat and wrapper with ``sg13g2_buf_2``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` on the clock
+ports in turn. The earliest and latest register arrival of the model, less that of flat timing:
+
+.. list-table:: Insertion with other clock drivers, model minus flat (ps), earliest and latest register
+   :header-rows: 1
+
+   * - Driver
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``sg13g2_buf_2``
+     - ``clk``
+     - -28.4, -29.4
+     - -41.2, -43.0
+     - -31.2, -23.6
+   * - ``sg13g2_buf_2``
+     - ``pclk``
+     - -3.4, -2.4
+     - -3.1, -2.2
+     - -3.6, -3.1
+   * - ``sg13g2_buf_8``
+     - ``clk``
+     - +25.4, +29.7
+     - +19.6, +23.1
+     - +12.1, +17.0
+   * - ``sg13g2_buf_8``
+     - ``pclk``
+     - +3.4, +4.7
+     - +3.1, +4.1
+     - +2.2, +3.0
+   * - ``sg13g2_buf_16``
+     - ``clk``
+     - +29.7, +25.6
+     - +17.7, +20.2
+     - +11.1, +14.2
+   * - ``sg13g2_buf_16``
+     - ``pclk``
+     - +4.4, +5.6
+     - +3.8, +4.8
+     - +2.6, +3.4
+
+The largest error is 29.7 ps at slow, 43.0 ps at typical and 31.2 ps at fast on ``clk``, and 5.6, 4.8 and 3.6 ps on
+``pclk``. A weaker driver puts the model's registers early, which is optimistic at the latest register, and a
+stronger one late, optimistic at the earliest. The check limits the error to 50 ps, the constraints' hold
+uncertainty, because it moves every register of a clock alike and so acts as skew against the chip's registers.
+
+Not checked:
+
+- ``sg13g2_buf_2`` gives ``clk`` a transition of 0.72 ns at slow, beyond the models' 0.5 ns limit, so that row is
+  extrapolated from the tables.
+- The other drivers are compared on the rising edge and on the insertion range only, not on the port slacks.
+- The removal arcs are still not compared, as the constraints give the reset ports no hold check.
+- The models were written outside a build folder, and ``flow/views.py`` as a whole (abstract, readback, standalone
+  constraints) was not run. Release 1.3's views are unchanged.

@@ -16,14 +16,45 @@ LIBRARIES = {"slow": ("CELL_LIB", "SRAM_LIB"), "typ": ("CELL_LIB_TYP", "SRAM_LIB
 GROUPS = ["s_axis_*", "m_axis_*", "apb_*", "bist_*", "scan_*", "rst_n", "presetn"]
 CHECKS = [("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")]
 OPTIMISM = 0.005
+DRIVERS = ["sg13g2_buf_2", "sg13g2_buf_8", "sg13g2_buf_16"]
 
-FLAT_TCL = """\
+PROCS_TCL = """\
 # Find the worst slack of the paths from or to one port
 proc port_slack {port side} {
   set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   set ends [find_timing_paths $option $port -path_delay $side]
   return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "INF"}]
 }
+
+# Report the worst slack of every check that a bounded port reaches, by clock and kind of check
+# A bound with the clock latency ignored marks an asynchronous port. Its ends are listed one by one, because a model
+# pin can hold a setup and a recovery arc against the same clock.
+proc bounded_ends {results constraints} {
+  set handle [open $constraints]
+  set text [read $handle]
+  close $handle
+  set ports [dict create]
+  foreach command [split [string map {"\\\\\\n" " "} $text] "\\n"] {
+    if {[regexp {^set_max_delay .*-ignore_clock_latency.* -from (.*) -to } $command match from]} {
+      foreach {match names} [regexp -all -inline {get_ports \\{([^\\}]+)\\}} $from] {
+        foreach name $names {
+          dict set ports $name 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $ports] {
+    foreach end [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100 \\
+                   -endpoint_path_count 8] {
+      puts $results "bound $name [get_name [get_property $end endpoint_clock]] [$end check_role]\\
+        [get_full_name [get_property $end endpoint]] [get_property $end slack]"
+    }
+  }
+  puts "[dict size $ports] bounded ports: [dict keys $ports]"
+}
+"""
+
+FLAT_TCL = PROCS_TCL + """\
 read_liberty @CELL_LIB@
 read_liberty @SRAM_LIB@
 read_verilog @NETLIST@
@@ -68,18 +99,32 @@ foreach port [concat [all_inputs] [all_outputs]] {
   puts $results "port [get_full_name $port] [get_property $port direction]\\
     [port_slack $port max] [port_slack $port min]"
 }
+bounded_ends $results @WORK@/flat.sdc
+
+# Report the range of clock arrivals at the registers with other drivers on the clock ports
+foreach cell {@DRIVERS@} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_driving_cell -lib_cell $cell -pin X [get_ports [get_full_name $source]]
+    }
+  }
+  foreach clock [all_clocks] {
+    set late -1e30
+    set early 1e30
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+      set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+    }
+    puts $results "driven $cell [get_name $clock] $late $early"
+  }
+  puts "flat: clock arrivals with $cell"
+}
 puts $results "end"
 close $results
 puts "flat: done"
 """
 
-WRAPPER_TCL = """\
-# Find the worst slack of the paths from or to one port
-proc port_slack {port side} {
-  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  set ends [find_timing_paths $option $port -path_delay $side]
-  return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "INF"}]
-}
+WRAPPER_TCL = PROCS_TCL + """\
 read_liberty -max @MODEL_MAX@
 read_liberty -min @MODEL_MIN@
 read_liberty @CELL_LIB@
@@ -112,6 +157,21 @@ foreach clock [all_clocks] {
 foreach port [concat [all_inputs] [all_outputs]] {
   puts $results "port [get_full_name $port] [get_property $port direction]\\
     [port_slack $port max] [port_slack $port min]"
+}
+bounded_ends $results @WORK@/@NAME@.sdc
+
+# Report the clock arrival and transition at the model's clock pins with other drivers on the clock ports
+foreach cell {@DRIVERS@} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_driving_cell -lib_cell $cell -pin X [get_ports [get_full_name $source]]
+    }
+  }
+  foreach clock [all_clocks] {
+    set pin [get_pins u_model/[get_name $clock]]
+    puts $results "driven $cell [get_name $clock] [get_property $pin arrival_max_rise]\\
+      [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]"
+  }
 }
 puts $results "end"
 close $results
@@ -341,7 +401,7 @@ def interpolate(points, value):
     return low_value + (high_value - low_value) * (value - low) / (high - low)
 
 
-def time_wrapper(folder, name, lines, models, cell_library, design):
+def time_wrapper(folder, name, lines, models, cell_library, design, drivers):
     """Time the model wrapper with one set of budgets. Returns its results, or None."""
     with open(os.path.join(folder, name + ".sdc"), "w") as handle:
         handle.write("# Port budgets for the model wrapper, written by scripts/check_models.py\n")
@@ -352,7 +412,8 @@ def time_wrapper(folder, name, lines, models, cell_library, design):
     for key, value in {"MODEL_MAX": models["max"], "MODEL_MIN": models["min"],
                        "MAX_LIBRARY": os.path.basename(models["max"])[:-4],
                        "MIN_LIBRARY": os.path.basename(models["min"])[:-4],
-                       "CELL_LIB": cell_library, "WORK": folder, "DESIGN": design, "NAME": name}.items():
+                       "CELL_LIB": cell_library, "WORK": folder, "DESIGN": design, "NAME": name,
+                       "DRIVERS": " ".join(drivers)}.items():
         script = script.replace("@%s@" % key, value)
     with open(os.path.join(folder, name + ".tcl"), "w") as handle:
         handle.write(script)
@@ -362,6 +423,17 @@ def time_wrapper(folder, name, lines, models, cell_library, design):
     if process.returncode or results is None or not results.get("port"):
         return None
     return results
+
+
+def bounded_arcs(results):
+    """Worst slack of each bounded port by clock and kind of check, None for an unconstrained end."""
+    found = {}
+    for port, clock, kind, _, value in results.get("bound", []):
+        key = (port, clock, kind)
+        value = slack(value)
+        if key not in found or value is None or (found[key] is not None and value < found[key]):
+            found[key] = value
+    return found
 
 
 def compare_ports(flat_ports, wrapper_ports):
@@ -419,6 +491,10 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.020, help="largest slack difference per port (ns)")
     parser.add_argument("--work", default="build/flow/ditso_rgbir/checks/models")
     parser.add_argument("--jobs", type=int, default=3, help="flat sessions run at the same time")
+    parser.add_argument("--drivers", nargs="+", default=DRIVERS,
+                        help="other clock port drivers, each with its output on pin X, for the clock pin capacitance")
+    parser.add_argument("--driver-tolerance", type=float, default=0.050,
+                        help="largest insertion difference with another clock port driver (ns)")
     args = parser.parse_args()
     config = settings()
     design = config["DESIGN"]
@@ -432,6 +508,8 @@ def main():
     work = os.path.abspath(args.work)
     print("tolerance %.0f ps on every port slack and insertion delay, and at most %.0f ps optimistic"
           % (1000 * args.tolerance, 1000 * OPTIMISM), flush=True)
+    print("tolerance %.0f ps on the insertion delay with the clock ports driven by %s"
+          % (1000 * args.driver_tolerance, " ".join(args.drivers)), flush=True)
 
     # Check the inputs
     needed = [netlist, os.path.abspath(config["SDC_FILE"])]
@@ -467,7 +545,7 @@ def main():
             for key, value in {"CELL_LIB": config[LIBRARIES[corner][0]], "SRAM_LIB": config[LIBRARIES[corner][1]],
                                "NETLIST": netlist, "DESIGN": design, "WORK": folder,
                                "SPEF": os.path.abspath(os.path.join(args.views, "%s_%s.spef" % (design, corner))),
-                               "SDC": os.path.abspath(config["SDC_FILE"])}.items():
+                               "SDC": os.path.abspath(config["SDC_FILE"]), "DRIVERS": " ".join(args.drivers)}.items():
                 script = script.replace("@%s@" % key, value)
             with open(os.path.join(folder, "flat.tcl"), "w") as handle:
                 handle.write(script)
@@ -513,7 +591,7 @@ def main():
         models = {side: os.path.abspath(os.path.join(args.views, "%s_%s_%s.lib" % (design, model_corner, side)))
                   for side in ("max", "min")}
         cell_library = config[LIBRARIES[model_corner][0]]
-        wrapper = time_wrapper(folder, "wrapper", lines, models, cell_library, design)
+        wrapper = time_wrapper(folder, "wrapper", lines, models, cell_library, design, args.drivers)
         if wrapper is None:
             print("FAIL %s: wrapper timing gave no complete report, see the logs in %s" % (label, folder), flush=True)
             verdicts[label] = False
@@ -591,6 +669,62 @@ def main():
                 print("FAIL %s: insertion %s range is narrower than flat by more than %.0f ps"
                       % (label, clock, 1000 * OPTIMISM), flush=True)
                 passed = False
+
+        # Compare the bounded ports by clock and kind of check
+        # A port's worst slack can hide a check of the wrong kind, since one port may reach a setup and a recovery
+        # check of the same clock.
+        flat_bounds, wrapper_bounds = bounded_arcs(flat), bounded_arcs(wrapper)
+        if not flat_bounds:
+            print("FAIL %s: no bounded port reaches a check in the flat run" % label, flush=True)
+            passed = False
+        for key in sorted(set(flat_bounds) | set(wrapper_bounds)):
+            port, clock, kind = key
+            ours, theirs = wrapper_bounds.get(key), flat_bounds.get(key)
+            if ours is None or theirs is None:
+                print("FAIL %s: %s %s against %s is timed only in the %s" % (label, port, kind, clock,
+                                                                          "model" if theirs is None else "flat run"),
+                      flush=True)
+                passed = False
+                continue
+            print("  bounded %-8s %-8s against %-4s model %8.4f ns, flat %8.4f ns, difference %+.4f ns"
+                  % (port, kind, clock, ours, theirs, ours - theirs), flush=True)
+            if abs(ours - theirs) > args.tolerance:
+                print("FAIL %s: %s %s against %s differs by %+.4f ns" % (label, port, kind, clock, ours - theirs),
+                      flush=True)
+                passed = False
+            if ours - theirs > OPTIMISM:
+                print("FAIL %s: %s %s against %s is %.4f ns optimistic" % (label, port, kind, clock, ours - theirs),
+                      flush=True)
+                passed = False
+
+        # Compare the clock arrival range with other drivers on the clock ports
+        # The clock pins' lumped capacitance is matched to the constraints' driver only, so another driver measures
+        # its error. The error moves every register of a clock alike, as a skew against the chip's registers, and
+        # its limit is the constraints' hold uncertainty, which a chip that keeps it on these clocks already covers.
+        flat_driven = {(fields[0], fields[1]): [float(value) for value in fields[2:4]]
+                       for fields in flat.get("driven", [])}
+        wrapper_driven = {(fields[0], fields[1]): [float(value) for value in fields[2:6]]
+                          for fields in wrapper.get("driven", [])}
+        for cell in args.drivers:
+            for clock in clocks:
+                carried = model_insertion(models["max"], clock)
+                if carried is None or (cell, clock) not in flat_driven or (cell, clock) not in wrapper_driven:
+                    print("FAIL %s: no arrival of %s with %s in the flat run or at the wrapper" % (label, clock, cell),
+                          flush=True)
+                    passed = False
+                    continue
+                late, early, late_slew, early_slew = wrapper_driven[cell, clock]
+                flat_late, flat_early = flat_driven[cell, clock]
+                model_range = (early + interpolate(carried[0], early_slew), late + interpolate(carried[1], late_slew))
+                differences = (model_range[0] - flat_early, model_range[1] - flat_late)
+                print("  driver %-13s %-4s model %.4f to %.4f ns (transition %.4f ns), flat %.4f to %.4f ns, "
+                      "differences %+.4f and %+.4f ns" % (cell, clock, model_range[0], model_range[1], late_slew,
+                                                          flat_early, flat_late, differences[0], differences[1]),
+                      flush=True)
+                if max(abs(value) for value in differences) > args.driver_tolerance:
+                    print("FAIL %s: insertion %s with %s differs by %+.4f ns" % (label, clock, cell,
+                                                                               max(differences, key=abs)), flush=True)
+                    passed = False
         verdicts[label] = passed
         print("%s %s" % ("PASS" if passed else "FAIL", label), flush=True)
 
