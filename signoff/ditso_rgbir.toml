@@ -6,6 +6,11 @@ synth = "build/flow/ditso_rgbir/synth.v"
 odb = "build/flow/ditso_rgbir/final.odb"
 gds = "build/flow/ditso_rgbir/final.gds"
 
+# Pins, pin order and outline of release 1.3, which revision B keeps (pin contract written by scripts/pin_contract.py)
+[frozen]
+start = "flow/ditso_rgbir.pins.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -117,3 +122,12 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Revision B closes with room for the later standard-cell Liberty, whose cells are up to 6% slower
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
