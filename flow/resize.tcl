@@ -160,6 +160,36 @@ foreach inst [$block getInsts] {
 }
 puts "column: $pulled cells that serve a pin channel moved from under the column to its mouth"
 
+# Pull the cells under the SRAM column towards the logic
+# Global placement leaves the port buffers of the pins under the column, and some of the logic that they feed, beside
+# the pins, over 400 um from any clocked cell, where no spare cell group can serve them. The left pins' buffers stop
+# short of the longest unbuffered wire.
+set die [$block getDieArea]
+set left_ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [[$bterm getBBox] xMin] > [$die xMin]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict set left_ports [[$iterm getInst] getName] 1
+  }
+}
+set pulled_ports {}
+set pulled 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$box yMin] >= $column_bottom \
+        || [$box xMin] >= round($::env(PORT_PULL_BOTTOM) * $dbu)} continue
+  if {[dict exists $left_ports [$inst getName]]} {
+    $inst setLocation [expr {round($::env(PORT_PULL_LEFT) * $dbu)}] [$box yMin]
+  } else {
+    $inst setLocation [expr {round($::env(PORT_PULL_BOTTOM) * $dbu)}] [$box yMin]
+  }
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
+    lappend pulled_ports $inst
+  }
+  incr pulled
+}
+puts "column: $pulled cells pulled from under the column towards the logic, [llength $pulled_ports] of them port buffers"
+
 # Move the channel cells that global placement left outside their channel into it
 # Global placement keeps every cell off the channels, and the detailed placer would later carry a channel cell up to
 # 1,100 um into its fence, away from the buffers that the repair below gives it. Each one goes into its channel now,
@@ -185,12 +215,12 @@ foreach group [$block getGroups] {
 }
 puts "channels: $carried channel cells carried into their channel"
 
-# Remove the placer's buffers on the carried cells' nets
+# Remove the placer's buffers on the carried cells' and the pulled port buffers' nets
 # Timing-driven global placement buffers the wires of a cell where it left it, so a buffer would stay behind, up to
 # 1,000 um from its carried driver, and the repair below buffers both wires again.
 set left_behind [dict create]
 set nets {}
-foreach inst $carried_cells {
+foreach inst [concat $carried_cells $pulled_ports] {
   foreach iterm [$inst getITerms] {
     lappend nets [$iterm getNet]
   }
@@ -213,7 +243,7 @@ while {[llength $nets]} {
 if {[dict size $left_behind]} {
   remove_buffers {*}[get_cells [dict keys $left_behind]]
 }
-puts "channels: [dict size $left_behind] placer buffers removed from the carried cells' nets"
+puts "channels and ports: [dict size $left_behind] placer buffers removed from the carried cells' and port buffers' nets"
 
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \

@@ -52,7 +52,11 @@ for clock in sorted(set(chain_clocks)):
             elif "lgcp" in master and pin == "CLK" or re.match(r"sg13g2_(buf|inv)_", master):
                 pending.append(output_net(inst))
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+# Leave the spare flip-flops off the chains, since their inputs are tied until an ECO takes one into use
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("sg13g2_sdf") and not inst.getName().startswith("spare_")]
+spares = sum(1 for inst in block.getInsts() if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_sdf"))
+print("stitch: %d spare flip-flops left off the chains" % spares)
 unclocked = [plain(inst.getName()) for inst in flops if inst.getName() not in domain]
 if unclocked:
     sys.exit("%d scan flip-flops are on no chain clock: %s" % (len(unclocked), " ".join(unclocked[:5])))

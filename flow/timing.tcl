@@ -21,7 +21,8 @@ foreach query $queries {
   rename flow_$query $query
 }
 
-# Fail on unclocked or unconstrained timing, except scan data pins that wait for the chains
+# Fail on unclocked or unconstrained timing, except scan data pins that wait for the chains and the spare
+# flip-flops, whose clocks are tied low until an ECO takes one into use
 set report $::env(BUILD_DIR)/reports/check_setup_$::env(SDC_MODE).txt
 file mkdir [file dirname $report]
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops \
@@ -43,7 +44,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set pin [string trim $line]
   lassign [lindex $sections end] title entries skipped
-  if {[dict exists $waiting $pin]} {
+  if {[dict exists $waiting $pin] || [string match spare_* $pin]} {
     incr skipped
   } else {
     lappend entries $pin
@@ -55,7 +56,7 @@ set problems 0
 foreach section $sections {
   lassign $section title entries skipped
   if {$skipped} {
-    puts "check_setup: $skipped unconnected scan data pins left for the chains"
+    puts "check_setup: $skipped unconnected scan data pins or spare flip-flop pins left out"
   }
   if {[llength $entries] || !$skipped} {
     puts $title

@@ -287,6 +287,11 @@ def main():
     latches = [plain(inst.getName()) for inst in block.getInsts() if re.match(r"sg13g2_dl[hl]", inst.getMaster().getName())]
     report(flops and not plain_flops and not latches, "scan flip-flops",
            "%d flip-flops, %d without scan, %d latches" % (len(flops), len(plain_flops), len(latches)))
+    # Leave the spare flip-flops out of the chains, whose inputs the spare report checks tied
+    spares = [inst for inst in flops if plain(inst.getName()).startswith("spare_")]
+    flops = [inst for inst in flops if not plain(inst.getName()).startswith("spare_")]
+    if spares:
+        print("NOTE %-22s %d spare flip-flops are on no chain" % ("scan chains", len(spares)))
     stitched = [inst for inst in flops if inst.findITerm("SCD") is not None and inst.findITerm("SCD").getNet()]
     if not stitched:
         print("NOTE %-22s no scan chain is stitched yet, so the chains were not checked" % "scan chains")

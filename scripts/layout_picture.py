@@ -22,6 +22,7 @@ if path.endswith(".def"):
     options.lefdef_config.map_file = env["KLAYOUT_MAP"]
     options.lefdef_config.lef_files = [env["TECH_LEF"], env["CELL_LEF"], env["SRAM_LEF"]]
     options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.instance_property_name = "name"
 source = kdb.Layout()
 source.read(path, options)
 top = source.top_cell()
@@ -43,6 +44,8 @@ die_layer = picture_layout.layer(1, 0)
 cell_layer = picture_layout.layer(2, 0)
 sram_layer = picture_layout.layer(3, 0)
 wire_layer = picture_layout.layer(4, 0)
+spare_layer = picture_layout.layer(5, 0)
+reset_layer = picture_layout.layer(6, 0)
 outline = source.find_layer(189, 4)
 if outline is not None:
     canvas.shapes(die_layer).insert(top.shapes(outline))
@@ -50,7 +53,16 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA") or name.startswith("sg13g2_fill"):
         continue
-    layer = sram_layer if name == env["SRAM_MASTER"] else cell_layer
+    # Mark the spare cells and the reset trees' buffers, which a DEF names
+    instance_name = str(instance.property("name") or "")
+    if name == env["SRAM_MASTER"]:
+        layer = sram_layer
+    elif instance_name.startswith("spare_"):
+        layer = spare_layer
+    elif instance_name.startswith("reset_"):
+        layer = reset_layer
+    else:
+        layer = cell_layer
     box = sizes[name].transformed(instance.trans) if name in sizes else instance.bbox()
     canvas.shapes(layer).insert(box)
 for number in (10, 30, 50, 67):
@@ -70,13 +82,17 @@ def show(view, index, fill, frame, pattern):
     view.insert_layer(view.end_layers(), node)
 
 
-print("picture shapes: %d cells, %d SRAMs" % (canvas.shapes(cell_layer).size(), canvas.shapes(sram_layer).size()), flush=True)
+print("picture shapes: %d cells, %d SRAMs, %d spare cells, %d reset tree buffers"
+      % (canvas.shapes(cell_layer).size(), canvas.shapes(sram_layer).size(), canvas.shapes(spare_layer).size(),
+         canvas.shapes(reset_layer).size()), flush=True)
 view = lay.LayoutView()
 view.show_layout(picture_layout, False)
 view.clear_layers()
 show(view, wire_layer, 0xd09040, 0xd09040, 1)
 show(view, cell_layer, 0x2050b0, 0x2050b0, 0)
 show(view, sram_layer, 0xe0c040, 0x806010, 0)
+show(view, reset_layer, 0x20a040, 0x20a040, 0)
+show(view, spare_layer, 0xe02020, 0xe02020, 0)
 show(view, die_layer, 0x000000, 0x000000, 1)
 view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")

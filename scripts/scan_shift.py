@@ -145,10 +145,16 @@ def run(args):
     print("netlist: %s, chains: %s" % (netlist, args.chains), flush=True)
 
     # Check the chains file against the scan flip-flops of the netlist
+    # Leave out the spare flip-flops, which sit on no chain with their inputs tied
     flops = {}
+    spares = 0
     for match in INSTANCE.finditer(text):
         if match.group(1).startswith("sg13g2_sdf"):
+            if plain(match.group(2)).startswith("spare_"):
+                spares += 1
+                continue
             flops[plain(match.group(2))] = match.group(1)
+    print("netlist: %d scan flip-flops, %d spare flip-flops left out" % (len(flops), spares), flush=True)
     listed = [name for chain in order.values() for name in chain]
     unknown = sorted(set(listed) - set(flops))
     repeated = len(listed) - len(set(listed))
