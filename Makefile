@@ -2,13 +2,13 @@
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical \
-  finish gds extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times clean-flow \
-  check-models check-abstract check-sdc
+.PHONY: synth scan outline floorplan macros pins grid slices fences global_place spares stitch resize place report cts grt route eco \
+  eco_electrical finish gds extract final-timing check-floorplan check-nwell clock-report reset-report reset-report-signoff kit-timing \
+  spare-report region-report layout-picture check-slices times clean-flow check-models check-abstract check-sdc
 
-synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts grt route eco eco_electrical finish gds \
-  extract final-timing check-floorplan check-nwell clock-report region-report layout-picture check-slices times check-models check-abstract \
-  check-sdc:
+synth scan outline floorplan macros pins grid slices fences global_place spares stitch resize place report cts grt route eco \
+  eco_electrical finish gds extract final-timing check-floorplan check-nwell clock-report reset-report reset-report-signoff kit-timing \
+  spare-report region-report layout-picture check-slices times check-models check-abstract check-sdc:
 	@$(FLOW) $@
 
 clean-flow:
@@ -54,12 +54,19 @@ signoff:
 	$(FLOW) check-nwell NWELL_DB=build/flow/ditso_rgbir/final.gds NWELL_DIR=build/flow/ditso_rgbir/nwell_final \
 	  || failed="$$failed check-nwell"; \
 	$(FLOW) clock-report || failed="$$failed clock-report"; \
+	$(FLOW) reset-report || failed="$$failed reset-report"; \
+	$(FLOW) spare-report || failed="$$failed spare-report"; \
 	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/synth.v || failed="$$failed check-held-reset-synth"; \
 	wait $$views || failed="$$failed views"; \
 	cat build/logs/views.log; \
+	$(FLOW) check-models || failed="$$failed check-models"; \
+	$(FLOW) check-abstract || failed="$$failed check-abstract"; \
+	$(FLOW) check-sdc || failed="$$failed check-sdc"; \
 	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/views/ditso_rgbir.v || failed="$$failed check-held-reset"; \
 	wait $$signoff || failed="$$failed signoff"; \
 	cat build/logs/signoff_ditso_rgbir.log; \
+	$(FLOW) reset-report-signoff || failed="$$failed reset-report-signoff"; \
+	$(FLOW) kit-timing || failed="$$failed kit-timing"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"
 
 # Supply feed points for the IR drop, from the grid stage's database (the output is committed)

@@ -26,12 +26,15 @@ GRID_SETTINGS := SRAM_MASTER SRAM_HALO RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_
   SRAM_STRAP_SPACING SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
 SLICE_SETTINGS := SRAM_MASTER SRAM_HALO CAPTURE_MASTER
 FENCE_SETTINGS := SRAM_MASTER SRAM_HALO SPINE_FENCE_MARGIN SPINE_FENCE_LIFT FENCE_MAX_FILL
+SPARE_SETTINGS := SPARE_PITCH SPARE_MAX_DISTANCE SPARE_GROUP SPARE_TIE SPARE_CHANNEL_X SRAM_MASTER SRAM_HALO
 STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE REPAIR_DONT_USE
 GPL_SETTINGS := $(TIMING_SETTINGS) FENCE_FILE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
 RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
-  SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS
+  SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS PORT_PULL_LEFT PORT_PULL_BOTTOM
 DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
+RESET_SETTINGS := $(DPL_SETTINGS) RESET_TREE_FANOUT RESET_ROOT_BUFFER RESET_TRUNK_BUFFERS RESET_LEAF_BUFFER \
+  RESET_SIZE_LADDER RESET_SLEW_TARGET
 REPORT_SETTINGS := $(TIMING_SETTINGS) REPORT_PATHS
 CORNER_SETTINGS := $(TIMING_SETTINGS) CELL_LIB SRAM_LIB CELL_LIB_FAST SRAM_LIB_FAST
 CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -50,7 +53,8 @@ GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_
 MODES := func shift
 CORNERS := slow fast
 
-.PHONY: synth scan outline floorplan macros pins grid slices fences global_place stitch resize place report cts \
+.PHONY: reset-report reset-report-signoff kit-timing spare-report
+.PHONY: synth scan outline floorplan macros pins grid slices fences global_place spares stitch resize place report cts \
   grt route eco eco_electrical finish gds extract final-timing clock-report region-report layout-picture check-slices check-floorplan \
   check-nwell times clean
 
@@ -112,10 +116,19 @@ resize: stitch
 	  $(B)/stitched.odb --settings $(RESIZE_SETTINGS) -- \
 	  env INPUT_DB=$(B)/stitched.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
 
-place: resize
-	@$(STAGE) detail_place --out $(B)/placed.odb --in flow/detail_place.tcl flow/open.tcl flow/fences.tcl $(B)/resized.odb \
+# Spare cell groups on the global placement, once the ports and long wires are buffered
+spares: resize
+	@$(STAGE) spares --out $(B)/spares.odb --in flow/spares.py $(B)/resized.odb $(SLICE_FILE) $(FENCE_FILE) \
+	  --settings $(SPARE_SETTINGS) -- \
+	  $(OPENROAD_PYTHON) flow/spares.py $(B)/resized.odb $(B)/spares.odb $(SPARE_FILE)
+
+place: spares
+	@$(STAGE) detail_place --out $(B)/legal.odb --in flow/detail_place.tcl flow/open.tcl flow/fences.tcl $(B)/spares.odb \
 	  --settings $(DPL_SETTINGS) -- \
-	  env INPUT_DB=$(B)/resized.odb OUTPUT_DB=$(B)/placed.odb $(OPENROAD) flow/detail_place.tcl
+	  env INPUT_DB=$(B)/spares.odb OUTPUT_DB=$(B)/legal.odb $(OPENROAD) flow/detail_place.tcl
+	@$(STAGE) reset_trees --out $(B)/placed.odb --in flow/reset_trees.tcl flow/open.tcl flow/timing.tcl flow/fences.tcl \
+	  $(SDC_FILE) $(B)/legal.odb --settings $(RESET_SETTINGS) -- \
+	  env INPUT_DB=$(B)/legal.odb OUTPUT_DB=$(B)/placed.odb $(OPENROAD_LIVE) flow/reset_trees.tcl
 	@$(MAKE) --no-print-directory -f flow/Makefile report
 
 report:
@@ -198,6 +211,44 @@ clock-report:
 	env INPUT_DB=$(B)/cts.odb REPORT=$(B)/reports/clock_cts.txt $(OPENROAD) scripts/clock_report.tcl
 	env INPUT_DB=$(B)/final.odb CLOCK_SPEF=1 REPORT=$(B)/reports/clock_routed.txt $(OPENROAD) scripts/clock_report.tcl
 	@cat $(B)/reports/clock_cts.txt $(B)/reports/clock_routed.txt
+
+# Reset trees on the flow's extraction at both corners, and on sign-off's parasitics and Liberty once it has run
+RESET_TARGETS := RESET_MAX_SLEW=0.40 RESET_MIN_RECOVERY=1.0 RESET_MIN_REMOVAL=0.05
+RESET_DB ?= $(B)/final.odb
+reset-report:
+	@mkdir -p $(B)/reports
+	env INPUT_DB=$(RESET_DB) CORNER=slow RESET_CELL_LIB=$(CELL_LIB) RESET_SRAM_LIB=$(SRAM_LIB) \
+	  RESET_SPEF=$(B)/final_slow.spef REPORT=$(B)/reports/reset_slow.txt $(RESET_TARGETS) $(OPENROAD) scripts/reset_report.tcl
+	env INPUT_DB=$(RESET_DB) CORNER=fast RESET_CELL_LIB=$(CELL_LIB_FAST) RESET_SRAM_LIB=$(SRAM_LIB_FAST) \
+	  RESET_SPEF=$(B)/final_fast.spef REPORT=$(B)/reports/reset_fast.txt $(RESET_TARGETS) $(OPENROAD) scripts/reset_report.tcl
+	@cat $(B)/reports/reset_slow.txt $(B)/reports/reset_fast.txt
+
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+reset-report-signoff:
+	@mkdir -p $(B)/reports
+	env INPUT_DB=$(RESET_DB) CORNER=slow RESET_CELL_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  RESET_SRAM_LIB=$(PLATFORM_LIB)/$(SRAM_MASTER)_slow_1p08V_125C.lib \
+	  RESET_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef REPORT=$(B)/reports/reset_signoff_slow.txt \
+	  $(RESET_TARGETS) $(OPENROAD) scripts/reset_report.tcl
+	env INPUT_DB=$(RESET_DB) CORNER=fast RESET_CELL_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	  RESET_SRAM_LIB=$(PLATFORM_LIB)/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
+	  RESET_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef REPORT=$(B)/reports/reset_signoff_fast.txt \
+	  $(RESET_TARGETS) $(OPENROAD) scripts/reset_report.tcl
+	@cat $(B)/reports/reset_signoff_slow.txt $(B)/reports/reset_signoff_fast.txt
+
+# Setup slack with the kit's Liberty on sign-off's parasitics, beside sign-off's own figure
+kit-timing:
+	@mkdir -p $(B)/reports
+	env INPUT_DB=$(B)/final.odb SDC_MODE=func CORNER=slow FINAL_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	  FINAL_REPORT=$(B)/reports/kit_func_slow.txt $(OPENROAD) flow/final_timing.tcl
+	$(PYTHON) scripts/kit_timing.py $(B)/reports/kit_func_slow.txt $(SIGNOFF_DIR)/report.json
+
+# Spare cells against their placement record
+SPARE_DB ?= $(B)/final.odb
+SPARE_OPTIONS ?=
+spare-report:
+	$(OPENROAD_PYTHON) scripts/spare_report.py $(SPARE_DB) $(SPARE_FILE) $(SPARE_OPTIONS)
 
 region-report:
 	$(OPENROAD_PYTHON) scripts/region_report.py $(B)/grt.odb $(B)/reports/regions.txt $(B)/logs/global_route.log

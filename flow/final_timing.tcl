@@ -11,12 +11,19 @@ if {$corner eq "slow"} {
   read_liberty $::env(SRAM_LIB_FAST)
 }
 read_db $::env(INPUT_DB)
-read_spef $::env(BUILD_DIR)/final_$corner.spef
+if {[info exists ::env(FINAL_SPEF)]} {
+  read_spef $::env(FINAL_SPEF)
+} else {
+  read_spef $::env(BUILD_DIR)/final_$corner.spef
+}
 set ::clock_tree_built 1
 source flow/timing.tcl
 
 # Write the paths and the summary
 set report $::env(BUILD_DIR)/reports/final_${mode}_$corner.txt
+if {[info exists ::env(FINAL_REPORT)]} {
+  set report $::env(FINAL_REPORT)
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -46,6 +46,17 @@ export SCAN_REMOVE_BUFFERS ?= 1
 export SCAN_CHAINS ?= 8
 export SCAN_STITCH_TCL ?=
 
+# Spare cells
+# Groups on a grid over the logic, and in each SRAM pin channel at these distances from the left core edge (um). The
+# flip-flops are scan flip-flops, so that one taken into use can join a chain.
+export SPARE_PITCH ?= 200
+export SPARE_MAX_DISTANCE ?= 200
+export SPARE_GROUP ?= sg13g2_inv_2:2 sg13g2_nand2_2:2 sg13g2_nor2_2:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 \
+  sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_buf_4:1 sg13g2_sdfrbpq_1:2
+export SPARE_TIE ?= sg13g2_tielo
+export SPARE_CHANNEL_X ?= 200 600
+export SPARE_FILE ?= $(BUILD_DIR)/spares.tsv
+
 # Scan stitching
 # Chain i takes the flip-flops of the i-th clock named, and flip-flops of one clock share their chains evenly
 export SCAN_CHAIN_CLOCKS ?= clk clk clk clk clk clk clk pclk
@@ -120,6 +131,12 @@ export MAX_WIRE_LENGTH ?= 500
 # places keep their size, site and fixed status through every repair, which buffers their long wires instead.
 export REPAIR_DONT_USE ?= sg13g2_sdfrbpq_2
 export PORT_BUFFER ?= sg13g2_buf_4
+# Cells that global placement leaves under the SRAM column go this far right (um from the die's left edge), the left
+# pins' port buffers to the first x. Beside the pins they would stand over 400 um from any clocked cell, where no
+# spare cell group can be within 200 um of both them and a clock leaf. The left pins' wires stay under the longest
+# unbuffered wire.
+export PORT_PULL_LEFT ?= 480
+export PORT_PULL_BOTTOM ?= 700
 export MODE_PORTS ?= scan_en test_mode
 # Each pin channel is fed by its own buffers, which go this far (um) right of the SRAM column with the cells that
 # serve a channel from under the column
@@ -134,14 +151,27 @@ export REPAIR_TNS ?= 100
 # Detailed placement
 export DPL_MAX_DISPLACEMENT ?= 600 300
 
+# Reset trees
+# Each split of the sinks halves them, and every third split from the leaves gets a buffer, so a buffer drives
+# eight loads and every sink sits below the same number of buffers. The trunk buffers are listed from the top.
+export RESET_TREE_FANOUT ?= 8
+export RESET_ROOT_BUFFER ?= sg13g2_buf_16
+export RESET_TRUNK_BUFFERS ?= sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8
+export RESET_LEAF_BUFFER ?= sg13g2_buf_4
+export RESET_SIZE_LADDER ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Slew at any tree load on the placement estimate (ns) above which its driver is sized up, with room below the
+# 0.40 ns target for the routed wires
+export RESET_SLEW_TARGET ?= 0.25
+
 # Placed timing
 export REPORT_PATHS ?= 20
 
 # Clock tree
-# IHP's Liberty limits every net to a fanout of 8, the tree's leaves too
+# IHP's Liberty limits every net to a fanout of 8, the tree's leaves too.
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_CLUSTER_SIZE ?= 8
+# Seven loads at most, so that every leaf can take a spare flip-flop without breaking the limit
+export CTS_CLUSTER_SIZE ?= 7
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 100
 # The SRAMs are clocked this much (ns, slow corner) before the mean of the flip-flops, as derived in the
@@ -151,8 +181,10 @@ export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
 export SRAM_TAP_DELAY ?= 0.15
 
 # Repair after the tree
-export CTS_SETUP_MARGIN ?= 0.05
-export HOLD_MARGIN ?= 0.05
+# The flow times with the kit's Liberty, whose cells are 1 to 6% slower than those of sign-off's copy, and closes
+# with margin on both. The hold margins cover the fast corner's difference between the two.
+export CTS_SETUP_MARGIN ?= 0.1
+export HOLD_MARGIN ?= 0.06
 
 # Global routing and antennas
 # Capacity taken off each layer, chosen from the congestion map at the channel mouths
@@ -184,9 +216,10 @@ export ROUTE_THREADS ?= 8
 export DRT_END_ITERATION ?= 20
 
 # Repair on the routed database
-# Hold is repaired with a small margin, because the hold repair after the tree reads placement estimates
-export ECO_SETUP_MARGIN ?= 0.02
-export ECO_HOLD_MARGIN ?= 0.03
+# Setup is repaired with margin so that the final timing on the kit's Liberty stays above zero after the
+# electrical rounds, and hold with margin for sign-off's copy of the fast Liberty
+export ECO_SETUP_MARGIN ?= 0.06
+export ECO_HOLD_MARGIN ?= 0.07
 # Cells that the repairs on the routed database may not choose. They size buffers from wire-load models there
 # (EST-0027), and the electrical rounds of run S2 strung sg13g2_buf_1 repeaters into an SRAM input path that then
 # missed setup by 0.198 ns.

@@ -87,6 +87,14 @@ awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $8 = ($8 == "sg13g2_sdfrbpq_1" ? "sg1
   build/flow/ditso_rgbir/slices.tsv > "$log_dir/slices_resized.tsv"
 step_bad check_slices_resized "1 failed" openroad -python -exit scripts/check_slices.py "$placed" "$log_dir/slices_resized.tsv"
 
+# Check the spare cells on the placed database, and see an untied input and a moved spare caught
+# The clock tree comes later, so the leaves are left to the report on the final database.
+step spare_report openroad -python -exit scripts/spare_report.py "$placed" build/flow/ditso_rgbir/spares.tsv --no-leaves
+step_bad spare_report_untied "FAIL tied" openroad -python -exit scripts/spare_report.py "$placed" \
+  build/flow/ditso_rgbir/spares.tsv --no-leaves --damage untie
+step_bad spare_report_moved "FAIL unchanged" openroad -python -exit scripts/spare_report.py "$placed" \
+  build/flow/ditso_rgbir/spares.tsv --no-leaves --damage moved
+
 # Hold the constraints to the limits on the placed database
 step signoff_early signoff run signoff/ditso_rgbir.toml --early "$placed"
 
