@@ -54,7 +54,6 @@ signoff:
 	$(FLOW) check-nwell NWELL_DB=build/flow/ditso_rgbir/final.gds NWELL_DIR=build/flow/ditso_rgbir/nwell_final \
 	  || failed="$$failed check-nwell"; \
 	$(FLOW) clock-report || failed="$$failed clock-report"; \
-	$(FLOW) reset-report || failed="$$failed reset-report"; \
 	$(FLOW) spare-report || failed="$$failed spare-report"; \
 	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/synth.v || failed="$$failed check-held-reset-synth"; \
 	wait $$views || failed="$$failed views"; \

@@ -184,8 +184,9 @@ ECO 1
 
 The plan of ECO 1, a reset of its own for the held bus, was reviewed before any work on it by a reviewer who had the
 requirements, the architecture, the reset section of the specification and the plan. Each finding came with a
-failing case and the plan was changed for it. The runs named here are in the ECO's testbench patch
-(``eco/held_bus_reset.patch``), and the record ECO 1 in ``runs/`` gives their results.
+failing case and the plan was changed for it. The runs named here came with the ECO's testbench patch and are part
+of the testbench since revision B folded the patch into the tree (RB-1). The record ECO 1 in ``runs/`` gives their
+results on release 1.3, whose commit f2de1bf holds the ECO's patch, edit script and configuration.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +226,8 @@ failing case and the plan was changed for it. The runs named here are in the ECO
        the signed-off reset tree, and needs filler sites that the placement comparison counts as removed cells.
      - The ECO edits by connection: the existing tree moves to the synchronizer's output, one OR2 and the bypass
        multiplexer go into opened filler sites, the old OR is removed and only those sites are refilled.
-     - ``flow/eco_held_reset.tcl`` and the ``[frozen]`` table and goals of ``signoff/ditso_rgbir_eco1.toml``
+     - ``flow/eco_held_reset.tcl`` and the ``[frozen]`` table and goals of ``signoff/ditso_rgbir_eco1.toml``, in
+       release 1.3's commit
    * - ECO1-5
      - low
      - A structural check that allows only buffers and inverters between the synchronizer and the held bus fails on
@@ -234,3 +236,66 @@ failing case and the plan was changed for it. The runs named here are in the ECO
      - The check runs with ``test_mode`` and ``scan_en`` at 0 and constants propagated, and checks the test-mode
        path separately. The clock gate is taken out of the defect.
      - ``scripts/check_held_reset.py``
+
+Revision B
+----------
+
+The plan of revision B, a new layout of release 1.3's function with ECO 1 in the RTL, planned reset trees and spare
+cells, was reviewed once before any work on it, by a reviewer who had the requirements, the architecture, the ECO 1
+plan, the revision B plan and the sign-off command's help. Each finding came with a failing case and the plan was
+changed for it. Run RB1 is the clean ``make signoff`` of revision B, and the record Revision B in ``runs/`` gives
+its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RB-1
+     - high
+     - ECO 1's testbench runs, constraints and RTL lived only in its patch. Retiring the patch with release 1.3's
+       unpatched tree leaves design.json's ECO runs without a bench, the testbench locked to the wrong version, the
+       old bound on ``u_core_reset_pclk``'s reset pins matching nothing and the new path into its first stage
+       unbounded, so the bench, the exceptions and the constrained check fail or DR-15 reopens.
+     - Every part of the patch (RTL, constraints, design.json, testbench) is folded into the main tree, and the
+       locked testbench is the patched one, so the fold came first.
+     - ``signoff lock``; the twelve bench entries with ECO 1's four runs on the RTL and, in gate simulation, on the
+       synthesized and final netlists; sign-off's exceptions and constrained checks; ``scripts/check_held_reset.py`` on
+       the new synthesis and final netlist, and its ``--damage`` copy, which fails (CI)
+   * - RB-2
+     - high
+     - Connecting a used spare flip-flop to the nearest clock and reset net takes a leaf with 8 loads to 9, over the
+       kit's fanout limit, and metal alone cannot add a buffer. The nearest leaf can also be ``pclk``, a gated clock
+       or the held bus reset, which makes an unsynchronized crossing or a reset that asserts only with both ports.
+     - A used spare joins the clock and reset of its own domain, never the held bus reset unless it joins the held
+       bus, and a chain of its clock. The spare report lists each group's nearest leaf with fewer than 8 loads of
+       ``clk``, ``pclk``, the core reset and the APB reset, and requires a ``clk`` and a core reset leaf within
+       200 um. Clock and reset leaves hold at most 7 loads.
+     - ``scripts/spare_report.py`` on the final database (RB1), which fails with ``--damage far-group``; the
+       integration notes, section Spare cells
+   * - RB-3
+     - high
+     - Spare flip-flops of type ``sg13g2_dfrbpq_1`` are not scan flip-flops, so the first ECO that uses one adds a
+       register that no chain reaches, against full scan, and neither the scan simulation nor sign-off reports it.
+     - The spare flip-flops are ``sg13g2_sdfrbpq_1`` with scan data and scan enable tied low, and a used spare is
+       linked into a chain of its clock.
+     - the spare report's count by type and its check that every spare flip-flop's pins are tied; the scan-shift
+       simulation through all eight chains on the final netlist (RB1)
+   * - RB-4
+     - medium
+     - A 200 um grid cannot meet all three SRAM pin channels, whose centres are 337.56 um apart, so a channel gets
+       no group and its capture registers lie about 260 um from the nearest group across an SRAM.
+     - Each channel gets groups of its own on its centre line, at about 200 and 600 um from the left core edge,
+       and the report's limit of 200 um covers the capture registers.
+     - the spare report's distance figure, capture registers given apart (RB1)
+   * - RB-5
+     - medium
+     - A project script that compares the pins with a table from release 1.3's LEF copies sign-off's frozen
+       comparison of pins, pin order and outline.
+     - Sign-off's ``[frozen]`` table keeps pins, pin order and outline against a DEF of release 1.3's outline and
+       pins, written by ``scripts/pin_contract.py`` and committed as ``flow/ditso_rgbir.pins.def``.
+     - sign-off's frozen check (RB1)

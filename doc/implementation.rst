@@ -295,7 +295,7 @@ Tree
 ~~~~
 
 The kit's Liberty limits every net to a fanout of 8, and the limit holds on the tree too, so the leaves are clusters of
-at most 8 sinks within 60 um. The root buffer is an ``sg13g2_buf_16``, the tree uses ``sg13g2_buf_4`` to
+at most 7 sinks within 60 um, which leaves every leaf room for a spare flip-flop (section Spare cells). The root buffer is an ``sg13g2_buf_16``, the tree uses ``sg13g2_buf_4`` to
 ``sg13g2_buf_16``, and buffers stand at most 100 um apart. No non-default rule is applied to the clock wires.
 
 .. list-table:: Clock tree settings in ``flow/settings.mk``
@@ -304,15 +304,15 @@ at most 8 sinks within 60 um. The root buffer is an ``sg13g2_buf_16``, the tree 
    * - Setting
      - Value
    * - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``
-     - 8 sinks, 60 um
+     - 7 sinks, 60 um
    * - ``CTS_BUF_DISTANCE``
      - 100 um
    * - ``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``
      - ``sg13g2_buf_16``; ``sg13g2_buf_4``, ``_8``, ``_16``
    * - ``SRAM_CLOCK_ADVANCE``
      - 0.9 ns at the slow corner
-   * - ``HOLD_MARGIN``
-     - 0.05 ns
+   * - ``CTS_SETUP_MARGIN``, ``HOLD_MARGIN``
+     - 0.10 ns, 0.06 ns
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -436,6 +436,124 @@ earliest sinks are slope and regression registers near the root at the inner cor
 capture registers of ``g_buffer[3]`` in the middle channel, 0.38 ns after the mean. The
 late tail costs the capture registers' outgoing paths and helps the SRAM read path into them. Cutting it would take
 a trunk of its own to the channels, balanced to the mean, or the useful skew that the tail already gives.
+
+Reset trees
+-----------
+
+The core reset (``u_core_reset``, ``clk``), the APB reset (``u_apb_reset``, ``pclk``) and the held bus reset
+(``u_core_reset_pclk``, ``pclk``) are each distributed by a tree that the ``place`` stage builds after detailed
+placement and before the clock tree (``flow/reset_trees.tcl``). In release 1.3 the synchronized core reset reached
+its pins through the generic repair buffers, with five ``sg13g2_buf_1`` in series, slews up to 0.95 ns and 5.4 ns of
+the period spent in the net, and it set the worst setup check of the design at +0.117 ns.
+
+The stage finds each tree's root from its synchronizer (the gate behind the second stage, the test-mode bypass, for
+the core and APB resets; the gate that drives ``u_apb_regs.held_bus[0]_reg/RESET_B`` for the held bus), removes the
+buffers of earlier repairs behind it and collects the sinks. The sinks of each pin channel and those of the other
+logic are split separately, so that no buffer drives into two channels. Each split halves the sinks along the longer
+side of their box, down to leaves of at most eight. Every third split from the leaves up gets a buffer, so a buffer
+drives up to eight loads, and every region's subtree gets as many levels as the largest, so every sink sits below
+the same number of buffers. A channel's subtree starts in the channel's mouth. The root buffer stands at the centre
+of the sinks, and for the core reset the synchronizer (both stages and the bypass) is moved there, because beside
+the ``rst_n`` pin its tree would start with a wire across the block. The wire from the pin to the synchronizer is an
+asynchronous assertion path and is bounded by the constraints.
+
+.. list-table:: Reset trees (run RB1)
+   :header-rows: 1
+
+   * - Tree
+     - Sinks (reset pins)
+     - Leaves
+     - Levels below the root
+     - Buffers
+   * - core
+     - 7,070 (7,039)
+     - 1,024 of 6 or 7 sinks in the logic, 32 of 4 or 5 in each pin channel
+     - 4 (three trunk levels, leaves)
+     - 1,288
+   * - APB
+     - 177 (159)
+     - 32
+     - 2
+     - 37
+   * - held bus
+     - 85 (84 and the held bus clock gate's enable)
+     - 16
+     - 2
+     - 19
+
+The sizes follow from the loads. A leaf drives at most seven reset pins of 4.8 fF and about 50 um of wire (9 fF),
+about 45 fF, which an ``sg13g2_buf_4`` drives with a transition of about 0.13 ns at slow, well under the 0.40 ns
+target with room for the routed wire. A lower trunk buffer drives up to eight leaf inputs (3.5 fF each) spread over
+about 120 x 120 um, some 0.15 pF with its wire, and the next level eight such buffers over about 450 x 450 um, about
+0.3 pF: both are ``sg13g2_buf_8``. The top trunk buffers and the root drive across half the block and into the pin
+channels, 0.4 to 0.6 pF, and are ``sg13g2_buf_16``. No tree uses ``sg13g2_buf_1``. After legalization the stage
+sizes up any tree buffer whose load sees a transition over 0.25 ns on the placement estimate
+(``RESET_SLEW_TARGET``), and the buffers and nets are then set dont_touch, so that the later repairs keep the tree.
+
+With five buffers of about 0.25 ns each and the synchronizer's clock-to-output, the release reaches the last reset
+pin about 2 ns after the synchronizer's clock at slow, which leaves about 4 ns of the 6.734 ns period for recovery,
+skew and uncertainty against the target of +1.0 ns. At fast the shortest path through the tree, about 0.5 ns, keeps
+removal well above +0.05 ns.
+
+``scripts/reset_report.tcl`` reports each tree at one corner: sinks, reset pins, buffers, the release edge's
+insertion from the root net to every sink (minimum, maximum, spread), and at the reset pins the worst slew, recovery
+and removal slack. It fails on a target missed at its corner and on any buffer outside the tree found between the
+root and a sink. ``make reset-report`` runs it on the final database with the flow's extraction and Liberty, and
+``make reset-report-signoff`` with sign-off's parasitics and sign-off's copy of the Liberty, which is where the
+targets are judged. With ``RESET_REPORT_DAMAGE=1`` it loads a core reset leaf with 1.5 pF and must fail.
+
+Spare cells
+-----------
+
+Groups of spare cells are placed after resizing, before detailed placement (``flow/spares.py``), so that a later
+change can be made in the metal layers only. A group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two
+``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
+``sg13g2_buf_4``, and two ``sg13g2_sdfrbpq_1``, which are scan flip-flops like every functional flip-flop. Four
+``sg13g2_tielo`` of the group tie every input low, the flip-flops' clock, reset, scan data and scan enable too, at
+most eight inputs a tie cell because of the kit's fanout limit. Outputs are left open. Every spare is named
+``spare_gNN_*``, placed FIRM, and the gates, ties and tie nets are dont_touch. The flip-flops are not, because the
+clock tree builder stops on a dont_touch flip-flop, and the stages after placement are checked to keep them.
+
+Each pin channel gets two groups of its own on its centre line, 200 and 600 um from the left core edge, because the
+channels' centres lie 337.56 um apart and meet no common grid. The other groups stand on a staggered grid with a step
+of 180 um, the 200 um reach less a margin for legalization, so that the Manhattan reach of the groups tiles the core.
+A grid point gets a group where at least 20 cells have it as their nearest point, and more groups are added where
+cells or channel rows stay beyond 180 um. No group takes a slice register's site, a halo or the notch.
+
+The cells that global placement leaves under the SRAM column (port buffers of the bottom and left pins, and the logic
+next to them) are pulled to x = 700 um before the groups are placed, the left pins' buffers to x = 480 um, which keeps
+their pin wires under the 500 um repeater limit (``PORT_PULL_BOTTOM``, ``PORT_PULL_LEFT``). Beside their pins they
+stood over 400 um from any clocked cell, and no group can be within 200 um of both such a cell and a clock leaf.
+Clock leaves are clusters of at most seven sinks (``CTS_CLUSTER_SIZE``) and reset leaves of at most seven, so every
+leaf can take one more load within the kit's limit.
+
+``scripts/spare_report.py`` checks the spares on any database after placement against ``spares.tsv``: the count by
+type and the share of the logic cells (1 to 2%), every spare present, FIRM and unchanged in master, place and
+orientation, gates and ties dont_touch, every input on a tie of its own group with at most eight loads, the
+flip-flops on no chain and no clock, the largest Manhattan distance from any standard cell to the nearest spare
+(at most 200 um, capture registers included), and for each group the nearest leaf with fewer than eight loads of
+``clk`` (free-running or behind a clock gate), ``pclk``, the core reset and the APB reset. A ``clk`` and a core reset
+leaf must lie within 200 um of every group. ``--damage far-group``, ``untie`` and ``moved`` change a copy in memory
+and must fail; ``--no-leaves`` leaves the leaf checks out before the clock tree, as CI runs it on the placed database.
+
+Pin contract
+------------
+
+Revision B keeps release 1.3's pins, pin order and outline. ``scripts/pin_contract.py`` wrote
+``flow/ditso_rgbir.pins.def`` from release 1.3's final database (run S6): the die, the rows, the pins and the six
+SRAMs, which stay in as the only cells because sign-off's frozen comparison stops on a start without a cell. The
+``[frozen]`` table of ``signoff/ditso_rgbir.toml`` compares pins, pin order and outline against it.
+
+Closure on both Liberty revisions
+---------------------------------
+
+The flow times with the kit's Liberty (revision 0.1.4) and sign-off with the flow platform's copies (revision 0.1.3),
+whose cells are 1 to 6% faster. On release 1.3's database the kit's Liberty read -0.008 ns on sign-off's parasitics
+while sign-off read +0.117 ns. Revision B repairs setup with 0.10 ns of margin after the tree and 0.06 ns on the
+routed wires, and hold with 0.06 and 0.07 ns, so that the layout passes on either revision. Sign-off's configuration
+holds setup at slow at +0.15 ns and hold at fast at +0.05 ns as goals. ``make kit-timing`` times the final database
+with the kit's Liberty on sign-off's parasitics and ``scripts/kit_timing.py`` prints the figure beside sign-off's,
+failing below 0 ns.
 
 Constraints
 -----------
@@ -604,10 +722,13 @@ command line (for example ``make place THREADS=8``). The thread count is pinned 
      - OpenROAD, timing and routability driven
      - ``global_place.odb``
    * - ``resize``
-     - OpenROAD: port buffers, ``repair_design``, ``repair_timing``
+     - OpenROAD: port buffers, cells under the column pulled to the logic, ``repair_design``, ``repair_timing``
      - ``resized.odb``
+   * - ``spares``
+     - Python on OpenDB: spare cell groups, fixed, with their record
+     - ``spares.odb``, ``spares.tsv``
    * - ``place``
-     - OpenROAD detailed placement, then the report
+     - OpenROAD detailed placement (``legal.odb``), then the reset trees and the report
      - ``placed.odb``, ``reports/``
    * - ``cts``
      - OpenROAD: tree, split of wide tree nets, SRAM clocks, repair at slow and fast
@@ -641,7 +762,7 @@ The flow stops with an error on any of these:
 * a supply pin without a net, or a supply shape that the grid does not reach.
 
 The scan data pins are left open until the chains are stitched, and ``check_setup`` lists them as unconstrained.
-The flow counts them and accepts only those.
+The flow counts them and accepts only those, and the pins of the spare flip-flops, whose clocks are tied low.
 
 ``scripts/check_floorplan.py`` holds the placed database to this floorplan. It checks the outline, the utilization at
 placement entry (within 2 points of 53%), the notch blockage and the channel fences, the pin sides and the ``m_axis`` order,
@@ -676,7 +797,7 @@ passes on 8 threads.
 
 The ``eco`` stage repairs the routed design on its extracted wires. Extraction runs in a session of its own first,
 because it drops the router's patches from the database and the router then stops on the odd wires it finds. It then
-repairs slew, capacitance, fanout, setup (margin 0.02 ns) and hold (margin 0.03 ns) at both corners, takes the
+repairs slew, capacitance, fanout, setup (margin 0.06 ns) and hold (margin 0.07 ns) at both corners, takes the
 wires off every net that it touched and every net with a router marker, routes them again and adds diodes for up to
 three rounds.
 
@@ -719,7 +840,7 @@ estimator's selection registers short, since those registers are clocked 0.19 ns
 them. Each flip-flop that still misses setup gets a chain of ``sg13g2_buf_2`` buffers on its clock pin, one for
 each 0.08 ns that it lacks and eight at most. A buffer adds about 0.09 ns at slow and 0.05 ns at fast. The last
 buffer is taken off again while the hold or removal at any other input of the flip-flop, or the setup of any path
-that it launches, is under its margin (0.03 and 0.02 ns) with the mode inputs free. This useful skew moves no
+that it launches, is under its margin (0.07 and 0.06 ns) with the mode inputs free. This useful skew moves no
 timing exception. A round that changes nothing ends the stage.
 
 No repair may resize a register that the slice stage placed, because ``sg13g2_sdfrbpq_2`` is barred
@@ -883,52 +1004,14 @@ The stage also checks the abstract and the models against the netlist. The LEF m
 ``ditso_rgbir.v``, VDD and VSS as power and ground pins on ``VIEWS_SUPPLY_LAYER``, and obstructions on every layer
 of ``VIEWS_OBS_LAYERS``. Each model must read back into OpenSTA and have the same pins as the netlist.
 
-ECO 1 on the frozen design
---------------------------
+ECO 1 and revision B
+--------------------
 
-A change to the frozen design is made as an ECO on its final database, so that ``make`` still rebuilds the frozen
-database from ``rtl/``, ``constraints/`` and the flow as they stand. ECO 1 gives the held bus a reset synchronizer of
-its own (specification, section Resets). Its stages run from the top ``Makefile``:
-
-.. list-table:: ECO 1 stages
-   :header-rows: 1
-
-   * - Target
-     - Does
-     - Writes
-   * - ``make eco-src``
-     - copies ``rtl/``, ``tb/``, ``constraints/`` and ``design.json`` and applies ``eco/held_bus_reset.patch`` to the
-       copy, failing on any offset or fuzz
-     - ``build/eco/src``, ``build/eco/design_eco.json`` and ``build/eco/design_frozen.json`` (frozen RTL, patched
-       testbench)
-   * - ``make eco-synth``
-     - synthesizes the patched RTL with the frozen design's synthesis stage, as the reference for equivalence
-     - ``build/eco/synth/synth.v``
-   * - ``make eco-edit``
-     - ``flow/eco_held_reset.tcl`` on ``build/flow/ditso_rgbir/final.odb``: edits by connection, reroutes the
-       changed nets, checks antennas and electrical limits on them and refills the opened sites
-     - ``build/eco/flow/final.odb`` and ``final.def``, ``reports/eco_edits.txt``
-   * - ``make eco-views``, ``eco-final-timing``, ``eco-clock-report``
-     - the frozen flow's GDS, extraction, timing, clock report and views stages on the ECO's database, with the
-       patched constraints
-     - ``build/eco/flow``
-   * - ``make eco-checks``
-     - the project's own checks on the ECO's database, and the held bus reset check on both designs
-     - logs only
-
-The edit script finds each object by query and fails when the start differs from the plan: the port buffers, the two
-synchronizer stages with their tie and reset nets, the NAND3 that ORs the synchronized resets, and the held bus reset
-tree down to its 84 reset pins. It adds an ``sg13g2_or2_1`` of the reset ports' buffers to the first stage's data
-input and an ``sg13g2_mux2_1`` as the test-mode bypass, both in fill sites, ties both stages' reset pins to the
-existing tie-high, moves the tree's net to the multiplexer and removes the NAND3 and the gate that fed only it. It
-then routes only the changed nets, on four threads so that its wires do not follow ``ROUTE_THREADS``, and fails on a
-router marker, an antenna violation, a slew, capacitance or fanout miss on a rerouted net, or a start cell that moved
-or changed size.
-
-``signoff/ditso_rgbir_eco1.toml`` signs the ECO off with the same locked limits. Its ``[frozen]`` table holds pins,
-pin order, outline, placement and clock tree against the frozen final database, with the two removed cells excepted,
-and its goals bound the cells added, removed, resized and moved and the nets rerouted from the patch. ``-D
-rtl=frozen`` runs the patched testbench on the frozen RTL.
+ECO 1, the held bus's own reset synchronizer, was made on release 1.2's final database by connection and released as
+1.3 (commit f2de1bf), with its patch, edit script and sign-off configuration in that commit. Revision B folds the
+patch into ``rtl/``, ``constraints/``, ``design.json`` and ``tb/``, so the held bus synchronizer is synthesized and
+placed with the rest, and the ECO stages are gone from the flow. To rebuild release 1.3 or earlier, check out its
+commit and run ``make signoff`` there.
 
 Results
 -------

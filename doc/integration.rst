@@ -228,9 +228,10 @@ and 4 ``clk`` periods before the first start of frame, since an earlier one can 
 section Resets gives what each reset does.
 
 The held bus, the committed configuration that the core loads, keeps its contents through either reset alone and
-returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how:
+returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how, and release 2.0 keeps
+release 1.3's behaviour, now in the RTL:
 
-- In release 1.3 the held bus is reset when both reset ports are asserted together for at least two ``pclk``
+- In releases 1.3 and 2.0 the held bus is reset when both reset ports are asserted together for at least two ``pclk``
   periods. A shorter overlap resets all of it or none of it, and a reset of one port never reaches it, however close
   the other port's edge. Its reset comes from a ``pclk`` synchronizer of ``rst_n | presetn`` and asserts and
   releases on ``pclk`` edges only.
@@ -299,6 +300,48 @@ on ``clk`` and chain 7 on ``pclk``, so no chain mixes clocks and none needs a lo
 
 ``scan_en`` selects shift, and ``test_mode`` bypasses the reset synchronizers so that the ATE controls both resets
 from their ports. Hold both at 0 in functional mode.
+
+The chain order follows the placement, so every new layout has its own. Take it from the chain file of the release's
+build (``chains.tsv``) or from the netlist view. The spare flip-flops of release 2.0 are on no chain.
+
+Spare cells
+-----------
+
+From release 2.0 the block holds groups of spare cells for a metal-only ECO, in reach of every standard cell. A group
+holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, two scan flip-flops
+``sg13g2_sdfrbpq_1`` and the four ``sg13g2_tielo`` that tie every input low. The outputs are open. Every spare is
+named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fixed, and the gates are dont_touch.
+
+.. list-table:: Spare cells of release 2.0 (run RB1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 46: 6 in the SRAM pin channels, the others on a staggered grid of 180 um over the logic
+   * - Gates and flip-flops
+     - 598, 1.35% of the logic cells, with 184 tie cells
+   * - Largest distance from a standard cell to the nearest spare
+     - 177.7 um (Manhattan), capture registers at most 159.8 um
+   * - Nearest clock and reset leaves with room for one load
+     - a ``clk`` and a core reset leaf within 200 um of every group
+
+To use a spare in a metal-only ECO:
+
+- Disconnect the inputs that you need from their tie net, and leave the other inputs tied. A tie cell may drive up
+  to eight inputs.
+- Clock a spare flip-flop from the domain that the new logic belongs to, from a leaf of the free-running clock or of
+  the gated clock of the bank that it joins, and reset it from that domain's reset tree: the core reset for ``clk``,
+  the APB reset for ``pclk``. Never use the held bus reset unless the flip-flop joins the held bus, because that
+  reset asserts only while both ports are asserted.
+- Link the flip-flop into a scan chain of its own clock (chains 0 to 6 for ``clk``, 7 for ``pclk``), so that scan
+  stays complete, and give the ATE the new chain order.
+- Keep every clock and reset net at eight loads or fewer, the kit's fanout limit. Every clock leaf has at most seven
+  loads and every reset leaf at most seven, so each can take one more. Metal alone cannot add a buffer, so a leaf
+  that is full must be split with the group's own ``sg13g2_buf_4``, at the cost of one buffer delay of skew.
+- Run the spare report of the build (``make spare-report``) and sign-off on the changed database. The report then
+  lists the used spares as changed against the record, which the ECO's own configuration must except.
 
 Fill and density
 ----------------

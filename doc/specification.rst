@@ -13,10 +13,12 @@ this document bit for bit, and the testbench compares every output beat with it.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 74be810 with ``REG_H`` = 5. Later commits change no file in ``rtl/``, and a change after
-this point is made as an ECO on the frozen design. The frozen design is release 1.2. Release 1.3 adds ECO 1, which
-gives the held bus a reset of its own (see Resets). A rule that holds for one release only names it. The outline is
-fixed with the RTL:
+The RTL was frozen at commit 74be810 with ``REG_H`` = 5 for releases 1.0 to 1.3. The frozen design is release 1.2.
+Release 1.3 adds ECO 1 on its layout, which gives the held bus a reset of its own (see Resets), as design review
+finding DR-15 and the ECO's findings ECO1-1 to ECO1-5 require. Revision B, released as 2.0, is a new layout of release
+1.3's function: it changes the RTL once, to fold ECO 1 into ``rtl/`` (the module ``ditso_held_reset_sync`` and its
+connection in ``ditso_rgbir``), and changes nothing else in the function. A rule that holds for some releases only
+names them. The outline is fixed with the RTL, and revision B keeps it and every pin:
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +383,7 @@ Resets
 Both resets assert asynchronously and are released through a two-stage reset synchronizer in their own domain.
 While ``test_mode`` is 1 the synchronizers are bypassed.
 
-In release 1.3 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
+In releases 1.3 and 2.0 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
 are ORed as active-low signals, so the OR is low only while both are asserted, and the OR drives the data input of a
 two-stage synchronizer on ``pclk``. Neither stage is reset by the ports. The second stage resets the held bus
 synchronously, from the second ``pclk`` edge at which both ports are seen asserted until the second ``pclk`` edge
@@ -392,7 +394,7 @@ held bus, however close the other port's edge is. ``presetn`` asserted a few ns 
 held bus, and so does ``rst_n`` asserted just after ``presetn`` is released. While ``test_mode`` is 1 the synchronizer
 is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports.
 
-For release 1.3 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
+For releases 1.3 and 2.0 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
 well, because without these edges the held bus is not reset.
 
 In release 1.2 the held bus is also reset when one port asserts within two ``pclk`` edges after the other is
@@ -440,7 +442,7 @@ Clock-domain crossings
    * - Frame count
      - ``clk`` to ``pclk``
      - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
-   * - Held bus reset (release 1.3)
+   * - Held bus reset (releases 1.3 and 2.0)
      - ``rst_n`` and ``presetn`` to ``pclk``
      - the ports' OR on the data input of a two-stage synchronizer, whose second stage resets the held bus
        synchronously to ``pclk``. In ``test_mode`` the reset is ``rst_n | presetn``.
@@ -451,19 +453,23 @@ frozen whenever the core can load it, also for the first load after a core reset
 4 ``pclk`` periods lets the request rise before the core leaves reset when the APB side is already running.
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
-destination clock, with ``set_false_path -hold``. In release 1.3 the reset of the held bus is timed from the second
+destination clock, with ``set_false_path -hold``. In releases 1.3 and 2.0 the reset of the held bus is timed from the second
 stage of its synchronizer as an ordinary ``pclk`` recovery and removal path.
 
 Test
 ----
 
-Every flip-flop is a scan flip-flop. There are eight chains, stitched by location after placement. Chains 0 to 6
+Every functional flip-flop is a scan flip-flop. There are eight chains, stitched by location after placement. Chains 0 to 6
 hold the ``clk`` registers and chain 7 the ``pclk`` registers, so no chain mixes clocks and no lockup latch is needed.
 No chain ends on the first stage of a synchronizer. In scan shift (mode ``shift``) ``scan_en`` and ``test_mode`` are 1
 and both clocks run at 25 MHz.
 
 Every register bank with an enable is clocked through a clock gate wrapper around ``sg13g2_slgcp_1``, whose scan
 enable is ``scan_en``. The scan ports stand in the RTL, with ``scan_out`` tied low until the flow stitches the chains.
+
+From release 2.0 the layout also holds spare cells for metal-only ECOs, whose flip-flops are scan flip-flops on no
+chain, with every input tied low. A flip-flop that an ECO takes into use must join a chain of its own clock
+(DITSO-RGBIR integration notes, section Spare cells).
 
 Line buffers
 ------------

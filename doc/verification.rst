@@ -83,12 +83,13 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        ``m_axis_tdata`` = 0 from K = 2 cycles after the offending beat, and the next frame unmasked
      - DR-17
 
-ECO 1 runs
-----------
+Held bus reset runs
+-------------------
 
-ECO 1 (release 1.3) changes the reset of the held bus. Its testbench runs are in the ECO's patch, applied by ``make
-eco-src`` to a copy of the sources, and run by ``signoff run signoff/ditso_rgbir_eco1.toml``. The patch merges
-``apb_reset`` and ``apb_reset_pending`` into one bench entry, so that the four new runs fit in the twelfth. Each run
+ECO 1 (release 1.3) changed the reset of the held bus, and release 2.0 carries the change in its RTL. Its four
+testbench runs came with the ECO's patch and are now part of the testbench and of ``design.json``, whose twelve bench
+entries are those of the ECO's configuration: ``apb_reset`` and ``apb_reset_pending`` share one entry, so that the
+four runs fit in the twelfth. Each run
 first commits a configuration that differs from the reset values in every field that a frame shows (WIDTH, HEIGHT
 and the six slope limits, and with BYPASS in a second pass), so that a kept and a reset held bus give different
 frames.
@@ -127,8 +128,9 @@ ECO 1).
 Results
 -------
 
-The figures below come from ``signoff run signoff/ditso_rgbir.toml --only design,bench,coverage,mutants --out
-build/signoff_func`` on the RTL of commit 92a19ec.
+The figures below come from CI's ``signoff run signoff/ditso_rgbir.toml --only lock,design,bench,coverage,mutants``
+in a clean clone of commit a835739, the RTL of revision B with ECO 1 folded in (CI dry run of that commit, 20 steps
+passed, 0 failed).
 
 .. list-table::
    :header-rows: 1
@@ -138,21 +140,23 @@ build/signoff_func`` on the RTL of commit 92a19ec.
    * - Bench
      - 12 runs pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall cycles
    * - Line coverage
-     - 100% (826 of 826)
+     - 100% (830 of 830)
    * - Branch coverage
-     - 99.4% (324 of 326); the missed ones are in the divider and the reset synchronizer's test-mode bypass
+     - 99.1% (325 of 328); the missed ones are in the divider and in the test-mode bypass of both reset
+       synchronizer modules
    * - Mutants over all modules
      - 29 of 30 caught (96.7%)
    * - Mutants in control logic
-     - 17 of 20 caught (85%), one more proved equivalent
+     - 19 of 20 caught (95%), one more proved equivalent and one set aside by the sign-off command's rule (a change of
+       scan mode only)
 
-Mutant 109 (the core's update acknowledge without a reset) is caught by ``core_reset``. It keeps the acknowledge
-up until the first ``clk`` edge inside the reset, so a ``pclk`` edge in that gap passes it to the APB side, which
-drops the request for one cycle and raises it again. UPDATE_PENDING then reads 0 once, where the design keeps it at 1
-because no ``pclk`` edge saw the acknowledge before the reset cleared it.
+The draw of mutants follows the RTL, so the numbers differ from those of release 1.3's RTL (commit 92a19ec), where
+29 of 30 and 17 of 20 were caught and mutant 109, the core's update acknowledge without a reset, was caught by
+``core_reset``. That run's survivor 106, the ``pclk`` synchronizer of ``rst_n`` bypassed, belonged to the held bus
+reset that ECO 1 replaced.
 
-Four mutants survive. No behaviour at the ports that the specification states tells them apart from the design,
-so no test can catch them:
+Two mutants survive on revision B's RTL. No behaviour at the ports that the specification states tells them apart
+from the design, so no test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -160,21 +164,13 @@ so no test can catch them:
    * - Mutant
      - Change
      - Why the ports cannot show it
-   * - 17 (all)
+   * - 18 (all)
      - the core's error toggles without a reset
      - The APB side ignores toggle edges while STATUS.CORE_CONFIGURED reads 0, which covers every cycle in which such
        a toggle differs.
    * - 103 (control)
      - the frame control's line-length check with its BIST condition stuck true in Idle
      - The runs tried bad line lengths in every state and around ``bist_en`` rising, with no difference at the ports.
-   * - 106 (control)
-     - the ``pclk`` synchronizer of ``rst_n`` bypassed, so the held bus reset follows ``rst_n`` directly
-     - It changes only the release of the held bus reset while the synchronized ``presetn`` is still asserted. The
-       held bus is clocked only by an accepted commit, and no commit can be accepted while the APB side is in reset,
-       so the held bus keeps the reset values in both cases.
-   * - 108 (control)
-     - the line-period timer's qualifiers stuck true
-     - The timer acts only in Active and Tail, where the line period is already known.
 
 Limits of the directed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +189,7 @@ These weaknesses of the runs above are known and not closed:
 * A mix of CTRL fields under ``presetn`` is not covered, since A and B both have BYPASS = 0.
 * ``core_reset`` places the reset that follows a load from the known clock phases. The core loads at the second
   ``clk`` edge after the start-of-frame beat, which the specification does not state. If that edge moved, the run
-  would still pass but no longer catch mutant 109.
+  would still pass but no longer catch mutant 109 of release 1.3's draw.
 
 Own checks
 ----------
@@ -216,14 +212,29 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
      - ``--damage``, one SRAM turned to R180 in memory (``make check-floorplan-bad``)
    * - ``scripts/reset_xsim.py``
      - a four-state simulation in Icarus: no output is unknown after each reset alone, and ``pclk`` runs for at least
-       three edges while both resets are asserted; ``--design`` names the design description, such as the ECO's
+       three edges while both resets are asserted; ``--design`` names another design description
      - ``--inject-x``, a register left without a reset in a scratch copy; ``--stop-pclk``, ``pclk`` held low during
        the joint reset
    * - ``scripts/check_held_reset.py``
      - the held bus reset in a gate-level netlist: with ``test_mode`` and ``scan_en`` at 0 every reset pin of the 84
        held-bus flip-flops reaches the second stage of ``u_core_reset_pclk`` through buffers and inverters only, and
-       with ``test_mode`` at 1 its cone is ``rst_n | presetn`` of the ports
-     - the frozen design's netlists, whose cone holds two synchronizer registers through a NAND3
+       with ``test_mode`` at 1 its cone is ``rst_n | presetn`` of the ports; run on the synthesis and the final netlist
+     - ``--damage``, a copy of the netlist with one held-bus register reset from ``u_apb_reset`` (CI, on the
+       synthesis); release 1.2's netlists, whose cone holds two synchronizer registers through a NAND3
+   * - ``scripts/reset_report.tcl``
+     - each reset tree at one corner: sinks, insertion and spread, and at the reset pins slew and recovery at slow
+       (at most 0.40 ns, at least +1.0 ns) and removal at fast (at least +0.05 ns); no foreign buffer in a tree
+     - ``RESET_REPORT_DAMAGE=1``, 1.5 pF on a core reset leaf
+   * - ``scripts/spare_report.py``
+     - the spare cells: count and share, present, FIRM and unchanged against their record, dont_touch, every input
+       tied within the fanout limit, flip-flops on no chain or clock, reach of 200 um from every standard cell, a
+       ``clk`` and a core reset leaf with room for a load within 200 um of every group
+     - ``--damage far-group`` (a group moved to the core's corner: reach, record and leaves fail), ``untie`` and
+       ``moved`` (CI)
+   * - ``scripts/kit_timing.py``
+     - setup at slow in functional mode with the kit's Liberty on sign-off's parasitics, at least 0 ns, beside
+       sign-off's figure
+     - release 1.3's database, -0.008 ns
    * - ``scripts/scan_shift.py``
      - a pattern shifted through every scan chain of the netlist, at the length of each chain
      - ``--break cut``, a scratch copy of the netlist with one scan connection of chain 0 cut
@@ -236,7 +247,8 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
      - the placement with the earlier 2 um SRAM halo (two rows under 1.8 um)
    * - ``scripts/check_models.py``
      - each corner's late and early timing model in a wrapper against flat timing of the netlist with its SPEF, port
-       slack by group and the clock insertion, within 20 ps and never more than 5 ps optimistic
+       slack by group, every bounded path end by its check kind and the clock insertion, within 20 ps and never more
+       than 5 ps optimistic; the clock insertion with sg13g2_buf_2, buf_8 and buf_16 on the clock ports within 50 ps
      - the fast model against slow flat timing (``--model-corner fast --flat-corner slow``)
    * - ``scripts/check_abstract.py``
      - the LEF as written against the final database, the netlists and the pin plan: pins, supplies on TopMetal1, no

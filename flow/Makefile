@@ -211,6 +211,7 @@ clock-report:
 	env INPUT_DB=$(B)/cts.odb REPORT=$(B)/reports/clock_cts.txt $(OPENROAD) scripts/clock_report.tcl
 	env INPUT_DB=$(B)/final.odb CLOCK_SPEF=1 REPORT=$(B)/reports/clock_routed.txt $(OPENROAD) scripts/clock_report.tcl
 	@cat $(B)/reports/clock_cts.txt $(B)/reports/clock_routed.txt
+	@$(MAKE) --no-print-directory -f flow/Makefile reset-report
 
 # Reset trees on the flow's extraction at both corners, and on sign-off's parasitics and Liberty once it has run
 RESET_TARGETS := RESET_MAX_SLEW=0.40 RESET_MIN_RECOVERY=1.0 RESET_MIN_REMOVAL=0.05
