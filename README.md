@@ -13,20 +13,22 @@ pin channels, the window and regression arrays at the inner corner of the L, the
 and the notch left for the D-PHY receiver. The strip under the column holds no logic, only the wires to the output
 pins on the left edge and the APB pins on the bottom edge.
 
-**The design is signed off, with ECO 1.** Run S6, `make signoff` from a clean checkout with an empty build folder,
-rebuilt the frozen design byte for byte (the final database of S5 and the GDS of release 1.2) and ended
-`SIGNOFF PASS ditso_rgbir: 29 passed` in both modes (`func` and `shift`) at the slow, typical and fast corners,
-with setup slack +0.123 ns and hold slack +0.061 ns. It then built ECO 1, a reset synchronizer of its own for the
-held bus, by editing that final database, and ended `SIGNOFF PASS ditso_rgbir_eco1: 30 passed` for its own
-configuration (setup +0.117 ns, hold +0.061 ns). The project's own scripts pass on both databases: the scan-shift simulation through all eight chains, the four-state
-reset simulation, the floorplan check, the slice check (3,022 of 3,022), the NWell check on the final GDS, the clock
-report, and on the ECO the held bus reset check. Release 1.3, commit f2de1bf (tag `v1.3`), hands off the
-ECO's views; release 1.2, commit 3eb4e11 (tag `v1.2`), the frozen design's. Both carry timing models characterized
-from flat timing, which match it within 6.5 ps at every corner.
+**Release 1.3 (commit f2de1bf) is the signed-off release.** Run S6, `make signoff` from a clean checkout with an empty
+build folder, rebuilt the frozen design byte for byte and signed it off (`SIGNOFF PASS ditso_rgbir: 29 passed`, setup
++0.123 ns, hold +0.061 ns), then built ECO 1, a reset synchronizer of its own for the held bus, on that database and
+signed it off (`SIGNOFF PASS ditso_rgbir_eco1: 30 passed`, setup +0.117 ns, hold +0.061 ns), in both modes at the
+slow, typical and fast corners. Release 1.3 hands off the ECO's views, release 1.2 (commit 3eb4e11) the frozen
+design's.
+
+**Revision B, to be released as 2.0, is not signed off yet.** It is a new layout of release 1.3's function on the same
+outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells for metal-only ECOs and closure on
+both Liberty revisions (record Revision B). It has reached global route with every spare cell check and every reset
+tree target met on the flow's estimates (run G4: core reset recovery +3.18 ns against release 1.3's +0.117 ns, no
+overflow), and its clean `make signoff` (run RB1) is in progress.
 
 ## Targets and results
 
-Figures from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`runs/`), on the commits they name. Run
+Release 1.3's figures, from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`runs/`), on the commits they name. Run
 S6 rebuilt S5's final database byte for byte and gave the same figures.
 
 | Target | Requirement | Measured | Run |
@@ -85,10 +87,9 @@ and these targets of its own:
 | `tb/` | self-checking testbench |
 | `model/` | integer Python reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC, with the mode (`func` or `shift`) taken from `SIGNOFF_MODE` |
-| `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing, GDS and view stages under make, and the ECO 1 stage |
-| `eco/` | ECO 1's patch of the RTL, constraints and testbench, applied to a copy by `make eco-src` |
+| `flow/` | synthesis, scan, floorplan, grid, placement, spare cells, reset trees, clock tree, routing, GDS and view stages under make, and the block's pin contract |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of the frozen design and of ECO 1, locked limits and the list of open items |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs, run records, layout picture |
 
 ## Tools
@@ -105,22 +106,21 @@ make ci
 
 `make ci` (which `.ci/run` calls) runs the model's self-check, the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed
-placement, the floorplan check, `signoff run --early` on the placed database and the scan-shift simulation, and ends
-with `N passed, M failed`. For ECO 1 it also patches a copy of the sources (`make eco-src`) and runs
-`signoff run signoff/ditso_rgbir_eco1.toml --only lock,design,bench` on it, the four-state reset simulation on the
-patched RTL, and the held bus reset check on the patched and on the frozen synthesis, which must fail. Every own
-check is also run on a bad input that it must fail. In a clean clone with an empty HOME it took 7 minutes on a
-15-core machine (21 passed, 0 failed, on commit d0fce84, which records release 1.3).
+placement, the floorplan check, the slice check, the spare cell report without its clock leaf checks,
+`signoff run --early` on the placed database, the scan-shift simulation and the held bus reset check on the
+synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
+clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
-clean checkout, then builds ECO 1 on the frozen design's final database (`make eco-views`), and runs `signoff` and the
-project's own checks on both.
+clean checkout and runs `signoff`, the hand-off views and the project's own checks. Release 1.3 and earlier are
+rebuilt from their commits with the `make signoff` of those commits.
 
 ## Status
 
-The RTL is frozen at commit 74be810, and with it the outline: a die bounding box of 2005.44 x 1542.66 um with the
-notch at x >= 1203.36 um and y >= 847.14 um, a core inset of 13.44 um and 2,535,849 um2 of die area. Later changes go
-in as ECOs on the frozen design.
+The RTL was frozen at commit 74be810 for releases 1.0 to 1.3, and with it the outline: a die bounding box of 2005.44 x
+1542.66 um with the notch at x >= 1203.36 um and y >= 847.14 um, a core inset of 13.44 um and 2,535,849 um2 of die
+area. Revision B changes the RTL once, at commit 8426bc0, to fold ECO 1 into it, and keeps the outline and every pin
+(`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference).
 
 Run S5 is the run of record: `make signoff` in a clean clone with an empty build folder, started as `make eco` at
 commit d85c104, brought to commit 8774ba5 before its eco stage began and to b5cc15f, which changes no stage input,
