@@ -163,7 +163,8 @@ puts "column: $pulled cells that serve a pin channel moved from under the column
 # Pull the cells under the SRAM column towards the logic
 # Global placement leaves the port buffers of the pins under the column, and some of the logic that they feed, beside
 # the pins, over 400 um from any clocked cell, where no spare cell group can serve them. The left pins' buffers stop
-# short of the longest unbuffered wire.
+# short of the longest unbuffered wire. The others are spread in pin order over a band at the bottom of the core, up
+# to the column's edge: piled at one x, they left the router no access to their pins (run RB1, DRT-0255).
 set die [$block getDieArea]
 set left_ports [dict create]
 foreach bterm [$block getBTerms] {
@@ -173,6 +174,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set pulled_ports {}
+set bottom {}
 set pulled 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -181,12 +183,24 @@ foreach inst [$block getInsts] {
   if {[dict exists $left_ports [$inst getName]]} {
     $inst setLocation [expr {round($::env(PORT_PULL_LEFT) * $dbu)}] [$box yMin]
   } else {
-    $inst setLocation [expr {round($::env(PORT_PULL_BOTTOM) * $dbu)}] [$box yMin]
+    lappend bottom [list [$box xMin] $inst]
   }
   if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
     lappend pulled_ports $inst
   }
   incr pulled
+}
+set band_left [expr {round($::env(PORT_PULL_BOTTOM) * $dbu)}]
+set band_right [expr {$column_right - round(10.0 * $dbu)}]
+set rows $::env(PORT_PULL_ROWS)
+set columns [expr {max(1, ([llength $bottom] + $rows - 1) / $rows)}]
+set step [expr {($band_right - $band_left) / $columns}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
+foreach entry [lsort -integer -index 0 $bottom] {
+  set inst [lindex $entry 1]
+  $inst setLocation [expr {$band_left + ($index / $rows) * $step}] [expr {[$core yMin] + ($index % $rows) * $row_height}]
+  incr index
 }
 puts "column: $pulled cells pulled from under the column towards the logic, [llength $pulled_ports] of them port buffers"
 

@@ -13,6 +13,9 @@ from openroad import Design, Tech
 # placer still moves the logic round the groups
 COVERAGE_MARGIN = 20.0
 GRID_MIN_CELLS = 20
+# Largest distance from a group to the nearest register (um), below the 200 um in which a clock and a reset leaf
+# must lie
+REGISTER_REACH = 150.0
 # The kit's Liberty sets default_max_fanout 8, which holds for a tie cell too
 TIE_FANOUT = 8
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tie)")
@@ -217,6 +220,18 @@ def find_window(target_x, target_y, width, excluded, allowed):
     return best
 
 
+# Move a point to within reach of the nearest register
+# A spare flip-flop needs a clock leaf and a reset leaf nearby, and those stand beside registers. Port buffers and
+# repeaters can lie farther from any register than a group reaches.
+def near_register(x, y):
+    distance = numpy.abs(registers[:, 0] - x) + numpy.abs(registers[:, 1] - y)
+    nearest = int(distance.argmin())
+    if distance[nearest] <= register_reach:
+        return x, y
+    share = (distance[nearest] - register_reach) / distance[nearest]
+    return x + (registers[nearest, 0] - x) * share, y + (registers[nearest, 1] - y) * share
+
+
 # Create, tie and place one group
 spare_records = []
 spare_points = []
@@ -224,6 +239,8 @@ group_kinds = {}
 
 
 def add_group(kind, target_x, target_y, excluded=(), allowed=None, fence=None):
+    if kind != "channel":
+        target_x, target_y = near_register(target_x, target_y)
     number = len(group_kinds)
     prefix = "spare_g%02d_" % number
     cells = []
@@ -312,6 +329,12 @@ for inst in block.getInsts():
     if master.isBlock() or PHYSICAL.match(master.getName()) or plain(inst.getName()).startswith("spare_"):
         continue
     logic.append((plain(inst.getName()), centre(inst.getBBox())))
+registers = numpy.array([centre(inst.getBBox()) for inst in block.getInsts()
+                         if re.match(r"sg13g2_s?df", inst.getMaster().getName())
+                         and not plain(inst.getName()).startswith("spare_")], dtype=float)
+if not len(registers):
+    sys.exit("spares: no register in the design")
+register_reach = to_dbu(REGISTER_REACH)
 
 
 # Move a cell that global placement left on an SRAM, a blockage or off the rows to the nearest row, as the
@@ -402,7 +425,7 @@ for attempt in range(200):
     if far[worst] <= reach:
         break
     uncovered = numpy.array([point for (name, point), distance in zip(targets, far) if distance > reach], dtype=float)
-    candidates = uncovered[::max(1, len(uncovered) // 1000)]
+    candidates = [near_register(cx, cy) for cx, cy in uncovered[::max(1, len(uncovered) // 1000)]]
     counts = [(numpy.abs(uncovered[:, 0] - cx) + numpy.abs(uncovered[:, 1] - cy) <= 0.9 * reach).sum()
               for cx, cy in candidates]
     x, y = candidates[int(numpy.argmax(counts))]
