@@ -520,12 +520,16 @@ of 180 um, the 200 um reach less a margin for legalization, so that the Manhatta
 A grid point gets a group where at least 20 cells have it as their nearest point, and more groups are added where
 cells or channel rows stay beyond 180 um. No group takes a slice register's site, a halo or the notch.
 
-The cells that global placement leaves under the SRAM column (port buffers of the bottom and left pins, and the logic
-next to them) are pulled to x = 700 um before the groups are placed, the left pins' buffers to x = 480 um, which keeps
-their pin wires under the 500 um repeater limit (``PORT_PULL_BOTTOM``, ``PORT_PULL_LEFT``). Beside their pins they
-stood over 400 um from any clocked cell, and no group can be within 200 um of both such a cell and a clock leaf.
-Clock leaves are clusters of at most seven sinks (``CTS_CLUSTER_SIZE``) and reset leaves of at most seven, so every
-leaf can take one more load within the kit's limit.
+The cells that global placement leaves under the SRAM column, the port buffers of the bottom and left pins and the
+logic next to them, are moved before the groups are placed (``flow/resize.tcl``). Beside their pins they stood over
+400 um from any clocked cell, and no group can be within 200 um of both such a cell and a clock leaf. The left pins'
+buffers go to x = 480 um, which keeps their pin wires under the 500 um repeater limit (``PORT_PULL_LEFT``). The
+others are spread in pin order over a band of ten rows, two rows above the core's bottom edge, from x = 680 um, right
+of the last bottom pin, to the column's edge (``PORT_PULL_BOTTOM``, ``PORT_PULL_ROWS``, ``PORT_PULL_SKIP_ROWS``).
+Piled at one x they left the detailed router no access to their pins, and a buffer in the bottom row above a pin had
+none either (record Revision B). Every group stands within 150 um of a register, since the clock and reset leaves
+that a spare flip-flop needs lie beside registers. Clock leaves are clusters of at most seven sinks
+(``CTS_CLUSTER_SIZE``) and reset leaves of at most seven, so every leaf can take one more load within the kit's limit.
 
 ``scripts/spare_report.py`` checks the spares on any database after placement against ``spares.tsv``: the count by
 type and the share of the logic cells (1 to 2%), every spare present, FIRM and unchanged in master, place and
@@ -534,7 +538,8 @@ flip-flops on no chain and no clock, the largest Manhattan distance from any sta
 (at most 200 um, capture registers included), and for each group the nearest leaf with fewer than eight loads of
 ``clk`` (free-running or behind a clock gate), ``pclk``, the core reset and the APB reset. A ``clk`` and a core reset
 leaf must lie within 200 um of every group. ``--damage far-group``, ``untie`` and ``moved`` change a copy in memory
-and must fail; ``--no-leaves`` leaves the leaf checks out before the clock tree, as CI runs it on the placed database.
+and must fail. ``--no-leaves`` leaves the leaf checks out before the clock tree, as CI runs it on the placed
+database.
 
 Pin contract
 ------------

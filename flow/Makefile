@@ -31,7 +31,7 @@ STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE REPAIR_DONT_USE
 GPL_SETTINGS := $(TIMING_SETTINGS) FENCE_FILE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
 RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
-  SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS PORT_PULL_LEFT PORT_PULL_BOTTOM PORT_PULL_ROWS
+  SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS PORT_PULL_LEFT PORT_PULL_BOTTOM PORT_PULL_ROWS PORT_PULL_SKIP_ROWS
 DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
 RESET_SETTINGS := $(DPL_SETTINGS) RESET_TREE_FANOUT RESET_ROOT_BUFFER RESET_TRUNK_BUFFERS RESET_LEAF_BUFFER \
   RESET_SIZE_LADDER RESET_SLEW_TARGET

@@ -163,8 +163,9 @@ puts "column: $pulled cells that serve a pin channel moved from under the column
 # Pull the cells under the SRAM column towards the logic
 # Global placement leaves the port buffers of the pins under the column, and some of the logic that they feed, beside
 # the pins, over 400 um from any clocked cell, where no spare cell group can serve them. The left pins' buffers stop
-# short of the longest unbuffered wire. The others are spread in pin order over a band at the bottom of the core, up
-# to the column's edge: piled at one x, they left the router no access to their pins (run RB1, DRT-0255).
+# short of the longest unbuffered wire. The others are spread in pin order over a band near the bottom of the core,
+# up to the column's edge and clear of the pins: piled at one x, they left the router no access to their pins (run
+# RB1, DRT-0255), and one in the bottom row above a pin had none either (run RB2).
 set die [$block getDieArea]
 set left_ports [dict create]
 foreach bterm [$block getBTerms] {
@@ -199,7 +200,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
 foreach entry [lsort -integer -index 0 $bottom] {
   set inst [lindex $entry 1]
-  $inst setLocation [expr {$band_left + ($index / $rows) * $step}] [expr {[$core yMin] + ($index % $rows) * $row_height}]
+  $inst setLocation [expr {$band_left + ($index / $rows) * $step}] \
+    [expr {[$core yMin] + ($::env(PORT_PULL_SKIP_ROWS) + $index % $rows) * $row_height}]
   incr index
 }
 puts "column: $pulled cells pulled from under the column towards the logic, [llength $pulled_ports] of them port buffers"

@@ -131,13 +131,14 @@ export MAX_WIRE_LENGTH ?= 500
 # places keep their size, site and fixed status through every repair, which buffers their long wires instead.
 export REPAIR_DONT_USE ?= sg13g2_sdfrbpq_2
 export PORT_BUFFER ?= sg13g2_buf_4
-# Cells that global placement leaves under the SRAM column go into a band from this x (um from the die's left edge)
-# to the column's right edge, over this many rows at the bottom of the core, the left pins' port buffers to the first
-# x. Beside the pins they would stand over 400 um from any clocked cell, where no spare cell group can be within
+# Cells that global placement leaves under the SRAM column go into a band from this x (um from the die's left edge),
+# right of the last bottom pin, to the column's right edge, over this many rows above the skipped bottom rows, and
+# the left pins' port buffers to the first x. Beside the pins they would stand over 400 um from any clocked cell, where no spare cell group can be within
 # 200 um of both them and a clock leaf. The left pins' wires stay under the longest unbuffered wire.
 export PORT_PULL_LEFT ?= 480
-export PORT_PULL_BOTTOM ?= 560
-export PORT_PULL_ROWS ?= 6
+export PORT_PULL_BOTTOM ?= 680
+export PORT_PULL_ROWS ?= 10
+export PORT_PULL_SKIP_ROWS ?= 2
 export MODE_PORTS ?= scan_en test_mode
 # Each pin channel is fed by its own buffers, which go this far (um) right of the SRAM column with the cells that
 # serve a channel from under the column

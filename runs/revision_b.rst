@@ -8,8 +8,8 @@ among them, with slews up to 0.95 ns. It had no spare cells, and the kit's Liber
 with, read -0.008 ns on its parasitics where sign-off's copy (0.1.3) read +0.117 ns.
 
 The reset trees and the spare cells were judged on placed and globally routed databases of a working build
-(``THREADS=8``) before any detailed routing. Runs RT and G1 to G4 below are those judgements, and run RB1 is the
-clean ``make signoff`` of commit a835739 with its default thread counts.
+(``THREADS=8`` up to G4, the default of 4 in G5) before any detailed routing. Runs RT and G1 to G5 below are those
+judgements. Runs RB1 and RB2 are clean ``make signoff`` runs with the default thread counts.
 
 Reset trees on the placement (run RT)
 -------------------------------------
@@ -61,6 +61,12 @@ Spares and leaves at global route (runs G1 to G4)
      - 46
      - 11 of 11 pass
      - +0.47 ns, +0.03 ns
+   * - G5
+     - the pulled cells spread over a band of six rows from x = 560 um to the column's edge; every group within
+       150 um of a register; the flow's default of four threads
+     - 47
+     - 11 of 11 pass
+     - +0.46 ns, +0.03 ns
 
 Run G1 showed why the leaf checks failed. The port buffers of the APB pins on the bottom edge and of the pixel
 output pins on the left edge, and some placer buffers on their nets, stood beside their pins under the SRAM column,
@@ -69,11 +75,22 @@ two requirements together need every standard cell within 400 um of a clocked ce
 was also full. The spare flip-flops' scan-chain tie nets had the name of their tie cells (``spare_g01_tie_3``), which
 the scan-shift simulation's Verilog rejected, and were renamed ``spare_gNN_tie_net_K``.
 
-Run G4's global route has no overflow (22% of the capacity used), and the worst paths are those of the placement,
-the slope unit's ``cross_middle`` and ``square_middle`` registers. The reset trees at G4, on the placement estimate
-with the built clock tree:
+Run RB1, the first clean ``make signoff`` (commit a835739, G4's settings), stopped in detailed routing with
+DRT-0255: the router found no path to the pins of ``apb_paddr[7]``'s buffer in the pile of 89 port buffers that the
+legalizer had made at x = 700 um on the bottom rows, and its first pass had 8,058 violations. Run G5 spreads those
+cells in pin order over a band of six rows up to the column's edge, about 13 um apart, and the spare groups are held
+within 150 um of a register so that a group beside the band still has clock and reset leaves in reach.
 
-.. list-table:: Reset trees at G4 (``scripts/reset_report.tcl``, flow Liberty)
+Run RB2, the second clean ``make signoff`` (commit 063d557, G5's settings), stopped in the first pass of detailed
+routing with DRT-0255 again, on ``apb_prdata[16]``: its output buffer had been put in the bottom row at x = 655 um,
+right above the last APB pin, and its access point at the core's edge had no path. The band now starts at
+x = 680 um, right of the last bottom pin, and two rows above the core's edge, over ten rows (run G6).
+
+Run G5's global route has no overflow (22% of the capacity used), and the worst paths are those of the placement,
+the slope unit's ``cross_middle`` and ``square_middle`` registers (+0.030 ns on the placement estimate). The reset
+trees at G5, on the placement estimate with the built clock tree:
+
+.. list-table:: Reset trees at G5 (``scripts/reset_report.tcl``, flow Liberty)
    :header-rows: 1
 
    * - Tree
@@ -87,20 +104,21 @@ with the built clock tree:
      - 1.192 to 1.518 ns
      - 0.130 ns
      - +3.175 ns
-     - +0.655 ns
+     - +0.652 ns
    * - APB
      - 159
-     - 0.553 to 0.582 ns
+     - 0.554 to 0.582 ns
      - 0.090 ns
-     - +18.130 ns
-     - +0.388 ns
+     - +18.150 ns
+     - +0.380 ns
    * - held bus
      - 84
-     - 0.700 to 0.716 ns
+     - 0.695 to 0.711 ns
      - 0.086 ns
-     - +17.732 ns
-     - +0.461 ns
+     - +17.751 ns
+     - +0.455 ns
 
 .. figure:: revision_b_grt.png
 
-   Run G4 at global route: spare groups in red, reset tree buffers in green, SRAMs in yellow.
+   Run G5 at global route: spare groups in red, reset tree buffers in green, SRAMs in yellow. The band of pulled
+   cells lies at the bottom of the strip under the column.
