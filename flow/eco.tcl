@@ -31,7 +31,10 @@ unset_case_analysis [get_ports $::env(MODE_PORTS)]
 # routed nets, and the reroute of all that it touched ended congested.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/timing.tcl
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
+# Leave out pin swaps and gate cloning, which reconnect a gate's inputs and stop on the reset trees' dont_touch nets
+# when the gate reads a reset as data (run RB3, ODB-0373 on reset_core_lleaf_59_net)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose

@@ -279,5 +279,67 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0 (routing check), 0 (DRC)
      - 893,362 um2 (frozen), 893,371 um2 (ECO)
      - ECO 1: glitch-free reset of the held bus
+   * - RT
+     - before f24a99d
+     - reset trees on a scratch copy of the placed database, placement estimate, ideal clocks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - G1 to G4
+     - before f24a99d to a835739
+     - global route of revision B with reset trees and spares, working build at eight threads
+     - +0.44 to +0.47 ns
+     - 0
+     - +0.01 to +0.03 ns
+     - 0
+     - -
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB1
+     - a835739
+     - ``make signoff`` from an empty build folder; stopped in detailed routing (DRT-0255 in the pile of pulled port
+       buffers)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - G5
+     - 063d557
+     - global route, pulled cells spread over a band, four threads
+     - +0.46 ns
+     - 0
+     - +0.03 ns
+     - 0
+     - -
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB2
+     - 063d557
+     - ``make signoff`` from an empty build folder; stopped in the first detailed routing pass (DRT-0255, a buffer
+       above a bottom pin)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - G6
+     - c3729f6
+     - global route and the first detailed routing passes, band clear of the pins
+     - +0.47 ns
+     - 0
+     - +0.03 ns
+     - 0
+     - 8,777 after three passes (stopped)
+     - -
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS.
