@@ -23,8 +23,9 @@ design's.
 **Revision B, to be released as 2.0, is not signed off yet.** It is a new layout of release 1.3's function on the same
 outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells for metal-only ECOs and closure on
 both Liberty revisions (record Revision B). It has reached global route with every spare cell check and every reset
-tree target met on the flow's estimates (run G4: core reset recovery +3.18 ns against release 1.3's +0.117 ns, no
-overflow), and its clean `make signoff` (run RB1) is in progress.
+tree target met on the flow's estimates (run G6: core reset recovery +3.18 ns against release 1.3's +0.117 ns, no
+overflow). Its clean `make signoff` runs RB1 and RB2 stopped in detailed routing, and run RB3 (started at commit
+c3729f6, brought to d9016af before its routed repair) has routed the design and is in its repair rounds.
 
 ## Targets and results
 
