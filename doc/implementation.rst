@@ -457,7 +457,7 @@ of the sinks, and for the core reset the synchronizer (both stages and the bypas
 the ``rst_n`` pin its tree would start with a wire across the block. The wire from the pin to the synchronizer is an
 asynchronous assertion path and is bounded by the constraints.
 
-.. list-table:: Reset trees (run RB1)
+.. list-table:: Reset trees (run RB3)
    :header-rows: 1
 
    * - Tree

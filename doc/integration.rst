@@ -313,7 +313,7 @@ holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one e
 ``sg13g2_sdfrbpq_1`` and the four ``sg13g2_tielo`` that tie every input low. The outputs are open. Every spare is
 named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fixed, and the gates are dont_touch.
 
-.. list-table:: Spare cells of release 2.0 (run RB1)
+.. list-table:: Spare cells of revision B (run RB3, on its routed and repaired database)
    :header-rows: 1
 
    * - Figure
@@ -363,6 +363,10 @@ What the block does not guarantee
 
 Release
 -------
+
+Revision B, to be released as 2.0, keeps release 1.3's pins, pin order, outline and function. For you it will bring
+a new netlist, SPEF, timing models and scan chain order, and the spare cells above. It is not released yet: its
+clean ``make signoff`` has not yet reached sign-off (record Revision B), so release 1.3 stays the release to use.
 
 Each release is a commit of this repository. Its views are rebuilt from the commit's sources with ``make signoff``,
 or with ``make views`` on a build of that commit, and the GDS and SPEF files carry no date of their writing, so a

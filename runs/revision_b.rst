@@ -122,3 +122,136 @@ trees at G5, on the placement estimate with the built clock tree:
 
    Run G5 at global route: spare groups in red, reset tree buffers in green, SRAMs in yellow. The band of pulled
    cells lies at the bottom of the strip under the column.
+
+Clean run RB3
+-------------
+
+Run RB3 is ``make signoff`` in a clean clone with an empty build folder, started at commit c3729f6. Its stages up to
+detailed routing ran unchanged from G6 and gave the same figures: 46 spare groups, the same three trees, global route
+without overflow at +0.47 ns and +0.03 ns. Detailed routing took 31 minutes and ended after 18 passes with 2
+markers, which the eco stage routes again.
+
+The eco stage then stopped in its setup repair with ODB-0373: the repair tried to reconnect an input of a gate that
+reads the core reset as data, and a reset tree's leaf net (``reset_core_lleaf_59_net``) is dont_touch. Pin swaps
+and gate cloning both reconnect inputs, so the routed setup repair now runs without them (commit d9016af), and the run
+was brought to that commit, which changes no earlier stage, and continued from its routed database. The tree stage
+keeps the nets dont_touch, because ``repair_design`` would otherwise buffer the trunk wires, which are longer than
+the 500 um repeater limit. The setup repair after the clock tree kept pin swaps and cloning and met no such gate in
+this run, but could in another: that stage is not changed yet.
+
+.. list-table:: Run RB3 after routing (flow timing, the kit's Liberty)
+   :header-rows: 1
+
+   * - Point
+     - Setup
+     - Hold
+     - Left
+   * - Routed, extracted, before repair
+     - -0.70 ns
+     - +0.03 ns
+     - 105 setup endpoints under the 0.06 ns margin
+   * - After the eco stage's repair
+     - -0.104 ns against the margin
+     - +0.070 ns against the margin
+     - 17 setup endpoints, worst ``u_datapath.u_divider.slope[6]_reg``; 142 cells upsized, 74 hold buffers
+   * - Electrical round 1
+     - 9 setup misses
+     -
+     - 3 slew misses at ``A_DIN`` pins of ``g_buffer[3]`` (up to 0.73 ns against 0.60 ns), 2 nets with router
+       markers; useful skew on 12 flip-flops
+   * - Electrical round 2
+     - 3 setup misses
+     -
+     - no slew miss, 1 net with router markers
+
+The eco stage took 63 minutes, twice S6's, because three rounds of diodes and rerouting each ran the router's full
+twenty passes on markers that stayed: Metal4 spacing and shorts against the SRAM edge strips' obstructions, on
+``channel_net_13115730`` at (633.0, 983.9) um and on ``capture[33]`` of ``g_buffer[2]`` at (461.2, 1071.9) um. Its
+antenna check ended with no violation.
+
+On RB3's routed database the reset trees meet their targets on the flow's extraction and the kit's Liberty
+(``scripts/reset_report.tcl`` on ``routed.odb`` with ``routed_slow.spef`` and ``routed_fast.spef``), and the spare
+report passes 11 of 11 on the repaired database (``eco.odb``), where ``--damage far-group`` fails it on the record,
+the reach (228.5 um) and both leaf checks:
+
+.. list-table:: Reset trees on RB3's routed wires
+   :header-rows: 1
+
+   * - Tree
+     - Insertion at slow
+     - Spread
+     - Slew at slow
+     - Recovery at slow
+     - Removal at fast
+   * - core
+     - 1.121 to 1.497 ns
+     - 0.375 ns
+     - 0.154 ns
+     - +3.332 ns
+     - +0.551 ns
+   * - APB
+     - 0.577 to 0.618 ns
+     - 0.041 ns
+     - 0.095 ns
+     - +18.085 ns
+     - +0.396 ns
+   * - held bus
+     - 0.693 to 0.720 ns
+     - 0.027 ns
+     - 0.093 ns
+     - +17.755 ns
+     - +0.425 ns
+
+Not reached in this session: the end of the electrical rounds, the final database, sign-off, the hand-off views and
+their checks, the own checks on the final netlist, the reset report on sign-off's parasitics and the timing on the
+kit's Liberty beside sign-off's. Those decide the setup goal of +0.15 ns, which the three setup misses and the
+routed repair without pin swaps leave in doubt.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+S6's figures are release 1.3's sign-off. Revision B's are from RB3 as far as it got, on the flow's own timing unless
+marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6 (release 1.3)
+     - RB3 (revision B)
+   * - Setup slack at slow, sign-off
+     - +0.117 ns (core reset recovery)
+     - not yet signed off
+   * - Hold slack at fast, sign-off
+     - +0.061 ns
+     - not yet signed off
+   * - Worst recovery slack at a reset pin, slow
+     - +0.117 ns (sign-off)
+     - +3.332 ns (routed, flow extraction)
+   * - Worst reset pin slew, slow
+     - 0.95 ns
+     - 0.154 ns (routed, flow extraction)
+   * - Core reset insertion, slow
+     - 5.4 ns in the net
+     - 1.121 to 1.497 ns
+   * - Flow timing on the kit's Liberty
+     - -0.008 ns on sign-off's parasitics
+     - not yet measured
+   * - Logic cells (buffers and ties aside), placed
+     - 35,143
+     - 35,449
+   * - Spare cells
+     - none
+     - 598 gates and flip-flops in 46 groups, 184 ties
+   * - Utilization over the L, placed
+     - 55.7%
+     - 56.6%, spares included
+   * - Standard cell area, placed
+     - not recorded here
+     - 823,444 um2
+   * - Wire length after routing
+     - 2,944,000 um (sign-off)
+     - 2,944,334 um (end of the eco stage)
+   * - Power at the workload
+     - 107.6 mW (sign-off)
+     - not yet measured

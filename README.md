@@ -22,10 +22,13 @@ design's.
 
 **Revision B, to be released as 2.0, is not signed off yet.** It is a new layout of release 1.3's function on the same
 outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells for metal-only ECOs and closure on
-both Liberty revisions (record Revision B). It has reached global route with every spare cell check and every reset
-tree target met on the flow's estimates (run G6: core reset recovery +3.18 ns against release 1.3's +0.117 ns, no
-overflow). Its clean `make signoff` runs RB1 and RB2 stopped in detailed routing, and run RB3 (started at commit
-c3729f6, brought to d9016af before its routed repair) has routed the design and is in its repair rounds.
+both Liberty revisions (record Revision B). Its clean `make signoff` runs RB1 and RB2 stopped in detailed routing.
+Run RB3, started at commit c3729f6 and brought to d9016af before its routed repair, has routed the design and was in
+its electrical repair rounds when this session ended, with three setup misses left on the flow's timing. On its
+routed wires the core reset's recovery slack is +3.332 ns at slow (release 1.3: +0.117 ns), the worst reset pin slew
+0.154 ns (0.95 ns) and the removal slack +0.551 ns at fast, on the flow's extraction, and every spare cell check
+passes (46 groups, 598 spare gates and flip-flops, every standard cell within 177.7 um of a spare). Sign-off, the
+views and the targets judged on sign-off's timing are still to come.
 
 ## Targets and results
 
