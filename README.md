@@ -113,7 +113,8 @@ make ci
 placement, the floorplan check, the slice check, the spare cell report without its clock leaf checks,
 `signoff run --early` on the placed database, the scan-shift simulation and the held bus reset check on the
 synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
-clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739).
+clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739), and 11
+minutes on commit 2fe4863 while a flow run shared the machine (20 passed, 0 failed).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff`, the hand-off views and the project's own checks. Release 1.3 and earlier are
