@@ -163,6 +163,11 @@ this run, but could in another: that stage is not changed yet.
      - 3 setup misses
      -
      - no slew miss, 1 net with router markers
+   * - Electrical round 3
+     - 1 setup miss, ``g_channel[2].u_sum_xy.difference[21]_reg`` at -0.039 ns, which useful skew cannot take
+       (its hold slack would fall under the margin); 2 more under the 0.06 ns margin at +0.039 ns
+     -
+     - 1 net with router markers, 4 violations through the reroute's passes
 
 The eco stage took 63 minutes, twice S6's, because three rounds of diodes and rerouting each ran the router's full
 twenty passes on markers that stayed: Metal4 spacing and shorts against the SRAM edge strips' obstructions, on
@@ -204,8 +209,9 @@ the reach (228.5 um) and both leaf checks:
 
 Not reached in this session: the end of the electrical rounds, the final database, sign-off, the hand-off views and
 their checks, the own checks on the final netlist, the reset report on sign-off's parasitics and the timing on the
-kit's Liberty beside sign-off's. Those decide the setup goal of +0.15 ns, which the three setup misses and the
-routed repair without pin swaps leave in doubt.
+kit's Liberty beside sign-off's. Those decide the setup goal of +0.15 ns. With -0.039 ns left on the kit's Liberty
+after round 3, and sign-off's copy 0.13 to 0.17 ns kinder on release 1.3's worst paths, the goal is likely missed by
+some tens of ps, and the routed repair without pin swaps is one cause to look at first.
 
 Before and after
 ~~~~~~~~~~~~~~~~

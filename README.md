@@ -24,7 +24,8 @@ design's.
 outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells for metal-only ECOs and closure on
 both Liberty revisions (record Revision B). Its clean `make signoff` runs RB1 and RB2 stopped in detailed routing.
 Run RB3, started at commit c3729f6 and brought to d9016af before its routed repair, has routed the design and was in
-its electrical repair rounds when this session ended, with three setup misses left on the flow's timing. On its
+its electrical repair rounds when this session ended, with one setup miss left on the flow's timing (-0.039 ns on the
+kit's Liberty after round 3). On its
 routed wires the core reset's recovery slack is +3.332 ns at slow (release 1.3: +0.117 ns), the worst reset pin slew
 0.154 ns (0.95 ns) and the removal slack +0.551 ns at fast, on the flow's extraction, and every spare cell check
 passes (46 groups, 598 spare gates and flip-flops, every standard cell within 177.7 um of a spare). Sign-off, the
