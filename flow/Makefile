@@ -30,7 +30,7 @@ SPARE_SETTINGS := SPARE_PITCH SPARE_MAX_DISTANCE SPARE_GROUP SPARE_TIE SPARE_CHA
 STITCH_SETTINGS := SCAN_CHAIN_CLOCKS SCAN_BAND
 TIMING_SETTINGS := THREADS WIRE_RC_SIGNAL WIRE_RC_CLOCK SIGNAL_LAYERS SDC_MODE REPAIR_DONT_USE
 GPL_SETTINGS := $(TIMING_SETTINGS) FENCE_FILE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_STITCH_TCL
-RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
+RESIZE_SETTINGS := $(TIMING_SETTINGS) SLEW_MARGIN CAP_MARGIN REPAIR_MAX_TRANSITION MAX_WIRE_LENGTH PORT_BUFFER MODE_PORTS SRAM_MASTER \
   SRAM_HALO CHANNEL_BUFFER SPINE_OFFSET TIE_ROWS REPAIR_TIMING SETUP_MARGIN REPAIR_TNS PORT_PULL_LEFT PORT_PULL_BOTTOM PORT_PULL_ROWS PORT_PULL_SKIP_ROWS
 DPL_SETTINGS := $(TIMING_SETTINGS) DPL_MAX_DISPLACEMENT
 RESET_SETTINGS := $(DPL_SETTINGS) RESET_TREE_FANOUT RESET_ROOT_BUFFER RESET_TRUNK_BUFFERS RESET_LEAF_BUFFER \
@@ -39,7 +39,7 @@ REPORT_SETTINGS := $(TIMING_SETTINGS) REPORT_PATHS
 CORNER_SETTINGS := $(TIMING_SETTINGS) CELL_LIB SRAM_LIB CELL_LIB_FAST SRAM_LIB_FAST
 CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_TAP_DELAY SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH \
-  CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT MODE_PORTS
+  CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT MODE_PORTS REPAIR_MAX_TRANSITION
 GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_NETS GRT_ALLOW_CONGESTION \
   GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
   ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN
@@ -173,7 +173,7 @@ eco_electrical: eco
 	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb
 
 finish: eco_electrical
-	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl $(B)/electrical.odb \
+	@$(STAGE) finish --out $(B)/final.odb --in flow/finish.tcl flow/corners.tcl flow/reroute.tcl $(B)/electrical.odb \
 	  --settings $(FINISH_SETTINGS) -- \
 	  env INPUT_DB=$(B)/electrical.odb OUTPUT_DB=$(B)/final.odb OUTPUT_DEF=$(B)/final.def $(OPENROAD) flow/finish.tcl
 

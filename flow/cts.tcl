@@ -188,10 +188,13 @@ report_worst_slack -min
 # Repair slew, setup and hold at both corners
 # The mode inputs are freed from case analysis for the slew repair, as in the resize stage, so that the scan enable
 # tree is repaired too.
+# The data slew target of the resize stage holds here too.
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
 source flow/timing.tcl
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
 estimate_parasitics -placement

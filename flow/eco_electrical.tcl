@@ -19,6 +19,7 @@ foreach {corner scale} $::env(RCX_SCALES) {
 unset_case_analysis [get_ports $::env(MODE_PORTS)]
 lassign [electrical_misses $block $reports/${tag}_before.txt] slew capacitance fanout
 set markers [marker_nets $block $::env(ROUTE_REPORT)]
+puts "ROUND $tag: $::blockage_markers router markers only against the column's routing blockages, left to sign-off"
 source flow/timing.tcl
 set setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
 puts "ROUND $tag misses: slew $slew capacitance $capacitance fanout $fanout markers [dict size $markers] setup $setup"

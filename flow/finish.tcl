@@ -1,6 +1,7 @@
 # Fill and final database
 
 source flow/corners.tcl
+source flow/reroute.tcl
 
 # Fill the rows without decap cells
 # The kit's decap cells break M1.b beside some routed cells, so plain fill cells close the rows.
@@ -13,21 +14,8 @@ global_connect
 # layout shape. A wire that ends within spacing of one is clear of the SRAM's own obstructions, and the router's
 # markers against them (as on A_DIN[53] of g_buffer[3] in run S4) are no fault of the layout.
 set block [ord::get_db_block]
-set left ""
-set right ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  if {$left eq "" || [$box xMin] < $left} { set left [$box xMin] }
-  if {$right eq "" || [$box xMax] > $right} { set right [$box xMax] }
-}
-set reach [expr {5 * [$block getDbUnitsPerMicron]}]
 set removed 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] ne "Metal4" || [$box xMin] < $left - $reach || [$box xMax] > $right + $reach} {
-    continue
-  }
+foreach obstruction [column_blockages $block] {
   odb::dbObstruction_destroy $obstruction
   incr removed
 }

@@ -27,17 +27,86 @@ proc changed_nets {block before} {
   return $changed
 }
 
+# The Metal4 routing blockages over the SRAM column, which the finish stage takes off
+proc column_blockages {block} {
+  set left ""
+  set right ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {$left eq "" || [$box xMin] < $left} { set left [$box xMin] }
+    if {$right eq "" || [$box xMax] > $right} { set right [$box xMax] }
+  }
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "Metal4" || [$box xMin] < $left - $reach || [$box xMax] > $right + $reach} {
+      continue
+    }
+    lappend found $obstruction
+  }
+  return $found
+}
+
 # The nets that a router report names in its markers
+# A marker whose only other source is one of the column's routing blockages, on Metal4 within 0.5 um of it (a short
+# inside it, or a spacing marker in the gap beside it), is against no
+# layout shape: the blockage is taken off before the layout is written, and sign-off's DRC judges the wire. Such
+# markers are counted in ::blockage_markers and name no net here. Any other marker names its nets.
 proc marker_nets {block report} {
   set nets [dict create]
+  set ::blockage_markers 0
   if {![file exists $report]} {
     return $nets
   }
+  set blockages {}
+  foreach obstruction [column_blockages $block] {
+    set box [$obstruction getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round(0.5 * $dbu)}]
+  set sources ""
   set markers [open $report]
   while {[gets $markers line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {![regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> \
+            x1 y1 x2 y2 layer]} {
+      continue
+    }
+    set names {}
+    set against_blockage 0
+    set other 0
     foreach source [split [string trim $sources] " "] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {$source eq ""} continue
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      } elseif {$source eq "obstruction:"} {
+        set against_blockage 1
+      } else {
+        set other 1
+      }
+    }
+    set sources ""
+    if {$against_blockage && !$other && $layer eq "Metal4"} {
+      set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+        [expr {round($y2 * $dbu)}]]
+      set inside 0
+      foreach blockage $blockages {
+        lassign $blockage bx1 by1 bx2 by2
+        lassign $box mx1 my1 mx2 my2
+        if {$mx1 < $bx2 + $near && $mx2 > $bx1 - $near && $my1 < $by2 + $near && $my2 > $by1 - $near} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr ::blockage_markers
+        continue
+      }
+    }
+    foreach name $names {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
@@ -104,6 +173,9 @@ proc reroute_nets {changed reports tag} {
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     set antennas [check_antennas -report_file $reports/antenna_$tag.rpt]
     set markers [marker_nets $block $reports/${tag}_drc.rpt]
+    if {$::blockage_markers} {
+      puts "$tag: $::blockage_markers router markers only against the column's routing blockages, left to sign-off"
+    }
     if {!$antennas && ![dict size $markers]} break
 
     # Add diodes, and take the wires off the nets with router markers

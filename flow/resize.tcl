@@ -262,9 +262,14 @@ if {[dict size $left_behind]} {
 puts "channels and ports: [dict size $left_behind] placer buffers removed from the carried cells' and port buffers' nets"
 
 # Repair slew, capacitance, fanout and long wires
+# The Liberty's slew limit (2.5 ns) leaves weak drivers on long nets: in run RB3, 176 of the 190 routed clk paths
+# within 0.3 ns of the worst passed a stage with a slew over 0.45 ns, up to 1.0 ns in one nand2b_2 with eight loads.
+# The placement repairs work to the flow's own data slew target, which sign-off does not read.
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
 source flow/timing.tcl
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 
 # Repair setup on the placed estimate
 if {$::env(REPAIR_TIMING)} {

@@ -123,6 +123,9 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Resizing
 export SLEW_MARGIN ?= 10
+# Data slew target of the repairs on the placement (ns), below the Liberty's 2.5 ns; the clock and reset trees keep
+# their own targets
+export REPAIR_MAX_TRANSITION ?= 0.5
 export CAP_MARGIN ?= 10
 # Longest wire without a repeater (um). The channel wires of R2 extracted at up to 0.45 fF/um, so a capture register
 # at the far end of a channel, 790 um from its mouth, drove up to 359 fF against the cells' 300 fF limit.
@@ -184,8 +187,10 @@ export SRAM_TAP_DELAY ?= 0.15
 
 # Repair after the tree
 # The flow times with the kit's Liberty, whose cells are 1 to 6% slower than those of sign-off's copy, and closes
-# with margin on both. The hold margins cover the fast corner's difference between the two.
-export CTS_SETUP_MARGIN ?= 0.1
+# with margin on both. The hold margins cover the fast corner's difference between the two. With a setup margin of
+# 0.1 ns, run RB3 read -0.039 ns on the kit's Liberty after three electrical rounds; at 0.2 ns with the data slew
+# target, the repair after the tree of run E1 met its margin (+0.201 ns, against +0.004 ns in RB3).
+export CTS_SETUP_MARGIN ?= 0.2
 export HOLD_MARGIN ?= 0.06
 
 # Global routing and antennas
