@@ -95,6 +95,31 @@ def check_text(label, path):
            "source on lines %s, absolute paths on lines %s" % (sourced[:5] or "none", outside[:5] or "none"))
 
 
+# The spare flip-flops' clock pins are tied low until a metal-only ECO takes one into use, so check_setup lists them
+# as unclocked; any other pin that it lists is a finding
+SPARE_PIN = re.compile(r"^spare_g\d+_\w+/\w+$")
+
+
+def setup_findings(lines):
+    """Return the lines of check_setup's report that are findings, and the number of spare pins set aside"""
+    sections = []
+    for line in lines:
+        if not line.strip():
+            continue
+        if line.startswith((" ", "\t")) and sections:
+            sections[-1][1].append(line.strip())
+        else:
+            sections.append((line.strip(), []))
+    findings = []
+    spares = 0
+    for title, entries in sections:
+        kept = [entry for entry in entries if not SPARE_PIN.match(entry)]
+        spares += len(entries) - len(kept)
+        if kept or not entries:
+            findings += [title] + kept
+    return findings, spares
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off SDC in a fresh OpenSTA session with the views only")
     parser.add_argument("views", help="views folder")
@@ -185,9 +210,10 @@ def main():
 
         # Check for unconstrained timing
         start, stop = lines.index("check: setup begin"), lines.index("check: setup end")
-        findings = [line for line in lines[start + 1:stop] if line.strip()]
-        report(not findings, "%s check_setup" % mode, "%d lines%s" % (len(findings), (": " + " | ".join(
-            line.strip() for line in findings[:3])) if findings else ", nothing unclocked or unconstrained"))
+        findings, spares = setup_findings(lines[start + 1:stop])
+        report(not findings, "%s check_setup" % mode, "%d lines%s%s" % (len(findings), (": " + " | ".join(
+            line.strip() for line in findings[:3])) if findings else ", nothing unclocked or unconstrained",
+            ", %d spare flip-flop pins (clock tied low) set aside" % spares if spares else ""))
         slacks = [line.split()[2:] for line in markers if line.startswith("check: slack")]
         if slacks:
             print("%s: worst setup slack %.3f ns, worst hold slack %.3f ns over %s"
