@@ -554,8 +554,23 @@ Closure on both Liberty revisions
 
 The flow times with the kit's Liberty (revision 0.1.4) and sign-off with the flow platform's copies (revision 0.1.3),
 whose cells are 1 to 6% faster. On release 1.3's database the kit's Liberty read -0.008 ns on sign-off's parasitics
-while sign-off read +0.117 ns. Revision B repairs setup with 0.10 ns of margin after the tree and 0.06 ns on the
-routed wires, and hold with 0.06 and 0.07 ns, so that the layout passes on either revision. Sign-off's configuration
+while sign-off read +0.117 ns. Revision B repairs setup with 0.20 ns of margin after the tree and 0.06 ns on the
+routed wires, and hold with 0.06 and 0.07 ns, so that the layout passes on either revision.
+
+The repairs on the placement (the resize stage and the repair after the tree) work to a data slew target of 0.5 ns
+(``REPAIR_MAX_TRANSITION``, set by ``set_max_transition`` in those two stages only, so that sign-off and the later
+stages read the Liberty's limits). The Liberty's own limit is 2.5 ns, and run RB3, which repaired to it, read
+-0.039 ns on the kit's Liberty after its electrical rounds: 176 of its 190 routed ``clk`` paths within 0.3 ns of the
+worst passed a stage with a slew over 0.45 ns, such as an ``sg13g2_nand2b_2`` with eight loads at 0.93 ns and 1.0 ns
+of delay, which the timing repair had left. With the target, the resize stage's setup repair of run E1 started from
+4 misses instead of 51, and the repair after the tree met its margin of 0.2 ns, for 4,767 repair buffers instead of
+2,449. The margin after the tree was 0.10 ns in RB3, whose repair there ended at +0.004 ns.
+
+The global route's estimate is no guide to the routed setup figure here: RB3 read +0.47 ns on it and -0.70 ns on the
+extracted routed wires before repair. The global route underestimates the wire capacitance of long nets by about half
+(0.07 pF on the ``nand2b_2`` net above, which extracted at about 0.15 pF after routing), while the placement estimate
+(0.13 pF) came close, so changes to setup closure are judged on the placement estimate after the tree and on routed
+runs. Sign-off's configuration
 holds setup at slow at +0.15 ns and hold at fast at +0.05 ns as goals. ``make kit-timing`` times the final database
 with the kit's Liberty on sign-off's parasitics and ``scripts/kit_timing.py`` prints the figure beside sign-off's,
 failing below 0 ns.
@@ -796,7 +811,13 @@ Metal2, so no net needs Metal4 there. Until run S3 the eco stage blocked only th
 strip added after routing left 12 shorts with the wires already in it (run R3). The strip and the electrical rounds'
 blockages at router markers steer the router only, so the finish stage takes every Metal4 blockage over the SRAM
 column off again. In run S4 the router's two markers against the strip itself, 0.035 um from its edge, were routed
-away in the eco stage's rounds, and sign-off's routing check found no marker. Two rounds of antenna repair follow. Repair on the global-route estimate is off
+away in the eco stage's rounds, and sign-off's routing check found no marker. In run RB3 every marker that the routes
+left (two nets after detailed routing, the same two after the eco stage, one after each electrical round) was such a
+marker against the strip, a short 0.1 um into it or a spacing 0.035 um beside it, and each one kept the eco stage's
+diode and reroute loop going for all three of its rounds and made every electrical round count a miss. Such markers
+(on Metal4, within 0.5 um of a blockage over the SRAM column, with no source but the blockage and the net) are no
+longer counted as misses or routed again: the repair stages print their number and leave the wires to sign-off's DRC
+and routing checks, which read the layout after the blockages are gone. Any other marker names its nets as before. Two rounds of antenna repair follow. Repair on the global-route estimate is off
 (``GRT_REPAIR``), because it legalized the whole design after each of its steps. Detailed routing runs up to 20
 passes on 8 threads.
 
@@ -954,6 +975,9 @@ arc. These are measured:
    * - Pin capacitance of each input
      - the net's pin and wire capacitance from the netlist and its SPEF
      - none
+   * - Input arcs and insertion delay with the port driver
+     - as above, with the constraints' driving cell on the ports in place of an input transition
+     - clock pin transition, for the input arcs
 
 Each pin that a bound on a reset port names gets the arc of its own check, as OpenSTA reports it for the path into
 that pin, so a ``RESET_B`` pin gives recovery and removal and the held bus synchronizer's ``D`` pin gives setup.
@@ -981,10 +1005,49 @@ late at slow. The session therefore also measures the insertion with the constra
 the clock ports, and the model gives each clock pin the lumped capacitance at which that driver, counted beyond its
 unloaded delay as a driving cell is, plus the model's insertion at the driver's transition give the same insertion.
 The late model takes the capacitance that matches the latest arrival, the early model the one that matches the
-earliest. The data ports' nets are short (11 fF at most), and their models keep the total capacitance. The lumped
-capacitance holds for that driver only: a weaker driver sees more of the net's capacitance through its resistance,
-and a stronger one less, so with ``sg13g2_buf_2`` the registers come out early and with ``sg13g2_buf_8`` or
-``sg13g2_buf_16`` late, by up to 43 ps on ``clk``.
+earliest. The lumped capacitance holds for that driver only: a weaker driver sees more of the net's capacitance
+through its resistance, and a stronger one less, so with ``sg13g2_buf_2`` the registers come out early and with
+``sg13g2_buf_8`` or ``sg13g2_buf_16`` late, by up to 43 ps on ``clk``.
+
+The data pins are treated the same way, because some of their port nets are long too. The APB input pins are placed
+on the bottom edge between x = 250 and 300 um and their port buffers between x = 683 and 695 um, and these nets
+carry up to 0.11 pF in run RB3S (``apb_paddr[11]``: 0.106 pF of wire, 0.110 pF in all at slow). With the total capacitance as a
+lumped load the model's APB data arrived up to 15 ps late, pessimistic in setup and optimistic in hold. The session
+therefore also measures every input arc with the constraints' driver on the data ports, while the clock ports keep
+their ideal transitions, so that only the data side differs from the ideal measurement. For each arc, edge and clock
+transition the model finds the capacitance at which the driver's delay beyond its unloaded one plus the arc, looked
+up at the driver's transition into that capacitance, equals the arc measured with the driver. The arc itself is
+matched rather than the arrival at the port buffer, because the constraint tables are indexed by the input
+transition, and on these nets the transition moves the setup and hold figures about as much as the driver's delay
+does. The late model takes the largest capacitance of its setup and recovery arcs, the early model the smallest of
+its hold and removal arcs, so that no arc comes out optimistic. ``apb_paddr[11]`` thus gets 0.101 pF instead of
+0.110 pF at slow and 0.069 pF instead of 0.088 pF at fast. Inputs without arcs (``scan_en``, ``test_mode`` and the
+15 APB inputs that reach no register) keep the total capacitance. As for the clock pins, the capacitance holds for
+the constraints' driver only.
+
+.. list-table:: APB inputs in ``make check-models`` on the views of run RB3S, largest difference of model slack minus flat slack
+   :header-rows: 1
+
+   * - Corner
+     - Setup, total capacitance
+     - Hold, total capacitance
+     - Setup, matched capacitance
+     - Hold, matched capacitance
+   * - slow
+     - -15.0 ps
+     - +15.3 ps
+     - -0.7 ps
+     - -0.8 ps
+   * - typical
+     - -12.6 ps
+     - +10.5 ps
+     - -0.6 ps
+     - -0.6 ps
+   * - fast
+     - -12.8 ps
+     - +11.2 ps
+     - -0.5 ps
+     - -0.5 ps
 
 ``make check-models`` compares the models with flat timing. It times the final netlist with each corner's SPEF and
 the project constraints, and a wrapper of the late and the early model with the same budgets, its reference pins

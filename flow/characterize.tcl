@@ -222,7 +222,7 @@ proc sink_arrivals {results clock prefix} {
   }
 }
 
-proc input_arcs {results arcs clock_slew data_slew kinds} {
+proc input_arcs {results arcs kinds prefix points} {
   foreach arc $arcs {
     lassign $arc port clock launch kind reference pins
     if {$kind ni $kinds} {
@@ -240,7 +240,7 @@ proc input_arcs {results arcs clock_slew data_slew kinds} {
       }
       set slack [get_property [lindex $ends 0] slack]
       set value [expr {$side eq "max" ? $reference - $slack : -$slack}]
-      puts $results "input $port $clock $kind $edge $clock_slew $data_slew [format %.5f $value]"
+      puts $results "$prefix $port $clock $kind $edge $points [format %.5f $value]"
     }
   }
 }
@@ -259,7 +259,7 @@ foreach clock_slew $clock_slews {
   # Measure setup, hold and recovery at each input transition
   foreach data_slew $data_slews {
     set_input_transition $data_slew [get_ports $inputs]
-    input_arcs $results $input_arcs $clock_slew $data_slew {setup hold recovery}
+    input_arcs $results $input_arcs {setup hold recovery} input "$clock_slew $data_slew"
   }
   puts "characterize: inputs at clock transition $clock_slew done"
 }
@@ -307,19 +307,16 @@ foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports $clock_ports]
   foreach data_slew $data_slews {
     set_input_transition $data_slew [get_ports $inputs]
-    input_arcs $results $removal_arcs $clock_slew $data_slew {removal}
+    input_arcs $results $removal_arcs {removal} input "$clock_slew $data_slew"
   }
 }
 
-# Measure the insertion delay with the specification's port drivers
-# A driver sees the clock net's resistance, so its delay into the net is less than into the net's total capacitance.
-# The model gives each clock pin the capacitance that gives the same insertion delay through a lumped load.
+# Record the specification's port drivers
 foreach arguments [dict get $recorded set_driving_cell] {
-  set_driving_cell {*}$arguments
   set cell [lindex $arguments [expr {[lsearch -exact $arguments -lib_cell] + 1}]]
   set pin [lindex $arguments [expr {[lsearch -exact $arguments -pin] + 1}]]
   foreach port [lindex $arguments end] {
-    dict set drivers [get_full_name $port] [list $cell $pin]
+    dict set drivers [get_full_name $port] [list $cell $pin [lrange $arguments 0 end-1]]
   }
 }
 foreach line [split $text "\n"] {
@@ -331,7 +328,27 @@ foreach port [concat $clock_ports $inputs] {
   if {![dict exists $drivers $port]} {
     error "no driving cell on $port"
   }
-  puts $results "driver $port [dict get $drivers $port]"
+  puts $results "driver $port [lrange [dict get $drivers $port] 0 1]"
+}
+
+# Measure the input arcs with the port drivers on the data inputs
+# A long port net shields part of its capacitance from the driver, so the model gives each data pin the capacitance
+# that gives the same arcs through a lumped load. The clock ports keep their ideal transitions here, so that these
+# figures differ from the ideal ones by the data side alone.
+foreach port $inputs {
+  set_driving_cell {*}[lindex [dict get $drivers $port] 2] [get_ports $port]
+}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports $clock_ports]
+  input_arcs $results [concat $input_arcs $removal_arcs] {setup hold recovery removal} driven_input $clock_slew
+}
+puts "characterize: inputs with their drivers done"
+
+# Measure the insertion delay with the port drivers on the clock ports
+# A driver sees the clock net's resistance, so its delay into the net is less than into the net's total capacitance.
+# The model gives each clock pin the capacitance that gives the same insertion delay through a lumped load.
+foreach port $clock_ports {
+  set_driving_cell {*}[lindex [dict get $drivers $port] 2] [get_ports $port]
 }
 foreach clock $clocks {
   foreach edge {rise fall} {

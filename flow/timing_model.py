@@ -7,6 +7,7 @@ import sys
 SIDES = {"max": "late", "min": "early"}
 CONSTRAINTS = {"setup": "setup_rising", "hold": "hold_rising", "recovery": "recovery_rising",
                "removal": "removal_rising"}
+CHECK_SIDES = {"max": ("setup", "recovery"), "min": ("hold", "removal")}
 
 
 def fail(message):
@@ -16,7 +17,7 @@ def fail(message):
 
 def read_measurements(path):
     found = {"capacitance": {}, "input": {}, "output": {}, "insertion": {}, "driver": {}, "driven": {},
-             "derate": {"early": 1.0, "late": 1.0}, "sink": {}, "driven_sink": {}}
+             "derate": {"early": 1.0, "late": 1.0}, "sink": {}, "driven_sink": {}, "driven_input": {}}
     complete = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -29,6 +30,9 @@ def read_measurements(path):
                 port, clock, kind, edge, clock_slew, data_slew, value = fields[1:]
                 found["input"].setdefault((port, clock, kind), {})[edge, float(clock_slew), float(data_slew)] = \
                     float(value)
+            elif fields[0] == "driven_input" and len(fields) == 7:
+                port, clock, kind, edge, clock_slew, value = fields[1:]
+                found["driven_input"].setdefault((port, clock, kind), {})[edge, float(clock_slew)] = float(value)
             elif fields[0] == "output" and len(fields) == 9:
                 port, clock, side, edge, clock_slew, load, delay, slew = fields[1:]
                 found["output"].setdefault((port, clock), {})[side, edge, float(clock_slew), float(load)] = \
@@ -134,10 +138,11 @@ def lookup_2d(table, one, two):
     return lookup(column, one)
 
 
-def lumped_capacitance(tables, edge, insertion, driven, total, derate):
-    """Capacitance at which the driver's delay into a lumped load plus the model's insertion, looked up at the
-    driver's transition, equals the insertion measured with the driver on the routed net. As the constraints read a
-    driving cell, only its delay beyond the unloaded one counts, with the derate of its side."""
+def lumped_capacitance(tables, edge, insertion, driven, total, derate, label):
+    """Capacitance at which the driver's delay into a lumped load plus the model's figure (an insertion or a
+    constraint), looked up at the driver's transition, equals the figure measured with the driver on the routed net.
+    As the constraints read a driving cell, only its delay beyond the unloaded one counts, with the derate of its
+    side."""
     delay, transition = tables["cell_" + edge], tables[edge + "_transition"]
 
     def excess(capacitance):
@@ -146,7 +151,7 @@ def lumped_capacitance(tables, edge, insertion, driven, total, derate):
 
     low, high = 0.0, 2.0 * total + 0.01
     if excess(low) > 0 or excess(high) < 0:
-        fail("no lumped capacitance up to %.4f pF matches the driven insertion %.4f ns" % (high, driven))
+        fail("no lumped capacitance up to %.4f pF matches %s with the driver (%.4f ns)" % (high, label, driven))
     for _ in range(60):
         middle = (low + high) / 2
         if excess(middle) > 0:
@@ -259,7 +264,8 @@ def main():
                 fail("register %s of %s is not measured at every transition" % (pin, clock))
             arrivals = [(slew, points[slew][position]) for slew in clock_slews]
             matched.append(lumped_capacitance(tables, "rise", arrivals, found["driven_sink"][clock, pin][position],
-                                              found["capacitance"][clock], found["derate"][side]))
+                                              found["capacitance"][clock], found["derate"][side],
+                                              "the arrival at %s" % pin))
         lumped[clock]["rise"] = max(matched) if side == "late" else min(matched)
         print("timing_model: %s rise capacitance %.4f pF for the %s side, %.4f to %.4f pF over %d registers, against "
               "%.4f pF on the net" % (clock, lumped[clock]["rise"], side, min(matched), max(matched), len(pins),
@@ -270,7 +276,47 @@ def main():
             fail("no driven insertion of %s fall" % clock)
         insertion = [(slew, found["insertion"][clock]["fall", slew][position]) for slew in clock_slews]
         lumped[clock]["fall"] = lumped_capacitance(tables, "fall", insertion, found["driven"][clock, "fall"][position],
-                                                   found["capacitance"][clock], found["derate"][side])
+                                                   found["capacitance"][clock], found["derate"][side],
+                                                   "the %s fall insertion" % clock)
+
+    # Give each data pin the lumped capacitance that its routed net presents to the port driver
+    # The arcs themselves are matched, not the arrival at the port net's loads, because the wrapper looks each
+    # constraint table up at the transition that the lumped load gives the driver, and on a long net that transition
+    # moves the setup and hold figures about as much as the driver's delay does. Each arc and clock transition gives
+    # one capacitance. The late model takes the largest of its setup and recovery arcs and the early model the
+    # smallest of its hold and removal arcs, so that no arc comes out optimistic.
+    side = SIDES[args.side]
+    sign = 1.0 if args.side == "max" else -1.0
+    reductions = []
+    for port in sorted({key[0] for key in found["input"]} - set(clocks)):
+        if port not in found["driver"]:
+            fail("no driver measured on %s" % port)
+        tables = driver_tables(args.cell_library, *found["driver"][port])
+        total = found["capacitance"][port]
+        matched = {"rise": [], "fall": []}
+        for key in sorted(key for key in found["input"] if key[0] == port and key[2] in CHECK_SIDES[args.side]):
+            points = found["input"][key]
+            driven = found["driven_input"].get(key, {})
+            for edge, clock_slew in sorted({(edge, one) for edge, one, _ in points}):
+                if (edge, clock_slew) not in driven:
+                    fail("%s %s %s against %s is not measured with its driver at clock transition %.3f ns"
+                         % (port, edge, key[2], key[1], clock_slew))
+                figures = [(slew, sign * points[edge, clock_slew, slew]) for slew in data_slews]
+                label = "%s %s %s against %s at clock transition %.3f ns" % (port, edge, key[2], key[1], clock_slew)
+                matched[edge].append(lumped_capacitance(tables, edge, figures, sign * driven[edge, clock_slew], total,
+                                                        found["derate"][side], label))
+        if not matched["rise"] and not matched["fall"]:
+            continue
+        choose = max if args.side == "max" else min
+        lumped[port] = {edge: choose(values) if values else total for edge, values in matched.items()}
+        reductions.append((min(lumped[port].values()) - total, port))
+    if reductions:
+        reductions.sort()
+        largest = reductions[0][1]
+        print("timing_model: %d data pins matched for the %s side, %d of them more than 5 fF below their net, the most "
+              "%s at %.4f pF against %.4f pF" % (len(reductions), side, sum(value < -0.005 for value, _ in reductions),
+                                                largest, min(lumped[largest].values()), found["capacitance"][largest]),
+              flush=True)
 
     # Cell and supplies
     lines += ["  cell (%s) {" % args.design,
