@@ -112,8 +112,8 @@ stitch: global_place
 	  $(OPENROAD_PYTHON) flow/stitch.py $(B)/global_place.odb $(B)/stitched.odb $(CHAIN_FILE)
 
 resize: stitch
-	@$(STAGE) resize --out $(B)/resized.odb --in flow/resize.tcl flow/open.tcl flow/timing.tcl $(SDC_FILE) \
-	  $(B)/stitched.odb --settings $(RESIZE_SETTINGS) -- \
+	@$(STAGE) resize --out $(B)/resized.odb --in flow/resize.tcl flow/open.tcl flow/timing.tcl flow/slices.tcl $(SDC_FILE) \
+	  $(B)/stitched.odb $(SLICE_FILE) --settings $(RESIZE_SETTINGS) -- \
 	  env INPUT_DB=$(B)/stitched.odb OUTPUT_DB=$(B)/resized.odb $(OPENROAD) flow/resize.tcl
 
 # Spare cell groups on the global placement, once the ports and long wires are buffered
@@ -139,14 +139,14 @@ report:
 
 # Clock tree, SRAM clocks, repair at both corners
 cts: place
-	@$(STAGE) cts --out $(B)/cts.odb --in flow/cts.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl $(SDC_FILE) $(B)/placed.odb \
+	@$(STAGE) cts --out $(B)/cts.odb --in flow/cts.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl flow/slices.tcl $(SDC_FILE) $(B)/placed.odb $(SLICE_FILE) \
 	  --settings $(CTS_SETTINGS) -- \
 	  env INPUT_DB=$(B)/placed.odb OUTPUT_DB=$(B)/cts.odb $(OPENROAD) flow/cts.tcl
 
 # Global routing and antenna repair
 grt: cts
-	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl $(SDC_FILE) \
-	  $(B)/cts.odb --settings $(GRT_SETTINGS) -- \
+	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl flow/slices.tcl $(SDC_FILE) \
+	  $(B)/cts.odb $(SLICE_FILE) --settings $(GRT_SETTINGS) -- \
 	  env INPUT_DB=$(B)/cts.odb OUTPUT_DB=$(B)/grt.odb $(OPENROAD_LIVE) flow/global_route.tcl
 
 route: grt
@@ -158,7 +158,7 @@ route: grt
 eco: route
 	@$(STAGE) routed_extract --out $(B)/routed_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/routed.odb \
 	  --settings $(EXTRACT_SETTINGS) -- env INPUT_DB=$(B)/routed.odb SPEF_PREFIX=routed $(OPENROAD) flow/extract.tcl
-	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/slices.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
 	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) -- \
 	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
@@ -167,7 +167,7 @@ eco: route
 # Rounds of slew, capacitance and fanout repair, each judged on a fresh extraction, until none is left
 eco_electrical: eco
 	@$(STAGE) eco_electrical --out $(B)/electrical.odb --in flow/eco_rounds.py flow/eco_electrical.tcl flow/reroute.tcl \
-	  flow/electrical_repair.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
+	  flow/slices.tcl flow/electrical_repair.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
 	  $(B)/reports/eco_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS ECO_REPEATER SRAM_HALO TIE_ROWS -- \
 	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb

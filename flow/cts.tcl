@@ -3,6 +3,7 @@
 source flow/corners.tcl
 source flow/timing.tcl
 source flow/fences.tcl
+source flow/slices.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -199,6 +200,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
+restore_scripted_registers
 
 # Legalize the new cells
 fence_new_cells

@@ -5,6 +5,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/reroute.tcl
+source flow/slices.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -36,6 +37,7 @@ source flow/timing.tcl
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp \
   -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+restore_scripted_registers
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 refix_slices $block $::env(SLICE_FILE)

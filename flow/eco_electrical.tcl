@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/reroute.tcl
 source flow/electrical_repair.tcl
+source flow/slices.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set tag $::env(ROUND_TAG)
@@ -64,6 +65,7 @@ source flow/timing.tcl
 # Delay the clock of the flip-flops that still miss setup
 # One sg13g2_buf_2 on a leaf adds about 0.09 ns at slow and 0.05 ns at fast; eight at most for one flip-flop.
 skew_setup_misses $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) sg13g2_buf_2 0.08 8 $tag
+restore_scripted_registers
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 refix_slices $block $::env(SLICE_FILE)

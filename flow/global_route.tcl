@@ -4,6 +4,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/fences.tcl
+source flow/slices.tcl
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
@@ -74,6 +75,7 @@ if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN)
+  restore_scripted_registers
   fence_new_cells
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   check_placement -verbose

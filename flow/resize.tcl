@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/timing.tcl
+source flow/slices.tcl
 estimate_parasitics -placement
 
 # Buffer the ports
@@ -268,6 +269,7 @@ puts "channels and ports: [dict size $left_behind] placer buffers removed from t
 set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
+restore_scripted_registers
 source flow/timing.tcl
 set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 
@@ -275,6 +277,7 @@ set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp
+  restore_scripted_registers
 }
 
 # Connect the supplies of the new buffers
