@@ -863,7 +863,11 @@ driven by ``sg13g2_buf_4`` repeaters in the spine, 640 um from their pins, with 
 The rounds also count the setup misses in functional mode. The repairs on the extracted wires can size cells but not
 buffer them (RSZ-0075, for the same lack of estimated parasitics), and in run S3 they left the paths into the
 estimator's selection registers short, since those registers are clocked 0.19 ns before the register that launches
-them. Each flip-flop that still misses setup gets a chain of ``sg13g2_buf_2`` buffers on its clock pin, one for
+them. Each round therefore first sizes the cells of the paths under the setup margin of 0.06 ns with
+``repair_timing`` (no pin swaps or gate cloning), since the reroute of the round before moves the worst paths by some
+tens of ps. In run RB4, whose last electrical round ended with one miss (``first_sum[10]`` of ``g_estimator[2]``,
+-0.038 ns on the kit's Liberty), that repair on the same wires upsized two cells and left the design at +0.067 ns.
+Each flip-flop that still misses setup then gets a chain of ``sg13g2_buf_2`` buffers on its clock pin, one for
 each 0.08 ns that it lacks and eight at most. A buffer adds about 0.09 ns at slow and 0.05 ns at fast. The last
 buffer is taken off again while the hold or removal at any other input of the flip-flop, or the setup of any path
 that it launches, is under its margin (0.07 and 0.06 ns) with the mode inputs free. This useful skew moves no

@@ -62,6 +62,14 @@ if {[upsize_drivers $block $reports/${tag}_left.txt $dont_use]} {
 }
 source flow/timing.tcl
 
+# Size the cells of the paths under the setup margin
+# Each reroute moves the worst paths by some tens of ps, and the eco stage's repair is not run again. On the wires
+# of RB4's second round, sizing alone took its last miss (first_sum[10] of g_estimator[2], -0.038 ns on the kit's
+# Liberty, which useful skew could not take for hold) to +0.167 ns with two cells upsized. On extracted wires the
+# repair can size but not buffer (RSZ-0075).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_pin_swap \
+  -skip_gate_cloning
+
 # Delay the clock of the flip-flops that still miss setup
 # One sg13g2_buf_2 on a leaf adds about 0.09 ns at slow and 0.05 ns at fast; eight at most for one flip-flop.
 skew_setup_misses $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) sg13g2_buf_2 0.08 8 $tag
