@@ -243,8 +243,8 @@ Revision B
 The plan of revision B, a new layout of release 1.3's function with ECO 1 in the RTL, planned reset trees and spare
 cells, was reviewed once before any work on it, by a reviewer who had the requirements, the architecture, the ECO 1
 plan, the revision B plan and the sign-off command's help. Each finding came with a failing case and the plan was
-changed for it. The record Revision B in ``runs/`` gives the runs and their results. Revision B is not signed off
-yet, so the checks that need its final database have run only as far as the table says.
+changed for it. The record Revision B in ``runs/`` gives the runs and their results. Run RB5, a clean
+``make signoff``, built release 2.0's final database, on which the checks in the table ran.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +264,9 @@ yet, so the checks that need its final database have run only as far as the tabl
      - Every part of the patch (RTL, constraints, design.json, testbench) is folded into the main tree, and the
        locked testbench is the patched one, so the fold came first.
      - ``signoff lock`` and the twelve bench entries with ECO 1's four runs on the RTL (CI, both pass);
-       ``scripts/check_held_reset.py`` on the new synthesis (168 of 168) and its ``--damage`` copy, which fails (CI).
-       Gate simulation, sign-off's exceptions and constrained checks and the check on the final netlist wait for
-       revision B's final database.
+       ``scripts/check_held_reset.py`` on the synthesis (168 of 168) and its ``--damage`` copy, which fails (CI);
+       on run RB5's final database sign-off's bench, gatesim, exceptions, constrained and crossings checks pass, and
+       the held bus check passes on the final netlist view (168 of 168)
    * - RB-2
      - high
      - Connecting a used spare flip-flop to the nearest clock and reset net takes a leaf with 8 loads to 9, over the
@@ -276,23 +276,24 @@ yet, so the checks that need its final database have run only as far as the tabl
        bus, and a chain of its clock. The spare report lists each group's nearest leaf with fewer than 8 loads of
        ``clk``, ``pclk``, the core reset and the APB reset, and requires a ``clk`` and a core reset leaf within
        200 um. Clock and reset leaves hold at most 7 loads.
-     - ``scripts/spare_report.py``: 11 of 11 on run RB3's routed and repaired database, where it fails with
-       ``--damage far-group``; the integration notes, section Spare cells. The final database is not yet built.
+     - ``scripts/spare_report.py``: 11 of 11 on run RB5's final database, and on RB3's repaired database, where it
+       fails with ``--damage far-group``; the integration notes, section Spare cells
    * - RB-3
      - high
      - Spare flip-flops of type ``sg13g2_dfrbpq_1`` are not scan flip-flops, so the first ECO that uses one adds a
        register that no chain reaches, against full scan, and neither the scan simulation nor sign-off reports it.
      - The spare flip-flops are ``sg13g2_sdfrbpq_1`` with scan data and scan enable tied low, and a used spare is
        linked into a chain of its clock.
-     - the spare report's count by type and its check that every spare flip-flop's pins are tied; the scan-shift
-       simulation through all eight chains, run on the placed netlist in CI; on the final netlist not yet run
+     - the spare report's count by type and its check that every spare flip-flop's pins are tied (RB5's final
+       database); the scan-shift simulation through all eight chains on RB5's final netlist, and on the placed
+       netlist in CI
    * - RB-4
      - medium
      - A 200 um grid cannot meet all three SRAM pin channels, whose centres are 337.56 um apart, so a channel gets
        no group and its capture registers lie about 260 um from the nearest group across an SRAM.
      - Each channel gets groups of its own on its centre line, at about 200 and 600 um from the left core edge,
        and the report's limit of 200 um covers the capture registers.
-     - the spare report's distance figure, capture registers given apart: 159.8 um at most on RB3's repaired
+     - the spare report's distance figure, capture registers given apart: 159.8 um at most on RB5's final
        database
    * - RB-5
      - medium
@@ -300,4 +301,4 @@ yet, so the checks that need its final database have run only as far as the tabl
        comparison of pins, pin order and outline.
      - Sign-off's ``[frozen]`` table keeps pins, pin order and outline against a DEF of release 1.3's outline and
        pins, written by ``scripts/pin_contract.py`` and committed as ``flow/ditso_rgbir.pins.def``.
-     - sign-off's frozen check: 3 of 3 on release 1.3's own database; on revision B's final database not yet run
+     - sign-off's frozen check: 3 of 3 on release 1.3's own database and on RB5's final database

@@ -1063,7 +1063,9 @@ clock within 20 ps at both ends and never narrower than flat by more than 5 ps. 
 timing at both ends. The error moves every register of a clock alike, as skew against the chip's registers, so the
 limit is the constraints' hold uncertainty, which a chip that keeps it on these clocks already covers. A model of
 another corner fails the check (``CHECK_OPTIONS="--model-corner fast --flat-corner slow"``). The record Timing
-models from flat timing gives the results.
+models from flat timing gives the results. On release 2.0's views (run RB5) the check fails on that driver item at
+slow and typical: with ``sg13g2_buf_2`` the ``clk`` registers come out 51.4 and 56.9 ps early, because this layout's
+``clk`` port net shields more of its capacitance from a weak driver. Every other item passes there.
 
 The project's SDC sources a helper of the sign-off installation, so the views stage reads it on the final netlist
 with the SPEF of every corner, once for each mode, and writes it back with ``write_sdc``. The written files hold
@@ -1084,6 +1086,9 @@ ECO 1, the held bus's own reset synchronizer, was made on release 1.2's final da
 patch into ``rtl/``, ``constraints/``, ``design.json`` and ``tb/``, so the held bus synchronizer is synthesized and
 placed with the rest, and the ECO stages are gone from the flow. To rebuild release 1.3 or earlier, check out its
 commit and run ``make signoff`` there.
+
+Release 2.0 is revision B's layout, built and signed off by run RB5, ``make signoff`` from a clean checkout. The
+record Revision B in ``runs/`` gives its runs, from the first reset trees to RB5, with the figures before and after.
 
 Results
 -------

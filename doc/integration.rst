@@ -4,9 +4,10 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. The figures are from run S5, ``make signoff`` from a clean clone
-with an empty build folder, unless a row names another run. That run is signed off (SIGNOFF PASS), and the section
-Release lists the releases and their views.
+its supplies and clocks, and time it at the top level. Release 2.0's layout figures (clock insertion, spare cells,
+views) are from run RB5 and release 1.3's from run S5, both ``make signoff`` from a clean clone with an empty build
+folder and both signed off (SIGNOFF PASS). The pins, port budgets, loads and supply plan are the same for both. The
+section Release lists the releases and their views.
 
 Views
 -----
@@ -53,8 +54,10 @@ optimistic. The models hold:
 - the capacitance of every input pin, from the netlist and its SPEF. The clock pins carry the lumped capacitance at
   which the specification's driver (``sg13g2_buf_4``) gives the block's registers their flat clock arrival, because
   their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF). With another
-  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 43 ps from their
-  flat arrival (``pclk`` up to 6 ps), so cover that with your clock uncertainty or time the netlist and SPEF.
+  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 43 ps (release 1.3)
+  or 57 ps (release 2.0) from their flat arrival, and ``pclk`` up to 6 ps, so cover that with your clock uncertainty
+  or time the netlist and SPEF. The data input pins of release 2.0 carry the same kind of lumped capacitance for the
+  specification's driver, because the APB input nets are long too (section Release).
 
 The models carry the block's own on-chip variation. Apply no derate to the block's arcs (``set_timing_derate
 -cell_delay 1.0`` and ``-cell_check 1.0`` on the ``ditso_rgbir`` cell of both libraries) and your own derates to
@@ -147,18 +150,26 @@ The block has its own clock trees from each clock port. The chip's tree must del
 its latency at the port is what it must balance against the registers that talk to the block. The block's insertion
 delay, from the clock port to its registers, is carried in the timing models as their clock tree path:
 
-.. list-table:: Insertion delay from the clock port (ns)
+.. list-table:: Insertion delay from the clock port (ns), release 2.0 (run RB5) and release 1.3 (run S5)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
-   * - ``clk``
+   * - ``clk``, 2.0
+     - 2.27 (2.05 to 2.69)
+     - 1.45 (mean)
+     - 0.99 (0.88 to 1.15)
+   * - ``pclk``, 2.0
+     - 1.14 (1.04 to 1.21)
+     - 0.73 (mean)
+     - 0.49 (0.44 to 0.52)
+   * - ``clk``, 1.3
      - 2.24 (2.01 to 2.60)
      - 1.42 (mean)
      - 0.96 (0.84 to 1.17)
-   * - ``pclk``
+   * - ``pclk``, 1.3
      - 1.12 (1.03 to 1.20)
      - 0.71 (mean)
      - 0.48 (0.44 to 0.51)
@@ -170,7 +181,7 @@ the latest register arrival of each clock as their clock tree paths.
 The port budgets count from the mean arrival at the block's registers. A chip register that launches into
 ``s_axis_*`` must therefore be clocked about one mean insertion delay earlier than the ``clk`` port, or the budget
 below must be taken from its own clock. The SRAMs are clocked about 0.85 ns before the flip-flops inside the block,
-which the models already hold.
+which the models already hold (0.84 ns at slow and 0.40 ns at fast in release 2.0).
 
 Port budgets and loads
 ----------------------
@@ -313,7 +324,7 @@ holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one e
 ``sg13g2_sdfrbpq_1`` and the four ``sg13g2_tielo`` that tie every input low. The outputs are open. Every spare is
 named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fixed, and the gates are dont_touch.
 
-.. list-table:: Spare cells of revision B (run RB3, on its routed and repaired database)
+.. list-table:: Spare cells of release 2.0 (run RB5, on its final database)
    :header-rows: 1
 
    * - Figure
@@ -323,7 +334,7 @@ named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fi
    * - Gates and flip-flops
      - 598, 1.35% of the logic cells, with 184 tie cells
    * - Largest distance from a standard cell to the nearest spare
-     - 177.7 um (Manhattan), capture registers at most 159.8 um
+     - 179.1 um (Manhattan), capture registers at most 159.8 um
    * - Nearest clock and reset leaves with room for one load
      - a ``clk`` and a core reset leaf within 200 um of every group
 
@@ -364,9 +375,28 @@ What the block does not guarantee
 Release
 -------
 
-Revision B, to be released as 2.0, keeps release 1.3's pins, pin order, outline and function. For you it will bring
-a new netlist, SPEF, timing models and scan chain order, and the spare cells above. It is not released yet: its
-clean ``make signoff`` has not yet reached sign-off (record Revision B), so release 1.3 stays the release to use.
+Release 2.0 is revision B: a new layout of release 1.3's function on the same outline and pins, with ECO 1 folded
+into the RTL, planned reset trees, spare cells and closure on both revisions of the standard-cell Liberty (record
+Revision B). For you it changes nothing at the pins: every pin's name, layer, shape and position, the pin order, the
+die and core boxes and the port budgets are release 1.3's, and sign-off compared pins, pin order and outline with
+release 1.3's pin contract. It brings a new netlist, SPEF, LEF obstructions, timing models, clock insertion delays and
+scan chain order, the spare cells above, and data input pins whose model capacitance is the lumped equivalent that
+the specification's driver sees (like the clock pins' since release 1.2). The long APB input nets carry up to
+0.11 pF of wire, and their model capacitance is up to 20% below that, so take the net's own load for a check of your
+driver's capacitance limit from the SPEF. Its views come from run RB5, ``make signoff`` from a clean checkout with an
+empty build folder, which signed the block off (SIGNOFF PASS, 30 checks, setup +0.256 ns, hold +0.093 ns) and on
+which the flow's timing with the kit's newer Liberty reads +0.053 ns. ``make check-abstract`` passes with 22 checks
+and ``make check-sdc`` with 12. ``make check-models`` fails at the slow and typical corners, on one item. With the
+specification's clock driver (``sg13g2_buf_4``) the models match flat timing within 12.1 ps at every port and are
+nowhere optimistic, but with ``sg13g2_buf_2`` on ``clk`` they place the registers up to 51.4 ps (slow) and 56.9 ps
+(typical) early against their flat arrival, where the check allows 50 ps. In release 1.3 that figure was 43 ps. The
+``clk`` port net is long and resistive, and a lumped pin capacitance fits one driver only. If your ``clk`` driver is
+weaker than ``sg13g2_buf_4``, cover up to 57 ps with your clock uncertainty at the block, or time the netlist and
+SPEF. With ``sg13g2_buf_8`` or ``sg13g2_buf_16`` the registers come out up to 40 ps late, and ``pclk`` stays within
+6 ps with every driver.
+
+In the views' SDC session, ``check_setup`` lists the clock pins of the 92 spare flip-flops as unclocked, because
+their clocks are tied low until an ECO takes one into use. ``make check-sdc`` sets exactly those pins aside.
 
 Each release is a commit of this repository. Its views are rebuilt from the commit's sources with ``make signoff``,
 or with ``make views`` on a build of that commit, and the GDS and SPEF files carry no date of their writing, so a
@@ -380,6 +410,11 @@ rebuild of the same database gives the checksums below.
      - Tag
      - Views from
      - Sign-off of that database
+   * - 2.0
+     - the commit tagged ``v2.0``
+     - ``v2.0``
+     - run RB5: revision B, ``make signoff`` from a clean checkout
+     - SIGNOFF PASS, 30 checks
    * - 1.3
      - f2de1bf
      - ``v1.3``
@@ -400,6 +435,58 @@ rebuild of the same database gives the checksums below.
      - ``v1.0``
      - run S4
      - SIGNOFF FAIL, four slew misses
+
+.. list-table:: Views of release 2.0, from run RB5 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 59,398,394
+     - ``7a7263dbd0d54f32``
+   * - ``ditso_rgbir.lef``
+     - 432,424
+     - ``1e78acd20d7d6783``
+   * - ``ditso_rgbir.sdc``
+     - 167,359
+     - ``585dff0abc8aa38c``
+   * - ``ditso_rgbir_shift.sdc``
+     - 166,942
+     - ``b789d696f2697c1e``
+   * - ``ditso_rgbir.v``
+     - 9,514,339
+     - ``7fa87897446c76f0``
+   * - ``ditso_rgbir_pg.v``
+     - 12,953,005
+     - ``15b6620c2aea727c``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 590,129
+     - ``816451fd39ff37b5``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 590,130
+     - ``a0d9f22b67a1eb9e``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 590,088
+     - ``8dfdb59e3a049a0e``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 590,089
+     - ``6ab2601a8dac7923``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 590,053
+     - ``a8187e58289e09a1``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 590,054
+     - ``5904605a4c7acd62``
+   * - ``ditso_rgbir_slow.spef``
+     - 53,025,947
+     - ``63e6def599feeed3``
+   * - ``ditso_rgbir_typ.spef``
+     - 53,025,944
+     - ``862572b309482dec``
+   * - ``ditso_rgbir_fast.spef``
+     - 53,025,947
+     - ``f08834e555cc5a20``
 
 Release 1.3 is release 1.2 with ECO 1: the held bus gets a reset synchronizer of its own, so that it is reset only
 when both reset ports are asserted together, and completely or not at all (section Resets). ``pclk`` must run while

@@ -341,5 +341,59 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 8,777 after three passes (stopped)
      - -
      - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB3
+     - c3729f6, d9016af from the eco stage
+     - ``make signoff`` from an empty build folder; routed, eco stage and three electrical rounds, stopped in the
+       fourth when the session ended
+     - -0.039 ns (kit Liberty, after round 3)
+     - -
+     - -
+     - 0
+     - 2 after routing, 1 net after round 3, all against the SRAM edge strips
+     - 823,444 um2 placed
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB3S
+     - fd258e8 on RB3's build
+     - RB3's eco database taken to sign-off without electrical rounds; SIGNOFF FAIL (electrical, goals)
+     - +0.084 ns (sign-off), -0.149 ns (kit Liberty)
+     - -
+     - +0.089 ns
+     - -
+     - 0 (sign-off's routing and DRC pass)
+     - 921,330 um2 (sign-off)
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - ST1
+     - b6dd9e5 on RB3's placement
+     - resize to global route with the data slew target of 0.5 ns and the margin of 0.2 ns after the tree
+     - +0.44 ns (global route estimate)
+     - 0
+     - +0.02 ns
+     - 0
+     - -
+     - 853,167 um2 placed
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB4
+     - b6dd9e5, ab3a347 from the views
+     - ``make signoff`` from an empty build folder; SIGNOFF PASS (30), own checks failed: slices (55 capture
+       registers resized) and the kit's Liberty (-0.038 ns)
+     - +0.208 ns (sign-off), -0.038 ns (kit Liberty)
+     - 0
+     - +0.074 ns
+     - 0
+     - 0
+     - 952,770 um2 (sign-off)
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RB5
+     - 2bbe68d, 40566b7 from the electrical rounds
+     - ``make signoff`` from an empty build folder; SIGNOFF PASS (30), release 2.0; own checks pass but
+       check-models (a weaker ``clk`` driver, 56.9 ps against 50 ps)
+     - +0.256 ns (sign-off), +0.053 ns (kit Liberty)
+     - 0
+     - +0.093 ns
+     - 0
+     - 0
+     - 952,353 um2 (sign-off)
+     - Revision B: reset trees, spare cells and closure on both Liberty revisions
 
-The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS.
+The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS, and
+revision_b_final.png is of RB5's final database, drawn by the same script from its final DEF.

@@ -6,34 +6,58 @@ crosstalk from the colour samples with a slope fitted over a 5 x 5 window, and r
 one Bayer pixel and its IR estimate per cycle at 148.5 MHz, with an APB4 register file on a 50 MHz clock and a BIST
 port to its six 256x64 SRAM line buffers. It is hardened flat in IHP SG13G2 on an L-shaped outline, as `ditso_rgbir`.
 
-![Routed design](runs/layout.png)
+![Routed design](runs/revision_b_final.png)
 
-The picture shows the routed design of run S5, drawn from its GDS: the six SRAMs in the upper-left corner with their
-pin channels, the window and regression arrays at the inner corner of the L, the divider's slices below the column,
-and the notch left for the D-PHY receiver. The strip under the column holds no logic, only the wires to the output
-pins on the left edge and the APB pins on the bottom edge.
+The picture shows release 2.0's routed design (run RB5), drawn by `scripts/layout_picture.py` from its final DEF:
+the six SRAMs in the upper-left corner with their pin channels, the window and regression arrays at the inner corner
+of the L, the divider's slices below the column, and the notch left for the D-PHY receiver. The spare cell groups are
+red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
+bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 1.3 (commit f2de1bf) is the signed-off release.** Run S6, `make signoff` from a clean checkout with an empty
-build folder, rebuilt the frozen design byte for byte and signed it off (`SIGNOFF PASS ditso_rgbir: 29 passed`, setup
-+0.123 ns, hold +0.061 ns), then built ECO 1, a reset synchronizer of its own for the held bus, on that database and
-signed it off (`SIGNOFF PASS ditso_rgbir_eco1: 30 passed`, setup +0.117 ns, hold +0.061 ns), in both modes at the
-slow, typical and fast corners. Release 1.3 hands off the ECO's views, release 1.2 (commit 3eb4e11) the frozen
-design's.
+**Release 2.0 (tag `v2.0`) is the signed-off release.** It is revision B, a new layout of
+release 1.3's function on the same outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells
+for metal-only ECOs and closure on both revisions of the standard-cell Liberty (record Revision B). Run RB5, `make
+signoff` from a clean checkout with an empty build folder, signed it off (`SIGNOFF PASS ditso_rgbir: 30 passed`, setup
++0.256 ns, hold +0.093 ns) in both modes at the slow, typical and fast corners, with the setup goal of
++0.15 ns and the hold goal of +0.05 ns met, and the flow's own timing with the kit's newer Liberty read +0.053 ns
+on the same parasitics. The core reset's worst recovery slack is +3.690 ns at slow on sign-off's parasitics
+(release 1.3: +0.117 ns), its worst reset pin slew 0.143 ns (0.95 ns), and 46 groups of spare cells (598
+gates and flip-flops) lie within 179.1 um of every standard cell. The integration notes (section Release) say
+what changes for the chip: nothing at the pins. One of the project's own checks of the views fails and is listed: the timing models
+hold for the specification's `clk` driver (`sg13g2_buf_4`) within 12.1 ps, but with a weaker `sg13g2_buf_2` they
+place the `clk` registers up to 56.9 ps early, where `make check-models` allows 50 ps (release 1.3: 43 ps). The
+integration notes give the figure to cover.
 
-**Revision B, to be released as 2.0, is not signed off yet.** It is a new layout of release 1.3's function on the same
-outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells for metal-only ECOs and closure on
-both Liberty revisions (record Revision B). Its clean `make signoff` runs RB1 and RB2 stopped in detailed routing.
-Run RB3, started at commit c3729f6 and brought to d9016af before its routed repair, has routed the design and was in
-its electrical repair rounds when this session ended, with one setup miss left on the flow's timing (-0.039 ns on the
-kit's Liberty after round 3). On its
-routed wires the core reset's recovery slack is +3.332 ns at slow (release 1.3: +0.117 ns), the worst reset pin slew
-0.154 ns (0.95 ns) and the removal slack +0.551 ns at fast, on the flow's extraction, and every spare cell check
-passes (46 groups, 598 spare gates and flip-flops, every standard cell within 177.7 um of a spare). Sign-off, the
-views and the targets judged on sign-off's timing are still to come.
+Release 1.3 (commit f2de1bf) stays the release of the old layout. Run S6, `make signoff` from a clean checkout, rebuilt
+the frozen design byte for byte and signed it off (`SIGNOFF PASS ditso_rgbir: 29 passed`, setup +0.123 ns, hold
++0.061 ns), then built ECO 1 on that database and signed it off (`SIGNOFF PASS ditso_rgbir_eco1: 30 passed`, setup
++0.117 ns, hold +0.061 ns).
 
 ## Targets and results
 
-Release 1.3's figures, from run S5 (`runs/signoff.csv`) and the runs in the table of runs (`runs/`), on the commits they name. Run
+Release 2.0's figures, from run RB5 (`runs/signoff.csv` and the record Revision B), whose stages all ran on the scripts of commit 40566b7:
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Function | bit-exact Bayer and IR against the model | 16 of 16 bench items, ECO 1's four runs among them | RB5 (bench) |
+| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RB5 (bench) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 830 of 830, branches 325 of 328; mutants 29 of 30 and 19 of 20) | RB5 (coverage, mutants), CI |
+| Gate-level simulation, equivalence, crossings | as release 1.3 | pass | RB5 (gatesim, equiv, rtl, crossings) |
+| Size | about 31,000 cells, ceiling 62,000 | 34,897 logic cells (buffers and ties aside), 7,288 flip-flops and 92 spare flip-flops | RB5 |
+| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.256 ns | RB5 (slack, goals) |
+| Hold at fast | slack >= 0; goal +0.05 ns | +0.093 ns | RB5 (slack, goals) |
+| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.053 ns | kit-timing on RB5 |
+| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.690 ns and slew 0.143 ns at slow, removal +0.478 ns at fast; APB and held bus recovery over +18 ns | reset-report-signoff on RB5 |
+| Spare cells | every standard cell within 200 um of a group, with a `clk` and a core reset leaf near each group | 11 of 11; 179.1 um at most | spare-report on RB5 |
+| Pins, pin order, outline | release 1.3's | pass | RB5 (frozen) |
+| Slew, capacitance, fanout | Liberty's limits | pass at every corner in both modes | RB5 (electrical) |
+| Routing, antennas, DRC, LVS | clean | pass | RB5 |
+| Static IR drop, power | 3% per rail; at the workload | pass; 110.8 mW | RB5 (ir, power) |
+| Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 on the synthesis and the views' netlist, clock and reset report | RB5 |
+| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed** | RB5 |
+| Hand-off views | the fifteen views, their checks | check-models **fails** at slow and typical (1 of 3 corners pass): the models match flat timing within 12.1 ps and are nowhere optimistic with the specification's clock driver, but with `sg13g2_buf_2` on `clk` they place the registers up to 56.9 ps early, against the 50 ps that the check allows, check-abstract 22 of 22, check-sdc 12 of 12 | RB5 |
+
+Release 1.3's figures, from run S5 (`runs/signoff.csv` as of release 1.3's commit) and the runs in the table of runs (`runs/`), on the commits they name. Run
 S6 rebuilt S5's final database byte for byte and gave the same figures.
 
 | Target | Requirement | Measured | Run |
@@ -115,7 +139,8 @@ placement, the floorplan check, the slice check, the spare cell report without i
 `signoff run --early` on the placed database, the scan-shift simulation and the held bus reset check on the
 synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
 clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739), and 11
-minutes on commit 2fe4863 while a flow run shared the machine (20 passed, 0 failed).
+minutes on commit 2fe4863 while a flow run shared the machine (20 passed, 0 failed). On release 2.0's flow, commit
+40566b7, it passed the same way (20 passed, 0 failed, about 10 minutes beside two flow runs).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff`, the hand-off views and the project's own checks. Release 1.3 and earlier are
@@ -128,7 +153,14 @@ The RTL was frozen at commit 74be810 for releases 1.0 to 1.3, and with it the ou
 area. Revision B changes the RTL once, at commit 8426bc0, to fold ECO 1 into it, and keeps the outline and every pin
 (`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference).
 
-Run S5 is the run of record: `make signoff` in a clean clone with an empty build folder, started as `make eco` at
+Run RB5 is the run of record of release 2.0: `make signoff` in a clean clone with an empty build folder, started at
+commit 2bbe68d and brought to 40566b7 during its detailed routing, before its electrical rounds. That commit changes
+only the electrical rounds' script, so every stage of RB5 ran on the scripts of 40566b7. The commits after it change
+only documents and records. Runs RB1 to RB4 before it stopped in detailed routing (RB1, RB2), were not resumed after
+a session ended (RB3), or signed off with two own checks failing (RB4: 55 capture registers at the wrong size and
+-0.038 ns on the kit's Liberty); the record Revision B gives each and the fix that followed.
+
+Release 1.3's run of record is S6, and release 1.2's is S5. Run S5 was `make signoff` in a clean clone with an empty build folder, started as `make eco` at
 commit d85c104, brought to commit 8774ba5 before its eco stage began and to b5cc15f, which changes no stage input,
 before its sign-off, so that every stage ran on the scripts of b5cc15f (`make signoff` found every earlier stage up
 to date against them). The run
@@ -140,7 +172,7 @@ cycles on that build, within exit criterion E2. `signoff run signoff/ditso_rgbir
 SIGNOFF PASS with 30 checks passed. Commits after b5cc15f changed no stage before the views but the GDS writer, which
 now leaves out the time stamps; run S5G signed off S5's database again with that GDS (SIGNOFF PASS, 30 checks).
 
-Run S6 is the run of record for both configurations: `make signoff` in a clean clone with an empty build folder,
+Run S6, the run of record of release 1.3 for both configurations, was `make signoff` in a clean clone with an empty build folder,
 started at commit 7302cc5 and brought to commit 6365293 during the frozen flow's routed repair, before any stage of
 ECO 1 began; that commit adds one testbench run to the ECO's patch and changes no input of any frozen stage. It
 rebuilt S5's final database and release 1.2's GDS and fifteen views byte for byte and signed the frozen design off
@@ -157,13 +189,14 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
+| 2.0 | tagged `v2.0` | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
 | 1.2 | 3eb4e11 | `v1.2` | S5's database from run V1, with timing models characterized from flat timing (record Timing models from flat timing) and the GDS and SPEF written without dates |
 | 1.1 | 3001b71 | `v1.1` | S5, with the models of `write_timing_model`, which missed flat timing by up to 0.24 ns |
 | 1.0 | c6f6cbd | `v1.0` | S4, which was not signed off |
 
 A rebuild of the same database gives the same checksums, which the integration notes (section Release) list for
-releases 1.3 and 1.2.
+releases 2.0, 1.3 and 1.2.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
