@@ -384,7 +384,8 @@ scan chain order, the spare cells above, and data input pins whose model capacit
 the specification's driver sees (like the clock pins' since release 1.2). The long APB input nets carry up to
 0.11 pF of wire, and their model capacitance is up to 20% below that, so take the net's own load for a check of your
 driver's capacitance limit from the SPEF. Its views come from run RB5, ``make signoff`` from a clean checkout with an
-empty build folder, which signed the block off (SIGNOFF PASS, 30 checks, setup +0.256 ns, hold +0.093 ns) and on
+empty build folder, which signed the block off (SIGNOFF PASS, 30 checks, and 31 with ``--release``, setup +0.256 ns,
+hold +0.093 ns) and on
 which the flow's timing with the kit's newer Liberty reads +0.053 ns. ``make check-abstract`` passes with 22 checks
 and ``make check-sdc`` with 12. ``make check-models`` fails at the slow and typical corners, on one item. With the
 specification's clock driver (``sg13g2_buf_4``) the models match flat timing within 12.1 ps at every port and are
@@ -414,7 +415,7 @@ rebuild of the same database gives the checksums below.
      - the commit tagged ``v2.0``
      - ``v2.0``
      - run RB5: revision B, ``make signoff`` from a clean checkout
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (31 with ``--release``)
    * - 1.3
      - f2de1bf
      - ``v1.3``

@@ -382,6 +382,11 @@ capacitance from a weak driver. The check stays as it is, and the integration no
 figures to cover. A shorter ``clk`` port net (the tree's root buffer nearer the pin) is the layout change that would
 close it, and it needs a new run.
 
+``signoff run signoff/ditso_rgbir.toml --release`` on RB5's build, after the record had been written, ended
+``SIGNOFF PASS ditso_rgbir: 31 passed; not applicable: rebuilt, levels, faults``, its record check comparing the run
+with RB5's recorded figures (18 of 18). A first release run, started before the record was written, failed only that
+check, which then compared RB5's figures with release 1.3's.
+
 
 Before and after
 ~~~~~~~~~~~~~~~~

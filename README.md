@@ -54,7 +54,7 @@ Release 2.0's figures, from run RB5 (`runs/signoff.csv` and the record Revision 
 | Routing, antennas, DRC, LVS | clean | pass | RB5 |
 | Static IR drop, power | 3% per rail; at the workload | pass; 110.8 mW | RB5 (ir, power) |
 | Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 on the synthesis and the views' netlist, clock and reset report | RB5 |
-| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed** | RB5 |
+| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RB5 |
 | Hand-off views | the fifteen views, their checks | check-models **fails** at slow and typical (1 of 3 corners pass): the models match flat timing within 12.1 ps and are nowhere optimistic with the specification's clock driver, but with `sg13g2_buf_2` on `clk` they place the registers up to 56.9 ps early, against the 50 ps that the check allows, check-abstract 22 of 22, check-sdc 12 of 12 | RB5 |
 
 Release 1.3's figures, from run S5 (`runs/signoff.csv` as of release 1.3's commit) and the runs in the table of runs (`runs/`), on the commits they name. Run
