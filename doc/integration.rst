@@ -412,7 +412,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 2.0
-     - the commit tagged ``v2.0``
+     - a60a0e3
      - ``v2.0``
      - run RB5: revision B, ``make signoff`` from a clean checkout
      - SIGNOFF PASS, 30 checks (31 with ``--release``)

@@ -14,7 +14,7 @@ of the L, the divider's slices below the column, and the notch left for the D-PH
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.0 (tag `v2.0`) is the signed-off release.** It is revision B, a new layout of
+**Release 2.0 (commit a60a0e3, tag `v2.0`) is the signed-off release.** It is revision B, a new layout of
 release 1.3's function on the same outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells
 for metal-only ECOs and closure on both revisions of the standard-cell Liberty (record Revision B). Run RB5, `make
 signoff` from a clean checkout with an empty build folder, signed it off (`SIGNOFF PASS ditso_rgbir: 30 passed`, setup
@@ -189,7 +189,7 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
-| 2.0 | tagged `v2.0` | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
+| 2.0 | a60a0e3 | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
 | 1.2 | 3eb4e11 | `v1.2` | S5's database from run V1, with timing models characterized from flat timing (record Timing models from flat timing) and the GDS and SPEF written without dates |
 | 1.1 | 3001b71 | `v1.1` | S5, with the models of `write_timing_model`, which missed flat timing by up to 0.24 ns |
