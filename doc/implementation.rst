@@ -562,7 +562,7 @@ The repairs on the placement (the resize stage and the repair after the tree) wo
 stages read the Liberty's limits). The Liberty's own limit is 2.5 ns, and run RB3, which repaired to it, read
 -0.039 ns on the kit's Liberty after its electrical rounds: 176 of its 190 routed ``clk`` paths within 0.3 ns of the
 worst passed a stage with a slew over 0.45 ns, such as an ``sg13g2_nand2b_2`` with eight loads at 0.93 ns and 1.0 ns
-of delay, which the timing repair had left. With the target, the resize stage's setup repair of run E1 started from
+of delay, which the timing repair had left. With the target, the resize stage's setup repair of run ST1 started from
 4 misses instead of 51, and the repair after the tree met its margin of 0.2 ns, for 4,767 repair buffers instead of
 2,449. The margin after the tree was 0.10 ns in RB3, whose repair there ended at +0.004 ns.
 

@@ -189,7 +189,7 @@ export SRAM_TAP_DELAY ?= 0.15
 # The flow times with the kit's Liberty, whose cells are 1 to 6% slower than those of sign-off's copy, and closes
 # with margin on both. The hold margins cover the fast corner's difference between the two. With a setup margin of
 # 0.1 ns, run RB3 read -0.039 ns on the kit's Liberty after three electrical rounds; at 0.2 ns with the data slew
-# target, the repair after the tree of run E1 met its margin (+0.201 ns, against +0.004 ns in RB3).
+# target, the repair after the tree of run ST1 met its margin (+0.201 ns, against +0.004 ns in RB3).
 export CTS_SETUP_MARGIN ?= 0.2
 export HOLD_MARGIN ?= 0.06
 
