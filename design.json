@@ -22,6 +22,7 @@
     "rtl/ditso_regression.sv",
     "rtl/ditso_reset_sync.sv",
     "rtl/ditso_rgbir.sv",
+    "rtl/ditso_sampled_reset_sync.sv",
     "rtl/ditso_sliding_sum.sv",
     "rtl/ditso_slope.sv",
     "rtl/ditso_sync.sv",

@@ -84,9 +84,11 @@ if {$sdc_mode eq "func"} {
   # rst_n is asynchronous and only reaches its two-stage synchronizer, so bound it by one clk period
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_core_reset.stage1_reg/RESET_B u_core_reset.stage2_reg/RESET_B}]
-  # presetn likewise reaches only its synchronizer in the pclk domain
+  # presetn reaches the data input of its own synchronizer, which asserts and releases on pclk edges, a crossing
+  # bounded by one pclk period like the other synchronizer inputs. The APB reset tree is timed from its second stage
+  # as an ordinary pclk recovery and removal path.
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn] \
-    -to [get_pins {u_apb_reset.stage1_reg/RESET_B u_apb_reset.stage2_reg/RESET_B}]
+    -to [get_pins u_apb_reset.stage1_reg/D]
   # Both ports also reach the data input of the held bus synchronizer through their OR, a crossing into the pclk
   # domain bounded by one pclk period like the other synchronizer inputs. Neither of its stages has a reset from
   # the ports, so the held bus reset tree is timed from its second stage as an ordinary pclk recovery and removal path.
@@ -97,8 +99,8 @@ if {$sdc_mode eq "func"} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
   set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 }
-# Both resets are asynchronous to their clocks, so their ports get no removal check and the held bus synchronizer's
-# data input no hold check
+# Both resets are asynchronous to their clocks, so their ports get no removal check and the data inputs of the APB
+# and held bus synchronizers no hold check
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings from pclk to clk
@@ -113,6 +115,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_apb_regs.hel
   -to [get_pins {u_core_config.cfg_*_reg/D}]
 # No hold check between the asynchronous clocks
 set_false_path -hold -from [get_cells {u_apb_regs.held_bus[*]_reg}] -to [get_pins {u_core_config.cfg_*_reg/D}]
+# Each error acknowledge enters its own two-stage synchronizer
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_apb_regs.toggle_last[*]_reg}] \
+  -to [get_pins {u_core_status.g_sync_error_ack[*].u_sync_ack.stage1_reg/D}]
+# No hold check between the asynchronous clocks
+set_false_path -hold -from [get_cells {u_apb_regs.toggle_last[*]_reg}] \
+  -to [get_pins {u_core_status.g_sync_error_ack[*].u_sync_ack.stage1_reg/D}]
 # The frame count acknowledge enters a two-stage synchronizer
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_apb_regs.count_ack_reg] \
   -to [get_pins u_core_status.u_sync_ack.stage1_reg/D]
@@ -131,6 +139,11 @@ set_max_delay $pclk_period -ignore_clock_latency -from [get_cells u_core_config.
 # No hold check between the asynchronous clocks
 set_false_path -hold -from [get_cells u_core_config.core_configured_reg] \
   -to [get_pins u_apb_regs.u_sync_configured.stage1_reg/D]
+# The core's request for its first load enters a two-stage synchronizer
+set_max_delay $pclk_period -ignore_clock_latency -from [get_cells u_core_config.config_want_reg] \
+  -to [get_pins u_apb_regs.u_sync_want.stage1_reg/D]
+# No hold check between the asynchronous clocks
+set_false_path -hold -from [get_cells u_core_config.config_want_reg] -to [get_pins u_apb_regs.u_sync_want.stage1_reg/D]
 # The frame active level enters a two-stage synchronizer
 set_max_delay $pclk_period -ignore_clock_latency -from [get_cells u_frame.frame_active_reg] \
   -to [get_pins u_apb_regs.u_sync_active.stage1_reg/D]

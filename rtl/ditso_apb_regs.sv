@@ -20,9 +20,11 @@ module ditso_apb_regs #(
   output logic [83:0] held_bus,
   output logic        update_req,
   input  logic        update_ack,
+  input  logic        config_want,
   input  logic        core_configured,
   input  logic        frame_active,
   input  logic [2:0]  error_toggle,
+  output logic [2:0]  error_ack,
   input  logic        count_req,
   input  logic [15:0] count_hold,
   output logic        count_ack
@@ -55,6 +57,7 @@ module ditso_apb_regs #(
   };
 
   logic        ack_sync;
+  logic        want_sync;
   logic        configured_sync;
   logic        active_sync;
   logic [2:0]  toggle_sync;
@@ -63,9 +66,10 @@ module ditso_apb_regs #(
   logic [9:0]  word;
   logic        setup;
   logic        access;
+  logic        decide;
   logic        write_accept;
   logic        commit_set;
-  logic        commit_blocked;
+  logic        commit_request;
   logic        commit_accept;
   logic        auto_raise;
   logic        update_pending;
@@ -92,6 +96,13 @@ module ditso_apb_regs #(
     .rst_n (presetn),
     .d     (update_ack),
     .q     (ack_sync)
+  );
+
+  ditso_sync u_sync_want (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (config_want),
+    .q     (want_sync)
   );
 
   ditso_sync u_sync_configured (
@@ -136,18 +147,22 @@ module ditso_apb_regs #(
   end
 
   // Decode the access
+  // The outcome of an access is decided at the edge that ends its setup phase, and also at every edge of its access
+  // phase while apb_pready is 0, so that an access that meets the APB reset is decided once the reset has ended.
+  // Such an access completes as if set up after the reset, but a commit is refused, since the working registers
+  // then hold their reset values and not what software wrote.
   assign word   = apb_paddr[11:2];
   assign setup  = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
+  assign decide = setup | (access & ~apb_pready);
 
   assign commit_set     = apb_pwdata[0] & apb_pstrb[0];
   assign update_pending = update_req | ack_sync;
 
-  // Raise the request without a commit while the core is unconfigured
-  assign auto_raise = ~update_req & ~ack_sync & ~configured_sync & settle[1];
-
-  // Refuse a commit in the cycle the request rises on its own too, because the held bus is already frozen then
-  assign commit_blocked = update_pending | auto_raise;
+  // Raise the request without a commit when the core asks for its first load after a reset
+  // A commit that is being decided or done takes precedence, and raises the request with its own held bus.
+  assign commit_request = setup & apb_pwrite & (word == WORD_COMMIT) & commit_set;
+  assign auto_raise     = ~update_pending & want_sync & settle[1] & ~commit_request & ~commit_accept;
 
   // Select the read data and classify the address
   always_comb begin
@@ -184,10 +199,9 @@ module ditso_apb_regs #(
 
   assign access_error = ~mapped
                       | (apb_pwrite & read_only)
-                      | (apb_pwrite & (word == WORD_COMMIT) & commit_set & commit_blocked);
+                      | (apb_pwrite & (word == WORD_COMMIT) & commit_set & (update_pending | access));
 
-  // Decide the outcome at the end of the setup phase
-  // An access whose setup phase fell in reset gets no write_accept, so it completes without acting.
+  // Register the outcome
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       apb_pready   <= 1'b0;
@@ -196,9 +210,9 @@ module ditso_apb_regs #(
       write_accept <= 1'b0;
     end else begin
       apb_pready   <= 1'b1;
-      apb_prdata   <= (setup & ~apb_pwrite) ? read_data : '0;
-      apb_pslverr  <= setup & access_error;
-      write_accept <= setup & apb_pwrite & ~access_error;
+      apb_prdata   <= (decide & ~apb_pwrite) ? read_data : '0;
+      apb_pslverr  <= decide & access_error;
+      write_accept <= decide & apb_pwrite & ~access_error;
     end
   end
 
@@ -272,9 +286,11 @@ module ditso_apb_regs #(
     end
   end
 
-  // Detect the error toggles and keep the sticky bits
+  // Detect the error toggles, acknowledge them and keep the sticky bits
   // The toggles pass one extra register so that a core reset, which returns them to 0, is masked by the
-  // synchronized CORE_CONFIGURED before its edge reaches ERROR.
+  // synchronized CORE_CONFIGURED before its edge reaches ERROR. The last register is the acknowledge, after which
+  // the core may toggle the bit again.
+  assign error_ack   = toggle_last;
   assign error_armed = configured_sync & settle[3];
   assign error_set   = (toggle_delay ^ toggle_last) & {3{error_armed}};
   assign error_clear = (access & write_accept & (word == WORD_ERROR) & apb_pstrb[0]) ? apb_pwdata[2:0] : 3'b0;

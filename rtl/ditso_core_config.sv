@@ -18,6 +18,7 @@ module ditso_core_config (
   output logic [9:0]  cfg_lo_b,
   output logic [9:0]  cfg_hi_b,
   output logic        core_configured,
+  output logic        config_want,
   output logic        update_ack
 );
 
@@ -33,10 +34,10 @@ module ditso_core_config (
     .q     (request_sync)
   );
 
-  // Load the held bus at a start of frame
-  // The first load after reset waits for the request too, because the held bus is frozen only while it is up.
-  // Until then the frame control drops every start of frame.
-  assign load          = sof_load & request_sync & ~update_ack;
+  // Load the held bus at a start of frame, or at once while the core is not configured
+  // Every load waits for the request, because the held bus is frozen only while it is up. The core asks for its
+  // first load after a reset with config_want, and drops every start of frame until it sees the request.
+  assign load          = request_sync & ~update_ack & (sof_load | ~core_configured);
   assign start_allowed = core_configured | request_sync;
 
   ditso_clock_gate u_gate_cfg (
@@ -63,13 +64,16 @@ module ditso_core_config (
     end
   end
 
-  // Track the first load and acknowledge the request
+  // Track the first load, ask for it, and acknowledge the request
+  // config_want is 0 in reset, so that the APB side raises no request of its own while the core cannot see it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_configured <= 1'b0;
+      config_want     <= 1'b0;
       update_ack      <= 1'b0;
     end else begin
       core_configured <= core_configured | load;
+      config_want     <= ~(core_configured | load);
       if (load) begin
         update_ack <= 1'b1;
       end else if (!request_sync) begin

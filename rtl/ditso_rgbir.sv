@@ -74,6 +74,8 @@ module ditso_rgbir #(
   logic        frame_abort;
   logic        start_allowed;
   logic [2:0]  error_toggle;
+  logic [2:0]  error_ack;
+  logic        config_want;
   logic        count_req;
   logic [15:0] count_hold;
   logic        count_ack;
@@ -117,7 +119,9 @@ module ditso_rgbir #(
     .rst_out_n (core_rst_n)
   );
 
-  ditso_reset_sync u_apb_reset (
+  // The APB reset asserts on pclk edges too, because the held bus, which this reset does not clear, loads from
+  // registers that it does clear
+  ditso_sampled_reset_sync u_apb_reset (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
@@ -157,9 +161,11 @@ module ditso_rgbir #(
     .held_bus        (held_bus),
     .update_req      (update_req),
     .update_ack      (update_ack),
+    .config_want     (config_want),
     .core_configured (core_configured),
     .frame_active    (frame_active),
     .error_toggle    (error_toggle),
+    .error_ack       (error_ack),
     .count_req       (count_req),
     .count_hold      (count_hold),
     .count_ack       (count_ack)
@@ -183,6 +189,7 @@ module ditso_rgbir #(
     .cfg_lo_b        (cfg_lo_b),
     .cfg_hi_b        (cfg_hi_b),
     .core_configured (core_configured),
+    .config_want     (config_want),
     .update_ack      (update_ack)
   );
 
@@ -193,6 +200,7 @@ module ditso_rgbir #(
     .error_event  (error_event),
     .frame_start  (frame_start),
     .error_toggle (error_toggle),
+    .error_ack    (error_ack),
     .count_req    (count_req),
     .count_hold   (count_hold),
     .count_ack    (count_ack)

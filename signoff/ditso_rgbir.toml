@@ -77,10 +77,10 @@ reason = "the registers are word-aligned, pprot is ignored, and these write-data
 # Level and toggle signals into two-stage synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.count_ack_reg", "u_apb_regs.update_req_reg", "u_core_config.core_configured_reg",
-  "u_core_config.update_ack_reg", "u_core_status.count_req_reg", "u_core_status.error_toggle[*]_reg",
-  "u_frame.frame_active_reg"]
-reason = "update request and acknowledge, frame-count request and acknowledge, status levels and error toggles"
+from = ["u_apb_regs.count_ack_reg", "u_apb_regs.toggle_last[*]_reg", "u_apb_regs.update_req_reg",
+  "u_core_config.config_want_reg", "u_core_config.core_configured_reg", "u_core_config.update_ack_reg",
+  "u_core_status.count_req_reg", "u_core_status.error_toggle[*]_reg", "u_frame.frame_active_reg"]
+reason = "update request and acknowledge, the core's request for its first load, frame-count request and acknowledge, status levels, and error toggles and their acknowledges"
 
 # Resets into their reset synchronizers
 [[crossing]]
@@ -91,11 +91,10 @@ to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
 reason = "the core reset asserts asynchronously and is released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
+scheme = "synchroniser"
 from = ["presetn"]
-to = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
-reason = "the APB reset asserts asynchronously and is released through its synchronizer"
+to = ["u_apb_reset.stage1_reg"]
+reason = "the APB reset is taken from a two-stage pclk synchronizer whose data input is presetn, so that it asserts and releases on pclk edges only, and the held bus, which it does not clear, never loads from registers that it clears between two edges"
 
 # Both reset ports, ORed, into the held bus's own synchronizer
 [[crossing]]
@@ -114,7 +113,7 @@ reason = "the frame count copy is held while its request is up, and the APB side
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_bus[*]_reg"]
-reason = "the held bus is frozen from the rise of the request, by a commit or by the APB side after a core reset, until the acknowledge returns, and the core loads it only at a start of frame while it sees the synchronized request, the first load after a reset too"
+reason = "the held bus is frozen from the rise of the request, by a commit or by the APB side when the core asks for its first load after a reset, until the acknowledge returns, and the core loads it only while it sees the synchronized request"
 
 # Scan ports in functional mode, where scan_en holds them off the chains
 [[timing.port]]
