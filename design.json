@@ -11,7 +11,6 @@
     "rtl/ditso_delay_line.sv",
     "rtl/ditso_divider.sv",
     "rtl/ditso_frame_control.sv",
-    "rtl/ditso_held_reset_sync.sv",
     "rtl/ditso_input_stage.sv",
     "rtl/ditso_interpolator.sv",
     "rtl/ditso_ir_estimator.sv",

@@ -49,6 +49,7 @@ module ditso_rgbir #(
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic held_rst_in_n;
   logic held_rst_n;
 
   logic [11:0] in_data;
@@ -130,12 +131,14 @@ module ditso_rgbir #(
 
   // Reset the held bus only while both reset ports are asserted
   // The core can still load the held bus for two clk edges after presetn clears the request, so presetn alone
-  // must not touch it. After a core reset alone the core reloads it. The instance keeps the name of the rst_n
-  // synchronizer that it replaces, so that its two registers match those of the routed database.
-  ditso_held_reset_sync u_core_reset_pclk (
+  // must not touch it. After a core reset alone the core reloads it. The ports are ORed as active-low signals, and
+  // the OR enters a synchronizer without an asynchronous reset, so that a glitch on the OR can upset only its first
+  // stage. The instance keeps the name of the rst_n synchronizer that it replaced in release 1.3.
+  assign held_rst_in_n = rst_n | presetn;
+
+  ditso_sampled_reset_sync u_core_reset_pclk (
     .clk       (pclk),
-    .rst_n     (rst_n),
-    .presetn   (presetn),
+    .rst_in_n  (held_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (held_rst_n)
   );

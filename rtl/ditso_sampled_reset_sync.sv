@@ -11,9 +11,9 @@ module ditso_sampled_reset_sync (
   logic stage2;
 
   // Assert and release on the second clock edge
-  // Neither stage has an asynchronous reset, so the reset reaches the domain's registers only on clock edges, and a
-  // register of another reset that loads from them sees them change only at an edge. The reset port drives the
-  // first stage's data input, which the second stage resolves. The clock must run during reset.
+  // The reset input drives the first stage's data input, so a runt or a glitch on it can upset only the first
+  // stage, which the second resolves. Neither stage has an asynchronous reset, so the registers of the domain see
+  // the reset change only just after a clock edge, as they see their data. The clock must run during reset.
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
     stage2 <= stage1;
