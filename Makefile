@@ -56,12 +56,14 @@ signoff:
 	$(FLOW) clock-report || failed="$$failed clock-report"; \
 	$(FLOW) spare-report || failed="$$failed spare-report"; \
 	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/synth.v || failed="$$failed check-held-reset-synth"; \
+	python3 scripts/check_held_load.py build/flow/ditso_rgbir/synth.v || failed="$$failed check-held-load-synth"; \
 	wait $$views || failed="$$failed views"; \
 	cat build/logs/views.log; \
 	$(FLOW) check-models || failed="$$failed check-models"; \
 	$(FLOW) check-abstract || failed="$$failed check-abstract"; \
 	$(FLOW) check-sdc || failed="$$failed check-sdc"; \
 	python3 scripts/check_held_reset.py build/flow/ditso_rgbir/views/ditso_rgbir.v || failed="$$failed check-held-reset"; \
+	python3 scripts/check_held_load.py build/flow/ditso_rgbir/views/ditso_rgbir.v || failed="$$failed check-held-load"; \
 	wait $$signoff || failed="$$failed signoff"; \
 	cat build/logs/signoff_ditso_rgbir.log; \
 	$(FLOW) reset-report-signoff || failed="$$failed reset-report-signoff"; \

@@ -107,6 +107,11 @@ step check_held_reset python3 scripts/check_held_reset.py build/flow/ditso_rgbir
 step_bad check_held_reset_bad "FAIL held-bus reset structure" python3 scripts/check_held_reset.py \
   build/flow/ditso_rgbir/synth.v --damage "$log_dir/synth_held_damaged.v"
 
+# Trace the held bus's fan-in to its resets, and see a copy with one working register on the core reset fail
+step check_held_load python3 scripts/check_held_load.py build/flow/ditso_rgbir/synth.v
+step_bad check_held_load_bad "FAIL RESET_B from u_core_reset.stage2_reg/Q, a stage with an asynchronous reset" \
+  python3 scripts/check_held_load.py build/flow/ditso_rgbir/synth.v --damage "$log_dir/synth_load_damaged.v"
+
 # Collect the function checks
 echo "ci: waiting for the signoff function checks"
 wait "$function_job"
