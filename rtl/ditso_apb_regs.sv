@@ -62,7 +62,6 @@ module ditso_apb_regs #(
   logic        active_sync;
   logic [2:0]  toggle_sync;
   logic        count_req_sync;
-  logic [3:0]  settle;
   logic [9:0]  word;
   logic        setup;
   logic        access;
@@ -72,6 +71,9 @@ module ditso_apb_regs #(
   logic        commit_request;
   logic        commit_accept;
   logic        auto_raise;
+  logic        withdrawn;
+  logic        withdraw;
+  logic        raise_again;
   logic        update_pending;
   logic        mapped;
   logic        read_only;
@@ -91,30 +93,32 @@ module ditso_apb_regs #(
   logic        count_clk;
 
   // Synchronize the signals from the core
+  // These synchronizers and the error edge detector follow the core through an APB reset alone, so that they never
+  // show a stale level or a false edge after it. Only the held bus reset, with both ports, clears them.
   ditso_sync u_sync_ack (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (held_rst_n),
     .d     (update_ack),
     .q     (ack_sync)
   );
 
   ditso_sync u_sync_want (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (held_rst_n),
     .d     (config_want),
     .q     (want_sync)
   );
 
   ditso_sync u_sync_configured (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (held_rst_n),
     .d     (core_configured),
     .q     (configured_sync)
   );
 
   ditso_sync u_sync_active (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (held_rst_n),
     .d     (frame_active),
     .q     (active_sync)
   );
@@ -122,7 +126,7 @@ module ditso_apb_regs #(
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_sync_error
     ditso_sync u_sync_toggle (
       .clk   (pclk),
-      .rst_n (presetn),
+      .rst_n (held_rst_n),
       .d     (error_toggle[bit_index]),
       .q     (toggle_sync[bit_index])
     );
@@ -135,17 +139,6 @@ module ditso_apb_regs #(
     .q     (count_req_sync)
   );
 
-  // Mark the first cycles after presetn
-  // The synchronizers show their reset value for two cycles, and the error edge detector needs two more
-  // before its history is real. Until then the request FSM and the edge detector ignore them.
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      settle <= '0;
-    end else begin
-      settle <= {settle[2:0], 1'b1};
-    end
-  end
-
   // Decode the access
   // The outcome of an access is decided at the edge that ends its setup phase, and also at every edge of its access
   // phase while apb_pready is 0, so that an access that meets the APB reset is decided once the reset has ended.
@@ -157,12 +150,19 @@ module ditso_apb_regs #(
   assign decide = setup | (access & ~apb_pready);
 
   assign commit_set     = apb_pwdata[0] & apb_pstrb[0];
-  assign update_pending = update_req | ack_sync;
+  assign update_pending = update_req | ack_sync | withdrawn;
 
   // Raise the request without a commit when the core asks for its first load after a reset
   // A commit that is being decided or done takes precedence, and raises the request with its own held bus.
   assign commit_request = setup & apb_pwrite & (word == WORD_COMMIT) & commit_set;
-  assign auto_raise     = ~update_pending & want_sync & settle[1] & ~commit_request & ~commit_accept;
+  assign auto_raise     = ~update_pending & want_sync & ~commit_request & ~commit_accept;
+
+  // Withdraw a request that the core cannot take, and raise it again once the core asks
+  // After a core reset the core takes a request only after it has seen the request low, so that it never
+  // acknowledges one twice. A request that stood through the reset is therefore lowered while the core is neither
+  // configured nor asking. The held bus stays frozen, so any acknowledge that arrives meanwhile is for its contents.
+  assign withdraw    = update_req & ~ack_sync & ~want_sync & ~configured_sync;
+  assign raise_again = withdrawn & ~ack_sync & want_sync;
 
   // Select the read data and classify the address
   always_comb begin
@@ -274,36 +274,46 @@ module ditso_apb_regs #(
     end
   end
 
-  // Raise and drop the update request
+  // Raise, drop and withdraw the update request
   // With the request down, a high acknowledge means the core has not yet seen the request drop.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       update_req <= 1'b0;
-    end else if (commit_accept | auto_raise) begin
-      update_req <= 1'b1;
-    end else if (update_req & ack_sync) begin
-      update_req <= 1'b0;
+      withdrawn  <= 1'b0;
+    end else begin
+      if (commit_accept | auto_raise | raise_again) begin
+        update_req <= 1'b1;
+      end else if (update_req & (ack_sync | withdraw)) begin
+        update_req <= 1'b0;
+      end
+      withdrawn <= (withdrawn | withdraw) & ~ack_sync & ~raise_again;
     end
   end
 
   // Detect the error toggles, acknowledge them and keep the sticky bits
   // The toggles pass one extra register so that a core reset, which returns them to 0, is masked by the
   // synchronized CORE_CONFIGURED before its edge reaches ERROR. The last register is the acknowledge, after which
-  // the core may toggle the bit again.
+  // the core may toggle the bit again. An edge detected during an APB reset is acknowledged but not kept.
   assign error_ack   = toggle_last;
-  assign error_armed = configured_sync & settle[3];
+  assign error_armed = configured_sync;
   assign error_set   = (toggle_delay ^ toggle_last) & {3{error_armed}};
   assign error_clear = (access & write_accept & (word == WORD_ERROR) & apb_pstrb[0]) ? apb_pwdata[2:0] : 3'b0;
 
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+  always_ff @(posedge pclk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
       toggle_delay <= '0;
       toggle_last  <= '0;
-      error        <= '0;
     end else begin
       toggle_delay <= toggle_sync;
       toggle_last  <= toggle_delay;
-      error        <= (error & ~error_clear) | error_set;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      error <= '0;
+    end else begin
+      error <= (error & ~error_clear) | error_set;
     end
   end
 

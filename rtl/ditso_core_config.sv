@@ -23,11 +23,15 @@ module ditso_core_config (
 );
 
   logic request_sync;
+  logic armed;
   logic load;
   logic cfg_clk;
 
   // Synchronize the update request
-  ditso_sync u_sync_request (
+  // The synchronizer shows a request in reset, so that the core does not take one that stood through its reset.
+  ditso_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_request (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (update_req),
@@ -35,10 +39,12 @@ module ditso_core_config (
   );
 
   // Load the held bus at a start of frame, or at once while the core is not configured
-  // Every load waits for the request, because the held bus is frozen only while it is up. The core asks for its
-  // first load after a reset with config_want, and drops every start of frame until it sees the request.
-  assign load          = request_sync & ~update_ack & (sof_load | ~core_configured);
-  assign start_allowed = core_configured | request_sync;
+  // Every load waits for the request, because the held bus is frozen only while it is up. After a reset the core
+  // takes a request only once it has seen the request low (armed), since the acknowledge of an earlier request can
+  // be lost in the reset. It then asks for its first load with config_want, and drops every start of frame until
+  // it has loaded.
+  assign load          = request_sync & armed & ~update_ack & (sof_load | ~core_configured);
+  assign start_allowed = core_configured | (request_sync & armed);
 
   ditso_clock_gate u_gate_cfg (
     .clk       (clk),
@@ -65,15 +71,16 @@ module ditso_core_config (
   end
 
   // Track the first load, ask for it, and acknowledge the request
-  // config_want is 0 in reset, so that the APB side raises no request of its own while the core cannot see it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed           <= 1'b0;
       core_configured <= 1'b0;
       config_want     <= 1'b0;
       update_ack      <= 1'b0;
     end else begin
+      armed           <= armed | ~request_sync;
       core_configured <= core_configured | load;
-      config_want     <= ~(core_configured | load);
+      config_want     <= (armed | ~request_sync) & ~(core_configured | load);
       if (load) begin
         update_ack <= 1'b1;
       end else if (!request_sync) begin
