@@ -71,9 +71,6 @@ module ditso_apb_regs #(
   logic        commit_request;
   logic        commit_accept;
   logic        auto_raise;
-  logic        withdrawn;
-  logic        withdraw;
-  logic        raise_again;
   logic        update_pending;
   logic        mapped;
   logic        read_only;
@@ -85,6 +82,7 @@ module ditso_apb_regs #(
   logic [2:0]  error_clear;
   logic [2:0]  toggle_delay;
   logic [2:0]  toggle_last;
+  logic        configured_last;
   logic        error_armed;
   logic [15:0] frame_count;
   logic        count_load;
@@ -150,19 +148,12 @@ module ditso_apb_regs #(
   assign decide = setup | (access & ~apb_pready);
 
   assign commit_set     = apb_pwdata[0] & apb_pstrb[0];
-  assign update_pending = update_req | ack_sync | withdrawn;
+  assign update_pending = update_req | ack_sync;
 
   // Raise the request without a commit when the core asks for its first load after a reset
   // A commit that is being decided or done takes precedence, and raises the request with its own held bus.
   assign commit_request = setup & apb_pwrite & (word == WORD_COMMIT) & commit_set;
   assign auto_raise     = ~update_pending & want_sync & ~commit_request & ~commit_accept;
-
-  // Withdraw a request that the core cannot take, and raise it again once the core asks
-  // After a core reset the core takes a request only after it has seen the request low, so that it never
-  // acknowledges one twice. A request that stood through the reset is therefore lowered while the core is neither
-  // configured nor asking. The held bus stays frozen, so any acknowledge that arrives meanwhile is for its contents.
-  assign withdraw    = update_req & ~ack_sync & ~want_sync & ~configured_sync;
-  assign raise_again = withdrawn & ~ack_sync & want_sync;
 
   // Select the read data and classify the address
   always_comb begin
@@ -274,38 +265,38 @@ module ditso_apb_regs #(
     end
   end
 
-  // Raise, drop and withdraw the update request
-  // With the request down, a high acknowledge means the core has not yet seen the request drop.
+  // Raise and drop the update request
+  // With the request down, a high acknowledge means the core has not yet seen the request drop. A core that has
+  // not loaded since its reset may acknowledge without a load, and then asks for the held bus as it stands.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       update_req <= 1'b0;
-      withdrawn  <= 1'b0;
-    end else begin
-      if (commit_accept | auto_raise | raise_again) begin
-        update_req <= 1'b1;
-      end else if (update_req & (ack_sync | withdraw)) begin
-        update_req <= 1'b0;
-      end
-      withdrawn <= (withdrawn | withdraw) & ~ack_sync & ~raise_again;
+    end else if (commit_accept | auto_raise) begin
+      update_req <= 1'b1;
+    end else if (update_req & ack_sync) begin
+      update_req <= 1'b0;
     end
   end
 
   // Detect the error toggles, acknowledge them and keep the sticky bits
   // The toggles pass one extra register so that a core reset, which returns them to 0, is masked by the
-  // synchronized CORE_CONFIGURED before its edge reaches ERROR. The last register is the acknowledge, after which
-  // the core may toggle the bit again. An edge detected during an APB reset is acknowledged but not kept.
+  // synchronized CORE_CONFIGURED before its edge reaches ERROR, for one more cycle after it returns, because a core
+  // reset shorter than two cycles may show as a single cycle of it. The last register is the acknowledge, after
+  // which the core may toggle the bit again. An edge detected during an APB reset is acknowledged but not kept.
   assign error_ack   = toggle_last;
-  assign error_armed = configured_sync;
+  assign error_armed = configured_sync & configured_last;
   assign error_set   = (toggle_delay ^ toggle_last) & {3{error_armed}};
   assign error_clear = (access & write_accept & (word == WORD_ERROR) & apb_pstrb[0]) ? apb_pwdata[2:0] : 3'b0;
 
   always_ff @(posedge pclk or negedge held_rst_n) begin
     if (!held_rst_n) begin
-      toggle_delay <= '0;
-      toggle_last  <= '0;
+      configured_last <= 1'b0;
+      toggle_delay    <= '0;
+      toggle_last     <= '0;
     end else begin
-      toggle_delay <= toggle_sync;
-      toggle_last  <= toggle_delay;
+      configured_last <= configured_sync;
+      toggle_delay    <= toggle_sync;
+      toggle_last     <= toggle_delay;
     end
   end
 

@@ -23,15 +23,13 @@ module ditso_core_config (
 );
 
   logic request_sync;
+  logic [1:0] settle;
   logic armed;
   logic load;
   logic cfg_clk;
 
   // Synchronize the update request
-  // The synchronizer shows a request in reset, so that the core does not take one that stood through its reset.
-  ditso_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_request (
+  ditso_sync u_sync_request (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (update_req),
@@ -40,9 +38,10 @@ module ditso_core_config (
 
   // Load the held bus at a start of frame, or at once while the core is not configured
   // Every load waits for the request, because the held bus is frozen only while it is up. After a reset the core
-  // takes a request only once it has seen the request low (armed), since the acknowledge of an earlier request can
-  // be lost in the reset. It then asks for its first load with config_want, and drops every start of frame until
-  // it has loaded.
+  // loads only once it has seen the request low (armed), since the acknowledge of a request that it served before
+  // the reset can be lost in the reset. A request that it finds up is acknowledged without a load. Once armed and
+  // not configured, the core asks for its first load with config_want, and it drops every start of frame until it
+  // has loaded.
   assign load          = request_sync & armed & ~update_ack & (sof_load | ~core_configured);
   assign start_allowed = core_configured | (request_sync & armed);
 
@@ -71,21 +70,20 @@ module ditso_core_config (
   end
 
   // Track the first load, ask for it, and acknowledge the request
+  // The request synchronizer shows its reset value for two edges, so the core arms only after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle          <= '0;
       armed           <= 1'b0;
       core_configured <= 1'b0;
       config_want     <= 1'b0;
       update_ack      <= 1'b0;
     end else begin
-      armed           <= armed | ~request_sync;
+      settle          <= {settle[0], 1'b1};
+      armed           <= armed | (settle[1] & ~request_sync);
       core_configured <= core_configured | load;
-      config_want     <= (armed | ~request_sync) & ~(core_configured | load);
-      if (load) begin
-        update_ack <= 1'b1;
-      end else if (!request_sync) begin
-        update_ack <= 1'b0;
-      end
+      config_want     <= (armed | (settle[1] & ~request_sync)) & ~(core_configured | load);
+      update_ack      <= request_sync & (update_ack | load | (settle[1] & ~armed));
     end
   end
 
