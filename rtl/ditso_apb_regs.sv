@@ -71,6 +71,7 @@ module ditso_apb_regs #(
   logic        commit_request;
   logic        commit_accept;
   logic        auto_raise;
+  logic        update_busy;
   logic        update_pending;
   logic        mapped;
   logic        read_only;
@@ -148,12 +149,15 @@ module ditso_apb_regs #(
   assign decide = setup | (access & ~apb_pready);
 
   assign commit_set     = apb_pwdata[0] & apb_pstrb[0];
-  assign update_pending = update_req | ack_sync;
+  assign update_busy    = update_req | ack_sync;
+  assign update_pending = update_busy | want_sync;
 
   // Raise the request without a commit when the core asks for its first load after a reset
-  // A commit that is being decided or done takes precedence, and raises the request with its own held bus.
+  // The core asks until the acknowledge of that load has fallen, so no commit is taken while an acknowledge from
+  // around a core reset can still arrive. A commit that is being decided or done takes precedence, and raises the
+  // request with its own held bus.
   assign commit_request = setup & apb_pwrite & (word == WORD_COMMIT) & commit_set;
-  assign auto_raise     = ~update_pending & want_sync & ~commit_request & ~commit_accept;
+  assign auto_raise     = ~update_busy & want_sync & ~configured_sync & ~commit_request & ~commit_accept;
 
   // Select the read data and classify the address
   always_comb begin

@@ -22,11 +22,12 @@ module ditso_core_config (
   output logic        update_ack
 );
 
-  logic request_sync;
+  logic       request_sync;
   logic [1:0] settle;
-  logic armed;
-  logic load;
-  logic cfg_clk;
+  logic       armed;
+  logic       arming;
+  logic       load;
+  logic       cfg_clk;
 
   // Synchronize the update request
   ditso_sync u_sync_request (
@@ -39,9 +40,10 @@ module ditso_core_config (
   // Load the held bus at a start of frame, or at once while the core is not configured
   // Every load waits for the request, because the held bus is frozen only while it is up. After a reset the core
   // loads only once it has seen the request low (armed), since the acknowledge of a request that it served before
-  // the reset can be lost in the reset. A request that it finds up is acknowledged without a load. Once armed and
-  // not configured, the core asks for its first load with config_want, and it drops every start of frame until it
-  // has loaded.
+  // the reset can be lost in the reset. A request that it finds up is acknowledged without a load. Once armed, the
+  // core asks for its first load with config_want until the acknowledge of that load falls, and it drops every start
+  // of frame until it has loaded.
+  assign arming        = armed | (settle[1] & ~request_sync);
   assign load          = request_sync & armed & ~update_ack & (sof_load | ~core_configured);
   assign start_allowed = core_configured | (request_sync & armed);
 
@@ -80,9 +82,9 @@ module ditso_core_config (
       update_ack      <= 1'b0;
     end else begin
       settle          <= {settle[0], 1'b1};
-      armed           <= armed | (settle[1] & ~request_sync);
+      armed           <= arming;
       core_configured <= core_configured | load;
-      config_want     <= (armed | (settle[1] & ~request_sync)) & ~(core_configured | load);
+      config_want     <= arming & (~(core_configured | load) | (config_want & request_sync));
       update_ack      <= request_sync & (update_ack | load | (settle[1] & ~armed));
     end
   end
