@@ -46,7 +46,7 @@ GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_N
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
 ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_SCALES MODE_PORTS SLEW_MARGIN \
   CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT ECO_ANTENNA_ROUNDS \
-  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER ECO_DONT_USE
+  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER ECO_DONT_USE ECO_KEPT_NETS
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS

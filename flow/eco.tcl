@@ -32,14 +32,7 @@ unset_case_analysis [get_ports $::env(MODE_PORTS)]
 # routed nets, and the reroute of all that it touched ended congested.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/timing.tcl
-# Route the nets that the slew repair changed before the setup repair reads their routes
-# Without it the setup repair of run RC1 stopped with RSZ-0074 on a net whose routes reached 1 of its 4 pins.
-global_route -end_incremental -allow_congestion
-global_route -start_incremental -allow_congestion
-# Leave out pin swaps and gate cloning, which reconnect a gate's inputs and stop on the reset trees' dont_touch nets
-# when the gate reads a reset as data (run RB3, ODB-0373 on reset_core_lleaf_59_net)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_last_gasp \
-  -skip_pin_swap -skip_gate_cloning
+repair_setup_routed eco
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 restore_scripted_registers
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)

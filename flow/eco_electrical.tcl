@@ -67,8 +67,7 @@ source flow/timing.tcl
 # of RB4's second round, sizing alone took its last miss (first_sum[10] of g_estimator[2], -0.038 ns on the kit's
 # Liberty, which useful skew could not take for hold) to +0.167 ns with two cells upsized. On extracted wires the
 # repair can size but not buffer (RSZ-0075).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) -skip_pin_swap \
-  -skip_gate_cloning
+repair_setup_routed $tag
 
 # Delay the clock of the flip-flops that still miss setup
 # One sg13g2_buf_2 on a leaf adds about 0.09 ns at slow and 0.05 ns at fast; eight at most for one flip-flop.

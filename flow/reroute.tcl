@@ -153,6 +153,31 @@ proc route_detail {report tag} {
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $report -verbose 1
 }
 
+# Repair setup on the routed database
+# Pin swaps and gate cloning reconnect a gate's inputs and stop on the reset trees' dont_touch nets when the gate reads
+# a reset as data (run RB3, ODB-0373). Buffer removal crashed in the eco stage of run RC1 while it read a global route
+# (signal 11 in stitchTrees). A net whose global route the repair cannot read (RSZ-0074 in RC1, where the routes
+# reached 1 of a net's 4 pins, also after a full global route) is kept as it is, and the repair goes on.
+proc repair_setup_routed {tag} {
+  set kept {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+      -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $log match name] || [llength $kept] >= $::env(ECO_KEPT_NETS)} {
+      error "$tag: setup repair failed: $message"
+    }
+    set_dont_touch [get_nets $name]
+    lappend kept $name
+    puts "$tag: setup repair stopped on net $name, whose global route it cannot read; the net is kept as it is"
+  }
+  foreach name $kept {
+    unset_dont_touch [get_nets $name]
+  }
+}
+
 # Take the wires off the given nets, route them again, and repair the antennas that the new routes make
 proc reroute_nets {changed reports tag} {
   set block [ord::get_db_block]

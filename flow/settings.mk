@@ -227,6 +227,8 @@ export DRT_END_ITERATION ?= 20
 # electrical rounds, and hold with margin for sign-off's copy of the fast Liberty
 export ECO_SETUP_MARGIN ?= 0.06
 export ECO_HOLD_MARGIN ?= 0.07
+# Nets that the setup repair may keep as they are when it cannot read their global route (RSZ-0074, run RC1)
+export ECO_KEPT_NETS ?= 20
 # Cells that the repairs on the routed database may not choose. They size buffers from wire-load models there
 # (EST-0027), and the electrical rounds of run S2 strung sg13g2_buf_1 repeaters into an SRAM input path that then
 # missed setup by 0.198 ns.
