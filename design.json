@@ -70,12 +70,12 @@
       "+test=saturate,steep_slope",
       "+test=apb",
       "+test=bist",
-      "+test=errors",
+      "+test=errors,error_crossing",
       "+test=core_reset",
-      "+test=apb_reset,apb_reset_pending",
-      "+test=cfg_first_load",
+      "+test=apb_reset,apb_reset_pending,apb_reset_access",
+      "+test=cfg_first_load,config_first_frame,first_load_bound",
       "+test=error_fill",
-      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap"
+      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap,held_commit_apb_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,8 +12,9 @@ module ditso_rgbir_tb;
   localparam int LOAD_DEPTH = 32768;
   localparam int PRINT_LIMIT = 40;
   localparam realtime PCLK_PERIOD = 20ns;
-  localparam int FIRST_LOAD_PCLK = 5;
-  localparam int FIRST_LOAD_CLK = 4;
+  localparam int FIRST_LOAD_PCLK = 8;
+  localparam int FIRST_LOAD_CLK = 8;
+  localparam int CONFIGURED_PCLK = 16;
   localparam int ERROR_FILL_DELAY = 2;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
@@ -65,6 +66,10 @@ module ditso_rgbir_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
 
   realtime pclk_rise_time = 0;
 
@@ -152,9 +157,17 @@ module ditso_rgbir_tb;
     apb_pprot_pin = apb_pprot;
   end
 
-  // Resets follow 1 ns after the next edge of their own clock, either edge
+  // Resets follow the next edge of their own clock, either edge, by 1 ns unless a sweep sets another delay. The
+  // time of each pin edge is noted before the pin changes, so that a process woken by the edge reads it.
+  realtime rst_n_delay = 1ns;
+  realtime presetn_delay = 1ns;
+  realtime rst_n_rise_time = 0;
+  realtime presetn_rise_time = 0;
+  realtime presetn_fall_time = 0;
+
   always @(clk) begin
-    #1ns;
+    #(rst_n_delay);
+    if (rst_n && !rst_n_pin) rst_n_rise_time = $realtime;
     rst_n_pin = rst_n;
   end
 
@@ -163,13 +176,17 @@ module ditso_rgbir_tb;
   logic presetn_clk = 1'b1;
 
   always @(pclk) begin
-    #1ns;
+    #(presetn_delay);
+    if (presetn && presetn_clk && !presetn_pclk) presetn_rise_time = $realtime;
+    if (!presetn && presetn_clk && presetn_pclk) presetn_fall_time = $realtime;
     presetn_pclk = presetn;
   end
 
   // presetn_fast asserts the APB reset at a chosen clk edge, for races against the pixel stream
   always @(clk) begin
     #1ns;
+    if (presetn_fast && presetn_pclk && !presetn_clk) presetn_rise_time = $realtime;
+    if (!presetn_fast && presetn_pclk && presetn_clk) presetn_fall_time = $realtime;
     presetn_clk = presetn_fast;
   end
 
@@ -394,24 +411,78 @@ module ditso_rgbir_tb;
 
   // APB output check
 
-  int apb_samples_out_of_reset;
+  // Follow the sampled APB reset. The APB side is in reset just after a rising pclk edge when the edge before it
+  // sampled presetn low, and apb_pready is 1 just after an edge only when the two edges before it sampled presetn
+  // high. apb_release_edge is the first rising edge that samples presetn high after a low sample, P1.
+  logic [2:0] presetn_samples = '0;
+  int         pclk_edges = 0;
+  realtime    apb_release_edge = 0;
 
-  // Restart the count at every presetn assertion, because a pulse shorter than a pclk period can fall between two
-  // samples and still reset the APB side
-  always @(negedge presetn_pin) apb_samples_out_of_reset = 0;
+  always @(posedge pclk) begin
+    if (presetn_pin && !presetn_samples[0]) apb_release_edge = $realtime;
+    presetn_samples = {presetn_samples[1:0], presetn_pin};
+    if (pclk_edges < 3) pclk_edges++;
+  end
+
+  // Predict ID, COMMIT and the working registers, the registers whose value software knows
+  logic [31:0] working_model [6];
+
+  function automatic logic [31:0] working_mask(int index);
+    case (index)
+      0:       return 32'h0000_0001;
+      1:       return 32'h0000_07FF;
+      2:       return 32'h0000_0FFF;
+      default: return 32'h03FF_03FF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] working_reset(int index);
+    case (index)
+      0:       return 32'h0000_0000;
+      1:       return 32'h0000_0500;
+      2:       return 32'h0000_03C0;
+      default: return 32'h03FF_0000;
+    endcase
+  endfunction
+
+  // Check an access that completes at the next rising edge. One that completes with apb_pslverr 0 must have been
+  // done, and an error case must answer apb_pslverr 1. A commit may answer either.
+  function automatic void check_completion();
+    logic [9:0]  word = apb_paddr_pin[11:2];
+    bit          commit = apb_pwrite_pin && word == 10'd7 && apb_pwdata_pin[0] && apb_pstrb_pin[0];
+    bit          error_case = word > 10'd10 || (apb_pwrite_pin && (word == 10'd0 || word == 10'd8 || word == 10'd10));
+    logic [31:0] lanes = {{8{apb_pstrb_pin[3]}}, {8{apb_pstrb_pin[2]}}, {8{apb_pstrb_pin[1]}}, {8{apb_pstrb_pin[0]}}};
+    logic [31:0] want;
+    string       kind = apb_pwrite_pin ? "write" : "read";
+
+    if (!commit && apb_pslverr != error_case)
+      fail($sformatf("%s of %03h completed with pslverr %0d, expected %0d", kind, apb_paddr_pin, apb_pslverr,
+                     error_case));
+    if (apb_pslverr) return;
+    if (apb_pwrite_pin) begin
+      if (word >= 10'd1 && word <= 10'd6)
+        working_model[word - 1] = (working_model[word - 1] & ~lanes) |
+                                  (apb_pwdata_pin & lanes & working_mask(word - 1));
+    end else if (word <= 10'd7) begin
+      want = word == 10'd0 ? ID_VALUE : word == 10'd7 ? 32'h0 : working_model[word - 1];
+      if (apb_prdata != want)
+        fail($sformatf("read of %03h completed with pslverr 0 and %08h, the register holds %08h", apb_paddr_pin,
+                       apb_prdata, want));
+    end
+  endfunction
 
   // Sample late in every pclk cycle, when the drive of the falling edge has settled
   always @(negedge pclk) begin
     #5ns;
-    if (!presetn_pin) begin
-      apb_samples_out_of_reset = 0;
-      if (apb_pready) fail("apb_pready is 1 during the APB reset");
-    end else begin
-      if (apb_samples_out_of_reset < 1000) apb_samples_out_of_reset++;
-      if (apb_samples_out_of_reset > 4 && !apb_pready) fail("apb_pready is 0 out of reset");
-    end
+    if (pclk_edges >= 3 && apb_pready !== (presetn_samples[1] & presetn_samples[2]))
+      fail($sformatf("apb_pready is %0d, the last rising pclk edges sampled presetn %03b", apb_pready,
+                     presetn_samples));
     if (!(apb_psel_pin && apb_penable_pin && !apb_pwrite_pin) && apb_prdata != 0)
       fail($sformatf("apb_prdata is %08h outside the access phase of a read", apb_prdata));
+
+    // clear the prediction once the reset has taken effect, then check the access that completes next
+    if (!presetn_samples[1]) foreach (working_model[i]) working_model[i] = working_reset(i);
+    if (apb_psel_pin && apb_penable_pin && apb_pready) check_completion();
   end
 
   // BIST read-back check
@@ -458,6 +529,8 @@ module ditso_rgbir_tb;
     int last_line_slot;
     int commit_cycle;
     bit apb_release_bus;
+    realtime decided_at;
+    realtime completed_at;
     int played[$];
 
     // APB master
@@ -483,6 +556,7 @@ module ditso_rgbir_tb;
       apb_pstrb = write ? strobe : 4'h0;
       apb_pprot = apb_pprot + 3'd1;
       @(negedge pclk);
+      decided_at = pclk_rise_time;
       apb_penable = 1;
       wait_states = 0;
       #5ns;
@@ -493,6 +567,7 @@ module ditso_rgbir_tb;
       end
       read_data = apb_prdata;
       slave_error = apb_pslverr;
+      completed_at = $realtime + PCLK_PERIOD / 4;
 
       // return the bus to idle at the next falling edge unless another transfer claims it first
       apb_release_bus = 1;
@@ -770,6 +845,19 @@ module ditso_rgbir_tb;
       repeat (6) @(posedge pclk);
     endtask
 
+    // Check the working registers against the configuration of frame f, STATUS apart
+    task expect_working(int f, string what);
+      apb_expect(ADDR_ID, ID_VALUE);
+      apb_expect(ADDR_CTRL, frames[f].ctrl, '1, what);
+      apb_expect(ADDR_WIDTH, frames[f].width_word, '1, what);
+      apb_expect(ADDR_HEIGHT, frames[f].height_word, '1, what);
+      apb_expect(ADDR_SLOPE_R, frames[f].slope_r, '1, what);
+      apb_expect(ADDR_SLOPE_G, frames[f].slope_g, '1, what);
+      apb_expect(ADDR_SLOPE_B, frames[f].slope_b, '1, what);
+      apb_expect(ADDR_COMMIT, 32'h0);
+      apb_expect(ADDR_ERROR, 32'h0);
+    endtask
+
     // Check reset values, STATUS apart
     task expect_reset_values();
       apb_expect(ADDR_ID, ID_VALUE);
@@ -783,17 +871,52 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_ERROR, 32'h0);
     endtask
 
-    // After a core reset the request is raised with the held bus, and only a start of frame can serve it.
-    // A lone beat that is both start of frame and end of line loads it and aborts at once on LINE_LENGTH.
+    function realtime later_release();
+      return rst_n_rise_time > presetn_rise_time ? rst_n_rise_time : presetn_rise_time;
+    endfunction
+
+    // Read STATUS back to back until the core reads configured with no update pending. A read decided
+    // CONFIGURED_PCLK cycles or more after the later reset release must show it.
+    task expect_configured(string what);
+      logic [31:0] status;
+      realtime bound = later_release() + CONFIGURED_PCLK * PCLK_PERIOD;
+      int reads = 0;
+      do begin
+        apb_read(ADDR_STATUS, status, 0, reads > 0);
+        reads++;
+      end while ((status & 32'h7) != CORE_CONFIGURED && decided_at < bound);
+      check((status & 32'h7) == CORE_CONFIGURED, $sformatf(
+            "STATUS is %08h at %.1f pclk cycles after the later reset release, expected %08h (%s)", status,
+            (decided_at - later_release()) / PCLK_PERIOD, CORE_CONFIGURED, what));
+    endtask
+
+    // The first load after a core reset raises UPDATE_PENDING for a short time. Catch it with STATUS reads back to
+    // back, refuse a commit in it, and expect the core configured on the held bus without a start of frame.
+    task refuse_commit_in_first_load(string what);
+      logic [31:0] status;
+      int reads = 0;
+      do begin
+        apb_read(ADDR_STATUS, status, 0, reads > 0);
+        reads++;
+      end while (!status[0] && !status[1] && reads < 20);
+      check(status[0], $sformatf("STATUS is %08h, UPDATE_PENDING did not read 1 in the first load %s", status, what));
+      if (status[0]) apb_write(ADDR_COMMIT, 32'h1, 4'hF, 1, 1);
+      expect_configured({"first load ", what});
+    endtask
+
+    // After the resets the core asks for the held bus and loads it at once, with no start of frame. A lone beat
+    // that is both start of frame and end of line is then counted and aborts at once on LINE_LENGTH.
     task prime_core();
-      expect_status_within(UPDATE_PENDING, UPDATE_PENDING, 20, "request raised after the core reset");
-      apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " before the first start of frame");
+      expect_configured("before any start of frame");
+      apb_expect(ADDR_FRAME_COUNT, 0, '1, " before the first start of frame");
+      apb_expect(ADDR_ERROR, 0, '1, " before the first start of frame");
       send_beat(slot_after(8), 1, 1);
-      expect_status_within(32'h7, CORE_CONFIGURED, 400, "held bus loaded by the priming beat");
-      clear_errors(LINE_LENGTH, '1, " after the priming beat");
-      apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the priming beat");
+      wait_idle("after the one-beat frame");
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the one-beat frame");
+      clear_errors(LINE_LENGTH, '1, " after the one-beat frame");
+      apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the one-beat frame");
       next_sof_slot = cycle + 4;
-      step_done("core configured by a one-beat priming frame");
+      step_done("core configured without a frame, one-beat frame counted");
     endtask
 
     task start_run(string name, int limit);
@@ -950,18 +1073,19 @@ module ditso_rgbir_tb;
       if (small_case < 0 || clamp < 0) return;
       clamp_bypass = bypass_variant(clamp);
 
+      // refuse a commit while the first load after reset is pending
+      refuse_commit_in_first_load("after reset");
+      step_done("commit refused while the first load is pending");
+
       // check reset values
       expect_reset_values();
       apb_expect(ADDR_FRAME_COUNT, 0);
-      expect_status_within(32'h7, UPDATE_PENDING, 20, "request raised after reset");
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the first load");
       apb_expect(ADDR_ID + 12'h3, ID_VALUE, '1, " with address bits 1 and 0 set");
       step_done("reset values");
 
-      // refuse a commit while the request after reset is pending
-      apb_write(ADDR_COMMIT, 32'h1, 4'hF, 1);
       prime_core();
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7);
-      step_done("commit refused while pending, core configured by the first start of frame");
 
       // walk every strobe pattern
       walk_register(ADDR_CTRL, 32'h0000_0001, "CTRL", shadow[0]);
@@ -1305,16 +1429,33 @@ module ditso_rgbir_tb;
       play('{small_case}, lp, 0, 40, 0);
       step_done("extra line during the tail");
 
-      // send a lone start of frame during the generated lines
-      entry = expect_good(small_case, lp);
+      // send a lone start of frame with tlast in Abort, which drops it and sets SOF_IN_FRAME alone
+      entry = expect_abandoned(small_case, lp, frames[small_case].height - V + 1,
+                               "extra line, then a start of frame in Abort");
       sof = slot_after(40);
-      fork
-        send_frame(small_case, lp, sof, entry);
-        send_beat(sof + (frames[small_case].height - 1) * lp + lp + 6, 1, 0);
-      join
-      wait_until_done(entry);
-      wait_idle("after a start of frame in the tail");
-      clear_errors(SOF_IN_FRAME, 32'h7, " after a start of frame in the tail");
+      send_frame(small_case, lp, sof, entry, EXTRA_LINE, 0);
+      send_beat(last_line_slot + frames[small_case].width + 10, 1, 1);
+      wait_idle("after a start of frame with tlast in Abort");
+      clear_errors(LINE_COUNT | SOF_IN_FRAME, 32'h7, " after a start of frame with tlast in Abort");
+      monitor.close_frame(entry);
+      play('{small_case}, lp, 0, 40, 0);
+      step_done("start of frame with tlast in Abort");
+
+      // send a lone start of frame during the generated lines, without and with tlast. It starts no line, so it
+      // sets SOF_IN_FRAME alone.
+      for (int last = 0; last < 2; last++) begin
+        string what = last ? string'(" after a start of frame with tlast in the tail") :
+                             string'(" after a start of frame in the tail");
+        entry = expect_good(small_case, lp);
+        sof = slot_after(40);
+        fork
+          send_frame(small_case, lp, sof, entry);
+          send_beat(sof + (frames[small_case].height - 1) * lp + lp + 6, 1, last);
+        join
+        wait_until_done(entry);
+        wait_idle(what);
+        clear_errors(SOF_IN_FRAME, 32'h7, what);
+      end
 
       // send a whole frame below the minimum vertical blanking, after the last output line
       entry = expect_good(small_case, lp);
@@ -1329,19 +1470,20 @@ module ditso_rgbir_tb;
 
       // count frame starts only
       wait_idle("at the end");
-      apb_expect(ADDR_FRAME_COUNT, 15, '1, " after 15 frame starts and 3 dropped ones");
+      apb_expect(ADDR_FRAME_COUNT, 18, '1, " after 18 frame starts and 5 dropped ones");
       step_done("FRAME_COUNT counts frame starts only");
     endtask
 
     // Run core_reset
 
-    // The first read is decided 4 pclk cycles after the reset asserts and the second 9 cycles after it
-    task core_reset_reads();
+    // The first read is decided 4 pclk cycles after the reset asserts and the second 9 cycles after it. The APB
+    // side raises no request of its own while the core is in reset, so UPDATE_PENDING shows only a commit.
+    task core_reset_reads(logic [31:0] pending);
       repeat (4) @(posedge pclk);
       apb_expect(ADDR_STATUS, 0, CORE_CONFIGURED | FRAME_ACTIVE, " during the core reset");
       repeat (3) @(posedge pclk);
       apb_expect(ADDR_FRAME_COUNT, 0, '1, " during the core reset");
-      apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " late in the core reset");
+      apb_expect(ADDR_STATUS, pending, 32'h7, " late in the core reset");
     endtask
 
     // Set rst_n late in a low clk phase, so its pin falls 1 ns after the next rising edge while that edge's beat
@@ -1360,38 +1502,62 @@ module ditso_rgbir_tb;
 
     // Go to the falling edge before a start-of-frame slot whose next pclk rising edge comes 1.5 ns or more after the
     // clk edge that follows the slot, and before the one after that. The core loads at the edge that follows the
-    // slot, because the input stage registers the beat.
-    task wait_load_slot(output int slot);
+    // slot, because the input stage registers the beat. Given a reference edge, take the first slot whose edge lies
+    // a whole number of 100 pclk periods after it instead. The clocks are then back at the reference's phases within
+    // a few ps, so the trial repeats the timing of the one that set the reference.
+    task wait_load_slot(inout realtime reference, output int slot);
       realtime edge_time;
       realtime pclk_next;
+      realtime offset;
       forever begin
         @(negedge clk);
         edge_time = $realtime + clk_half_period;
-        pclk_next = pclk_rise_time + PCLK_PERIOD;
-        while (pclk_next <= edge_time) pclk_next += PCLK_PERIOD;
-        if (pclk_next > edge_time + 2 * clk_half_period + 1.5ns && pclk_next < edge_time + 4 * clk_half_period - 0.5ns)
-          break;
+        if (reference > 0) begin
+          offset = edge_time - reference;
+          offset -= 100 * PCLK_PERIOD * $floor(offset / (100 * PCLK_PERIOD) + 0.5);
+          if (magnitude(offset) < 0.1ns) break;
+        end else begin
+          pclk_next = pclk_rise_time + PCLK_PERIOD;
+          while (pclk_next <= edge_time) pclk_next += PCLK_PERIOD;
+          if (pclk_next > edge_time + 2 * clk_half_period + 1.5ns && pclk_next < edge_time + 4 * clk_half_period - 0.5ns)
+            break;
+        end
       end
+      if (reference == 0) reference = edge_time;
       slot = cycle + 1;
     endtask
 
     // Load the committed configuration with a lone start of frame and assert rst_n 1 ns after the next clk edge,
-    // before any pclk edge can have sampled the acknowledge. The request must stay up through the reset, and the
-    // first frame at the bound after the release must run on the held configuration. The STATUS reads are
-    // decided every second pclk cycle, so phase selects which cycles they sample.
-    task reset_after_load(int loaded, int held, int phase);
+    // before any pclk edge can have sampled the acknowledge. The request stays up through the reset. After the
+    // release the core acknowledges it without a load and then asks for the held bus, which still holds the commit.
+    // UPDATE_PENDING may read 0 for one pclk cycle between the two, while CORE_CONFIGURED reads 0, so of the reads,
+    // two cycles apart, none in the reset and at most one after it may show both bits 0. Phase selects the cycles
+    // in which the transfers are decided, and trials with the same reference repeat the same clock phases, so that
+    // the two phases together see every cycle.
+    //
+    // Without probe, STATUS is read back to back through the reset until two cycles past the configured bound,
+    // and the frame at the first-load bound must run on the held configuration. With probe, the working registers
+    // hold the configuration loaded before, and commits follow back to back from the reset on until one is
+    // accepted. Each must be refused while the request stands and accepted from the configured bound on, and the
+    // next frame must run on the accepted one, wherever in the first load it came.
+    task reset_after_load(int loaded, int held, int phase, bit probe, inout realtime reference, output int zero_after);
       int lp = line_period_of(held, 0);
       int slot;
       int sof;
       int entry;
       int reads = 0;
-      int dropped = 0;
+      int zero_in_reset = 0;
+      int commits = 0;
+      bit accepted = 0;
       bit sent = 0;
-      realtime released;
+      realtime accepted_at = 0;
+      realtime released = 0;
 
+      zero_after = 0;
       write_config(held);
       commit_config();
-      wait_load_slot(slot);
+      if (probe) write_config(loaded);
+      wait_load_slot(reference, slot);
       s_axis_tvalid = 1;
       s_axis_tdata = 12'h5A5;
       s_axis_tuser = 1;
@@ -1402,19 +1568,49 @@ module ditso_rgbir_tb;
       #2ns;
       rst_n = 0;
       @(negedge rst_n_pin);
-      $display("run core_reset: start of frame at cycle %0d, rst_n asserted in cycle %0d, read phase %0d", slot, cycle,
-               phase);
+      $display("run core_reset: start of frame at cycle %0d, rst_n asserted in cycle %0d, %s at phase %0d", slot, cycle,
+               probe ? string'("commits") : string'("STATUS reads"), phase);
 
-      // read STATUS back to back until the start of frame after the release
       fork
         begin
           logic [31:0] status;
+          logic [31:0] data;
+          bit slave_error;
+          int wait_states;
           @(posedge pclk);
           repeat (phase) @(negedge pclk);
-          while (!sent) begin
+
+          // read STATUS back to back until the frame has started and the configured bound has passed
+          while (!probe && reads < 60 && (!sent || released == 0 ||
+                                          decided_at < released + (CONFIGURED_PCLK + 2) * PCLK_PERIOD)) begin
             apb_read(ADDR_STATUS, status, 0, 1);
             reads++;
-            if (!status[0]) dropped++;
+            if (released == 0 || decided_at < released) begin
+              if (status[1:0] == 2'b00) zero_in_reset++;
+            end else begin
+              if (status[1:0] == 2'b00) zero_after++;
+              if (decided_at - released > CONFIGURED_PCLK * PCLK_PERIOD - 1ps)
+                check(status[1:0] == 2'b10, $sformatf("STATUS is %08h %.1f pclk cycles after the core reset release",
+                                                      status, (decided_at - released) / PCLK_PERIOD));
+            end
+          end
+
+          // commit back to back until a commit is accepted
+          while (probe && !accepted && commits < 60) begin
+            apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, slave_error, wait_states, 1);
+            commits++;
+            accepted = !slave_error;
+            if (accepted) accepted_at = decided_at;
+            if (released == 0 || decided_at < released)
+              check(slave_error, "commit accepted during a core reset with the request up");
+            else if (decided_at - released > CONFIGURED_PCLK * PCLK_PERIOD - 1ps)
+              check(!slave_error, $sformatf("commit refused %.1f pclk cycles after the core reset release",
+                                            (decided_at - released) / PCLK_PERIOD));
+          end
+          if (probe) begin
+            check(accepted, $sformatf("no commit accepted in %0d commits after the core reset", commits));
+            apb_read(ADDR_STATUS, status, 0, 1);
+            check(status[0], $sformatf("STATUS is %08h in the transfer after the accepted commit", status));
           end
         end
         begin
@@ -1424,22 +1620,41 @@ module ditso_rgbir_tb;
           rst_n = 1;
           @(posedge rst_n_pin);
           released = $realtime;
-          wait_first_load_bound(released, sof);
-          entry = expect_good(held, lp);
-          sent = 1;
-          $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[held].name, sof);
-          send_frame(held, lp, sof, entry);
+
+          // send the frame at the bound, or on the accepted commit after it
+          if (probe) begin
+            while (!accepted && commits < 60) @(negedge clk);
+            lp = line_period_of(loaded, 0);
+            sof = slot_after(40);
+            entry = expect_good(loaded, lp);
+            $display("stream: frame %s at cycle %0d, after the commit accepted %.1f pclk cycles after rst_n",
+                     frames[loaded].name, sof, (accepted_at - released) / PCLK_PERIOD);
+            send_frame(loaded, lp, sof, entry);
+          end else begin
+            wait_first_load_bound(released, sof);
+            entry = expect_good(held, lp);
+            sent = 1;
+            $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[held].name, sof);
+            send_frame(held, lp, sof, entry);
+          end
         end
       join
-      check(dropped == 0, $sformatf("UPDATE_PENDING read 0 in %0d of %0d STATUS reads after the core reset",
-                                    dropped, reads));
+      check(zero_in_reset == 0 && zero_after <= 1, $sformatf(
+            "UPDATE_PENDING read 0 with CORE_CONFIGURED 0 in %0d STATUS reads in the core reset and %0d after it, %s",
+            zero_in_reset, zero_after, "at most one after it allowed"));
       wait_until_done(entry);
       wait_idle("after the reset that followed a load");
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the reset that followed a load");
       apb_expect(ADDR_ERROR, 0, '1, " after the reset that followed a load");
       apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the reset that followed a load");
-      step_done($sformatf("reset one cycle after loading %s over %s, %0d STATUS reads at phase %0d, next frame on it",
-                          frames[held].name, frames[loaded].name, reads, phase));
+      if (probe)
+        step_done($sformatf("reset one cycle after loading %s, %0d commits at phase %0d, the last accepted %.1f %s",
+                            frames[held].name, commits, phase, (accepted_at - released) / PCLK_PERIOD,
+                            "pclk cycles after the release, next frame on it"));
+      else
+        step_done($sformatf("reset one cycle after loading %s over %s, %0d STATUS reads at phase %0d, %0d %s",
+                            frames[held].name, frames[loaded].name, reads, phase, zero_after,
+                            "with both bits 0, next frame on it"));
     endtask
 
     task run_core_reset();
@@ -1450,8 +1665,10 @@ module ditso_rgbir_tb;
       int entry;
       int sof;
       int release_slot;
+      int zero_reads[2];
       bit accepted;
-      start_run("core_reset", 17000);
+      realtime reference = 0;
+      start_run("core_reset", 30000);
       small_case = load_case("small");
       bypass = load_case("bypass");
       if (small_case < 0 || bypass < 0) return;
@@ -1468,16 +1685,16 @@ module ditso_rgbir_tb;
         begin
           while (cycle + 1 < mid_output(sof + 5 * lp_small, frames[small_case].width)) @(negedge clk);
           reset_core_between_edges();
-          core_reset_reads();
+          core_reset_reads(0);
           write_config(bypass);
           repeat (6) @(posedge pclk);
           @(posedge clk);
           #1ns;
           rst_n = 1;
+          @(posedge rst_n_pin);
+          refuse_commit_in_first_load("after the core reset");
         end
       join
-      apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " after the core reset");
-      apb_write(ADDR_COMMIT, 32'h1, 4'hF, 1);
       play('{small_case}, 0, 0, 40, 0);
       wait_idle("after the first frame after the reset");
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the first frame after the reset");
@@ -1497,7 +1714,7 @@ module ditso_rgbir_tb;
           @(posedge clk);
           #1ns;
           rst_n = 0;
-          core_reset_reads();
+          core_reset_reads(UPDATE_PENDING);
         end
       join
       write_config(small_case);
@@ -1532,9 +1749,17 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the second reset");
       step_done("reset with a second commit pending, next frame on it");
 
-      // reset the core just after it loads a commit, at both read phases
-      reset_after_load(bypass, small_case, 0);
-      reset_after_load(small_case, bypass, 1);
+      // reset the core just after it loads a commit, at both read phases with the same clock phases
+      reset_after_load(bypass, small_case, 0, 0, reference, zero_reads[0]);
+      reset_after_load(small_case, bypass, 1, 0, reference, zero_reads[1]);
+      check(zero_reads[0] + zero_reads[1] <= 1, $sformatf("%s in %0d pclk cycles after the core reset, %s",
+            "UPDATE_PENDING read 0 with CORE_CONFIGURED 0", zero_reads[0] + zero_reads[1], "at most one allowed"));
+      step_done($sformatf("UPDATE_PENDING read 0 with CORE_CONFIGURED 0 in %0d pclk cycles after the core reset",
+                          zero_reads[0] + zero_reads[1]));
+
+      // commit back to back through the same reset, at both phases
+      reset_after_load(bypass, small_case, 0, 1, reference, zero_reads[0]);
+      reset_after_load(bypass, small_case, 1, 1, reference, zero_reads[1]);
     endtask
 
     // Run apb_reset
@@ -1680,8 +1905,12 @@ module ditso_rgbir_tb;
           end
           $display("run cfg_first_load: commit %0s in the first cycles after presetn, pslverr %0d",
                    write_first ? "after a CTRL write" : "alone", commit_error);
+
+          // expect the request pending. A refused commit met the first load, which may have ended by this read.
           read_status(status);
-          check(status[0], "UPDATE_PENDING is 0 after the first commit after both resets");
+          if (!commit_error) check(status[0], "UPDATE_PENDING is 0 after an accepted first commit after both resets");
+          else check(status[0] || status[1], $sformatf("STATUS is %08h after a refused first commit %s", status,
+                                                       "after both resets, neither pending nor configured"));
 
           // change the working registers, which must reach no frame
           apb_write(ADDR_CTRL, write_first ? 32'h0 : 32'h1, 4'hF, 0, 1);
@@ -1759,7 +1988,7 @@ module ditso_rgbir_tb;
           @(negedge pclk);
           apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, commit_error, wait_states, 0, 1);
           $display("run cfg_first_load: commit in the first pclk cycle after rst_n, pslverr %0d", commit_error);
-          check(commit_error, "commit after a core reset of 4 pclk periods was accepted");
+          check(!commit_error, "commit in the first pclk cycle after a core reset was refused");
         end
         begin
           wait_first_load_bound(released, sof);
@@ -1778,7 +2007,7 @@ module ditso_rgbir_tb;
       apb_expect(ADDR_ERROR, 0, '1, " after the core reset alone");
       expect_early_drop("after the core reset alone");
       play('{pending + 1});
-      step_done("core reset alone, commit refused, first frame after the bound on the held configuration");
+      step_done("core reset alone, commit accepted before the first load, first frame after the bound on it");
     endtask
 
     // Run apb_reset_pending
@@ -2070,10 +2299,12 @@ module ditso_rgbir_tb;
         default:       pulse_apb_in_core(released);
       endcase
 
-      // check the APB side after the later release
+      // check the APB side after the later release. No rising pclk edge samples a presetn pulse inside rst_n, so
+      // the APB side keeps its working registers then.
       do @(negedge pclk); while (!apb_pready);
-      expect_reset_values();
-      expect_status_within(UPDATE_PENDING, UPDATE_PENDING, 20, "request raised after the core reset");
+      if (order == APB_PULSE_IN_CORE) expect_working(f, " after a presetn pulse that no pclk edge sampled");
+      else expect_reset_values();
+      expect_configured("after both resets, without a start of frame");
 
       // run the committed frame
       wait_first_load_bound(released, sof);
@@ -2201,6 +2432,826 @@ module ditso_rgbir_tb;
       step_done("resets overlapping for three pclk periods, every held field back to its reset value");
     endtask
 
+    // Timing of slots, pclk edges and reset releases
+
+    // Time of the rising clk edge that samples the beat of a slot
+    function realtime slot_time(int slot);
+      int ahead = slot - cycle;
+      return clk_rise_time + ahead * 2 * clk_half_period;
+    endfunction
+
+    // First slot whose beat is sampled at or after time t
+    function int slot_at(realtime t);
+      int slot = cycle + 1;
+      while (slot_time(slot) < t - 1ps) slot++;
+      return slot;
+    endfunction
+
+    // Time from t to the first rising pclk edge after it, in (0, PCLK_PERIOD]
+    function realtime to_next_pclk(realtime t);
+      realtime next = pclk_rise_time;
+      while (next <= t + 1ps) next += PCLK_PERIOD;
+      return next - t;
+    endfunction
+
+    // Time from t to the first rising clk edge after it
+    function realtime to_next_clk(realtime t);
+      realtime next = clk_rise_time;
+      while (next <= t + 1ps) next += 2 * clk_half_period;
+      return next - t;
+    endfunction
+
+    function realtime magnitude(realtime value);
+      return value < 0 ? -value : value;
+    endfunction
+
+    // Last edge of a clock, either edge, that comes at least 50 ps before t. The pin of a reset follows such an
+    // edge after its delay, which must stay below half a period.
+    function realtime edge_before(realtime t, realtime rise, realtime half_period);
+      realtime last = rise + half_period * $floor((t - rise) / half_period);
+      if (t - last < 0.05ns) last -= half_period;
+      return last;
+    endfunction
+
+    // Release presetn at t_apb and rst_n at t_core, each through the delay of its pin after an edge of its clock.
+    // A release that would fall within 50 ps after an edge comes 50 ps later instead.
+    task release_resets_at(realtime t_apb, realtime t_core);
+      realtime apb_edge = edge_before(t_apb, pclk_rise_time, PCLK_PERIOD / 2);
+      realtime core_edge = edge_before(t_core, clk_rise_time, clk_half_period);
+      presetn_delay = t_apb - apb_edge < PCLK_PERIOD / 2 ? t_apb - apb_edge : 0.05ns;
+      rst_n_delay = t_core - core_edge < clk_half_period ? t_core - core_edge : 0.05ns;
+      if (t_apb - apb_edge >= PCLK_PERIOD / 2) apb_edge += PCLK_PERIOD / 2;
+      if (t_core - core_edge >= clk_half_period) core_edge += clk_half_period;
+      fork
+        begin
+          while ($realtime < apb_edge - 1ps) @(pclk);
+          presetn = 1;
+        end
+        begin
+          while ($realtime < core_edge - 1ps) @(clk);
+          rst_n = 1;
+        end
+      join
+      wait (presetn_pin && rst_n_pin);
+    endtask
+
+    // Run apb_reset_access
+
+    // Hold presetn low with the bus idle and return at the falling edge 1 ns before it rises, so that the next
+    // rising edge is the first that samples it high (P1)
+    task apb_reset_release(int cycles = 4);
+      @(negedge pclk);
+      presetn = 0;
+      repeat (cycles) @(negedge pclk);
+      presetn = 1;
+    endtask
+
+    // Make an access from this falling edge, and check its outcome and the rising edge, counted from P1 of the
+    // latest release, at which it completes. A want_edge of 0 asks for no wait state.
+    task reset_access(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] want, bit want_error,
+                      int want_edge, string what);
+      logic [31:0] read_data;
+      bit slave_error;
+      int wait_states;
+      int completed;
+      apb_access(write, address, data, 4'hF, read_data, slave_error, wait_states, 0, 1);
+      completed = $rtoi((completed_at - apb_release_edge) / PCLK_PERIOD + 1.5);
+      $display("run %s: %s: %s %08h, pslverr %0d, %0d wait states%s", test_name, what, write ? "wrote" : "read",
+               write ? data : read_data, slave_error, wait_states,
+               want_edge > 0 ? $sformatf(", completed at P%0d", completed) : "");
+      check(slave_error == want_error && (write || slave_error || read_data == want), $sformatf(
+            "%s: %s of %03h answered %08h with pslverr %0d, expected %08h with pslverr %0d", what,
+            write ? "write" : "read", address, read_data, slave_error, want, want_error));
+      if (want_edge > 0) check(completed == want_edge, $sformatf("%s: completed at P%0d, expected P%0d", what,
+                                                                 completed, want_edge));
+      else check(wait_states == 0, $sformatf("%s: %0d wait states, expected none", what, wait_states));
+    endtask
+
+    // Assert presetn at this falling edge and start an access at the next one, whose setup phase ends at the
+    // edge after which the reset takes effect, then release presetn while the access waits
+    task access_in_flight(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] want, bit want_error,
+                          string what);
+      presetn = 0;
+      @(negedge pclk);
+      fork
+        reset_access(write, address, data, want, want_error, 4, what);
+        begin
+          repeat (4) @(negedge pclk);
+          presetn = 1;
+        end
+      join
+    endtask
+
+    // Start an access at the fourth falling edge after presetn asserts, with the APB side in reset, and release
+    // presetn three cycles later
+    task access_in_reset(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] want, bit want_error,
+                         string what);
+      @(negedge pclk);
+      presetn = 0;
+      repeat (4) @(negedge pclk);
+      check(!apb_pready, {what, ": apb_pready is 1 when the access is set up"});
+      fork
+        reset_access(write, address, data, want, want_error, 4, what);
+        begin
+          repeat (3) @(negedge pclk);
+          presetn = 1;
+        end
+      join
+    endtask
+
+    // A refused commit leaves nothing pending, and the next frame runs on the configuration in force
+    task expect_nothing_committed(int f, string what);
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, UPDATE_PENDING | CORE_CONFIGURED, {" after the ", what}, 1);
+      play('{f}, 0, 0, 40, 0);
+      step_done({what, " refused with pslverr, nothing committed, next frame on the configuration in force"});
+    endtask
+
+    task run_apb_reset_access();
+      int small_case;
+      int wide;
+      bit on_reset;
+      start_run("apb_reset_access", 60000);
+      small_case = load_case("small");
+      wide = load_case("wide");
+      if (small_case < 0 || wide < 0) return;
+      prime_core();
+      play('{small_case});
+
+      // read SLOPE_G set up at P1
+      apb_write(ADDR_SLOPE_G, 32'h0010_0020);
+      apb_reset_release();
+      reset_access(0, ADDR_SLOPE_G, 0, 32'h03FF_0000, 0, 4, "read of SLOPE_G set up at P1");
+      apb_expect(ADDR_SLOPE_G, 32'h03FF_0000, '1, " after the read set up at P1");
+      step_done("read set up at P1 waits and returns the reset value at P4");
+
+      // write WIDTH set up at P1, then at P2
+      apb_reset_release();
+      reset_access(1, ADDR_WIDTH, 32'h280, 0, 0, 4, "write of WIDTH set up at P1");
+      apb_expect(ADDR_WIDTH, 32'h280, '1, " after the write set up at P1");
+      apb_reset_release();
+      @(negedge pclk);
+      reset_access(1, ADDR_WIDTH, 32'h280, 0, 0, 4, "write of WIDTH set up at P2");
+      apb_expect(ADDR_WIDTH, 32'h280, '1, " after the write set up at P2");
+      step_done("writes set up at P1 and P2 wait and take effect at P4");
+
+      // set up accesses while the APB side is in reset
+      apb_write(ADDR_CTRL, 32'h1);
+      access_in_reset(0, ADDR_CTRL, 0, 32'h0, 0, "read of CTRL set up in reset");
+      access_in_reset(1, ADDR_HEIGHT, 32'h10, 0, 0, "write of HEIGHT set up in reset");
+      apb_expect(ADDR_HEIGHT, 32'h10, '1, " after the write set up in reset");
+      step_done("accesses set up while presetn is low wait and are done after the reset");
+
+      // keep accesses in flight when the reset takes effect
+      @(negedge pclk);
+      access_in_flight(0, ADDR_ID, 0, ID_VALUE, 0, "read of ID in flight");
+      @(negedge pclk);
+      access_in_flight(1, ADDR_WIDTH, 32'h280, 0, 0, "write of WIDTH in flight");
+      apb_expect(ADDR_WIDTH, 32'h280, '1, " after the write in flight");
+      repeat (2) @(negedge pclk);
+      presetn = 0;
+      reset_access(0, ADDR_ID, 0, ID_VALUE, 0, 0, "read of ID completing as the reset takes effect");
+      check(!presetn_pin && magnitude(completed_at - (presetn_fall_time + to_next_pclk(presetn_fall_time) +
+            PCLK_PERIOD)) < 0.01ns, "the read of ID did not complete at the second edge that samples presetn low");
+      repeat (4) @(negedge pclk);
+      presetn = 1;
+      do @(negedge pclk); while (!apb_pready);
+      step_done("accesses in flight wait and are done after the reset, one completing first is done at once");
+
+      // refuse commits that meet the reset
+      apb_reset_release();
+      reset_access(1, ADDR_COMMIT, 32'h1, 0, 1, 4, "commit set up at P1");
+      expect_nothing_committed(small_case, "commit set up at P1");
+      apb_reset_release();
+      @(negedge pclk);
+      reset_access(1, ADDR_COMMIT, 32'h1, 0, 1, 4, "commit set up at P2");
+      expect_nothing_committed(small_case, "commit set up at P2");
+      access_in_reset(1, ADDR_COMMIT, 32'h1, 0, 1, "commit set up in reset");
+      expect_nothing_committed(small_case, "commit set up in reset");
+      @(negedge pclk);
+      access_in_flight(1, ADDR_COMMIT, 32'h1, 0, 1, "commit in flight");
+      expect_nothing_committed(small_case, "commit in flight");
+
+      // accept commits set up at the edge at which apb_pready rises, or later
+      apb_reset_release();
+      repeat (2) @(negedge pclk);
+      reset_access(1, ADDR_COMMIT, 32'h1, 0, 0, 4, "commit set up at P3");
+      apb_expect(ADDR_STATUS, UPDATE_PENDING | CORE_CONFIGURED, UPDATE_PENDING | CORE_CONFIGURED,
+                 " after the commit set up at P3", 1);
+      reset_config_frame(wide, slot_after(40), "after the commit set up at P3", on_reset);
+      step_done("commit set up at P3 accepted, next frame on the reset configuration that it committed");
+      apb_reset_release();
+      repeat (3) @(negedge pclk);
+      reset_access(1, ADDR_COMMIT, 32'h1, 0, 0, 5, "commit set up at P4");
+      apb_expect(ADDR_STATUS, UPDATE_PENDING | CORE_CONFIGURED, UPDATE_PENDING | CORE_CONFIGURED,
+                 " after the commit set up at P4", 1);
+      send_beat(slot_after(8), 1, 1);
+      wait_idle("after the one-beat frame that serves the commit");
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the commit set up at P4 was served");
+      clear_errors(LINE_LENGTH, '1, " after the one-beat frame");
+      play('{small_case});
+      step_done("commit set up at P4 accepted and served, then a new commit");
+    endtask
+
+    // Run config_first_frame
+
+    // Send frame f as the first frame after a reset, at slot sof, and expect it on its own configuration
+    task first_frame(int f, int sof, string what);
+      int lp = 128;
+      int entry = expect_good(f, lp);
+      $display("stream: frame %s, %0d x %0d, Lp %0d, start of frame at cycle %0d, %s", frames[f].name,
+               frames[f].width, frames[f].height, lp, sof, what);
+      send_frame(f, lp, sof, entry);
+      wait_until_done(entry);
+      wait_idle(what);
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, {" ", what});
+      apb_expect(ADDR_FRAME_COUNT, 1, '1, {" ", what});
+      apb_expect(ADDR_ERROR, 0, '1, {" ", what});
+    endtask
+
+    // Wait for the first-load bound after the later reset release
+    task wait_first_load_time();
+      realtime bound = later_release() + FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+      while ($realtime < bound) @(negedge pclk);
+    endtask
+
+    // Reset the core alone for 5 pclk periods
+    task core_reset_pulse();
+      @(posedge clk);
+      #1ns;
+      rst_n = 0;
+      repeat (5) @(posedge pclk);
+      @(posedge clk);
+      #1ns;
+      rst_n = 1;
+      @(posedge rst_n_pin);
+    endtask
+
+    task run_config_first_frame();
+      int first;
+      int sof;
+      int entry;
+      bit accepted;
+      start_run("config_first_frame", 40000);
+      first = load_case("first");
+      if (first < 0) return;
+
+      // configure after both resets, then start the sensor
+      wait_first_load_time();
+      write_config(first);
+      commit_config();
+      first_frame(first, slot_after(40), "after both resets");
+      step_done("both resets, configured and committed after the bound, first frame on it");
+
+      // configure after a core reset alone
+      core_reset_pulse();
+      wait_first_load_time();
+      write_config(first + 1);
+      commit_config();
+      first_frame(first + 1, slot_after(40), "after a core reset");
+      step_done("core reset alone, configured and committed after the bound, first frame on it");
+
+      // commit while the core is in reset, and start the sensor at the first-load bound
+      @(posedge clk);
+      #1ns;
+      rst_n = 0;
+      repeat (4) @(posedge pclk);
+      write_config(first);
+      commit_config();
+      apb_expect(ADDR_STATUS, UPDATE_PENDING, 32'h7, " after a commit in the core reset");
+      @(posedge clk);
+      #1ns;
+      rst_n = 1;
+      @(posedge rst_n_pin);
+      wait_first_load_bound(rst_n_rise_time, sof);
+      entry = expect_good(first, 128);
+      $display("stream: frame %s, start of frame at cycle %0d, the first-load bound after the release of rst_n",
+               frames[first].name, sof);
+      send_frame(first, 128, sof, entry);
+      while (cycle < sof + V * 128 + LATENCY_MARGIN_MAX + 20) @(negedge clk);
+      accepted = monitor.resolve_optional(entry);
+      check(accepted, $sformatf("start of frame at the first-load bound, %.2f ns after the release of rst_n, %s",
+                                (slot_time(sof) - rst_n_rise_time) / 1ns, "dropped after a commit in the core reset"));
+
+      // show whether the commit reaches the first frame that is accepted
+      if (accepted) begin
+        wait_until_done(entry);
+        wait_idle("after the frame at the first-load bound");
+        apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the frame at the first-load bound");
+        apb_expect(ADDR_ERROR, 0, '1, " after the frame at the first-load bound");
+      end else begin
+        wait_idle("after the dropped frame");
+        apb_expect(ADDR_FRAME_COUNT, 0, '1, " after the dropped frame");
+        apb_expect(ADDR_ERROR, 0, '1, " after the dropped frame");
+        first_frame(first, slot_after(40), "as the first frame accepted after a commit in the core reset");
+      end
+      step_done("commit while rst_n is low accepted, first frame after the release on it");
+    endtask
+
+    // Run first_load_bound
+
+    typedef enum int {RESET_BOTH, RESET_CORE, RESET_CORE_COMMIT} reset_kind_t;
+
+    // Run one trial of a release case. Both resets, or rst_n alone, assert at base, a rising pclk edge, and are
+    // released 10 pclk periods later at the case's offsets, and RESET_CORE_COMMIT commits while rst_n is low. With
+    // sof_edge set, a one-beat start of frame goes at that rising clk edge after the later release, and STATUS is
+    // read back to back from P3 on the given parity. With sof_edge 0, STATUS is read until UPDATE_PENDING shows,
+    // and commits then follow back to back until one is accepted.
+    task release_trial(reset_kind_t kind, realtime base, realtime apb_offset, realtime core_offset, int sof_edge,
+                       int parity, ref bit pending_at[40], ref bit zero_at[40], output bit accepted,
+                       output int refused_last,
+                       output int accepted_at);
+      realtime t_apb = base + 10 * PCLK_PERIOD + apb_offset;
+      realtime t_core = base + 10 * PCLK_PERIOD + core_offset;
+      realtime later;
+      realtime first_edge;
+      logic [31:0] count;
+      logic [31:0] error_bits;
+
+      while ($realtime < base - 1ps) @(posedge pclk);
+      rst_n = 0;
+      if (kind == RESET_BOTH) begin
+        presetn = 0;
+        release_resets_at(t_apb, t_core);
+      end else begin
+        if (kind == RESET_CORE_COMMIT) begin
+          repeat (4) @(posedge pclk);
+          apb_write(ADDR_COMMIT, 32'h1);
+        end
+        release_resets_at(presetn_rise_time, t_core);
+      end
+      later = later_release();
+      first_edge = later + to_next_pclk(later);
+      check((kind != RESET_BOTH || magnitude(presetn_rise_time - t_apb) < 0.1ns) &&
+            magnitude(rst_n_rise_time - t_core) < 0.1ns, "a reset pin did not rise at its planned time");
+      accepted = 0;
+      refused_last = 0;
+      accepted_at = 0;
+
+      fork
+        begin
+          if (sof_edge > 0) send_beat(slot_at(later + 1ps) + sof_edge - 1, 1, 1);
+        end
+        begin
+          logic [31:0] status;
+          int reads = 0;
+          int index;
+          while ($realtime < first_edge + (0.5 + parity) * PCLK_PERIOD - 1ps) @(negedge pclk);
+          do begin
+            apb_read(ADDR_STATUS, status, 0, reads > 0);
+            reads++;
+            index = $rtoi((decided_at - first_edge) / PCLK_PERIOD + 1.5);
+            if (index < 40 && status[0]) pending_at[index] = 1;
+            if (index < 40 && status[1:0] == 2'b00) zero_at[index] = 1;
+
+            // expect the first load over from CONFIGURED_PCLK cycles after the release
+            if (decided_at - later > CONFIGURED_PCLK * PCLK_PERIOD - 1ps)
+              check(status[1:0] == 2'b10, $sformatf("STATUS is %08h at P%0d, %0d pclk cycles or more after the %s",
+                                                    status, index, CONFIGURED_PCLK, "later reset release"));
+          end while (sof_edge > 0 ? decided_at < later + (CONFIGURED_PCLK + 2) * PCLK_PERIOD :
+                     !status[0] && reads < 20);
+
+          // refuse commits while the first load runs, and accept the first one after it
+          if (sof_edge == 0) begin
+            logic [31:0] data;
+            bit slave_error = 1;
+            int wait_states;
+            int commits = 0;
+            check(status[0], "UPDATE_PENDING did not read 1 after the reset release");
+            while (slave_error && commits < 16) begin
+              apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, slave_error, wait_states, 1);
+              commits++;
+              index = $rtoi((decided_at - first_edge) / PCLK_PERIOD + 1.5);
+              if (slave_error) refused_last = index;
+              else accepted_at = index;
+            end
+            check(!slave_error && refused_last > 0, $sformatf("%0d commits after UPDATE_PENDING read 1, %s", commits,
+                                                              slave_error ? "none accepted" : "none refused"));
+            check(first_edge + (refused_last - 1) * PCLK_PERIOD - later < CONFIGURED_PCLK * PCLK_PERIOD, $sformatf(
+                  "commit refused at P%0d, %0d pclk cycles or more after the later reset release", refused_last,
+                  CONFIGURED_PCLK));
+            apb_expect(ADDR_STATUS, UPDATE_PENDING, UPDATE_PENDING, " after the accepted commit", 1);
+
+            // serve the commit with a one-beat frame, so that no request stands through the next reset
+            send_beat(slot_after(8), 1, 1);
+            repeat (30) @(negedge pclk);
+            apb_expect(ADDR_STATUS, CORE_CONFIGURED, UPDATE_PENDING | CORE_CONFIGURED, " after the commit was served");
+            clear_errors(LINE_LENGTH, '1, " after the one-beat frame that served the commit");
+          end
+        end
+      join
+
+      // a start of frame is counted and sets LINE_LENGTH, or is dropped with neither
+      if (sof_edge > 0) begin
+        apb_read(ADDR_FRAME_COUNT, count);
+        apb_read(ADDR_ERROR, error_bits, 0, 1);
+        accepted = count == 1;
+        check(count <= 1 && error_bits == (accepted ? LINE_LENGTH : 0), $sformatf(
+              "start of frame at clk edge %0d after the release: FRAME_COUNT %0d, ERROR %08h", sof_edge, count,
+              error_bits));
+        if (accepted) apb_write(ADDR_ERROR, 32'h7);
+      end
+    endtask
+
+    function string sof_text(int edge_index, realtime sof_time, int bound_edge);
+      return $sformatf("first start of frame accepted at clk edge %0d, %.2f ns after the release (bound edge %0d)",
+                       edge_index, sof_time / 1ns, bound_edge);
+    endfunction
+
+    task run_first_load_bound();
+      reset_kind_t kinds[16] = '{RESET_CORE, RESET_CORE, RESET_CORE_COMMIT, RESET_CORE_COMMIT, RESET_BOTH, RESET_BOTH,
+                                 RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH,
+                                 RESET_BOTH, RESET_BOTH, RESET_BOTH};
+      realtime apb_offsets[16] = '{-200ns, -200ns, -200ns, -200ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, 0.2ns, 10.2ns,
+                                   0.2ns, 10.2ns, -2.8ns, 7.2ns, -119.8ns, -109.8ns};
+      realtime core_offsets[16] = '{0.2ns, 10.2ns, 0.2ns, 10.2ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, -2.8ns, 7.2ns,
+                                    -119.8ns, -109.8ns, 0.2ns, 10.2ns, 0.2ns, 10.2ns};
+      realtime clk_phases[16] = '{0.3ns, 3.5ns, 0.3ns, 3.5ns, 0.3ns, 1.9ns, 3.5ns, 5.1ns, 0.3ns, 3.5ns, 0.3ns, 3.5ns,
+                                  0.3ns, 3.5ns, 0.3ns, 3.5ns};
+      realtime bound_time = FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+      realtime worst_sof = 0;
+      realtime first_pending = 1e9;
+      realtime last_pending = 0;
+      realtime last_refused = 0;
+      realtime first_free = 0;
+      start_run("first_load_bound", 80000);
+      $display("run first_load_bound: first accepted start of frame and first load after the resets, bound %.2f ns",
+               bound_time / 1ns);
+
+      foreach (apb_offsets[c]) begin
+        bit pending_at[40];
+        bit zero_at[40];
+        int zero_cycles = 0;
+        realtime base;
+        realtime later;
+        realtime sof_time;
+        realtime pclk_gap;
+        realtime clk_gap;
+        int trial = 0;
+        int bound_edge;
+        int low;
+        int high;
+        int pending_first = 0;
+        int pending_last = 0;
+        int refused_last;
+        int accepted_at;
+        int commit_refused = 0;
+        int commit_free = 0;
+        bit accepted;
+        string order;
+
+        // pick a base edge at the case's clk phase. The clocks come back to nearly the same phases every 100 pclk
+        // periods, 297 clk periods, 2 ps apart, so every trial of a case starts 100 pclk periods after the last.
+        foreach (pending_at[i]) pending_at[i] = 0;
+        foreach (zero_at[i]) zero_at[i] = 0;
+        base = pclk_rise_time + 4 * PCLK_PERIOD;
+        while (magnitude(base - edge_before(base, clk_rise_time, 2 * clk_half_period) - clk_phases[c]) > 0.15ns)
+          base += PCLK_PERIOD;
+        later = base + 10 * PCLK_PERIOD + (apb_offsets[c] > core_offsets[c] ? apb_offsets[c] : core_offsets[c]);
+        pclk_gap = to_next_pclk(later);
+        clk_gap = to_next_clk(later);
+        order = kinds[c] == RESET_CORE ? "rst_n alone" : kinds[c] == RESET_CORE_COMMIT ?
+                "rst_n alone, commit in the reset" : apb_offsets[c] == core_offsets[c] ? "together" :
+                apb_offsets[c] > core_offsets[c] ?
+                $sformatf("presetn %.1f ns later", (apb_offsets[c] - core_offsets[c]) / 1ns) :
+                $sformatf("rst_n %.1f ns later", (core_offsets[c] - apb_offsets[c]) / 1ns);
+
+        // send a start of frame at the bound, which must be accepted
+        bound_edge = 1;
+        while (clk_gap + (bound_edge - 1) * 2 * clk_half_period < bound_time - 1ps) bound_edge++;
+        release_trial(kinds[c], base, apb_offsets[c], core_offsets[c], bound_edge, 0, pending_at, zero_at,
+                      accepted, refused_last, accepted_at);
+        check(accepted, $sformatf("release case %0d (%s): start of frame at the bound, clk edge %0d, dropped", c,
+                                  order, bound_edge));
+
+        // search for the first accepted start of frame, past the bound if the bound failed
+        low = 1;
+        high = bound_edge;
+        while (!accepted && high < bound_edge + 64) begin
+          low = high;
+          high += 8;
+          trial++;
+          release_trial(kinds[c], base + trial * 100 * PCLK_PERIOD, apb_offsets[c], core_offsets[c], high,
+                        trial % 2, pending_at, zero_at, accepted, refused_last, accepted_at);
+        end
+        check(accepted, $sformatf("release case %0d: no start of frame accepted up to clk edge %0d", c, high));
+        while (high - low > 1) begin
+          int middle = (low + high) / 2;
+          trial++;
+          release_trial(kinds[c], base + trial * 100 * PCLK_PERIOD, apb_offsets[c], core_offsets[c], middle,
+                        trial % 2, pending_at, zero_at, accepted, refused_last, accepted_at);
+          if (accepted) high = middle;
+          else low = middle;
+        end
+        sof_time = clk_gap + (high - 1) * 2 * clk_half_period;
+        if (sof_time > worst_sof) worst_sof = sof_time;
+
+        // refuse commits during the first load, on both parities, and accept them from the configured bound
+        commit_free = 40;
+        for (int parity = 0; parity < 2; parity++) begin
+          trial++;
+          release_trial(kinds[c], base + trial * 100 * PCLK_PERIOD, apb_offsets[c], core_offsets[c], 0, parity,
+                      pending_at, zero_at, accepted, refused_last, accepted_at);
+          if (refused_last > commit_refused) commit_refused = refused_last;
+          if (accepted_at < commit_free) commit_free = accepted_at;
+        end
+
+        // note the first-load handshake from the STATUS reads
+        for (int i = 39; i > 0; i--) if (pending_at[i]) pending_first = i;
+        for (int i = 1; i < 40; i++) if (pending_at[i]) pending_last = i;
+
+        // allow one pclk cycle without UPDATE_PENDING between the acknowledge of the commit made in the reset and
+        // the core's request for its first load. The trials repeat the same clock phases at both read parities.
+        foreach (zero_at[i]) if (zero_at[i]) zero_cycles++;
+        if (kinds[c] == RESET_CORE_COMMIT)
+          check(zero_cycles <= 1, $sformatf("release case %0d: UPDATE_PENDING read 0 with CORE_CONFIGURED 0 at %0d %s",
+                                            c, zero_cycles, "pclk edges after a commit in the core reset"));
+        if (kinds[c] != RESET_CORE_COMMIT && pclk_gap + (pending_first - 1) * PCLK_PERIOD < first_pending)
+          first_pending = pclk_gap + (pending_first - 1) * PCLK_PERIOD;
+        if (pclk_gap + (pending_last - 1) * PCLK_PERIOD > last_pending)
+          last_pending = pclk_gap + (pending_last - 1) * PCLK_PERIOD;
+        if (pclk_gap + (commit_refused - 1) * PCLK_PERIOD > last_refused)
+          last_refused = pclk_gap + (commit_refused - 1) * PCLK_PERIOD;
+        if (pclk_gap + (commit_free - 1) * PCLK_PERIOD > first_free)
+          first_free = pclk_gap + (commit_free - 1) * PCLK_PERIOD;
+        $display("run first_load_bound: case %0d, %s, %.1f ns after a pclk edge: %s, %s", c, order,
+                 (PCLK_PERIOD - pclk_gap) / 1ns, sof_text(high, sof_time, bound_edge),
+                 $sformatf("UPDATE_PENDING read 1 from %s to P%0d, last commit refused at P%0d, first accepted at P%0d%s",
+                           kinds[c] == RESET_CORE_COMMIT ? "the reset" : $sformatf("P%0d", pending_first), pending_last,
+                           commit_refused, commit_free, kinds[c] == RESET_CORE_COMMIT ?
+                           $sformatf(", STATUS 0 at %0d pclk edges", zero_cycles) : ""));
+        step_done($sformatf("release case %0d, %s", c, order));
+      end
+      presetn_delay = 1ns;
+      rst_n_delay = 1ns;
+      $display("run first_load_bound: worst first accepted start of frame %.2f ns after the later release, bound %.2f ns",
+               worst_sof / 1ns, bound_time / 1ns);
+      $display("run first_load_bound: UPDATE_PENDING read 1 from %.2f ns %s to %.2f ns after the later release, %s",
+               first_pending / 1ns, "with no commit in the reset", last_pending / 1ns,
+               $sformatf("the last commit refused %.2f ns after it, commits accepted from %.2f ns at the latest",
+                         last_refused / 1ns, first_free / 1ns));
+    endtask
+
+    // Run error_crossing
+
+    typedef enum int {READ_LATE, READ_FIRST, CLEAR_BETWEEN} error_check_t;
+
+    // First frame start slot, at least 40 cycles ahead, whose beat in the given column is sampled the given time
+    // before a rising pclk edge
+    function int start_for_phase(int column, realtime before_pclk);
+      int slot = slot_after(40);
+      while (magnitude(to_next_pclk(slot_time(slot + column)) - before_pclk) > 0.6ns) slot++;
+      return slot;
+    endfunction
+
+    // Send row 0 of frame f, a start of frame, with tuser also on each listed column
+    task send_starts(int f, int slot, int columns[$]);
+      wait_slot(slot);
+      for (int c = 0; c < frames[f].width; c++) begin
+        s_axis_tvalid = 1;
+        s_axis_tdata = pixels[frames[f].input_base + c];
+        s_axis_tuser = c == 0;
+        foreach (columns[i]) if (columns[i] == c) s_axis_tuser = 1;
+        s_axis_tlast = c == frames[f].width - 1;
+        if (c == 0) sof_sent++;
+        @(negedge clk);
+      end
+      stream_idle();
+    endtask
+
+    function string offsets_text(int pattern[$]);
+      string text = "E";
+      foreach (pattern[i]) if (pattern[i] > 0) text = {text, $sformatf(", E + %0d", pattern[i])};
+      return text;
+    endfunction
+
+    // Start a frame and send starts of frame in Active and Abort at the pattern's offsets after edge E, column 4,
+    // which lies before_pclk before a rising pclk edge. READ_LATE reads ERROR 600 cycles after E, and READ_FIRST
+    // reads it back to back from E and gives the delay to the first read that shows the bit. CLEAR_BETWEEN clears
+    // the bit at the first pclk edge 100 ns or more after E, once the first event has set it and before a later one
+    // can, and gives the delay from the last event to the read that shows the bit again. The delay is 0 when no read
+    // shows the bit, which fails the trial.
+    task error_trial(int f, int pattern[$], realtime before_pclk, error_check_t how, int parity,
+                     output realtime delay);
+      int column = 4;
+      int start = start_for_phase(column, before_pclk);
+      int columns[$];
+      realtime event_time = slot_time(start + column);
+      realtime last_time = slot_time(start + column + pattern[pattern.size() - 1]);
+      foreach (pattern[i]) columns.push_back(column + pattern[i]);
+      delay = 0;
+      fork
+        send_starts(f, start, columns);
+        begin
+          logic [31:0] data;
+          int reads = 0;
+          case (how)
+            READ_LATE: begin
+              while (cycle < start + column + 600) @(negedge clk);
+              apb_read(ADDR_ERROR, data);
+              check(data == SOF_IN_FRAME, $sformatf("ERROR is %08h 600 cycles after starts of frame at %s, %.1f ns %s",
+                                                    data, offsets_text(pattern), before_pclk / 1ns,
+                                                    "before a pclk edge"));
+            end
+            READ_FIRST: begin
+              while ($realtime < event_time) @(negedge pclk);
+              repeat (parity) @(negedge pclk);
+              do begin
+                apb_read(ADDR_ERROR, data, 0, reads > 0);
+                reads++;
+              end while (!data[1] && reads < 40);
+              delay = data[1] ? decided_at - event_time : 0;
+              check(data == SOF_IN_FRAME, $sformatf("ERROR is %08h after %0d reads from a start of frame in Active",
+                                                    data, reads));
+            end
+            default: begin
+              bit slave_error;
+              int wait_states;
+              realtime clear_edge = event_time + 100ns + to_next_pclk(event_time + 100ns - 1ps);
+              while ($realtime < clear_edge - 1.5 * PCLK_PERIOD - 1ps) @(negedge pclk);
+              apb_access(1, ADDR_ERROR, SOF_IN_FRAME, 4'hF, data, slave_error, wait_states, 0, 1);
+              check(!slave_error && magnitude(completed_at - clear_edge) < 0.01ns, "clear of ERROR not at its edge");
+              repeat (parity) @(negedge pclk);
+              do begin
+                apb_read(ADDR_ERROR, data, 0, reads > 0);
+                reads++;
+              end while (!data[1] && reads < 40);
+              delay = data[1] ? decided_at - last_time : 0;
+              check(data == SOF_IN_FRAME, $sformatf("ERROR is %08h after %0d reads, %s %s, %.1f ns before a pclk edge",
+                                                    data, reads, "the bit cleared between the starts of frame at",
+                                                    offsets_text(pattern), before_pclk / 1ns));
+            end
+          endcase
+        end
+      join
+      clear_errors(SOF_IN_FRAME, 32'h7, " after the starts of frame in a frame");
+
+      // leave Abort, which lasts 128 cycles after the line sequence of row 0, before the next frame start
+      next_sof_slot = start + frames[f].width + 200;
+    endtask
+
+    // The delays are measured from the clk edge that samples the event to the first read, with reads two pclk cycles
+    // apart at both parities, so the bit was set at the edge one pclk cycle before that read, and they are checked
+    // from the second clk edge after the sampling edge to that setting edge.
+    function realtime setting_delay(realtime read_delay);
+      return read_delay - PCLK_PERIOD - 4 * clk_half_period;
+    endfunction
+
+    task run_error_crossing();
+      realtime phases[7] = '{1ns, 4ns, 7ns, 10ns, 13ns, 16ns, 19ns};
+      int patterns[3][$] = '{'{0, 1}, '{0, 2}, '{0, 1, 2, 3}};
+      string pattern_text[3] = '{"E and E + 1", "E and E + 2", "four in a row"};
+      int small_case;
+      int lp;
+      int starts = 0;
+      realtime delay;
+      realtime isolated_low = 1e9;
+      realtime isolated_high = 0;
+      realtime following = 0;
+      start_run("error_crossing", 100000);
+      small_case = load_case("small");
+      if (small_case < 0) return;
+      lp = line_period_of(small_case, 0);
+      prime_core();
+      play('{small_case}, lp);
+
+      // set the bit for an isolated event, and again after the acknowledged event and a clear
+      foreach (phases[p]) begin
+        realtime shortest = 1e9;
+        for (int parity = 0; parity < 2; parity++) begin
+          error_trial(small_case, '{0}, phases[p], READ_FIRST, parity, delay);
+          starts++;
+          if (delay > 0 && delay < shortest) shortest = delay;
+        end
+        if (shortest == 1e9) continue;
+        $display("run error_crossing: isolated event %.1f ns before a pclk edge set its bit %.2f ns after E + 2",
+                 phases[p] / 1ns, setting_delay(shortest) / 1ns);
+        check(setting_delay(shortest) > 3 * PCLK_PERIOD - 0.01ns && setting_delay(shortest) < 4 * PCLK_PERIOD + 0.01ns,
+              $sformatf("isolated event %.1f ns before a pclk edge set its bit %.2f pclk cycles after E + 2, %s",
+                        phases[p] / 1ns, setting_delay(shortest) / PCLK_PERIOD, "expected 3 to 4"));
+        if (setting_delay(shortest) < isolated_low) isolated_low = setting_delay(shortest);
+        if (setting_delay(shortest) > isolated_high) isolated_high = setting_delay(shortest);
+      end
+      $display("run error_crossing: an isolated event sets its bit %.2f ns to %.2f ns after the clk edge E + 2",
+               isolated_low / 1ns, isolated_high / 1ns);
+      step_done({"isolated events set the bit 3 to 4 pclk cycles after E + 2, again after the acknowledged event ",
+                 "and a clear"});
+
+      // keep every event of close patterns at several pclk phases, and time the last of them after a clear
+      foreach (patterns[k]) begin
+        foreach (phases[p]) begin
+          realtime shortest = 1e9;
+          int last = patterns[k][patterns[k].size() - 1];
+          error_trial(small_case, patterns[k], phases[p], READ_LATE, 0, delay);
+          starts++;
+          for (int parity = 0; parity < 2; parity++) begin
+            error_trial(small_case, patterns[k], phases[p], CLEAR_BETWEEN, parity, delay);
+            starts++;
+            if (delay > 0 && delay < shortest) shortest = delay;
+          end
+          if (shortest == 1e9) continue;
+          check(setting_delay(shortest) < 10 * PCLK_PERIOD + 0.01ns, $sformatf(
+                "event at E + %0d after starts of frame at %s, %.1f ns before a pclk edge, set its bit %.2f %s", last,
+                offsets_text(patterns[k]), phases[p] / 1ns, setting_delay(shortest) / PCLK_PERIOD,
+                "pclk cycles after its own E + 2, expected at most 10"));
+          if (setting_delay(shortest) > following) following = setting_delay(shortest);
+        end
+        step_done($sformatf("starts of frame at %s, at %0d pclk phases, %s", pattern_text[k], $size(phases),
+                            "read 600 cycles later and after a clear between them"));
+      end
+      $display("run error_crossing: %s at most %.2f ns after the second clk edge after its sampling edge",
+               "an event that follows another of the same bit by 1 to 3 clk cycles sets it again", following / 1ns);
+
+      // count the frame starts only
+      wait_idle("after the starts of frame in a frame");
+      apb_expect(ADDR_FRAME_COUNT, 2 + starts, '1, " after the frames with starts of frame inside");
+      step_done("FRAME_COUNT counts the frame starts only");
+    endtask
+
+    // Run held_commit_apb_reset
+
+    // Commit new_config over held, which the core runs and the held bus holds, with presetn asserting before_access
+    // before the edge that ends the commit's access phase, or after it if negative. Then run a frame, which must be
+    // on held, reset the core alone so that it loads the held bus, and run a frame on what the held bus must hold.
+    task commit_under_apb_reset(int held, int new_config, realtime before_access, bit done);
+      int expected = done ? new_config : held;
+      realtime access_edge;
+      realtime fall;
+      realtime apb_edge;
+      logic [31:0] data;
+      bit slave_error;
+      int wait_states;
+      string when = before_access < 0 ? $sformatf("%.1f ns after", -before_access / 1ns) :
+                    $sformatf("%.1f ns before", before_access / 1ns);
+
+      write_config(new_config);
+      @(negedge pclk);
+      access_edge = $realtime + 5.5 * PCLK_PERIOD;
+      fall = access_edge - before_access;
+      apb_edge = edge_before(fall, pclk_rise_time, PCLK_PERIOD / 2);
+      presetn_delay = fall - apb_edge;
+      fork
+        begin
+          repeat (4) @(negedge pclk);
+          apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, slave_error, wait_states, 0, 1);
+        end
+        begin
+          while ($realtime < apb_edge - 1ps) @(pclk);
+          presetn = 0;
+          @(negedge presetn_pin);
+          check(magnitude($realtime - fall) < 0.01ns, "presetn did not assert at its planned time");
+          repeat (5) @(posedge pclk);
+          presetn = 1;
+          @(posedge presetn_pin);
+        end
+      join
+      $display("run %s: presetn asserted %s the commit's access edge: pslverr %0d, %0d wait states, %s %s", test_name,
+               when, slave_error, wait_states, "the held bus must hold", frames[expected].name);
+      check(slave_error == !done, $sformatf("commit with presetn asserted %s its access edge: %s %0d, expected %0d",
+                                            when, "pslverr", slave_error, !done));
+      if (done) check(magnitude(completed_at - access_edge) < 0.01ns, "commit did not complete at its access edge");
+      repeat (2) @(posedge pclk);
+      presetn_delay = 1ns;
+
+      // run a frame on the configuration in force, the request being cancelled
+      do @(negedge pclk); while (!apb_pready);
+      apb_expect(ADDR_STATUS, CORE_CONFIGURED, 32'h7, " after the APB reset");
+      play('{held}, 0, 0, 40, 0);
+
+      // load the held bus with a core reset alone and run a frame on it
+      core_reset_pulse();
+      expect_configured("held bus loaded after the core reset");
+      play('{expected}, 0, 0, 40, 0);
+      step_done($sformatf("commit of %s over %s, presetn %s its access edge, held bus holds %s",
+                          frames[new_config].name, frames[held].name, when, frames[expected].name));
+    endtask
+
+    task run_held_commit_apb_reset();
+      realtime offsets[7] = '{3ns, PCLK_PERIOD - 0.2ns, PCLK_PERIOD + 0.2ns, 2 * PCLK_PERIOD - 0.2ns,
+                              2 * PCLK_PERIOD + 0.2ns, 3 * PCLK_PERIOD + 3ns, -3ns};
+      bit done[7] = '{1, 1, 1, 1, 0, 0, 1};
+      int swap;
+      int in_force;
+      start_run("held_commit_apb_reset", 120000);
+      $display("run held_commit_apb_reset: %s %s, %s", "a commit that completes by the edge at which the APB reset",
+               "takes effect is done whole", "one that the reset reaches is refused");
+      swap = load_case("swap");
+      if (swap < 0) return;
+
+      // swap.0 and swap.1 differ in every field, and every field of swap.1 alone changes the output of swap.0
+      prime_core();
+      play('{swap + 1});
+      in_force = swap + 1;
+      foreach (offsets[i]) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          int held = swap + 1 - pass;
+          int new_config = swap + pass;
+          if (in_force != held) play('{held});
+          commit_under_apb_reset(held, new_config, offsets[i], done[i]);
+          in_force = done[i] ? new_config : held;
+        end
+      end
+    endtask
+
     // Run the tests of a comma-separated list one after the other, to stay within the bench's count of runs
     task run_list(string names);
       int start = 0;
@@ -2233,6 +3284,11 @@ module ditso_rgbir_tb;
         "held_keep_before_core":   run_held_keep(APB_THEN_CORE);
         "held_keep_short_overlap": run_held_keep(APB_PULSE_IN_CORE);
         "held_reset_overlap":      run_held_reset_overlap();
+        "apb_reset_access":        run_apb_reset_access();
+        "config_first_frame":      run_config_first_frame();
+        "first_load_bound":        run_first_load_bound();
+        "error_crossing":          run_error_crossing();
+        "held_commit_apb_reset":   run_held_commit_apb_reset();
         default:        fail($sformatf("unknown test '%s'", name));
       endcase
       wait_cycles(20);
