@@ -71,7 +71,7 @@
       "+test=apb",
       "+test=bist",
       "+test=errors,error_crossing",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_pulse",
       "+test=apb_reset,apb_reset_pending,apb_reset_access",
       "+test=cfg_first_load,config_first_frame,first_load_bound",
       "+test=error_fill",

@@ -16,6 +16,15 @@ module ditso_rgbir_tb;
   localparam int FIRST_LOAD_CLK = 8;
   localparam int CONFIGURED_PCLK = 16;
   localparam int ERROR_FILL_DELAY = 2;
+  localparam int PULSE_READS_PAST_BOUND = 6;
+  localparam int PULSE_COMMIT_TRIES = 24;
+  localparam int PULSE_SETTLE_READS = 10;
+  localparam int PULSE_FRAME_EVERY = 29;
+  localparam int PULSE_PHASE_SLOTS = 100;
+  localparam int PULSE_PHASE_EDGES = 34;
+  localparam int PULSE_PROBE_GAP = 8;
+  localparam int PULSE_TRIAL_CYCLES = 2000;
+  localparam int PULSE_PAIR_OFFSETS = 6;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -171,6 +180,21 @@ module ditso_rgbir_tb;
     rst_n_pin = rst_n;
   end
 
+  // Short rst_n pulses fall at a planned time, whatever the clk edges, so they have a drive of their own that the
+  // port ANDs with rst_n_pin
+  logic    rst_n_pulse = 1'b1;
+  realtime pulse_fall = 0;
+  realtime pulse_width = 0;
+  event    pulse_start;
+  wire     rst_n_port = rst_n_pin & rst_n_pulse;
+
+  always @(pulse_start) begin
+    #(pulse_fall - $realtime);
+    rst_n_pulse = 1'b0;
+    #(pulse_width);
+    rst_n_pulse = 1'b1;
+  end
+
   logic presetn_pclk = 1'b0;
   logic presetn_fast = 1'b1;
   logic presetn_clk = 1'b1;
@@ -194,7 +218,7 @@ module ditso_rgbir_tb;
 
   ditso_rgbir dut (
     .clk           (clk),
-    .rst_n         (rst_n_pin),
+    .rst_n         (rst_n_port),
     .pclk          (pclk),
     .presetn       (presetn_pin),
     .s_axis_tdata  (s_axis_tdata_pin),
@@ -231,7 +255,7 @@ module ditso_rgbir_tb;
 
   ditso_rgbir_monitor monitor (
     .clk           (clk),
-    .rst_n         (rst_n_pin),
+    .rst_n         (rst_n_port),
     .cycle         (cycle),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
@@ -642,13 +666,13 @@ module ditso_rgbir_tb;
 
     // Configuration
 
-    task write_config(int f);
+    task write_config(int f, bit back_to_back = 0);
       apb_write(ADDR_WIDTH, frames[f].width_word);
-      apb_write(ADDR_HEIGHT, frames[f].height_word);
-      apb_write(ADDR_CTRL, frames[f].ctrl);
-      apb_write(ADDR_SLOPE_R, frames[f].slope_r);
-      apb_write(ADDR_SLOPE_G, frames[f].slope_g);
-      apb_write(ADDR_SLOPE_B, frames[f].slope_b);
+      apb_write(ADDR_HEIGHT, frames[f].height_word, 4'hF, 0, back_to_back);
+      apb_write(ADDR_CTRL, frames[f].ctrl, 4'hF, 0, back_to_back);
+      apb_write(ADDR_SLOPE_R, frames[f].slope_r, 4'hF, 0, back_to_back);
+      apb_write(ADDR_SLOPE_G, frames[f].slope_g, 4'hF, 0, back_to_back);
+      apb_write(ADDR_SLOPE_B, frames[f].slope_b, 4'hF, 0, back_to_back);
     endtask
 
     // Commit, then read UPDATE_PENDING
@@ -3252,6 +3276,321 @@ module ditso_rgbir_tb;
       end
     endtask
 
+    // Run core_reset_pulse
+
+    string   trial_text;
+    realtime trial_fall;
+    realtime trial_release;
+    realtime latest_busy;
+    realtime latest_refused;
+
+    // Last rising pclk edge at or before t
+    function realtime pclk_rise_before(realtime t);
+      return pclk_rise_time + PCLK_PERIOD * $floor((t - pclk_rise_time) / PCLK_PERIOD);
+    endfunction
+
+    // Distance of two phases within period
+    function realtime phase_miss(realtime value, realtime target, realtime period);
+      realtime miss = value - target;
+      miss -= period * $floor(miss / period);
+      return miss > period / 2 ? period - miss : miss;
+    endfunction
+
+    // Go to the falling pclk edge at time t
+    task wait_pclk_fall(realtime t);
+      while ($realtime < t - 0.01ns) @(negedge pclk);
+      check(magnitude($realtime - t) < 0.01ns, $sformatf("%s: the falling pclk edge of %.3f ns reached at %.3f ns",
+                                                          trial_text, t / 1ns, $realtime / 1ns));
+    endtask
+
+    // Lower rst_n at fall for width, through the pulse drive
+    task plan_pulse(realtime fall, realtime width);
+      check(fall > $realtime, $sformatf("%s: pulse planned at %.3f ns, in the past", trial_text, fall / 1ns));
+      trial_fall = fall;
+      trial_release = fall + width;
+      pulse_fall = fall;
+      pulse_width = width;
+      -> pulse_start;
+    endtask
+
+    // Pick the start-of-frame slot, lead cycles ahead or later, whose load edge has the next rising pclk edge closest
+    // to phase after it, modulo the clk period. The core loads at the edge one clk period after the slot. Three clk
+    // periods exceed a pclk period by 0.202 ns, so the next 100 slots give every phase within about 0.04 ns.
+    task pick_load_slot(int lead, realtime phase, output int slot, output realtime load_edge);
+      realtime clk_period = 2 * clk_half_period;
+      realtime best = clk_period;
+      int first;
+      @(negedge clk);
+      first = slot_after(lead);
+      for (int candidate = first; candidate < first + PULSE_PHASE_SLOTS; candidate++) begin
+        realtime candidate_load = $realtime + clk_half_period + clk_period * (candidate - cycle);
+        realtime miss = phase_miss(pclk_rise_before(candidate_load) + PCLK_PERIOD - candidate_load, phase, clk_period);
+        if (miss < best) begin
+          best = miss;
+          slot = candidate;
+          load_edge = candidate_load;
+        end
+      end
+    endtask
+
+    // Pick a rising pclk edge, two or more cycles ahead, whose next rising clk edge comes closest to phase after it
+    task pick_pulse_edge(realtime phase, output realtime edge_time);
+      realtime clk_period = 2 * clk_half_period;
+      realtime best = clk_period;
+      @(negedge pclk);
+      for (int ahead = 2; ahead < 2 + PULSE_PHASE_EDGES; ahead++) begin
+        realtime rise = pclk_rise_time + ahead * PCLK_PERIOD;
+        realtime clk_next = clk_rise_time + clk_period * $ceil((rise - clk_rise_time) / clk_period);
+        realtime miss = phase_miss(clk_next - rise, phase, clk_period);
+        if (miss < best) begin
+          best = miss;
+          edge_time = rise;
+        end
+      end
+    endtask
+
+    // Answer a pulse. With commit_edge 0, read STATUS back to back from the rising pclk edge before the pulse until
+    // a few cycles past the configured bound, from which it must read configured and idle, and then commit.
+    // Otherwise commit so that the first commit ends at the commit_edge-th rising pclk edge after the pulse, and
+    // commit again back to back while refused. A commit decided from the bound on must be accepted. The update must
+    // then be loaded or, if it reached a configured core, stand for the next start of frame.
+    task answer_pulse(int commit_edge, output bit pending);
+      realtime rise_before = pclk_rise_before(trial_fall);
+      realtime bound = trial_release + CONFIGURED_PCLK * PCLK_PERIOD - 1ps;
+      logic [31:0] status;
+      logic [31:0] data;
+      bit slave_error;
+      int wait_states;
+      int reads = 0;
+      int tries = 0;
+      bit accepted = 0;
+
+      // read STATUS through the configured bound
+      if (commit_edge == 0) begin
+        wait_pclk_fall(rise_before - PCLK_PERIOD / 2);
+        do begin
+          apb_access(0, ADDR_STATUS, 0, 0, status, slave_error, wait_states, reads > 0, reads == 0);
+          reads++;
+          check(!slave_error && wait_states == 0, $sformatf("%s: STATUS read with pslverr %0d and %0d wait states",
+                                                            trial_text, slave_error, wait_states));
+          if (status[2:0] != 3'b010 && decided_at - trial_release > latest_busy)
+            latest_busy = decided_at - trial_release;
+          if (decided_at >= bound)
+            check(status[2:0] == 3'b010, $sformatf("%s: STATUS is %08h %.1f pclk cycles after the release, %s",
+                                                   trial_text, status, (decided_at - trial_release) / PCLK_PERIOD,
+                                                   "no start of frame sent"));
+        end while (decided_at < bound + PULSE_READS_PAST_BOUND * PCLK_PERIOD);
+      end else begin
+        wait_pclk_fall(rise_before + (commit_edge - 1) * PCLK_PERIOD - PCLK_PERIOD / 2);
+      end
+
+      // commit until accepted
+      do begin
+        apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, slave_error, wait_states, reads > 0 || tries > 0,
+                   reads == 0 && tries == 0);
+        tries++;
+        accepted = !slave_error;
+        if (!accepted && decided_at - trial_release > latest_refused) latest_refused = decided_at - trial_release;
+        check(wait_states == 0, $sformatf("%s: commit took %0d wait states", trial_text, wait_states));
+        check(accepted || decided_at < bound, $sformatf("%s: commit refused %.1f pclk cycles after the release",
+                                                        trial_text, (decided_at - trial_release) / PCLK_PERIOD));
+      end while (!accepted && tries < PULSE_COMMIT_TRIES);
+      check(accepted, $sformatf("%s: no commit accepted in %0d", trial_text, tries));
+
+      // wait for the update to load, or to stand for the next start of frame
+      if (commit_edge == 0) begin
+        apb_read(ADDR_STATUS, status, 0, 1);
+        check(status[2:0] == 3'b011, $sformatf("%s: STATUS is %08h after the commit to the configured core",
+                                               trial_text, status));
+      end else begin
+        reads = 0;
+        do begin
+          apb_read(ADDR_STATUS, status, 0, 1);
+          reads++;
+        end while (status[1:0] != 2'b10 && reads < PULSE_SETTLE_READS);
+        check(status[1] && !status[2], $sformatf("%s: STATUS is %08h %.1f pclk cycles after the accepted commit",
+                                                 trial_text, status, ($realtime - decided_at) / PCLK_PERIOD));
+      end
+      pending = status[0];
+    endtask
+
+    // Commit loaded, load it at a lone start of frame and pulse rst_n offset after that load, while the request is
+    // still up and the acknowledge on its way. Then answer the pulse with a commit of next. The working registers
+    // already hold loaded when it is the configuration in force.
+    task pulse_after_load(int loaded, bit in_force, int next, realtime width, realtime offset, int commit_edge,
+                          realtime phase, output bit pending);
+      int slot;
+      realtime load_edge;
+      if (!in_force) write_config(loaded, 1);
+      commit_config();
+      write_config(next, 1);
+      pick_load_slot(10, phase, slot, load_edge);
+      trial_text = $sformatf("%s, the next pclk edge %.2f ns after the load", trial_text,
+                             (pclk_rise_before(load_edge) + PCLK_PERIOD - load_edge) / 1ns);
+      plan_pulse(load_edge + offset, width);
+      fork
+        begin
+          wait_slot(slot);
+          s_axis_tvalid = 1;
+          s_axis_tdata = 12'h5A5;
+          s_axis_tuser = 1;
+          s_axis_tlast = 0;
+          sof_sent++;
+          @(negedge clk);
+          stream_idle();
+        end
+        answer_pulse(commit_edge, pending);
+      join
+    endtask
+
+    // Pulse rst_n offset after a rising pclk edge, with the core configured and idle, and answer the pulse with a
+    // commit of next. With commit_edge 1 that commit's setup phase ends at the edge.
+    task pulse_on_idle(int next, realtime width, realtime offset, int commit_edge, realtime phase, output bit pending);
+      realtime edge_time;
+      write_config(next, 1);
+      pick_pulse_edge(phase, edge_time);
+      trial_text = $sformatf("%s, the next clk edge %.2f ns after the pclk edge", trial_text,
+                             (clk_rise_time + 2 * clk_half_period * $ceil((edge_time - clk_rise_time) /
+                                                                          (2 * clk_half_period)) - edge_time) / 1ns);
+      plan_pulse(edge_time + offset, width);
+      answer_pulse(commit_edge, pending);
+    endtask
+
+    // Send one line of frame f and, a few cycles after it, a start of frame. The frame control takes the line only if
+    // WIDTH is that of f, and then stops on SOF_IN_FRAME alone, with no output line. The event toggles its bit, so
+    // the next core reset finds that toggle at 1.
+    task probe_width(int f);
+      int width = frames[f].width;
+      int slot = slot_after(8);
+      int entry = monitor.expect_frame({frames[f].name, " probe"}, width, frames[f].height,
+                                       width + MIN_BLANKING, -1, -1, 0);
+      logic [31:0] error_bits;
+      wait_slot(slot);
+      send_line(f, 0, width, width - 1, 1);
+      send_beat(slot + width + PULSE_PROBE_GAP, 1, 0);
+      next_sof_slot = cycle + 4;
+      wait_idle({"after the probe of ", frames[f].name});
+      monitor.entries[entry].closed = 1;
+      apb_read(ADDR_ERROR, error_bits);
+      check(error_bits == SOF_IN_FRAME, $sformatf("%s: ERROR is %08h after a line of %0d beats and a start of %s",
+                                                  trial_text, error_bits, width, "frame, expected 00000002"));
+      apb_expect(ADDR_FRAME_COUNT, 1, '1, {" after the probe, ", trial_text});
+      apb_write(ADDR_ERROR, 32'h7);
+    endtask
+
+    // Check that ERROR stayed 0 through the pulse, then that the core runs on next, with a frame or a probe
+    task finish_pulse_trial(int next, bit full);
+      logic [31:0] error_bits;
+      apb_read(ADDR_ERROR, error_bits);
+      check(error_bits == 0, $sformatf("%s: ERROR is %08h after the pulse", trial_text, error_bits));
+      if (error_bits != 0) apb_write(ADDR_ERROR, 32'h7);
+      if (full) begin
+        int lp = line_period_of(next, 0);
+        int entry = expect_good(next, lp);
+        send_frame(next, lp, slot_after(8), entry);
+        wait_until_done(entry);
+        if (!monitor.done(entry)) monitor.close_frame(entry);
+        wait_idle({"after the frame on ", frames[next].name});
+        apb_read(ADDR_ERROR, error_bits);
+        check(error_bits == 0, $sformatf("%s: ERROR is %08h after the frame on %s", trial_text, error_bits,
+                                         frames[next].name));
+        if (error_bits != 0) apb_write(ADDR_ERROR, 32'h7);
+        apb_expect(ADDR_FRAME_COUNT, 1, '1, {" after the frame, ", trial_text});
+      end else begin
+        probe_width(next);
+      end
+    endtask
+
+    // Pulses of each width after a load, at 30 offsets 1 ns apart with six answers each, then on an idle core, at
+    // offsets through a pclk period: 0.5 ns apart for the commit in flight over the pulse, 1 ns apart for the STATUS
+    // reads and 2 ns apart for the later commits. A trial commits the other configuration of swap after the pulse, so
+    // a lost commit leaves the core on the wrong WIDTH. The clock phase of a trial, the time from the load to the next
+    // pclk edge or from the pclk edge to the next clk edge, modulo the clk period, follows the golden-ratio sequence,
+    // which spreads the trials of a width evenly over the phases. Last, pairs of commits with full frames: the other
+    // configuration loaded, a pulse a few ns after the load, and the one in force again as early as the APB side
+    // accepts it.
+    task run_core_reset_pulse();
+      realtime widths[4] = '{2ns, 5ns, 10ns, 20ns};
+      string families[3] = '{"after a load", "on an idle core", "between two commits"};
+      int counts[3] = '{30 * 6, 40 + 20 + 4 * 10, PULSE_PAIR_OFFSETS};
+      int swap;
+      int in_force;
+      int trial = 0;
+      start_run("core_reset_pulse", 4 * (counts[0] + counts[1] + 4 * counts[2]) * PULSE_TRIAL_CYCLES);
+      swap = load_case("swap");
+      if (swap < 0) return;
+
+      // swap.0 and swap.1 differ in every field, WIDTH included
+      prime_core();
+      play('{swap + 1});
+      in_force = swap + 1;
+
+      foreach (families[family]) begin
+        foreach (widths[w]) begin
+          int failed = 0;
+          int pending_count = 0;
+          latest_busy = -1;
+          latest_refused = -1;
+          for (int step = 0; step < counts[family]; step++) begin
+            int other = in_force == swap ? swap + 1 : swap;
+            int next = family == 2 ? in_force : other;
+            int errors_before = errors + monitor.errors;
+            int commit_edge;
+            realtime offset;
+            realtime golden = 0.6180339887 * trial - $floor(0.6180339887 * trial);
+            bit full = family == 2 || trial % PULSE_FRAME_EVERY == 0;
+            bit pending;
+
+            // set the offset and the answer
+            if (family == 0) begin
+              offset = 0.5ns + (step / 6) * 1ns;
+              commit_edge = step % 6;
+            end else if (family == 2) begin
+              offset = 1ns + step * 1ns;
+              commit_edge = 1;
+            end else if (step < 40) begin
+              offset = 0.25ns + step * 0.5ns;
+              commit_edge = 1;
+            end else if (step < 60) begin
+              offset = 0.5ns + (step - 40) * 1ns;
+              commit_edge = 0;
+            end else begin
+              offset = 0.5ns + ((step - 60) % 10) * 2ns;
+              commit_edge = 2 + (step - 60) / 10;
+            end
+            trial_text = $sformatf("trial %0d, pulse of %.0f ns %.2f ns after %s, %s, next %s", trial,
+                                   widths[w] / 1ns, offset / 1ns,
+                                   family == 1 ? string'("a pclk edge on an idle core") : string'("a load"),
+                                   commit_edge == 0 ? string'("STATUS reads") :
+                                                      $sformatf("commits from edge %0d", commit_edge),
+                                   frames[next].name);
+
+            // run the trial
+            if (family == 1) pulse_on_idle(next, widths[w], offset, commit_edge, golden * 2 * clk_half_period, pending);
+            else if (family == 2) pulse_after_load(other, 0, next, widths[w], offset, 1, golden * 2 * clk_half_period,
+                                                   pending);
+            else pulse_after_load(in_force, 1, next, widths[w], offset, commit_edge, golden * 2 * clk_half_period,
+                                  pending);
+            finish_pulse_trial(next, full);
+            in_force = next;
+            trial++;
+            pending_count += pending;
+            if (errors + monitor.errors != errors_before) begin
+              failed++;
+              $display("run core_reset_pulse: FAILED %s", trial_text);
+            end
+          end
+          $display("run core_reset_pulse: pulses of %.0f ns %s: last STATUS read not configured and idle %s, %s %s",
+                   widths[w] / 1ns, families[family], latest_busy < 0 ? string'("none") :
+                   $sformatf("%.1f pclk cycles after the release", latest_busy / PCLK_PERIOD), "last commit refused",
+                   latest_refused < 0 ? string'("none") :
+                   $sformatf("%.1f pclk cycles after the release", latest_refused / PCLK_PERIOD));
+          step_done($sformatf("pulses of %.0f ns %s: %0d trials, %0d failed, %0d commits left for a start of frame",
+                              widths[w] / 1ns, families[family], counts[family], failed, pending_count));
+        end
+      end
+    endtask
+
     // Run the tests of a comma-separated list one after the other, to stay within the bench's count of runs
     task run_list(string names);
       int start = 0;
@@ -3289,6 +3628,7 @@ module ditso_rgbir_tb;
         "first_load_bound":        run_first_load_bound();
         "error_crossing":          run_error_crossing();
         "held_commit_apb_reset":   run_held_commit_apb_reset();
+        "core_reset_pulse":        run_core_reset_pulse();
         default:        fail($sformatf("unknown test '%s'", name));
       endcase
       wait_cycles(20);
