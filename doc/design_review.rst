@@ -302,3 +302,120 @@ changed for it. The record Revision B in ``runs/`` gives the runs and their resu
      - Sign-off's ``[frozen]`` table keeps pins, pin order and outline against a DEF of release 1.3's outline and
        pins, written by ``scripts/pin_contract.py`` and committed as ``flow/ditso_rgbir.pins.def``.
      - sign-off's frozen check: 3 of 3 on release 1.3's own database and on RB5's final database
+
+Release 2.1
+-----------
+
+Release 2.1 changes the configuration handshake, the error crossing and the APB reset to repair four defects of
+release 2.0 at the ports. The changed handshake was reviewed as the plan's was, by a reviewer who had the
+requirements, the architecture, the changed sections of the specification and interface description, and the RTL,
+and who hunted for failing cases with simulations of the ports at swept clock phases, with ideal synchronizers and
+with a model in which a synchronizer samples a late change one cycle late. The review ran four rounds, each on the
+RTL that closed the findings of the round before. Each finding came with a failing sequence, and the RTL and the
+specification were changed for it. Run RC4, a clean ``make signoff``, built release 2.1's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-1
+     - high
+     - A ``rst_n`` pulse of 2 to 20 ns just after the core acknowledged a load let the core, out of reset, load the
+       still visible request again and acknowledge it a second time. The APB side took that acknowledge for a later
+       commit's and dropped its request with no load (7 of 758 commits lost).
+     - After a reset the core loads only once it has seen the request low, and acknowledges a request that it finds
+       up before then without a load, then asks for the held bus as it stands.
+     - ``core_reset_pulse``, which fails in 4 of 1,144 trials on a copy of the RTL that reloads such a request
+   * - RC-2
+     - high
+     - After such a pulse the core's request for its first load, still seen on the APB side, raised a request to a
+       core that had already reloaded, so UPDATE_PENDING stayed 1 until a start of frame.
+     - As RC-1, and the APB side raises its own request only for a core that reads unconfigured (RC3-2).
+     - ``core_reset_pulse`` checks STATUS idle within 16 ``pclk`` cycles of every pulse; it was not run on the RTL
+       that had the defect
+   * - RC-3
+     - medium
+     - ``rst_n`` asserted again 24 to 87 ns after a release: the APB side's own request stood through the reset and
+       every commit was refused while ``rst_n`` was held.
+     - Accepted as specified: a request that stands when the core reset asserts stays pending until the core has
+       left reset, and the interface description says so. The APB side no longer raises a request of its own while
+       the core is in reset.
+     - ``core_reset``
+   * - RC-4
+     - medium
+     - Error events in the first cycle after ``presetn`` alone were lost, because the APB reset returned the toggle
+       synchronizers to 0 and a mask of four cycles hid the real toggles with the stale ones. STATUS read 0 in the
+       first access after the reset.
+     - The synchronizers of the core's signals and the error edge detector are reset only with both ports, and
+       the mask is gone. An event that reaches the APB side during the reset is not kept, as specified.
+     - ``apb_reset`` reads STATUS in the first access after the reset; events around the end of an APB reset only in
+       the review's simulations (90 offsets, none lost after the reset)
+   * - RC-5
+     - low
+     - With ``clk`` at 62.5 MHz, a commit at the edge at which ``apb_pready`` rises after a short APB reset was
+       dropped by the core's acknowledge of the cancelled request, which the APB reset had hidden.
+     - As RC-4: the acknowledge synchronizer keeps running through an APB reset alone, so UPDATE_PENDING reads 1
+       until the old acknowledge has fallen.
+     - ``apb_reset_access`` at the bench's clocks; the slow ``clk`` only in the review's simulations (1,200 trials at
+       62.5 MHz, none lost)
+   * - RC2-1
+     - medium
+     - A request withdrawn while the core neither read configured nor asked raced a load that the core had just made,
+       and the request was raised again to a configured core (UPDATE_PENDING 1 until a start of frame).
+     - The withdrawal was replaced by the acknowledge without a load of RC-1, so no request is dropped without an
+       acknowledge.
+     - ``core_reset_pulse`` as for RC-2; not run on the RTL that had the withdrawal
+   * - RC2-2
+     - high
+     - The same race with a metastable sample left the withdrawn state set for good: every commit refused until a
+       reset.
+     - As RC2-1.
+     - as RC2-1; the metastable sample is shown only by the review's simulations
+   * - RC2-3
+     - medium
+     - As RC-3, for a request of the APB side's own raised on a request of the core's that arrived just before the
+       reset.
+     - Accepted as specified, as RC-3.
+     - ``core_reset``
+   * - RC2-4
+     - medium
+     - A core reset of 2 ns with a quick reload left CORE_CONFIGURED low for one ``pclk`` sample only, and the reset
+       edge of an error toggle reached the edge detector unmasked: a false ERROR bit (8 of 400; 49 of 400 in release
+       2.0).
+     - The edge detector stays masked one more ``pclk`` cycle after CORE_CONFIGURED returns.
+     - ``core_reset_pulse``, which fails in 3 trials on a copy of the RTL with the mask of CORE_CONFIGURED alone
+   * - RC3-1
+     - high
+     - After a short core reset the acknowledge without a load and the acknowledge of the first load, both from
+       around the reset, were taken for two later commits, and the second commit was lost (7 of 1000 at 62.5 MHz).
+     - The core keeps asking for its first load until that load's acknowledge has fallen, and the APB side counts
+       the asking in UPDATE_PENDING, so no commit is taken while such an acknowledge can arrive.
+     - the review's simulations, no commit lost in about 18,000 trials at 148.5 and 62.5 MHz, with ideal
+       synchronizers and with the metastability model.
+       ``core_reset_pulse`` passes on a copy of the RTL without the fix, since the bench's clocks do not reach the
+       case
+   * - RC3-2
+     - medium
+     - A stale request of the core's for its first load made the APB side raise a request to a configured core.
+     - The APB side raises its own request only while it reads the core unconfigured.
+     - the review's simulations only; ``core_reset_pulse`` passes on a copy of the RTL without the fix
+   * - RC3-3
+     - low
+     - A core reset drops the error events that the core still holds for its next toggle.
+     - Accepted: the interface description says that an event just before a core reset can be lost.
+     - no run; the interface description, section Register map
+   * - RC4-1
+     - medium
+     - Open. A ``rst_n`` pulse of about 2 ns within 5 ns after the core's first load, two synchronizer samples that
+       resolve late, and a commit in the single cycle between the two acknowledges: the core loads the commit, the
+       APB side misses that load's acknowledge of under 20 ns, and raises its own request to the configured core.
+       UPDATE_PENDING then reads 1, and every commit is refused, until the next start of frame, which loads the same
+       held bus. No commit is lost. Not seen with ideal synchronizers in 650,000 trials, and in about 0.5% of the
+       trials of the review's stress runs with the metastability model.
+     - None in release 2.1. A start of frame or another core reset ends it. Integration notes, section Release.
+     - the review's simulations only; no testbench run, since zero-delay simulation resolves no sample late

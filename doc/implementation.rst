@@ -651,12 +651,18 @@ destination clock, with ``set_false_path -hold``, from the named source register
    * - ``u_apb_regs.count_ack_reg``
      - ``clk``
      - ``u_core_status.u_sync_ack.stage1_reg``
+   * - ``u_apb_regs.toggle_last[*]_reg``
+     - ``clk``
+     - ``u_core_status.g_sync_error_ack[*].u_sync_ack.stage1_reg``
    * - ``u_core_config.update_ack_reg``
      - ``pclk``
      - ``u_apb_regs.u_sync_ack.stage1_reg``
    * - ``u_core_config.core_configured_reg``
      - ``pclk``
      - ``u_apb_regs.u_sync_configured.stage1_reg``
+   * - ``u_core_config.config_want_reg``
+     - ``pclk``
+     - ``u_apb_regs.u_sync_want.stage1_reg``
    * - ``u_frame.frame_active_reg``
      - ``pclk``
      - ``u_apb_regs.u_sync_active.stage1_reg``
@@ -671,9 +677,10 @@ destination clock, with ``set_false_path -hold``, from the named source register
      - ``u_apb_regs.frame_count[*]_reg`` (loading registers)
 
 ``rst_n`` and ``presetn`` are asynchronous and are bounded in the same way, from a zero input delay on ``clk`` and
-``pclk``. In ``func`` they reach only the two stages of their synchronizer. In ``shift`` the synchronizers are
-bypassed and each reset reaches every register of its domain, so the bound starts at the port alone. Neither reset
-port has a removal check.
+``pclk``. In ``func`` ``rst_n`` reaches the reset pins of the two stages of its synchronizer, ``presetn`` the data
+input of the first stage of its own, and both the data input of the held bus synchronizer's first stage. In
+``shift`` the synchronizers are bypassed and each reset reaches every register of its domain, so the bound starts
+at the port alone. Neither reset port has a removal or hold check.
 
 For sign-off, give both modes the same file, and state the drivers and loads of the ports and the budgets that
 hold in ``shift``, which the locked limits leave out:
@@ -984,8 +991,8 @@ arc. These are measured:
      - clock pin transition, for the input arcs
 
 Each pin that a bound on a reset port names gets the arc of its own check, as OpenSTA reports it for the path into
-that pin, so a ``RESET_B`` pin gives recovery and removal and the held bus synchronizer's ``D`` pin gives setup.
-``presetn`` thus has a recovery and a setup arc against ``pclk``. The ``D`` pin gets no hold arc, because the
+that pin, so a ``RESET_B`` pin gives recovery and removal and a synchronizer's ``D`` pin gives setup. ``rst_n`` thus
+has recovery and removal against ``clk`` and setup against ``pclk``, and ``presetn`` setup against ``pclk``. The ``D`` pin gets no hold arc, because the
 constraints take the hold check off both ports and a synchronizer's first stage samples an asynchronous input.
 
 The transitions are those of a chip driver, ``MODEL_CLOCK_SLEWS`` (0.05 to 0.5 ns) at the clock pins and

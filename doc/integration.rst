@@ -44,10 +44,10 @@ optimistic. The models hold:
 
 - setup and hold of every input against the clock of the registers that it reaches, by clock pin and input
   transition;
-- recovery and removal of ``rst_n`` (against ``clk``) and ``presetn`` (against ``pclk``) at their reset
-  synchronizers, and setup of both against ``pclk`` at the data input of the held bus synchronizer. Recovery and
-  setup are as the constraints bound them (one period, clock latency ignored). The setup arcs have no hold arc,
-  because the constraints take the hold check off both ports;
+- recovery and removal of ``rst_n`` against ``clk`` at its reset synchronizer, setup of ``presetn`` against ``pclk``
+  at the data input of its own synchronizer, and setup of both against ``pclk`` at the data input of the held bus
+  synchronizer. Recovery and setup are as the constraints bound them (one period, clock latency ignored). The setup
+  arcs have no hold arc, because the constraints take the hold check off both ports;
 - late (max model) and early (min model) clock-to-output delay and transition of every output, by clock pin
   transition and load;
 - the insertion delay of ``clk`` and ``pclk`` as minimum and maximum clock tree path;
@@ -225,17 +225,22 @@ loads).
      - 40% of the period
      - 70 fF
 
-``rst_n`` and ``presetn`` are asynchronous and each reaches only its own reset synchronizer, within one period of
-its clock.
+``rst_n`` and ``presetn`` are asynchronous. ``rst_n`` reaches its reset synchronizer within one ``clk`` period,
+and ``presetn`` the data input of its own synchronizer within one ``pclk`` period. Both also drive the data input of
+the held bus reset synchronizer on ``pclk``, bounded by one ``pclk`` period and carried as a setup arc in the timing
+models (section Views), and in ``test_mode`` they reset the held bus directly. Keep that bound at the chip.
 
 Resets
 ------
 
-Both resets are active low, assert asynchronously and are released through two-stage synchronizers. Either can be
-asserted alone. A core reset (``rst_n``) stops the pixel path and keeps the APB side working, and an APB reset
+Both resets are active low. ``rst_n`` asserts asynchronously and is released through a two-stage synchronizer.
+``presetn`` is sampled by a two-stage synchronizer on ``pclk``, so the APB side enters and leaves reset two
+``pclk`` edges after the port, and ``pclk`` must run while ``presetn`` is asserted. Either reset can be asserted
+alone. A core reset (``rst_n``) stops the pixel path and keeps the APB side working, and an APB reset
 (``presetn``) returns the registers to their reset values while the core keeps its loaded configuration. Hold
-``rst_n`` low for at least 4 periods of both clocks. After the later of the two releases, wait 5 ``pclk`` periods
-and 4 ``clk`` periods before the first start of frame, since an earlier one can be dropped. The specification's
+``rst_n`` low for at least 4 periods of both clocks. After a reset the core loads the held bus on its own. Commit
+your configuration before the sensor's first start of frame, and send that start of frame 8 ``pclk`` periods plus
+8 ``clk`` periods or more after the later of the two releases, since an earlier one can be dropped. The specification's
 section Resets gives what each reset does.
 
 The held bus, the committed configuration that the core loads, keeps its contents through either reset alone and
@@ -368,8 +373,8 @@ What the block does not guarantee
   input slews from ``sg13g2_buf_4``.
 - Static IR drop with TopMetal2 straps sparser than those above, and any dynamic drop, which was not analysed.
 - Electromigration and current density in the grid, which were not checked.
-- Correct output when the input breaks the blanking rules above. Such a frame sets an error bit and the block
-  recovers at the next start of frame.
+- Correct output when the input breaks the blanking rules above. Such a frame may set no error bit, and the block
+  recovers at the next start of frame that arrives in Idle.
 - Density of any layer, as above.
 
 Release

@@ -29,12 +29,13 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``. In release 1.3 it must run while both resets are asserted.
+     - APB clock, 50 MHz, asynchronous to ``clk``. From release 1.3 it must run while both resets are asserted, and
+       from release 2.1 while ``presetn`` is asserted.
    * - ``presetn``
      - in
      - 1
-     - async
-     - APB reset, active low
+     - ``pclk``
+     - APB reset, active low, sampled by a synchronizer (2 ``pclk`` edges to assert and to release)
    * - ``s_axis_tdata``
      - in
      - 12
@@ -164,9 +165,10 @@ Ports
 Register map
 ------------
 
-The registers are 32 bits wide on the APB side. An access completes with no wait state. A write updates each byte lane
-whose ``apb_pstrb`` bit is set. ``apb_prdata`` and ``apb_pslverr`` are registered from the setup phase, so the outcome
-of an access is decided at the clock edge that ends its setup phase.
+The registers are 32 bits wide on the APB side. An access completes with no wait state unless it meets the APB
+reset. A write updates each byte lane whose ``apb_pstrb`` bit is set. ``apb_prdata`` and ``apb_pslverr`` are
+registered, so the outcome of an access is decided at the clock edge that ends its setup phase, or, for an access
+that meets the APB reset, at the last edge before ``apb_pready`` rises (section Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -236,12 +238,18 @@ Unused bits read 0 and ignore writes. A read of an address that is not listed, o
 register (ID, STATUS, FRAME_COUNT), answers with ``apb_pslverr`` and changes nothing. ``apb_pprot`` is ignored.
 WIDTH and HEIGHT store what is written. A frame with a size outside the limits above is not specified.
 
-After an APB reset alone, FRAME_COUNT reads 0 until the core's next copy arrives, within ten ``pclk`` cycles.
 STATUS.FRAME_ACTIVE is 1 while the frame control of the core is in Active, Tail or Abort. STATUS.CORE_CONFIGURED is
-1 once the core has loaded a configuration since its last reset. An error event sets its ERROR bit three to four
-``pclk`` cycles later, and a write of 1 clears it. Events are ignored while STATUS.CORE_CONFIGURED reads 0, so an
-event just before a core reset can be lost. FRAME_COUNT reads 0 while STATUS.CORE_CONFIGURED reads 0. If an event and a clearing write fall in the same cycle, the bit
-stays set.
+1 once the core has loaded a configuration since its last reset. FRAME_COUNT reads 0 from the cycle after
+STATUS.CORE_CONFIGURED first reads 0 until the core's first load. After an APB reset alone, FRAME_COUNT reads 0, can
+then read the count from when the reset asserted, and reads the current count from 10 ``pclk`` cycles after the
+release.
+
+An error event sets its ERROR bit three to four ``pclk`` cycles after the second ``clk`` edge after the one that
+samples the offending beat, or up to 10 ``pclk`` cycles after that edge when an event of the same bit came less than
+5 ``pclk`` cycles before. A write of 1 clears the bit. If an event and a clearing write fall in the same cycle, the
+bit stays set. Events are ignored while STATUS.CORE_CONFIGURED reads 0 and for one ``pclk`` cycle after it returns
+to 1, so an event just before a core reset can be lost, and so is an event that reaches the APB side during an APB
+reset.
 
 Configuration update
 --------------------
@@ -261,12 +269,19 @@ STATUS.UPDATE_PENDING is 1 answers with ``apb_pslverr`` and changes nothing. Wri
 accepted at any time and do not change the held bus. A write of 0 to COMMIT.COMMIT, or with ``apb_pstrb[0]`` clear,
 does nothing.
 
-After the core leaves reset it is not configured. The APB side then raises the request on its own, with the held
-bus as it stands, and STATUS.UPDATE_PENDING reads 1 until the core has loaded it. The core loads the held bus only
-at a start of frame at which it sees the request, the first time too, and drops every start of frame before that.
-The held bus keeps the last committed configuration through a reset of either side alone, so after a core reset
-alone the core loads that configuration again. It returns to the reset values when both reset ports are asserted
-together for at least two ``pclk`` periods. The DITSO-RGBIR specification, section Resets, gives the rules of the
+After the core leaves reset it is not configured, and it asks for its first load. The APB side then raises the
+request on its own, with the held bus as it stands, unless a commit has raised it already. The core loads the held
+bus as soon as it sees the request, without a start of frame, and drops every start of frame before that.
+STATUS.UPDATE_PENDING reads 1 while this handshake runs, up to 16 ``pclk`` cycles after the later release of the
+resets, and a commit in that time gets ``apb_pslverr``. A request that stands when the core reset asserts stays
+pending until the core has left reset, and the core then acknowledges it without a load and asks for the held bus as
+it stands. STATUS.UPDATE_PENDING can read 0 for one cycle in between, and a commit in that cycle is loaded. A
+configuration that you commit once nothing is pending, or while ``rst_n`` is asserted and nothing is pending, is
+loaded at the first start of frame, or at once if the core is not yet configured. So configure the block and
+commit, check that the commit answered without ``apb_pslverr``, and then start the sensor. The held bus keeps the
+last committed configuration through a reset of either side alone, so after a core reset alone the core loads that
+configuration again. It returns to the reset values when both reset ports are asserted together for at least two
+``pclk`` periods. The DITSO-RGBIR specification, section Resets, gives the rules of the
 held bus reset for each release and bounds the time from reset to the first accepted start of frame.
 
 Requests that meet
@@ -286,22 +301,39 @@ Requests that meet
        free.
    * - Two commits before a start of frame
      - the second gets ``apb_pslverr``; the first is served
-   * - Commit in the cycle in which the APB side raises the request itself after a core reset
-     - ``apb_pslverr``, although STATUS.UPDATE_PENDING may still have read 0 in the cycle before
+   * - Commit that meets the request that the APB side raises itself after a core reset
+     - A commit whose setup phase ends before the APB side raises its own request is served, and its request takes
+       the place of the APB side's. A later one gets ``apb_pslverr`` until the core has loaded the held bus and
+       STATUS.UPDATE_PENDING reads 0
    * - A first beat with both ``s_axis_tuser`` and ``s_axis_tlast``
      - a start of frame (the configuration is loaded and FRAME_COUNT counts it), then LINE_LENGTH
    * - APB access while the core is in reset
      - served normally. STATUS.CORE_CONFIGURED and STATUS.FRAME_ACTIVE read 0 from three ``pclk`` cycles after the
-       reset asserts and FRAME_COUNT reads 0 within eight. The APB side then raises the update request itself, so a
-       commit gets ``apb_pslverr`` until the core has loaded the held bus at its first start of frame
+       reset asserts and FRAME_COUNT reads 0 within eight. A commit made while no update is pending is served, and the
+       core loads it once it has left reset. Until then STATUS.UPDATE_PENDING reads 1 and a further commit gets
+       ``apb_pslverr``
    * - APB access while the APB side is in reset
      - ``apb_pready`` is 0 and no access completes
+   * - APB access that meets the APB reset: in its access phase when the reset takes effect, set up while the APB
+       side is in reset, or set up after ``presetn`` rises but before ``apb_pready`` does
+     - ``apb_pready`` is 0 until the reset has ended, and the access then completes at the first edge with
+       ``apb_pready`` 1, as if it had been set up after the reset. A read returns the register's value then (a
+       working register's reset value), a write to a working register or to ERROR takes effect, and an access to an
+       unmapped address or a write to a read-only register gets ``apb_pslverr``. A write of 1 to COMMIT gets
+       ``apb_pslverr`` and changes nothing, because the working registers then hold their reset values. An access
+       whose setup phase ends at the edge at which ``apb_pready`` rises, or later, is an ordinary access
+   * - Commit that meets an APB reset alone
+     - A commit that completes at or before the edge at which the reset takes effect is done whole, and the reset
+       then cancels its request. A commit that the reset reaches in its access phase gets ``apb_pslverr``. The held
+       bus holds either its contents from before the commit or the complete commit
    * - Write to ERROR in the cycle an error event arrives
      - the bit stays set
    * - BIST while pixels stream
      - BIST has priority. When ``bist_en`` rises, the frame control goes to Abort with no error bit (also from Idle,
        so STATUS.FRAME_ACTIVE reads 1 during BIST), the line buffers serve BIST only, and the block accepts no start of
-       frame until ``bist_en`` has fallen and Abort has ended. A start of frame in that time sets SOF_IN_FRAME
+       frame until ``bist_en`` has fallen and Abort has ended. A start of frame in that time sets SOF_IN_FRAME. A start
+       of frame sampled at the edge at which ``bist_en`` rises is dropped, with no error bit, and is not counted. An
+       error sampled at that edge sets its bit
    * - Start of frame during generated lines
      - SOF_IN_FRAME is set and the beat and its frame are dropped; the generated lines continue. The dropped
        frame's later beats are ignored without LINE_COUNT until the tail ends
@@ -310,15 +342,15 @@ Requests that meet
      - dropped, with no error bit and not counted in FRAME_COUNT
    * - ``presetn`` asserted a few ns after ``rst_n`` is released, or ``rst_n`` asserted just after ``presetn`` is
        released
-     - In release 1.3 the held bus is kept, and the core loads the last committed configuration at its first accepted
-       start of frame. In release 1.2 the held bus returns to the reset values if the second reset asserts within two
+     - From release 1.3 the held bus is kept, and the core loads the last committed configuration again. In release
+       1.2 the held bus returns to the reset values if the second reset asserts within two
        ``pclk`` edges after the first is released
    * - Both reset ports asserted together for less than two ``pclk`` periods
-     - In release 1.3 either the whole held bus returns to the reset values or none of it does, and none of it when no
-       rising ``pclk`` edge falls inside the overlap
+     - From release 1.3 either the whole held bus returns to the reset values or none of it does, and none of it when
+       no rising ``pclk`` edge falls inside the overlap
    * - APB reset alone while an update is pending
-     - the request is cancelled and the held bus is kept. The core either loads the complete held bus, at a start of
-       frame in the two ``clk`` cycles in which it still sees the request, or keeps its configuration
+     - the request is cancelled and the held bus is kept. The core either loads the complete held bus, in the two
+       ``clk`` cycles in which it still sees the request, or keeps its configuration
    * - BIST request during a core reset
      - dropped
 
@@ -343,8 +375,9 @@ edge and again in the spine, so a request applies to the SRAMs two cycles after 
      - nothing
 
 A read sampled at clock edge n returns its word on ``bist_dout`` after edge n + 5, and ``bist_dout`` holds it until the
-next read returns. A read of a buffer whose ``bist_men`` bit is 0, or a ``bist_rsel`` of 6 or 7, returns 0.
-``bist_dout`` is 0 from the second clock edge after ``bist_en`` is sampled low. ``bist_rsel`` is sampled with the
+next read returns. A read of a buffer whose ``bist_men`` bit is 0, or a ``bist_rsel`` of REG_H + 1 or more (6 or 7
+at REG_H = 5), returns 0. ``bist_dout`` is 0 from the clock edge after the one that samples ``bist_en`` low, and a
+read sampled at edge n returns its word only if ``bist_en`` is sampled high up to edge n + 4. ``bist_rsel`` is sampled with the
 read request. BIST needs ``rst_n`` high. Bits 63 to 60 of every word are stored like the
 others.
 

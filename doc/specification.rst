@@ -17,8 +17,11 @@ The RTL was frozen at commit 74be810 with ``REG_H`` = 5 for releases 1.0 to 1.3.
 Release 1.3 adds ECO 1 on its layout, which gives the held bus a reset of its own (see Resets), as design review
 finding DR-15 and the ECO's findings ECO1-1 to ECO1-5 require. Revision B, released as 2.0, is a new layout of release
 1.3's function: it changes the RTL once, to fold ECO 1 into ``rtl/`` (the module ``ditso_held_reset_sync`` and its
-connection in ``ditso_rgbir``), and changes nothing else in the function. A rule that holds for some releases only
-names them. The outline is fixed with the RTL, and revision B keeps it and every pin:
+connection in ``ditso_rgbir``), and changes nothing else in the function. Release 2.1 changes the RTL at the ports:
+the APB reset is sampled on ``pclk``, an APB access that meets it is decided once it ends, the core asks for its
+first configuration after a reset and loads it at once, and each error bit crosses with an acknowledge. It is laid
+out anew. A rule that holds for some releases only names them. The outline is fixed with the RTL, and every later
+release keeps it and every pin:
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +318,13 @@ The frame control is in one of four states:
      - (V + 1) Lp after the start of the last line, to Idle
    * - Abort
      - drops every beat; the line sequence in progress completes, and no new one starts
-     - 128 cycles after that line sequence ends, to Idle
+     - 128 cycles after that line sequence ends or after the last error, whichever is later, to Idle
 
 An error sets its sticky bit in the ERROR register and sends the frame control to Abort. The one exception is a
-start of frame in Tail, which is dropped with the rest of its frame while the generated lines go on.
+start of frame in Tail, which is dropped with the rest of its frame while the generated lines go on. A beat that is
+itself an error, or a line start sampled at the edge at which ``bist_en`` rises, starts no line sequence. A start of
+frame is accepted again from WIDTH + 136 cycles after the first beat of the line in progress at the error, and from
+129 cycles after the last offending beat.
 
 The output line in progress at the error still completes with WIDTH beats in consecutive cycles, with
 ``m_axis_tlast`` on the last. Count from the clock edge that samples the offending beat at the input ports. Every beat
@@ -347,7 +353,7 @@ error, and K counts from the edge that samples ``bist_en`` rising.
      - a beat with ``s_axis_tuser`` in Active, Tail or Abort
    * - LINE_COUNT
      - a frame with missing or extra lines
-     - no line start within 2 Lp of the previous one in Active (from row 1 on), or a beat in Tail
+     - no line start by 2 Lp after the previous one in Active (from row 1 on), or a beat in Tail
 
 A start of frame that sets SOF_IN_FRAME is not a frame start: its frame is dropped.
 
@@ -369,21 +375,29 @@ Resets
    * - ``rst_n`` (core, ``clk``) alone
      - Frame control, pipeline, line-buffer pointers and output are reset. ``m_axis_tvalid`` is 0 and no pixel beat or
        BIST request is accepted. The core's loaded configuration returns to the reset values. The held bus keeps the
-       last committed configuration, which the core loads again at its first accepted start of frame. The APB side
-       keeps working. STATUS.CORE_CONFIGURED reads 0 from 3 ``pclk`` cycles after the reset asserts until the first
-       load, and FRAME_COUNT reads 0 within 8 ``pclk`` cycles.
+       last committed configuration, which the core loads again as soon as it leaves reset. The APB side keeps
+       working. STATUS.CORE_CONFIGURED reads 0 from 3 ``pclk`` cycles after the reset asserts until the first load,
+       and FRAME_COUNT reads 0 within 8 ``pclk`` cycles.
    * - ``presetn`` (APB, ``pclk``) alone
      - The working registers, the update request, ERROR and the APB copy of FRAME_COUNT return to their reset
-       values, and ``apb_pready`` is 0. The held bus keeps its contents. The core keeps processing. A request that the
-       core has not yet served is cancelled. The core still sees it for up to two ``clk`` edges, and a start of frame
-       in that time loads the complete held bus. Otherwise the core keeps the configuration that it last loaded.
+       values, and ``apb_pready`` is 0. An error event that reaches the APB side during the reset is not kept. The
+       synchronizers of the core's status, acknowledge and error toggles keep running, so STATUS is valid in the
+       first access after the reset. The held bus keeps its contents, or takes a commit that completes before the
+       reset takes effect, always as a whole. The core keeps processing. A request that the core has not yet served is
+       cancelled. The core still sees it for up to two ``clk`` edges, and a load in that time takes the complete held
+       bus. Otherwise the core keeps the configuration that it last loaded.
    * - both, asserted together at the ports for at least two ``pclk`` periods
      - All of the above, and the held bus returns to the reset values of the working registers.
 
-Both resets assert asynchronously and are released through a two-stage reset synchronizer in their own domain.
-While ``test_mode`` is 1 the synchronizers are bypassed.
+``rst_n`` asserts asynchronously and is released through a two-stage reset synchronizer on ``clk``. ``presetn`` is
+sampled: it drives the data input of a two-stage synchronizer on ``pclk`` whose stages have no reset, so the APB
+side enters reset at the second ``pclk`` edge at which ``presetn`` is sampled low and leaves it at the second edge at
+which it is sampled high. Its registers therefore change only at ``pclk`` edges, also when they are reset, and the
+held bus, which ``presetn`` alone does not reset, loads either a complete commit from them or nothing. ``pclk`` must
+run for an APB reset to take effect. While ``test_mode`` is 1 the synchronizers are bypassed and both resets act at
+once.
 
-In releases 1.3 and 2.0 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
+From release 1.3 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
 are ORed as active-low signals, so the OR is low only while both are asserted, and the OR drives the data input of a
 two-stage synchronizer on ``pclk``. Neither stage is reset by the ports. The second stage resets the held bus
 synchronously, from the second ``pclk`` edge at which both ports are seen asserted until the second ``pclk`` edge
@@ -392,25 +406,34 @@ than two ``pclk`` periods resets either all of the held bus or none of it, and a
 edge sees both ports asserted leaves the held bus as it is. A reset of one port alone never reaches the
 held bus, however close the other port's edge is. ``presetn`` asserted a few ns after ``rst_n`` is released keeps the
 held bus, and so does ``rst_n`` asserted just after ``presetn`` is released. While ``test_mode`` is 1 the synchronizer
-is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports.
+is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports, and resets it at once, without a
+``pclk`` edge.
 
-For releases 1.3 and 2.0 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
+From release 1.3 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
 well, because without these edges the held bus is not reset.
 
 In release 1.2 the held bus is also reset when one port asserts within two ``pclk`` edges after the other is
 released, and a ``presetn`` edge that meets the second ``pclk`` edge after the release of ``rst_n`` can reset part of
 it.
 
-While the core is not configured, it loads the held bus only at a start of frame at which it sees the synchronized
-update request, like every later load. It accepts no start of frame before it sees the request. Such a beat is
-dropped as in Idle, with no error bit, and FRAME_COUNT does not count it. The APB side raises the request itself
-while the core is not configured (see Clock-domain crossings).
+After each core reset the core is not configured. It loads only once it has seen the update request low, because
+the acknowledge of a request that it served before the reset may be lost in the reset. A request that it finds up
+before then, one that stood through the reset, it acknowledges without a load. Once it has seen the request low, it
+asks the APB side for its first load, and the APB side answers by raising the update request itself, with the held
+bus as it stands, unless a commit has raised it already. The core keeps asking until the acknowledge of that load
+has fallen, and the APB side counts the asking as a pending update, so no acknowledge from around a core reset can
+be taken for a later commit's. While the core is not configured it loads the held bus as
+soon as it sees the request, without waiting for a start of frame, and it accepts no start of frame before then. Such a beat is dropped as in
+Idle, with no error bit, and FRAME_COUNT does not count it. A configuration that is committed before the first
+start of frame therefore applies to that frame, also when it is committed while ``rst_n`` is still asserted.
 
-A start of frame that arrives 5 ``pclk`` cycles plus 4 ``clk`` cycles or later after the later release of the two
-resets is accepted, if BIST is off. The 5 ``pclk`` cycles are 2 for the APB reset synchronizer, 2 until the APB
-side's own synchronizers have settled and 1 to raise the request. The 4 ``clk`` cycles are 2 for the core reset
-synchronizer and 2 for the request synchronizer. The sum covers either order of release. An earlier start of frame
-can be dropped.
+A start of frame that arrives 8 ``pclk`` cycles plus 8 ``clk`` cycles or later after the later release of the two
+resets is accepted, if BIST is off. When ``rst_n`` is released last, the core needs 2 ``clk`` cycles for its reset
+synchronizer and 3 to settle its request synchronizer and ask, the APB side up to 3 ``pclk`` cycles to see the
+request and answer, and the core 2 ``clk`` cycles to see the answer. When ``presetn`` is released last, the APB side
+needs 2 ``pclk`` cycles for its reset synchronizer and up to 3 to see the core's request and answer. A request that
+stood through the core reset adds the round of the acknowledge without a load, about 3 ``clk`` and 3 ``pclk``
+cycles. An earlier start of frame can be dropped.
 
 Clock-domain crossings
 ----------------------
@@ -430,31 +453,38 @@ Clock-domain crossings
      - ``pclk`` to ``clk``
      - held from the rise of the request until the acknowledge returns, and loaded by the core only while it sees the
        request
-   * - Update acknowledge
+   * - Update acknowledge, request for the first load
      - ``clk`` to ``pclk``
-     - two-stage synchronizer
+     - two-stage synchronizer on each
    * - Core configured, frame active
      - ``clk`` to ``pclk``
      - two-stage synchronizer on each status level
    * - Error events
      - ``clk`` to ``pclk``
-     - one toggle per error bit, two-stage synchronizer, edge detect in ``pclk``
+     - one toggle per error bit with a toggle acknowledge, each through a two-stage synchronizer, edge detect in
+       ``pclk``. A bit toggles again only after its acknowledge, and events in the meantime are kept and sent with
+       the next toggle
    * - Frame count
      - ``clk`` to ``pclk``
      - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
-   * - Held bus reset (releases 1.3 and 2.0)
+   * - APB reset (from release 2.1)
+     - ``presetn`` to ``pclk``
+     - the port on the data input of a two-stage synchronizer, whose second stage drives the asynchronous resets of
+       the APB side, so that they assert and release just after ``pclk`` edges. In ``test_mode`` the reset is
+       ``presetn``.
+   * - Held bus reset (from release 1.3)
      - ``rst_n`` and ``presetn`` to ``pclk``
-     - the ports' OR on the data input of a two-stage synchronizer, whose second stage resets the held bus
-       synchronously to ``pclk``. In ``test_mode`` the reset is ``rst_n | presetn``.
+     - the ports' OR on the data input of a two-stage synchronizer, whose second stage drives the held bus's
+       asynchronous resets, so that they assert and release just after ``pclk`` edges. In ``test_mode`` the reset is
+       ``rst_n | presetn``.
 
-While the core is not configured (after ``rst_n``), the APB side raises the update request itself, without a commit,
-with the held bus as it stands. A commit in the cycle in which it does so is refused. The held bus is therefore
-frozen whenever the core can load it, also for the first load after a core reset. The minimum core reset of
-4 ``pclk`` periods lets the request rise before the core leaves reset when the APB side is already running.
+The core loads the held bus only while it sees the request, the first load after a reset too, so the held bus is
+frozen whenever the core can load it. The APB side raises its own request for the first load only while no update
+is pending and no commit is in its setup or access phase, and such a commit raises the request itself.
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
-destination clock, with ``set_false_path -hold``. In releases 1.3 and 2.0 the reset of the held bus is timed from the second
-stage of its synchronizer as an ordinary ``pclk`` recovery and removal path.
+destination clock, with ``set_false_path -hold``. The resets of the held bus and, from release 2.1, of the APB side are timed from the
+second stage of their synchronizers as ordinary ``pclk`` recovery and removal paths.
 
 Test
 ----
@@ -482,6 +512,8 @@ nothing. The lanes of a line's last word that lie beyond WIDTH are not specified
 row, one word every five cycles. Every buffer is read once every five cycles, one word ahead of the column that the
 window needs, and a read of a word always comes before the write that replaces it. A read and a write of one buffer
 never share a cycle. A row pointer maps the buffers to window rows, and also applies the top and bottom border rules.
+If ``bist_en`` falls before the line sequence in progress at its rise has ended, that sequence writes its remaining
+words, whose contents are not specified.
 
 The SRAM's ``A_BM`` is tied high and ``A_DLY`` to 1, as the datasheet asks, and ``A_BIST_EN`` is tied low. The BIST
 ports reach each SRAM through a multiplexer in front of its functional pins, so the macro's own BIST pins are unused.

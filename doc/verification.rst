@@ -56,17 +56,45 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
      - ``rst_n`` alone inside an output line, after one commit and with a second pending, reads during the reset, and
        an APB read and a start of frame in the first cycle after release. Then, twice, ``rst_n`` asserted one ``clk``
        cycle after a start of frame that loads a pending commit and before the next ``pclk`` edge, with STATUS read
-       back to back at alternate ``pclk`` phases. UPDATE_PENDING must read 1 until the first frame at the bound, and
-       that frame must run on the held configuration
-     - DR-1, DR-12
+       back to back at alternate ``pclk`` phases: UPDATE_PENDING may read 0 for one cycle at most while
+       CORE_CONFIGURED reads 0, STATUS reads configured and not pending from 16 ``pclk`` cycles after the release, and
+       the next frame runs on the held configuration. Commits sent back to back through a core reset are refused
+       while a request stands and accepted from 16 ``pclk`` cycles after the release, and the next frame runs on the
+       accepted one
+     - DR-1, DR-12, RC-3
+   * - ``core_reset_pulse``
+     - 1,144 ``rst_n`` pulses of 2, 5, 10 and 20 ns, 0.5 to 29.5 ns after a load of the core and 0 to 20 ns before a
+       commit's request rises, at clock phases spread over a ``clk`` period, with commits 1 to 5 ``pclk`` edges after
+       the pulse and pairs of commits back to back: no commit is lost (a short probe frame at the expected width, or a
+       bit-exact frame on the other configuration of case swap), STATUS reads configured and idle from 16 ``pclk``
+       cycles with no frame, and ERROR stays 0
+     - RC-1, RC2-4; RC-2, RC2-1 as checks only
    * - ``apb_reset``
      - ``presetn`` alone with a pending commit, which is cancelled, ``apb_pready`` during it, the core keeping its
-       configuration, and an access in the first cycle after release
-     - DR-1, DR-13
+       configuration, STATUS in the first access after release, and an access in the first cycle after release
+     - DR-1, DR-13, RC-4
+   * - ``apb_reset_access``
+     - accesses that meet the sampled APB reset: a read of SLOPE_G and writes of WIDTH set up in the first edges
+       after ``presetn`` rises, accesses set up while ``presetn`` is low and one in its access phase when the reset
+       takes effect (done, at the first edge with ``apb_pready`` 1), a read that completes as the reset takes effect,
+       a commit in each of these cases (``apb_pslverr``, nothing committed) and commits at and after the edge at which
+       ``apb_pready`` rises (accepted)
+     - RC-5
    * - ``cfg_first_load``
      - the first load after a core reset, with ``presetn`` released after ``rst_n`` and a commit in the first cycles
-       after it, starts of frame dropped without error until the core sees the request, and the bound on the first
+       after it, starts of frame dropped without error until the core has loaded, and the bound on the first
        accepted one
+     - DR-14
+   * - ``config_first_frame``
+     - WIDTH 64, HEIGHT 8, CTRL and the slopes written and committed after the bound, following both resets and
+       ``rst_n`` alone, and committed while ``rst_n`` is held low: the first frame (64 x 8 at a line period of 128)
+       runs bit-exact on that configuration, FRAME_COUNT reads 1 and ERROR 0
+     -
+   * - ``first_load_bound``
+     - sixteen release cases (both resets in three orders at several phases, ``rst_n`` alone, with and without a
+       commit in the reset): a start of frame at 8 ``pclk`` plus 8 ``clk`` cycles after the later release is
+       accepted and earlier ones are dropped with no error bit and no count; STATUS reads configured and not pending
+       from 16 ``pclk`` cycles, and a commit is refused while the core's first load runs and accepted after it
      - DR-14
    * - ``apb_reset_pending``
      - configuration A loaded and B committed, then ``presetn`` alone 0 to 3 clk cycles before a start of frame
@@ -78,6 +106,12 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        generator counts 811 output pixels with num >= den > 0 and the run fails if the count is 0. It runs in the
        bench entry ``+test=saturate,steep_slope``, because the sign-off command takes at most 12 entries
      - DR-16
+   * - ``error_crossing``
+     - two starts of frame at ``clk`` edges E and E + 1, at E and E + 2, and four in a row, at seven ``pclk``
+       phases: SOF_IN_FRAME reads 1 600 cycles later; the bit cleared between the events and set again; an isolated
+       event readable 3 to 4 ``pclk`` cycles after the second ``clk`` edge after its sampling edge, a following one
+       within 10 ``pclk`` cycles
+     - RC-4
    * - ``error_fill``
      - a short line, a long line and a start of frame in an output line, with the rest of the line at
        ``m_axis_tdata`` = 0 from K = 2 cycles after the offending beat, and the next frame unmasked
@@ -113,8 +147,16 @@ frames.
      - ECO1-1
    * - ``held_keep_short_overlap``
      - ``presetn`` pulsed low for half a ``clk`` period inside ``rst_n``, at least 2 ns from each rising ``pclk``
-       edge: no edge sees both ports asserted, so the held bus is kept as above
+       edge: no edge sees both ports asserted, so the held bus is kept as above, and no edge samples the APB reset,
+       so the working registers keep the committed values
      - ECO1-1
+   * - ``held_commit_apb_reset``
+     - a commit of a configuration that differs in every field that a frame shows, with ``presetn`` alone asserted
+       3 ns, one and two ``pclk`` periods (each 0.2 ns either side) and three periods plus 3 ns before the commit's
+       access edge and 3 ns after it, both configurations in either role: the commit's ``apb_pslverr``, a frame on the
+       old configuration, and after ``rst_n`` alone a frame on exactly the expected one, the old or the whole new
+     - the defect of a mix in the held bus under ``presetn`` alone (release 2.0), with
+       ``scripts/check_held_load.py``
 
 ``held_keep_after_core``, ``held_keep_before_core`` and ``held_keep_short_overlap`` fail on the frozen design, which
 resets the held bus in each case; ``held_reset_overlap`` passes on both. ``held_keep_short_overlap`` was added for a
@@ -221,6 +263,13 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
        with ``test_mode`` at 1 its cone is ``rst_n | presetn`` of the ports; run on the synthesis and the final netlist
      - ``--damage``, a copy of the netlist with one held-bus register reset from ``u_apb_reset`` (CI, on the
        synthesis); release 1.2's netlists, whose cone holds two synchronizer registers through a NAND3
+   * - ``scripts/check_held_load.py``
+     - the registers that the held bus loads from, in a gate-level netlist: with ``test_mode`` and ``scan_en`` at 0,
+       every register in the fan-in of the held bus's data inputs and of its clock gate's enable is reset from a
+       ``pclk`` stage with no asynchronous reset (the sampled APB reset) or not at all, so that none changes between
+       two ``pclk`` edges; run on the synthesis and the final netlist
+     - ``--damage``, a copy of the netlist with one working register reset from the core reset synchronizer (CI, on
+       the synthesis); release 2.0's synthesis, 85 registers reset from an APB reset that ``presetn`` clears at once
    * - ``scripts/reset_report.tcl``
      - each reset tree at one corner: sinks, insertion and spread, and at the reset pins slew and recovery at slow
        (at most 0.40 ns, at least +1.0 ns) and removal at fast (at least +0.05 ns); no foreign buffer in a tree
