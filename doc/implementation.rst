@@ -880,6 +880,13 @@ buffer is taken off again while the hold or removal at any other input of the fl
 that it launches, is under its margin (0.07 and 0.06 ns) with the mode inputs free. This useful skew moves no
 timing exception. A round that changes nothing ends the stage.
 
+The setup repair on the extracted wires, in the eco stage and in each electrical round, runs without buffer
+removal as well (``repair_setup_routed`` in ``flow/reroute.tcl``). On run RC1's routed database the repair stopped
+with RSZ-0074 on a net whose global route reached 1 of its 4 pins, also after a full global route of every net, and
+buffer removal then crashed while it read a global route (signal 11 in ``stitchTrees``). The procedure keeps such a
+net as it is (dont_touch for the rest of the repair) and repeats the repair, for at most ``ECO_KEPT_NETS`` nets. On
+RC1's database it kept two nets and went from -0.552 ns to -0.025 ns against its margin; on run RC4 it kept none.
+
 No repair may resize a register that the slice stage placed, because ``sg13g2_sdfrbpq_2`` is barred
 (``REPAIR_DONT_USE``), and the upsizing leaves them alone. The timing repair of the eco stage can still set such a
 register placed without moving or resizing it, as it did to 7 of them in run S2, so each repair stage ends by fixing

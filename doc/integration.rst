@@ -4,10 +4,10 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. Release 2.0's layout figures (clock insertion, spare cells,
-views) are from run RB5 and release 1.3's from run S5, both ``make signoff`` from a clean clone with an empty build
-folder and both signed off (SIGNOFF PASS). The pins, port budgets, loads and supply plan are the same for both. The
-section Release lists the releases and their views.
+its supplies and clocks, and time it at the top level. Release 2.1's layout figures (clock insertion, spare cells,
+views) are from run RC4, release 2.0's from run RB5 and release 1.3's from run S5, each ``make signoff`` from a clean
+clone with an empty build folder and each signed off (SIGNOFF PASS). The pins, port budgets, loads and supply plan
+are the same for all three. The section Release lists the releases and their views.
 
 Views
 -----
@@ -54,9 +54,9 @@ optimistic. The models hold:
 - the capacitance of every input pin, from the netlist and its SPEF. The clock pins carry the lumped capacitance at
   which the specification's driver (``sg13g2_buf_4``) gives the block's registers their flat clock arrival, because
   their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF). With another
-  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 43 ps (release 1.3)
-  or 57 ps (release 2.0) from their flat arrival, and ``pclk`` up to 6 ps, so cover that with your clock uncertainty
-  or time the netlist and SPEF. The data input pins of release 2.0 carry the same kind of lumped capacitance for the
+  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 45 ps (release 2.1),
+  43 ps (release 1.3) or 57 ps (release 2.0) from their flat arrival, and ``pclk`` up to 6 ps, so cover that with your
+  clock uncertainty or time the netlist and SPEF. From release 2.0 the data input pins carry the same kind of lumped capacitance for the
   specification's driver, because the APB input nets are long too (section Release).
 
 The models carry the block's own on-chip variation. Apply no derate to the block's arcs (``set_timing_derate
@@ -150,13 +150,21 @@ The block has its own clock trees from each clock port. The chip's tree must del
 its latency at the port is what it must balance against the registers that talk to the block. The block's insertion
 delay, from the clock port to its registers, is carried in the timing models as their clock tree path:
 
-.. list-table:: Insertion delay from the clock port (ns), release 2.0 (run RB5) and release 1.3 (run S5)
+.. list-table:: Insertion delay from the clock port (ns), releases 2.1 (run RC4), 2.0 (run RB5) and 1.3 (run S5)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
+   * - ``clk``, 2.1
+     - 2.20 (1.85 to 2.53)
+     - 1.39 (mean)
+     - 0.95 (0.78 to 1.10)
+   * - ``pclk``, 2.1
+     - 1.07 (1.01 to 1.13)
+     - 0.68 (mean)
+     - 0.46 (0.43 to 0.49)
    * - ``clk``, 2.0
      - 2.27 (2.05 to 2.69)
      - 1.45 (mean)
@@ -180,8 +188,8 @@ the latest register arrival of each clock as their clock tree paths.
 
 The port budgets count from the mean arrival at the block's registers. A chip register that launches into
 ``s_axis_*`` must therefore be clocked about one mean insertion delay earlier than the ``clk`` port, or the budget
-below must be taken from its own clock. The SRAMs are clocked about 0.85 ns before the flip-flops inside the block,
-which the models already hold (0.84 ns at slow and 0.40 ns at fast in release 2.0).
+below must be taken from its own clock. The SRAMs are clocked about 0.9 ns before the flip-flops inside the block,
+which the models already hold (0.93 ns at slow and 0.43 ns at fast in release 2.1, 0.84 and 0.40 ns in release 2.0).
 
 Port budgets and loads
 ----------------------
@@ -244,10 +252,10 @@ your configuration before the sensor's first start of frame, and send that start
 section Resets gives what each reset does.
 
 The held bus, the committed configuration that the core loads, keeps its contents through either reset alone and
-returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how, and release 2.0 keeps
-release 1.3's behaviour, now in the RTL:
+returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how, and later releases keep
+release 1.3's behaviour, in the RTL:
 
-- In releases 1.3 and 2.0 the held bus is reset when both reset ports are asserted together for at least two ``pclk``
+- From release 1.3 the held bus is reset when both reset ports are asserted together for at least two ``pclk``
   periods. A shorter overlap resets all of it or none of it, and a reset of one port never reaches it, however close
   the other port's edge. Its reset comes from a ``pclk`` synchronizer of ``rst_n | presetn`` and asserts and
   releases on ``pclk`` edges only.
@@ -318,7 +326,7 @@ on ``clk`` and chain 7 on ``pclk``, so no chain mixes clocks and none needs a lo
 from their ports. Hold both at 0 in functional mode.
 
 The chain order follows the placement, so every new layout has its own. Take it from the chain file of the release's
-build (``chains.tsv``) or from the netlist view. The spare flip-flops of release 2.0 are on no chain.
+build (``chains.tsv``) or from the netlist view. From release 2.0 the spare flip-flops are on no chain.
 
 Spare cells
 -----------
@@ -329,7 +337,7 @@ holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one e
 ``sg13g2_sdfrbpq_1`` and the four ``sg13g2_tielo`` that tie every input low. The outputs are open. Every spare is
 named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fixed, and the gates are dont_touch.
 
-.. list-table:: Spare cells of release 2.0 (run RB5, on its final database)
+.. list-table:: Spare cells of release 2.1 (run RC4, on its final database)
    :header-rows: 1
 
    * - Figure
@@ -337,9 +345,9 @@ named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fi
    * - Groups
      - 46: 6 in the SRAM pin channels, the others on a staggered grid of 180 um over the logic
    * - Gates and flip-flops
-     - 598, 1.35% of the logic cells, with 184 tie cells
+     - 598, 1.28% of the logic cells, with 184 tie cells
    * - Largest distance from a standard cell to the nearest spare
-     - 179.1 um (Manhattan), capture registers at most 159.8 um
+     - 181.3 um (Manhattan), capture registers at most 159.8 um
    * - Nearest clock and reset leaves with room for one load
      - a ``clk`` and a core reset leaf within 200 um of every group
 
@@ -380,26 +388,40 @@ What the block does not guarantee
 Release
 -------
 
-Release 2.0 is revision B: a new layout of release 1.3's function on the same outline and pins, with ECO 1 folded
-into the RTL, planned reset trees, spare cells and closure on both revisions of the standard-cell Liberty (record
-Revision B). For you it changes nothing at the pins: every pin's name, layer, shape and position, the pin order, the
-die and core boxes and the port budgets are release 1.3's, and sign-off compared pins, pin order and outline with
-release 1.3's pin contract. It brings a new netlist, SPEF, LEF obstructions, timing models, clock insertion delays and
-scan chain order, the spare cells above, and data input pins whose model capacitance is the lumped equivalent that
-the specification's driver sees (like the clock pins' since release 1.2). The long APB input nets carry up to
-0.11 pF of wire, and their model capacitance is up to 20% below that, so take the net's own load for a check of your
-driver's capacitance limit from the SPEF. Its views come from run RB5, ``make signoff`` from a clean checkout with an
-empty build folder, which signed the block off (SIGNOFF PASS, 30 checks, and 31 with ``--release``, setup +0.256 ns,
-hold +0.093 ns) and on
-which the flow's timing with the kit's newer Liberty reads +0.053 ns. ``make check-abstract`` passes with 22 checks
-and ``make check-sdc`` with 12. ``make check-models`` fails at the slow and typical corners, on one item. With the
-specification's clock driver (``sg13g2_buf_4``) the models match flat timing within 12.1 ps at every port and are
-nowhere optimistic, but with ``sg13g2_buf_2`` on ``clk`` they place the registers up to 51.4 ps (slow) and 56.9 ps
-(typical) early against their flat arrival, where the check allows 50 ps. In release 1.3 that figure was 43 ps. The
-``clk`` port net is long and resistive, and a lumped pin capacitance fits one driver only. If your ``clk`` driver is
-weaker than ``sg13g2_buf_4``, cover up to 57 ps with your clock uncertainty at the block, or time the netlist and
-SPEF. With ``sg13g2_buf_8`` or ``sg13g2_buf_16`` the registers come out up to 40 ps late, and ``pclk`` stays within
-6 ps with every driver.
+Release 2.1 repairs four defects of release 2.0 at the ports, in the RTL, and is laid out anew on the same outline
+and pins (record Release 2.1: repairs at the ports). For you it changes nothing at the pins: every pin's name, layer,
+shape and position, the pin order, the die and core boxes and the port budgets are release 1.3's, and sign-off
+compared pins, pin order and outline with release 1.3's pin contract. It changes these rules of the specification
+and the interface description:
+
+- ``presetn`` is sampled by a synchronizer on ``pclk``, so ``pclk`` must run while ``presetn`` is asserted, and the
+  APB side enters and leaves reset two ``pclk`` edges after the port. In the timing models ``presetn`` has setup arcs
+  against ``pclk`` only.
+- An APB access that meets the APB reset waits with ``apb_pready`` 0 and completes once the reset has ended, done,
+  or with ``apb_pslverr`` for a commit.
+- After a reset the core loads the held bus on its own, without a start of frame, and a commit made before the
+  sensor's first start of frame applies to that frame. Send that start of frame 8 ``pclk`` plus 8 ``clk`` periods or
+  more after the later release, and commit once STATUS.UPDATE_PENDING reads 0, within 16 ``pclk`` periods.
+- No error event is lost in the crossing to ``pclk``, and a following event of the same bit can take up to 10
+  ``pclk`` periods to show.
+
+One finding of the design review of the changed handshake is open (RC4-1). If ``rst_n`` is pulsed just after the
+core's first load after a reset, and two synchronizer samples resolve late, STATUS.UPDATE_PENDING can stay 1, and
+every commit be refused, until the next start of frame, which loads the configuration already in force. No commit
+is lost. The review saw it with pulses of 2 to 20 ns and did not try pulses of 4 periods of both clocks, the minimum
+that section Resets asks for. Software that finds UPDATE_PENDING at 1 for more than 16 ``pclk`` periods after a reset
+ends it with a start of frame or another core reset.
+
+Release 2.1 brings a new netlist, SPEF, LEF obstructions, timing models, clock insertion delays and scan chain
+order. Its views come from run RC4, ``make signoff`` from a clean checkout with an empty build folder, which signed
+the block off (SIGNOFF PASS, 30 checks, and 31 with ``--release``, setup +0.273 ns, hold +0.096 ns) and on which
+the flow's timing with the kit's newer Liberty reads +0.069 ns. ``make check-models`` passes at every corner: the
+models match flat timing within 3 ps at every port and are nowhere optimistic, and with ``sg13g2_buf_2`` on ``clk``
+they place the registers up to 45.0 ps early (the check allows 50 ps), with ``sg13g2_buf_8`` up to 31 ps late.
+``make check-abstract`` passes with 22 checks and ``make check-sdc`` with 12. As in release 2.0, the data input pins
+carry the lumped capacitance that the specification's driver sees, which is below the wire of the long APB input
+nets (up to 0.11 pF and 20% below it in release 2.0), so take the net's own load for a check of your driver's
+capacitance limit from the SPEF.
 
 In the views' SDC session, ``check_setup`` lists the clock pins of the 92 spare flip-flops as unclocked, because
 their clocks are tied low until an ECO takes one into use. ``make check-sdc`` sets exactly those pins aside.
@@ -416,6 +438,11 @@ rebuild of the same database gives the checksums below.
      - Tag
      - Views from
      - Sign-off of that database
+   * - 2.1
+     - the commit of tag ``v2.1``
+     - ``v2.1``
+     - run RC4: the repairs at the ports, ``make signoff`` from a clean checkout
+     - SIGNOFF PASS, 30 checks (31 with ``--release``)
    * - 2.0
      - a60a0e3
      - ``v2.0``
@@ -441,6 +468,58 @@ rebuild of the same database gives the checksums below.
      - ``v1.0``
      - run S4
      - SIGNOFF FAIL, four slew misses
+
+.. list-table:: Views of release 2.1, from run RC4 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 59,356,096
+     - ``509ed27685a8afbf``
+   * - ``ditso_rgbir.lef``
+     - 422,859
+     - ``3935af528afb7d40``
+   * - ``ditso_rgbir.sdc``
+     - 156,518
+     - ``c5e3f2a7b52bc7de``
+   * - ``ditso_rgbir_shift.sdc``
+     - 156,171
+     - ``a7455b09400777aa``
+   * - ``ditso_rgbir.v``
+     - 9,530,564
+     - ``dddc0f394732f0e0``
+   * - ``ditso_rgbir_pg.v``
+     - 12,974,840
+     - ``ca97ffcb3ebf9e2e``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 589,148
+     - ``3b85221a814cf3b0``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 589,081
+     - ``5361da79c4d61b69``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 589,129
+     - ``4e28b9976bd134c4``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 589,062
+     - ``ed6173a93af84531``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 589,127
+     - ``efab1dabe9265b53``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 589,060
+     - ``1da50bf7413bb12b``
+   * - ``ditso_rgbir_slow.spef``
+     - 53,057,938
+     - ``e6f5590bb58757d6``
+   * - ``ditso_rgbir_typ.spef``
+     - 53,057,935
+     - ``9ba342367db3b2fe``
+   * - ``ditso_rgbir_fast.spef``
+     - 53,057,938
+     - ``b98c43b3af973bf0``
 
 .. list-table:: Views of release 2.0, from run RB5 (SHA-256, first 16 digits)
    :header-rows: 1

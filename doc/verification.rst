@@ -170,9 +170,8 @@ ECO 1).
 Results
 -------
 
-The figures below come from CI's ``signoff run signoff/ditso_rgbir.toml --only lock,design,bench,coverage,mutants``
-in a clean clone of commit a835739, the RTL of revision B with ECO 1 folded in (CI dry run of that commit, 20 steps
-passed, 0 failed).
+The figures below come from the sign-off of run RC4 (``make signoff`` at commit 2f14379's testbench, release 2.1's
+RTL).
 
 .. list-table::
    :header-rows: 1
@@ -180,39 +179,25 @@ passed, 0 failed).
    * - Check
      - Result
    * - Bench
-     - 12 runs pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall cycles
+     - 16 of 16 items (12 entries, 23 runs) pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall
+       cycles
    * - Line coverage
-     - 100% (830 of 830)
+     - 100% (835 of 835)
    * - Branch coverage
-     - 99.1% (325 of 328); the missed ones are in the divider and in the test-mode bypass of both reset
+     - 99.1% (322 of 325); the missed ones are in the divider and in the test-mode bypass of both reset
        synchronizer modules
    * - Mutants over all modules
-     - 29 of 30 caught (96.7%)
+     - 30 of 30 caught (100%)
    * - Mutants in control logic
-     - 19 of 20 caught (95%), one more proved equivalent and one set aside by the sign-off command's rule (a change of
-       scan mode only)
+     - 20 of 20 caught (100%), one more proved equivalent and one set aside by the sign-off command's rule (a change
+       of a RAM's idle pins, unused reads or scan mode)
+   * - Gate-level simulation
+     - 24 of 24, every entry on the synthesized and the final netlist
 
-The draw of mutants follows the RTL, so the numbers differ from those of release 1.3's RTL (commit 92a19ec), where
-29 of 30 and 17 of 20 were caught and mutant 109, the core's update acknowledge without a reset, was caught by
-``core_reset``. That run's survivor 106, the ``pclk`` synchronizer of ``rst_n`` bypassed, belonged to the held bus
-reset that ECO 1 replaced.
-
-Two mutants survive on revision B's RTL. No behaviour at the ports that the specification states tells them apart
-from the design, so no test can catch them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Why the ports cannot show it
-   * - 18 (all)
-     - the core's error toggles without a reset
-     - The APB side ignores toggle edges while STATUS.CORE_CONFIGURED reads 0, which covers every cycle in which such
-       a toggle differs.
-   * - 103 (control)
-     - the frame control's line-length check with its BIST condition stuck true in Idle
-     - The runs tried bad line lengths in every state and around ``bist_en`` rising, with no difference at the ports.
+The draw of mutants follows the RTL, so the numbers differ from those of earlier releases. On release 2.0's RTL 29 of
+30 and 19 of 20 were caught. Mutant 103 of this draw, the frame control's line-length check with its BIST condition
+stuck true, survived the first run on release 2.1's RTL, and the ``errors`` run now sends a lone start of frame with
+``s_axis_tlast`` in Tail and in Abort, which must set SOF_IN_FRAME alone.
 
 Limits of the directed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,6 +214,15 @@ These weaknesses of the runs above are known and not closed:
 * In ``error_fill`` a beat "leaves" at the edge that loads the output register, one edge before a receiver takes it.
   The latency D counts to the receiver's edge.
 * A mix of CTRL fields under ``presetn`` is not covered, since A and B both have BYPASS = 0.
+* In zero-delay simulation the core's acknowledge and its request for its first load reach ``pclk`` on the same
+  edge, so the single cycle in which UPDATE_PENDING can read 0 after a request that stood through a core reset never
+  appears, and the path of a commit accepted in that cycle is not reached on the RTL. The runs that check it passed
+  on a scratch copy of the RTL that opens such a cycle.
+* ``core_reset_pulse`` runs at the bench's clocks. It catches the review's findings RC-1 and RC2-4 on copies of the
+  RTL that reintroduce them, but passes on copies without the fixes of RC3-1 and RC3-2, which the review showed at a
+  62.5 MHz ``clk``, and no run reaches RC4-1, which needs a synchronizer sample to resolve late.
+* ``held_commit_apb_reset`` leaves out ``presetn`` asserted exactly two ``pclk`` periods before the access edge,
+  where either outcome is allowed, and tests 0.2 ns either side instead.
 * ``core_reset`` places the reset that follows a load from the known clock phases. The core loads at the second
   ``clk`` edge after the start-of-frame beat, which the specification does not state. If that edge moved, the run
   would still pass but no longer catch mutant 109 of release 1.3's draw.

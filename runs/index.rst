@@ -394,6 +394,49 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0
      - 952,353 um2 (sign-off)
      - Revision B: reset trees, spare cells and closure on both Liberty revisions
+   * - RC1
+     - c0bdab1
+     - ``make gds`` from an empty build folder, stopped in the eco stage (RSZ-0074); its database tested the eco
+       stage's setup repair procedure, and its RTL was replaced after the review's first round
+     - -0.552 ns routed, -0.025 ns after the repair
+     - -
+     - -
+     - 0
+     - 0 (detailed route)
+     - 855,967 um2 placed
+     - Release 2.1: repairs at the ports
+   * - RC2
+     - bc2d868
+     - ``make gds``, stopped in detailed routing when the review's second round changed the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1: repairs at the ports
+   * - RC3
+     - 3ea77bd
+     - ``make gds``, stopped at the clock tree when the review's third round changed the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1: repairs at the ports
+   * - RC4
+     - 4e285c7, 6f273a4 from the eco stage, 2f14379 (testbench) for its sign-off
+     - ``make signoff`` from an empty build folder; SIGNOFF PASS (30, and 31 with ``--release``), release 2.1; every own check
+       passes, check-models among them
+     - +0.273 ns (sign-off), +0.069 ns (kit Liberty)
+     - 0
+     - +0.096 ns
+     - 0
+     - 0
+     - 954,576 um2 (sign-off)
+     - Release 2.1: repairs at the ports
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS, and
-revision_b_final.png is of RB5's final database, drawn by the same script from its final DEF.
+revision_b_final.png is of RB5's final database and release_2_1_final.png of RC4's, drawn by the same script from
+their final DEF.

@@ -6,56 +6,57 @@ crosstalk from the colour samples with a slope fitted over a 5 x 5 window, and r
 one Bayer pixel and its IR estimate per cycle at 148.5 MHz, with an APB4 register file on a 50 MHz clock and a BIST
 port to its six 256x64 SRAM line buffers. It is hardened flat in IHP SG13G2 on an L-shaped outline, as `ditso_rgbir`.
 
-![Routed design](runs/revision_b_final.png)
+![Routed design](runs/release_2_1_final.png)
 
-The picture shows release 2.0's routed design (run RB5), drawn by `scripts/layout_picture.py` from its final DEF:
+The picture shows release 2.1's routed design (run RC4), drawn by `scripts/layout_picture.py` from its final DEF:
 the six SRAMs in the upper-left corner with their pin channels, the window and regression arrays at the inner corner
 of the L, the divider's slices below the column, and the notch left for the D-PHY receiver. The spare cell groups are
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.0 (commit a60a0e3, tag `v2.0`) is the signed-off release.** It is revision B, a new layout of
-release 1.3's function on the same outline and pins, with ECO 1 folded into the RTL, planned reset trees, spare cells
-for metal-only ECOs and closure on both revisions of the standard-cell Liberty (record Revision B). Run RB5, `make
-signoff` from a clean checkout with an empty build folder, signed it off (`SIGNOFF PASS ditso_rgbir: 30 passed`, setup
-+0.256 ns, hold +0.093 ns) in both modes at the slow, typical and fast corners, with the setup goal of
-+0.15 ns and the hold goal of +0.05 ns met, and the flow's own timing with the kit's newer Liberty read +0.053 ns
-on the same parasitics. The core reset's worst recovery slack is +3.690 ns at slow on sign-off's parasitics
-(release 1.3: +0.117 ns), its worst reset pin slew 0.143 ns (0.95 ns), and 46 groups of spare cells (598
-gates and flip-flops) lie within 179.1 um of every standard cell. The integration notes (section Release) say
-what changes for the chip: nothing at the pins. One of the project's own checks of the views fails and is listed: the timing models
-hold for the specification's `clk` driver (`sg13g2_buf_4`) within 12.1 ps, but with a weaker `sg13g2_buf_2` they
-place the `clk` registers up to 56.9 ps early, where `make check-models` allows 50 ps (release 1.3: 43 ps). The
-integration notes give the figure to cover.
+**Release 2.1 (tag `v2.1`) is the signed-off release.** It repairs four defects of release
+2.0 at the ports in the RTL and is laid out anew on the same outline and pins: an APB access that meets the APB
+reset is decided once the reset has ended, a configuration committed before the first frame after a reset applies
+to that frame, no error event is lost in the crossing to `pclk`, and `presetn` is sampled on `pclk`, so that the held
+bus takes a whole commit or none under an APB reset alone (record Release 2.1: repairs at the ports). Run RC4, `make
+signoff` from a clean checkout with an empty build folder, signed it off (`SIGNOFF PASS ditso_rgbir: 30 passed`,
+setup +0.273 ns, hold +0.096 ns) in both modes at the slow, typical and fast corners, with the setup goal of +0.15 ns
+and the hold goal of +0.05 ns met, and the flow's own timing with the kit's newer Liberty read +0.069 ns on the same
+parasitics. Every own check of the build passed, the check of the timing models among them. The integration notes
+(section Release) say what changes for the chip: nothing at the pins, and the reset and configuration rules of the
+specification. One finding of the design review of the changed handshake is open (RC4-1): a `rst_n` pulse of about
+2 ns just after the core's first load, with two synchronizer samples that resolve late, can keep UPDATE_PENDING at 1
+until the next start of frame; no commit is lost.
 
-Release 1.3 (commit f2de1bf) stays the release of the old layout. Run S6, `make signoff` from a clean checkout, rebuilt
-the frozen design byte for byte and signed it off (`SIGNOFF PASS ditso_rgbir: 29 passed`, setup +0.123 ns, hold
-+0.061 ns), then built ECO 1 on that database and signed it off (`SIGNOFF PASS ditso_rgbir_eco1: 30 passed`, setup
-+0.117 ns, hold +0.061 ns).
+Release 2.0 (commit a60a0e3) is revision B, the first layout with planned reset trees and spare cells, and release
+1.3 (commit f2de1bf) the release of the old layout with ECO 1. ECO 1's patch and scripts run at release 1.3's
+commit; `scripts/reset_edge_sweep.py`, ECO 1's delay sweep on release 1.3's netlists, stays in the tree outside the
+build and CI.
 
 ## Targets and results
 
-Release 2.0's figures, from run RB5 (`runs/signoff.csv` and the record Revision B), whose stages all ran on the scripts of commit 40566b7:
+Release 2.1's figures, from run RC4 (`runs/signoff.csv` and the record Release 2.1), whose stages ran on the scripts
+of commit 6f273a4 and whose sign-off ran on the testbench of commit 2f14379:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact Bayer and IR against the model | 16 of 16 bench items, ECO 1's four runs among them | RB5 (bench) |
-| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RB5 (bench) |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 830 of 830, branches 325 of 328; mutants 29 of 30 and 19 of 20) | RB5 (coverage, mutants), CI |
-| Gate-level simulation, equivalence, crossings | as release 1.3 | pass | RB5 (gatesim, equiv, rtl, crossings) |
-| Size | about 31,000 cells, ceiling 62,000 | 34,897 logic cells (buffers and ties aside), 7,288 flip-flops and 92 spare flip-flops | RB5 |
-| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.256 ns | RB5 (slack, goals) |
-| Hold at fast | slack >= 0; goal +0.05 ns | +0.093 ns | RB5 (slack, goals) |
-| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.053 ns | kit-timing on RB5 |
-| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.690 ns and slew 0.143 ns at slow, removal +0.478 ns at fast; APB and held bus recovery over +18 ns | reset-report-signoff on RB5 |
-| Spare cells | every standard cell within 200 um of a group, with a `clk` and a core reset leaf near each group | 11 of 11; 179.1 um at most | spare-report on RB5 |
-| Pins, pin order, outline | release 1.3's | pass | RB5 (frozen) |
-| Slew, capacitance, fanout | Liberty's limits | pass at every corner in both modes | RB5 (electrical) |
-| Routing, antennas, DRC, LVS | clean | pass | RB5 |
-| Static IR drop, power | 3% per rail; at the workload | pass; 110.8 mW | RB5 (ir, power) |
-| Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 on the synthesis and the views' netlist, clock and reset report | RB5 |
-| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RB5 |
-| Hand-off views | the fifteen views, their checks | check-models **fails** at slow and typical (1 of 3 corners pass): the models match flat timing within 12.1 ps and are nowhere optimistic with the specification's clock driver, but with `sg13g2_buf_2` on `clk` they place the registers up to 56.9 ps early, against the 50 ps that the check allows, check-abstract 22 of 22, check-sdc 12 of 12 | RB5 |
+| Function | bit-exact Bayer and IR against the model | 16 of 16 bench items (12 entries, 23 runs), the five runs of the repairs among them | RC4 (bench) |
+| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RC4 (bench) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 835 of 835, branches 322 of 325; mutants 30 of 30 and 20 of 20) | RC4 (coverage, mutants) |
+| Gate-level simulation, equivalence, crossings | as release 2.0 | pass (24 of 24 gate-level runs) | RC4 (gatesim, equiv, rtl, crossings) |
+| Size | about 31,000 cells, ceiling 62,000 | 35,142 logic cells (buffers and ties aside), 7,301 flip-flops and 92 spare flip-flops | RC4 |
+| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.273 ns | RC4 (slack, goals) |
+| Hold at fast | slack >= 0; goal +0.05 ns | +0.096 ns | RC4 (slack, goals) |
+| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.069 ns | kit-timing on RC4 |
+| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.426 ns and slew 0.151 ns at slow, removal +0.562 ns at fast; APB and held bus recovery over +18 ns | reset-report-signoff on RC4 |
+| Spare cells | every standard cell within 200 um of a group, with a `clk` and a core reset leaf near each group | 11 of 11; 181.3 um at most | spare-report on RC4 |
+| Pins, pin order, outline | release 1.3's | pass | RC4 (frozen) |
+| Slew, capacitance, fanout | Liberty's limits | pass at every corner in both modes | RC4 (electrical) |
+| Routing, antennas, DRC, LVS | clean | pass | RC4 |
+| Static IR drop, power | 3% per rail; at the workload | 0.28% on VDD, 0.24% on VSS; 111 mW | RC4 (ir, power) |
+| Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset and load, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 and held bus load 86 of 86 on the synthesis and the views' netlist, clock and reset report | RC4 |
+| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RC4 |
+| Hand-off views | the fifteen views, their checks | check-models 3 of 3 (within 3 ps of flat timing, nowhere optimistic; a `clk` driven by `sg13g2_buf_2` up to 45.0 ps early, within the 50 ps allowed), check-abstract 22 of 22, check-sdc 12 of 12 | RC4 |
 
 Release 1.3's figures, from run S5 (`runs/signoff.csv` as of release 1.3's commit) and the runs in the table of runs (`runs/`), on the commits they name. Run
 S6 rebuilt S5's final database byte for byte and gave the same figures.
@@ -136,11 +137,12 @@ make ci
 `make ci` (which `.ci/run` calls) runs the model's self-check, the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed
 placement, the floorplan check, the slice check, the spare cell report without its clock leaf checks,
-`signoff run --early` on the placed database, the scan-shift simulation and the held bus reset check on the
-synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
+`signoff run --early` on the placed database, the scan-shift simulation and the held bus reset and load checks on
+the synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
 clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739), and 11
 minutes on commit 2fe4863 while a flow run shared the machine (20 passed, 0 failed). On release 2.0's flow, commit
-40566b7, it passed the same way (20 passed, 0 failed, about 10 minutes beside two flow runs).
+40566b7, it passed the same way (20 passed, 0 failed, about 10 minutes beside two flow runs). On release 2.1, commit a427c27, it passed with 22 steps (22 passed, 0 failed, about 14 minutes beside the
+`--release` run of RC4), the held bus load check and its bad input among them.
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff`, the hand-off views and the project's own checks. Release 1.3 and earlier are
@@ -151,7 +153,14 @@ rebuilt from their commits with the `make signoff` of those commits.
 The RTL was frozen at commit 74be810 for releases 1.0 to 1.3, and with it the outline: a die bounding box of 2005.44 x
 1542.66 um with the notch at x >= 1203.36 um and y >= 847.14 um, a core inset of 13.44 um and 2,535,849 um2 of die
 area. Revision B changes the RTL once, at commit 8426bc0, to fold ECO 1 into it, and keeps the outline and every pin
-(`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference).
+(`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference). Release 2.1
+changes the RTL at the ports, in commits c0bdab1 to 4e285c7, and keeps the outline and every pin.
+
+Run RC4 is the run of record of release 2.1: `make signoff` in a clean clone with an empty build folder, started at
+commit 4e285c7, brought to 6f273a4 during its detailed routing, before its eco stage, and to 2f14379, which changes
+only the testbench, before its sign-off. Commit 6f273a4 changes only the routed setup repair, so every stage of RC4
+ran on the scripts of 6f273a4. Runs RC1 to RC3 before it were stopped when the review of the changed handshake
+changed the RTL; RC1's database served to make the routed setup repair go on past RSZ-0074 (record Release 2.1).
 
 Run RB5 is the run of record of release 2.0: `make signoff` in a clean clone with an empty build folder, started at
 commit 2bbe68d and brought to 40566b7 during its detailed routing, before its electrical rounds. That commit changes
@@ -189,6 +198,7 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
+| 2.1 | the commit of tag `v2.1` | `v2.1` | run RC4, `make signoff` from a clean checkout: the four repairs at the ports in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.0 | a60a0e3 | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
 | 1.2 | 3eb4e11 | `v1.2` | S5's database from run V1, with timing models characterized from flat timing (record Timing models from flat timing) and the GDS and SPEF written without dates |
@@ -196,7 +206,7 @@ Every release is a commit; the tags are only names for them.
 | 1.0 | c6f6cbd | `v1.0` | S4, which was not signed off |
 
 A rebuild of the same database gives the same checksums, which the integration notes (section Release) list for
-releases 2.0, 1.3 and 1.2.
+releases 2.1, 2.0, 1.3 and 1.2.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
