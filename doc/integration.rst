@@ -439,7 +439,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 2.1
-     - the commit of tag ``v2.1``
+     - bac216d
      - ``v2.1``
      - run RC4: the repairs at the ports, ``make signoff`` from a clean checkout
      - SIGNOFF PASS, 30 checks (31 with ``--release``)

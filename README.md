@@ -14,7 +14,7 @@ of the L, the divider's slices below the column, and the notch left for the D-PH
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.1 (tag `v2.1`) is the signed-off release.** It repairs four defects of release
+**Release 2.1 (commit bac216d, tag `v2.1`) is the signed-off release.** It repairs four defects of release
 2.0 at the ports in the RTL and is laid out anew on the same outline and pins: an APB access that meets the APB
 reset is decided once the reset has ended, a configuration committed before the first frame after a reset applies
 to that frame, no error event is lost in the crossing to `pclk`, and `presetn` is sampled on `pclk`, so that the held
@@ -198,7 +198,7 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
-| 2.1 | the commit of tag `v2.1` | `v2.1` | run RC4, `make signoff` from a clean checkout: the four repairs at the ports in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
+| 2.1 | bac216d | `v2.1` | run RC4, `make signoff` from a clean checkout: the four repairs at the ports in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.0 | a60a0e3 | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
 | 1.2 | 3eb4e11 | `v1.2` | S5's database from run V1, with timing models characterized from flat timing (record Timing models from flat timing) and the GDS and SPEF written without dates |
