@@ -24,9 +24,9 @@ setup +0.273 ns, hold +0.096 ns) in both modes at the slow, typical and fast cor
 and the hold goal of +0.05 ns met, and the flow's own timing with the kit's newer Liberty read +0.069 ns on the same
 parasitics. Every own check of the build passed, the check of the timing models among them. The integration notes
 (section Release) say what changes for the chip: nothing at the pins, and the reset and configuration rules of the
-specification. One finding of the design review of the changed handshake is open (RC4-1): a `rst_n` pulse of about
-2 ns just after the core's first load, with two synchronizer samples that resolve late, can keep UPDATE_PENDING at 1
-until the next start of frame; no commit is lost.
+specification. One finding of the design review of the changed handshake is open (RC4-1, a row of the project's own
+in `signoff/pending`): a short `rst_n` pulse just after the core's first load, with two synchronizer samples that
+resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost.
 
 Release 2.0 (commit a60a0e3) is revision B, the first layout with planned reset trees and spare cells, and release
 1.3 (commit f2de1bf) the release of the old layout with ECO 1. ECO 1's patch and scripts run at release 1.3's
