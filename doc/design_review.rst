@@ -419,3 +419,9 @@ specification were changed for it. Run RC4, a clean ``make signoff``, built rele
        trials of the review's stress runs with the metastability model.
      - None in release 2.1. A start of frame or another core reset ends it. Integration notes, section Release.
      - the review's simulations only; no testbench run, since zero-delay simulation resolves no sample late
+
+One more case of the class of the held bus defect was found by reasoning and is left as it is: FRAME_COUNT's copy on
+the APB side loads from the core's held count, which ``rst_n`` clears at once, so a copy that loads as ``rst_n``
+asserts can take a mix of the two values. FRAME_COUNT then reads that value for a few ``pclk`` cycles until the
+cleared CORE_CONFIGURED clears it, within the eight cycles in which the specification gives it no value. No run
+shows it, since zero-delay simulation cannot.
