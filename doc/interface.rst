@@ -377,7 +377,7 @@ edge and again in the spine, so a request applies to the SRAMs two cycles after 
 A read sampled at clock edge n returns its word on ``bist_dout`` after edge n + 5, and ``bist_dout`` holds it until the
 next read returns. A read of a buffer whose ``bist_men`` bit is 0, or a ``bist_rsel`` of REG_H + 1 or more (6 or 7
 at REG_H = 5), returns 0. ``bist_dout`` is 0 from the clock edge after the one that samples ``bist_en`` low, and a
-read sampled at edge n returns its word only if ``bist_en`` is sampled high up to edge n + 4. ``bist_rsel`` is sampled with the
+read sampled at edge n returns its word only if ``bist_en`` is also sampled high at edge n + 4. ``bist_rsel`` is sampled with the
 read request. BIST needs ``rst_n`` high. Bits 63 to 60 of every word are stored like the
 others.
 

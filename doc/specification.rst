@@ -391,8 +391,8 @@ Resets
 
 ``rst_n`` asserts asynchronously and is released through a two-stage reset synchronizer on ``clk``. ``presetn`` is
 sampled: it drives the data input of a two-stage synchronizer on ``pclk`` whose stages have no reset, so the APB
-side enters reset at the second ``pclk`` edge at which ``presetn`` is sampled low and leaves it at the second edge at
-which it is sampled high. Its registers therefore change only at ``pclk`` edges, also when they are reset, and the
+side enters reset at the ``pclk`` edge after the first one that samples ``presetn`` low, and leaves it at the edge
+after the first one that samples it high. Its registers therefore change only at ``pclk`` edges, also when they are reset, and the
 held bus, which ``presetn`` alone does not reset, loads either a complete commit from them or nothing. ``pclk`` must
 run for an APB reset to take effect. While ``test_mode`` is 1 the synchronizers are bypassed and both resets act at
 once.
@@ -400,8 +400,8 @@ once.
 From release 1.3 the held bus has a reset of its own, which asserts and releases on ``pclk`` edges only. The two ports
 are ORed as active-low signals, so the OR is low only while both are asserted, and the OR drives the data input of a
 two-stage synchronizer on ``pclk``. Neither stage is reset by the ports. The second stage resets the held bus
-synchronously, from the second ``pclk`` edge at which both ports are seen asserted until the second ``pclk`` edge
-after either port is released. A glitch on the OR can upset only the first stage, so an overlap of the ports shorter
+synchronously, from the ``pclk`` edge after the first one that sees both ports asserted until the edge after the
+first one that sees either port released. A glitch on the OR can upset only the first stage, so an overlap of the ports shorter
 than two ``pclk`` periods resets either all of the held bus or none of it, and an overlap in which no rising ``pclk``
 edge sees both ports asserted leaves the held bus as it is. A reset of one port alone never reaches the
 held bus, however close the other port's edge is. ``presetn`` asserted a few ns after ``rst_n`` is released keeps the
