@@ -12,8 +12,10 @@ module ditso_rgbir_tb;
   localparam int LOAD_DEPTH = 32768;
   localparam int PRINT_LIMIT = 40;
   localparam realtime PCLK_PERIOD = 20ns;
-  localparam int FIRST_LOAD_PCLK = 8;
-  localparam int FIRST_LOAD_CLK = 8;
+  localparam int FIRST_LOAD_PCLK = 5;
+  localparam int FIRST_LOAD_CLK = 4;
+  localparam int STANDING_LOAD_PCLK = 6;
+  localparam int STANDING_LOAD_CLK = 10;
   localparam int CONFIGURED_PCLK = 16;
   localparam int ERROR_FILL_DELAY = 2;
   localparam int PULSE_READS_PAST_BOUND = 6;
@@ -1655,7 +1657,7 @@ module ditso_rgbir_tb;
                      frames[loaded].name, sof, (accepted_at - released) / PCLK_PERIOD);
             send_frame(loaded, lp, sof, entry);
           end else begin
-            wait_first_load_bound(released, sof);
+            wait_first_load_bound(released, 1, sof);
             entry = expect_good(held, lp);
             sent = 1;
             $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[held].name, sof);
@@ -1864,9 +1866,16 @@ module ditso_rgbir_tb;
 
     // Run cfg_first_load
 
+    // Give the first-load bound after the later reset release, the longer one if an update request stood through
+    // the core reset
+    function realtime first_load_time(bit standing);
+      return standing ? STANDING_LOAD_PCLK * PCLK_PERIOD + STANDING_LOAD_CLK * 2 * clk_half_period :
+                        FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+    endfunction
+
     // Give the first slot whose clk edge comes at least the first-load bound after a reset release
-    task wait_first_load_bound(realtime released, output int slot);
-      realtime bound = released + FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+    task wait_first_load_bound(realtime released, bit standing, output int slot);
+      realtime bound = released + first_load_time(standing);
       @(negedge clk);
       while ($realtime + 3 * clk_half_period < bound) @(negedge clk);
       slot = cycle + 2;
@@ -1943,7 +1952,7 @@ module ditso_rgbir_tb;
           apb_write(ADDR_SLOPE_B, 32'h0020_0020, 4'hF, 0, 1);
         end
         begin
-          wait_first_load_bound(released, sof);
+          wait_first_load_bound(released, 0, sof);
           $display("stream: frame %s at cycle %0d, the bound after presetn", frames[wide].name, sof);
           send_frame(wide, lp, sof, entry);
         end
@@ -2015,7 +2024,7 @@ module ditso_rgbir_tb;
           check(!commit_error, "commit in the first pclk cycle after a core reset was refused");
         end
         begin
-          wait_first_load_bound(released, sof);
+          wait_first_load_bound(released, 0, sof);
           if (sof <= early_slot) sof = early_slot + 1;
           entry = expect_good(pending, lp, pending + 1);
           $display("stream: frame %s at cycle %0d, the bound after rst_n", frames[pending].name, sof);
@@ -2331,7 +2340,7 @@ module ditso_rgbir_tb;
       expect_configured("after both resets, without a start of frame");
 
       // run the committed frame
-      wait_first_load_bound(released, sof);
+      wait_first_load_bound(released, 0, sof);
       entry = expect_good(f, lp);
       $display("stream: frame %s at cycle %0d, after both resets", frames[f].name, sof);
       send_frame(f, lp, sof, entry);
@@ -2450,7 +2459,7 @@ module ditso_rgbir_tb;
       // expect the reset values in the working registers and the held bus
       do @(negedge pclk); while (!apb_pready);
       expect_reset_values();
-      wait_first_load_bound(released, sof);
+      wait_first_load_bound(released, 0, sof);
       reset_config_frame(wide, sof, "after the overlap", on_reset);
       apb_expect(ADDR_FRAME_COUNT, 1, '1, " after the frame on the reset configuration");
       step_done("resets overlapping for three pclk periods, every held field back to its reset value");
@@ -2694,7 +2703,7 @@ module ditso_rgbir_tb;
 
     // Wait for the first-load bound after the later reset release
     task wait_first_load_time();
-      realtime bound = later_release() + FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
+      realtime bound = later_release() + first_load_time(0);
       while ($realtime < bound) @(negedge pclk);
     endtask
 
@@ -2746,7 +2755,7 @@ module ditso_rgbir_tb;
       #1ns;
       rst_n = 1;
       @(posedge rst_n_pin);
-      wait_first_load_bound(rst_n_rise_time, sof);
+      wait_first_load_bound(rst_n_rise_time, 1, sof);
       entry = expect_good(first, 128);
       $display("stream: frame %s, start of frame at cycle %0d, the first-load bound after the release of rst_n",
                frames[first].name, sof);
@@ -2773,10 +2782,11 @@ module ditso_rgbir_tb;
 
     // Run first_load_bound
 
-    typedef enum int {RESET_BOTH, RESET_CORE, RESET_CORE_COMMIT} reset_kind_t;
+    typedef enum int {RESET_BOTH, RESET_CORE, RESET_CORE_COMMIT, RESET_CORE_STANDING} reset_kind_t;
 
     // Run one trial of a release case. Both resets, or rst_n alone, assert at base, a rising pclk edge, and are
-    // released 10 pclk periods later at the case's offsets, and RESET_CORE_COMMIT commits while rst_n is low. With
+    // released 10 pclk periods later at the case's offsets. RESET_CORE_COMMIT commits while rst_n is low, and
+    // RESET_CORE_STANDING commits 8 pclk periods before base, so that the request stands through the reset. With
     // sof_edge set, a one-beat start of frame goes at that rising clk edge after the later release, and STATUS is
     // read back to back from P3 on the given parity. With sof_edge 0, STATUS is read until UPDATE_PENDING shows,
     // and commits then follow back to back until one is accepted.
@@ -2791,6 +2801,11 @@ module ditso_rgbir_tb;
       logic [31:0] count;
       logic [31:0] error_bits;
 
+      if (kind == RESET_CORE_STANDING) begin
+        while ($realtime < base - 8 * PCLK_PERIOD - 1ps) @(posedge pclk);
+        apb_write(ADDR_COMMIT, 32'h1);
+        apb_expect(ADDR_STATUS, UPDATE_PENDING | CORE_CONFIGURED, 32'h7, " after the commit before the core reset");
+      end
       while ($realtime < base - 1ps) @(posedge pclk);
       rst_n = 0;
       if (kind == RESET_BOTH) begin
@@ -2882,24 +2897,27 @@ module ditso_rgbir_tb;
     endfunction
 
     task run_first_load_bound();
-      reset_kind_t kinds[16] = '{RESET_CORE, RESET_CORE, RESET_CORE_COMMIT, RESET_CORE_COMMIT, RESET_BOTH, RESET_BOTH,
+      reset_kind_t kinds[22] = '{RESET_CORE, RESET_CORE, RESET_CORE_COMMIT, RESET_CORE_COMMIT, RESET_BOTH, RESET_BOTH,
                                  RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_BOTH,
-                                 RESET_BOTH, RESET_BOTH, RESET_BOTH};
-      realtime apb_offsets[16] = '{-200ns, -200ns, -200ns, -200ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, 0.2ns, 10.2ns,
-                                   0.2ns, 10.2ns, -2.8ns, 7.2ns, -119.8ns, -109.8ns};
-      realtime core_offsets[16] = '{0.2ns, 10.2ns, 0.2ns, 10.2ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, -2.8ns, 7.2ns,
-                                    -119.8ns, -109.8ns, 0.2ns, 10.2ns, 0.2ns, 10.2ns};
-      realtime clk_phases[16] = '{0.3ns, 3.5ns, 0.3ns, 3.5ns, 0.3ns, 1.9ns, 3.5ns, 5.1ns, 0.3ns, 3.5ns, 0.3ns, 3.5ns,
-                                  0.3ns, 3.5ns, 0.3ns, 3.5ns};
-      realtime bound_time = FIRST_LOAD_PCLK * PCLK_PERIOD + FIRST_LOAD_CLK * 2 * clk_half_period;
-      realtime worst_sof = 0;
+                                 RESET_BOTH, RESET_BOTH, RESET_BOTH, RESET_CORE_COMMIT, RESET_CORE_COMMIT,
+                                 RESET_CORE_STANDING, RESET_CORE_STANDING, RESET_CORE_STANDING, RESET_CORE_STANDING};
+      realtime apb_offsets[22] = '{-200ns, -200ns, -200ns, -200ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, 0.2ns, 10.2ns,
+                                   0.2ns, 10.2ns, -2.8ns, 7.2ns, -119.8ns, -109.8ns, -200ns, -200ns, -200ns, -200ns,
+                                   -200ns, -200ns};
+      realtime core_offsets[22] = '{0.2ns, 10.2ns, 0.2ns, 10.2ns, 0.2ns, 5.2ns, 10.2ns, 15.2ns, -2.8ns, 7.2ns,
+                                    -119.8ns, -109.8ns, 0.2ns, 10.2ns, 0.2ns, 10.2ns, 5.2ns, 15.2ns, 0.2ns, 5.2ns,
+                                    10.2ns, 15.2ns};
+      realtime clk_phases[22] = '{0.3ns, 3.5ns, 0.3ns, 3.5ns, 0.3ns, 1.9ns, 3.5ns, 5.1ns, 0.3ns, 3.5ns, 0.3ns, 3.5ns,
+                                  0.3ns, 3.5ns, 0.3ns, 3.5ns, 1.9ns, 5.1ns, 0.3ns, 1.9ns, 3.5ns, 5.1ns};
+      realtime worst_sof[2] = '{0, 0};
       realtime first_pending = 1e9;
       realtime last_pending = 0;
       realtime last_refused = 0;
       realtime first_free = 0;
-      start_run("first_load_bound", 80000);
-      $display("run first_load_bound: first accepted start of frame and first load after the resets, bound %.2f ns",
-               bound_time / 1ns);
+      start_run("first_load_bound", 110000);
+      $display("run first_load_bound: first accepted start of frame and first load after the resets, bound %.2f ns, %s",
+               first_load_time(0) / 1ns, $sformatf("%.2f ns with a request standing through the core reset",
+                                                   first_load_time(1) / 1ns));
 
       foreach (apb_offsets[c]) begin
         bit pending_at[40];
@@ -2921,27 +2939,29 @@ module ditso_rgbir_tb;
         int commit_refused = 0;
         int commit_free = 0;
         bit accepted;
+        bit standing = kinds[c] inside {RESET_CORE_COMMIT, RESET_CORE_STANDING};
         string order;
 
         // pick a base edge at the case's clk phase. The clocks come back to nearly the same phases every 100 pclk
         // periods, 297 clk periods, 2 ps apart, so every trial of a case starts 100 pclk periods after the last.
         foreach (pending_at[i]) pending_at[i] = 0;
         foreach (zero_at[i]) zero_at[i] = 0;
-        base = pclk_rise_time + 4 * PCLK_PERIOD;
+        base = pclk_rise_time + (kinds[c] == RESET_CORE_STANDING ? 12 : 4) * PCLK_PERIOD;
         while (magnitude(base - edge_before(base, clk_rise_time, 2 * clk_half_period) - clk_phases[c]) > 0.15ns)
           base += PCLK_PERIOD;
         later = base + 10 * PCLK_PERIOD + (apb_offsets[c] > core_offsets[c] ? apb_offsets[c] : core_offsets[c]);
         pclk_gap = to_next_pclk(later);
         clk_gap = to_next_clk(later);
         order = kinds[c] == RESET_CORE ? "rst_n alone" : kinds[c] == RESET_CORE_COMMIT ?
-                "rst_n alone, commit in the reset" : apb_offsets[c] == core_offsets[c] ? "together" :
+                "rst_n alone, commit in the reset" : kinds[c] == RESET_CORE_STANDING ?
+                "rst_n alone, commit before the reset" : apb_offsets[c] == core_offsets[c] ? "together" :
                 apb_offsets[c] > core_offsets[c] ?
                 $sformatf("presetn %.1f ns later", (apb_offsets[c] - core_offsets[c]) / 1ns) :
                 $sformatf("rst_n %.1f ns later", (core_offsets[c] - apb_offsets[c]) / 1ns);
 
         // send a start of frame at the bound, which must be accepted
         bound_edge = 1;
-        while (clk_gap + (bound_edge - 1) * 2 * clk_half_period < bound_time - 1ps) bound_edge++;
+        while (clk_gap + (bound_edge - 1) * 2 * clk_half_period < first_load_time(standing) - 1ps) bound_edge++;
         release_trial(kinds[c], base, apb_offsets[c], core_offsets[c], bound_edge, 0, pending_at, zero_at,
                       accepted, refused_last, accepted_at);
         check(accepted, $sformatf("release case %0d (%s): start of frame at the bound, clk edge %0d, dropped", c,
@@ -2967,7 +2987,7 @@ module ditso_rgbir_tb;
           else low = middle;
         end
         sof_time = clk_gap + (high - 1) * 2 * clk_half_period;
-        if (sof_time > worst_sof) worst_sof = sof_time;
+        if (sof_time > worst_sof[standing]) worst_sof[standing] = sof_time;
 
         // refuse commits during the first load, on both parities, and accept them from the configured bound
         commit_free = 40;
@@ -2983,13 +3003,13 @@ module ditso_rgbir_tb;
         for (int i = 39; i > 0; i--) if (pending_at[i]) pending_first = i;
         for (int i = 1; i < 40; i++) if (pending_at[i]) pending_last = i;
 
-        // allow one pclk cycle without UPDATE_PENDING between the acknowledge of the commit made in the reset and
-        // the core's request for its first load. The trials repeat the same clock phases at both read parities.
+        // allow one pclk cycle without UPDATE_PENDING between the acknowledge of the standing request and the
+        // core's request for its first load. The trials repeat the same clock phases at both read parities.
         foreach (zero_at[i]) if (zero_at[i]) zero_cycles++;
-        if (kinds[c] == RESET_CORE_COMMIT)
+        if (standing)
           check(zero_cycles <= 1, $sformatf("release case %0d: UPDATE_PENDING read 0 with CORE_CONFIGURED 0 at %0d %s",
-                                            c, zero_cycles, "pclk edges after a commit in the core reset"));
-        if (kinds[c] != RESET_CORE_COMMIT && pclk_gap + (pending_first - 1) * PCLK_PERIOD < first_pending)
+                                            c, zero_cycles, "pclk edges after a commit that stood through the core reset"));
+        if (!standing && pclk_gap + (pending_first - 1) * PCLK_PERIOD < first_pending)
           first_pending = pclk_gap + (pending_first - 1) * PCLK_PERIOD;
         if (pclk_gap + (pending_last - 1) * PCLK_PERIOD > last_pending)
           last_pending = pclk_gap + (pending_last - 1) * PCLK_PERIOD;
@@ -3000,17 +3020,19 @@ module ditso_rgbir_tb;
         $display("run first_load_bound: case %0d, %s, %.1f ns after a pclk edge: %s, %s", c, order,
                  (PCLK_PERIOD - pclk_gap) / 1ns, sof_text(high, sof_time, bound_edge),
                  $sformatf("UPDATE_PENDING read 1 from %s to P%0d, last commit refused at P%0d, first accepted at P%0d%s",
-                           kinds[c] == RESET_CORE_COMMIT ? "the reset" : $sformatf("P%0d", pending_first), pending_last,
-                           commit_refused, commit_free, kinds[c] == RESET_CORE_COMMIT ?
+                           standing ? "the reset" : $sformatf("P%0d", pending_first), pending_last,
+                           commit_refused, commit_free, standing ?
                            $sformatf(", STATUS 0 at %0d pclk edges", zero_cycles) : ""));
         step_done($sformatf("release case %0d, %s", c, order));
       end
       presetn_delay = 1ns;
       rst_n_delay = 1ns;
       $display("run first_load_bound: worst first accepted start of frame %.2f ns after the later release, bound %.2f ns",
-               worst_sof / 1ns, bound_time / 1ns);
+               worst_sof[0] / 1ns, first_load_time(0) / 1ns);
+      $display("run first_load_bound: worst first accepted start of frame %.2f ns after a request stood through %s",
+               worst_sof[1] / 1ns, $sformatf("the core reset, bound %.2f ns", first_load_time(1) / 1ns));
       $display("run first_load_bound: UPDATE_PENDING read 1 from %.2f ns %s to %.2f ns after the later release, %s",
-               first_pending / 1ns, "with no commit in the reset", last_pending / 1ns,
+               first_pending / 1ns, "with no request standing", last_pending / 1ns,
                $sformatf("the last commit refused %.2f ns after it, commits accepted from %.2f ns at the latest",
                          last_refused / 1ns, first_free / 1ns));
     endtask
