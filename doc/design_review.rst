@@ -110,7 +110,8 @@ flow run that covers each finding.
        of old and new fields. RTL simulation does not show it.
      - The core loads the held bus only while it sees the synchronized request, the first load too, and until then
        drops every start of frame as in Idle, with no error. The specification bounds the first accepted start of
-       frame at 5 ``pclk`` plus 4 ``clk`` cycles after the later release of the two resets.
+       frame at 5 ``pclk`` plus 4 ``clk`` cycles after the later release of the two resets, and at 6 ``pclk`` plus 10
+       ``clk`` cycles if an update request stands through the core reset.
      - ``cfg_first_load``
    * - DR-15
      - high

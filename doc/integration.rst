@@ -247,9 +247,11 @@ Both resets are active low. ``rst_n`` asserts asynchronously and is released thr
 alone. A core reset (``rst_n``) stops the pixel path and keeps the APB side working, and an APB reset
 (``presetn``) returns the registers to their reset values while the core keeps its loaded configuration. Hold
 ``rst_n`` low for at least 4 periods of both clocks. After a reset the core loads the held bus on its own. Commit
-your configuration before the sensor's first start of frame, and send that start of frame 8 ``pclk`` periods plus
-8 ``clk`` periods or more after the later of the two releases, since an earlier one can be dropped. The specification's
-section Resets gives what each reset does.
+your configuration before the sensor's first start of frame, and send that start of frame 5 ``pclk`` periods plus
+4 ``clk`` periods or more after the later of the two releases, since an earlier one can be dropped. If an update
+request stands through a core reset, as after a commit that the core has not loaded when ``rst_n`` asserts or a
+commit made while ``rst_n`` is low, wait 6 ``pclk`` periods plus 10 ``clk`` periods after the release of ``rst_n``.
+The specification's section Resets gives what each reset does and when a request stands through it.
 
 The held bus, the committed configuration that the core loads, keeps its contents through either reset alone and
 returns to the reset values only when both are asserted. Release 1.3 (ECO 1) changes how, and later releases keep
@@ -400,8 +402,10 @@ and the interface description:
 - An APB access that meets the APB reset waits with ``apb_pready`` 0 and completes once the reset has ended, done,
   or with ``apb_pslverr`` for a commit.
 - After a reset the core loads the held bus on its own, without a start of frame, and a commit made before the
-  sensor's first start of frame applies to that frame. Send that start of frame 8 ``pclk`` plus 8 ``clk`` periods or
-  more after the later release, and commit once STATUS.UPDATE_PENDING reads 0, within 16 ``pclk`` periods.
+  sensor's first start of frame applies to that frame. Commit once STATUS.UPDATE_PENDING reads 0, within 16
+  ``pclk`` periods.
+- If an update request stands through a core reset, the first start of frame after it is accepted later than in
+  release 2.0. Section Resets above gives the time for each case.
 - No error event is lost in the crossing to ``pclk``, and a following event of the same bit can take up to 10
   ``pclk`` periods to show.
 

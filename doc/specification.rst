@@ -427,13 +427,20 @@ soon as it sees the request, without waiting for a start of frame, and it accept
 Idle, with no error bit, and FRAME_COUNT does not count it. A configuration that is committed before the first
 start of frame therefore applies to that frame, also when it is committed while ``rst_n`` is still asserted.
 
-A start of frame that arrives 8 ``pclk`` cycles plus 8 ``clk`` cycles or later after the later release of the two
-resets is accepted, if BIST is off. When ``rst_n`` is released last, the core needs 2 ``clk`` cycles for its reset
-synchronizer and 3 to settle its request synchronizer and ask, the APB side up to 3 ``pclk`` cycles to see the
-request and answer, and the core 2 ``clk`` cycles to see the answer. When ``presetn`` is released last, the APB side
-needs 2 ``pclk`` cycles for its reset synchronizer and up to 3 to see the core's request and answer. A request that
-stood through the core reset adds the round of the acknowledge without a load, about 3 ``clk`` and 3 ``pclk``
-cycles. An earlier start of frame can be dropped.
+A start of frame that arrives 5 ``pclk`` cycles plus 4 ``clk`` cycles or later after the later release of the two
+resets is accepted, if BIST is off and no update request stands through the core reset. When ``rst_n`` is released
+last, the core needs 2 ``clk`` cycles for its reset synchronizer and 3 to settle its request synchronizer and ask, the
+APB side up to 3 ``pclk`` cycles to see the request and answer, and the core 2 ``clk`` cycles to see the answer.
+These 7 ``clk`` plus 3 ``pclk`` cycles fit within the bound because 3 ``clk`` cycles are shorter than 2 ``pclk``
+cycles at the specified clocks. When ``presetn`` is released last, the APB side needs 2 ``pclk`` cycles for its reset synchronizer and up to 3 to see the
+core's request and answer, and the core 2 ``clk`` cycles to see the answer.
+
+An update request stands through the core reset if it is up at the third ``clk`` edge after the release of
+``rst_n``, where the core takes its first sample of it. This is a commit that the core had not loaded when ``rst_n``
+asserted, a commit made while ``rst_n`` is asserted or in the first ``clk`` cycles after its release, or the
+request of a first load that the reset cut short. The core acknowledges such a request without a load and then asks
+for its first load, which adds up to 3 ``pclk`` and 3 ``clk`` cycles, so a start of frame is accepted from 6
+``pclk`` cycles plus 10 ``clk`` cycles after the release of ``rst_n``. An earlier start of frame can be dropped.
 
 Clock-domain crossings
 ----------------------

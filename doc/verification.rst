@@ -91,9 +91,10 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        runs bit-exact on that configuration, FRAME_COUNT reads 1 and ERROR 0
      -
    * - ``first_load_bound``
-     - sixteen release cases (both resets in three orders at several phases, ``rst_n`` alone, with and without a
-       commit in the reset): a start of frame at 8 ``pclk`` plus 8 ``clk`` cycles after the later release is
-       accepted and earlier ones are dropped with no error bit and no count; STATUS reads configured and not pending
+     - 22 release cases (both resets in three orders at several phases, ``rst_n`` alone with no commit, with a
+       commit in the reset and with a commit before it that the core has not loaded): a start of frame at 5 ``pclk``
+       plus 4 ``clk`` cycles after the later release, or 6 ``pclk`` plus 10 ``clk`` cycles if a request stood through
+       the core reset, is accepted and earlier ones are dropped with no error bit and no count; STATUS reads configured and not pending
        from 16 ``pclk`` cycles, and a commit is refused while the core's first load runs and accepted after it
      - DR-14
    * - ``apb_reset_pending``
@@ -193,6 +194,13 @@ RTL).
        of a RAM's idle pins, unused reads or scan mode)
    * - Gate-level simulation
      - 24 of 24, every entry on the synthesized and the final netlist
+
+Run F1, the testbench at commit 8bb5763 on the same RTL, gives the first accepted start of frame after a reset
+(record First accepted start of frame after a reset). With no update request standing through the core reset it
+comes at most 109.19 ns after the later release, within the bound of 5 ``pclk`` plus 4 ``clk`` cycles (126.94 ns),
+and with one standing at most 156.83 ns after the release of ``rst_n``, within 6 ``pclk`` plus 10 ``clk`` cycles
+(187.34 ns). With the standing bound set to 5 ``pclk`` plus 4 ``clk`` cycles in a scratch copy, ``core_reset``,
+``config_first_frame`` and ``first_load_bound`` fail.
 
 The draw of mutants follows the RTL, so the numbers differ from those of earlier releases. On release 2.0's RTL 29 of
 30 and 19 of 20 were caught. Mutant 103 of this draw, the frame control's line-length check with its BIST condition

@@ -436,6 +436,17 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - 0
      - 954,576 um2 (sign-off)
      - Release 2.1: repairs at the ports
+   * - F1
+     - 8bb5763
+     - testbench only, ``first_load_bound`` at 22 release cases; worst first accepted start of frame 109.19 ns without
+       and 156.83 ns with a request standing through the core reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - First accepted start of frame after a reset
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS, and
 revision_b_final.png is of RB5's final database and release_2_1_final.png of RC4's, drawn by the same script from

@@ -26,7 +26,12 @@ parasitics. Every own check of the build passed, the check of the timing models 
 (section Release) say what changes for the chip: nothing at the pins, and the reset and configuration rules of the
 specification. One finding of the design review of the changed handshake is open (RC4-1, a row of the project's own
 in `signoff/pending`): a short `rst_n` pulse just after the core's first load, with two synchronizer samples that
-resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost.
+resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost. Release 2.1 also misses
+a figure of release 2.0's specification (row `first-frame-bound` in `signoff/pending`, record First accepted start of
+frame after a reset). If an update request stands through a core reset, the first start of frame is accepted only
+from 6 `pclk` + 10 `clk` cycles after the release of `rst_n`, not from 5 `pclk` + 4 `clk`, because the core
+acknowledges that request without a load and loads after it has fallen and risen again. Every other release of the
+resets meets 5 `pclk` + 4 `clk`.
 
 Release 2.0 (commit a60a0e3) is revision B, the first layout with planned reset trees and spare cells, and release
 1.3 (commit f2de1bf) the release of the old layout with ECO 1. ECO 1's patch and scripts run at release 1.3's
@@ -42,6 +47,7 @@ of commit 6f273a4 and whose sign-off ran on the testbench of commit 2f14379:
 |---|---|---|---|
 | Function | bit-exact Bayer and IR against the model | 16 of 16 bench items (12 entries, 23 runs), the five runs of the repairs among them | RC4 (bench) |
 | Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RC4 (bench) |
+| First accepted start of frame after a reset | 5 `pclk` + 4 `clk` cycles, 126.94 ns (release 2.0's specification) | met with no update request standing through the core reset (109.19 ns at worst); **missed** with one standing (156.83 ns at worst, bound 6 `pclk` + 10 `clk`, 187.34 ns) | F1 (bench) |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 835 of 835, branches 322 of 325; mutants 30 of 30 and 20 of 20) | RC4 (coverage, mutants) |
 | Gate-level simulation, equivalence, crossings | as release 2.0 | pass (24 of 24 gate-level runs) | RC4 (gatesim, equiv, rtl, crossings) |
 | Size | about 31,000 cells, ceiling 62,000 | 35,142 logic cells (buffers and ties aside), 7,301 flip-flops and 92 spare flip-flops | RC4 |
