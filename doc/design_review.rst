@@ -426,3 +426,39 @@ the APB side loads from the core's held count, which ``rst_n`` clears at once, s
 asserts can take a mix of the two values. FRAME_COUNT then reads that value for a few ``pclk`` cycles until the
 cleared CORE_CONFIGURED clears it, within the eight cycles in which the specification gives it no value. No run
 shows it, since zero-delay simulation cannot.
+
+A later review of release 2.1's RTL by the same method, about 240,000 randomized trials of the whole block with
+ideal synchronizers, with a first stage that takes a change within 1 ns of its edge either way, and with path delays
+inside the constraints' bounds, found three more cases. Its benches drove one-beat frames and checked the loaded
+configuration, STATUS, the commits and the first-load bound, at 148.5 and 50 MHz only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 50 36
+
+   * - Id
+     - Severity
+     - Failing case
+     - Status
+   * - R5-2
+     - high
+     - While ``rst_n`` is low, the APB reset synchronizer and the held bus reset synchronizer can resolve the same
+       ``presetn`` edge differently, so the held bus is reset for one ``pclk`` cycle without an APB reset. A commit
+       that completes at the edge where that reset ends answers without ``apb_pslverr`` but is not held, and is lost.
+       Seen only with the sampling model, 8 times in the campaigns.
+     - Open, a row of the project's own in ``signoff/pending``. It needs ``presetn`` to change within about 1 ns of a
+       ``pclk`` edge while ``rst_n`` is low, and a commit in the same cycles.
+   * - R5-3
+     - medium
+     - A short ``presetn`` cancels the request just as the unconfigured core loads it, the acknowledge falls inside
+       the APB reset, and the APB side, from stale status, raises its own request to the configured core.
+       UPDATE_PENDING then reads 1, and every commit is refused, until the next start of frame, which loads the same
+       held bus. No commit is lost. 7 per 100,000 trials, with ideal synchronizers and with the sampling model.
+     - Open, a row of the project's own in ``signoff/pending``. A start of frame or a core reset ends it.
+   * - R5-5
+     - low
+     - A commit that is refused delays the APB side's own request by one ``pclk`` cycle, so the first start of frame
+       that the core can accept can come up to 4.98 ns after 5 ``pclk`` plus 4 ``clk`` cycles. It is under one
+       ``clk`` period, so a start of frame at the first ``clk`` edge at or after that bound was accepted in every
+       trial.
+     - Accepted. It does not touch the bound of a request that stood through the core reset.

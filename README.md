@@ -26,7 +26,10 @@ parasitics. Every own check of the build passed, the check of the timing models 
 (section Release) say what changes for the chip: nothing at the pins, and the reset and configuration rules of the
 specification. One finding of the design review of the changed handshake is open (RC4-1, a row of the project's own
 in `signoff/pending`): a short `rst_n` pulse just after the core's first load, with two synchronizer samples that
-resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost. Release 2.1 also misses
+resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost. A later review found two
+more open cases, also rows in `signoff/pending` (design review, section Release 2.1): a commit can be lost when
+`presetn` changes within about 1 ns of a `pclk` edge while `rst_n` is low (R5-2, high), and a short `presetn` pulse as
+the core makes its first load can keep UPDATE_PENDING at 1 until the next start of frame (R5-3). Release 2.1 also misses
 a figure of release 2.0's specification (row `first-frame-bound` in `signoff/pending`, record First accepted start of
 frame after a reset). If an update request stands through a core reset, the first start of frame is accepted only
 from 6 `pclk` + 10 `clk` cycles after the release of `rst_n`, not from 5 `pclk` + 4 `clk`, because the core
