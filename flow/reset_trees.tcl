@@ -227,11 +227,12 @@ if {[dict size $channels] != 3} {
 }
 
 # Find the three reset roots
-# The core and APB resets leave their synchronizers through the test-mode bypass. The held bus reset is found from
-# one of its registers, because its synchronizer's bypass is built from several gates.
+# The core reset leaves its synchronizer through the test-mode bypass. The APB and held bus resets are found from
+# one of their registers, because synthesis builds the held bus synchronizer's bypass, and the AND that takes the
+# APB reset from both synchronizers, from several gates.
 set roots [dict create]
 dict set roots core [gate_after u_core_reset.stage2_reg]
-dict set roots apb [gate_after u_apb_reset.stage2_reg]
+dict set roots apb [gate_before {u_apb_regs.apb_pready_reg} RESET_B]
 dict set roots held [gate_before {u_apb_regs.held_bus\[0\]_reg} RESET_B]
 set fanout $::env(RESET_TREE_FANOUT)
 set buffers [dict create]

@@ -49,6 +49,7 @@ module ditso_rgbir #(
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_sync_n;
   logic held_rst_in_n;
   logic held_rst_n;
 
@@ -126,7 +127,7 @@ module ditso_rgbir #(
     .clk       (pclk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+    .rst_out_n (apb_sync_n)
   );
 
   // Reset the held bus only while both reset ports are asserted
@@ -142,6 +143,15 @@ module ditso_rgbir #(
     .test_mode (test_mode),
     .rst_out_n (held_rst_n)
   );
+
+  // Reset the APB side also while the held bus is reset
+  // The two synchronizers sample presetn in first stages of their own, which can resolve one late change of it
+  // differently. Whenever the held bus synchronizer takes presetn as asserted, the APB side is reset with it, so the
+  // held bus is never reset while the APB side is not, and no commit that completes without the APB reset is lost
+  // to the held bus reset. Both inputs are active low and come from flip-flops, so the AND is low whenever either
+  // is and never pulses low while both are high. In test mode it is presetn, since the held bus reset is then
+  // rst_n | presetn.
+  assign apb_rst_n = apb_sync_n & held_rst_n;
 
   // Connect the APB registers and the core side of the configuration
   ditso_apb_regs #(
