@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from check_held_reset import (HELD_COUNT, HELD_NAME, MODE_PORTS, RESET_PORTS, X, CheckError, Design, Evaluator,
                               Expression, instance_block, kit_library, lookup, parse_liberty, plural, read_library,
-                              source_name, summarize, truth_table)
+                              source_name, summarize, topological, truth_table)
 
 DAMAGED_REGISTER = "u_apb_regs.g_working[0].g_lane[0].g_bank.value[0]_reg"
 DAMAGE_SOURCE = "u_core_reset.stage2_reg"
@@ -223,6 +223,8 @@ class Checker:
             return False, "%s tied to an unknown constant" % pin, ""
         found, steps = self.follow(item[1])
         path = " < ".join(steps)
+        if found[0] == "gate":
+            return self.judge_gate(pin, found, steps[-2], path)
         if found[0] != "state":
             return False, "%s from %s" % (pin, self.origin(found)), path
         driver = found[1]
@@ -235,6 +237,49 @@ class Checker:
             return False, "%s, an output that does not follow the register state" % text, path
         verdict = self.stage(stage)
         return verdict[0], "%s, %s" % (text, verdict[1]), path
+
+    # Accept a gate only as the AND of active-low sampled stages, which asserts when any of them does
+    # Such a gate changes only just after the clock edges of its stages, and it cannot pulse low while every stage
+    # is high, so the registers behind it see their reset change as they see their data.
+    def judge_gate(self, pin, found, net, path):
+        sources, _, seen = self.evaluator.live_cone(net)
+        stages = []
+        for leaf, driver in sources:
+            if not self.evaluator.is_state(driver):
+                return False, "%s from %s" % (pin, self.origin(found)), path
+            stage_cell = self.cell_of(driver[1])
+            if stage_cell.kind != "register" or stage_cell.state_outputs.get(driver[2].split("[")[0]) is None:
+                return False, "%s from %s" % (pin, self.origin(found)), path
+            verdict = self.stage(driver[1])
+            if not verdict[0]:
+                return False, "%s from %s, over %s/%s, %s" % (pin, self.origin(found), driver[1], driver[2],
+                                                                verdict[1]), path
+            stages.append((leaf, "%s/%s" % (driver[1], driver[2])))
+        if len(stages) > 8:
+            return False, "%s from %s, over %d stages" % (pin, self.origin(found), len(stages)), path
+
+        # Evaluate the gate over every value of its stages
+        position = {node: rank for rank, node in enumerate(topological(self.evaluator, net, seen))}
+        ordered = sorted(seen, key=position.get)
+        for assignment in range(1 << len(stages)):
+            simulated = {leaf: (assignment >> bit) & 1 for bit, (leaf, _) in enumerate(stages)}
+            for node in ordered:
+                if node in simulated:
+                    continue
+                driver = self.evaluator.driver(node)
+                if driver[0] == "alias":
+                    simulated[node] = simulated[driver[1]]
+                    continue
+                _, table, items, values, live = self.evaluator.reduce(driver[1], driver[2])
+                trial = [simulated[item[1]] if index in live else (0 if values[index] == X else values[index])
+                         for index, item in enumerate(items)]
+                simulated[node] = lookup(table, trial)
+            expected = int(assignment == (1 << len(stages)) - 1)
+            if simulated[net] != expected:
+                return False, "%s from %s, not the AND of %s" % (
+                    pin, self.origin(found), ", ".join(name for _, name in stages)), path
+        return True, "%s from the AND of %s, sampled stages on %s" % (
+            pin, ", ".join(sorted(name for _, name in stages)), self.clock_port), path
 
     # Judge a reset source once, as sampled when it has no asynchronous reset and runs on the held bus's clock
     def stage(self, instance):
