@@ -71,6 +71,7 @@ module ditso_apb_regs #(
   logic        commit_request;
   logic        commit_accept;
   logic        auto_raise;
+  logic        reset_last;
   logic [1:0]  settle;
   logic        update_busy;
   logic        update_pending;
@@ -157,16 +158,19 @@ module ditso_apb_regs #(
   // The core asks until the acknowledge of that load has fallen, so no commit is taken while an acknowledge from
   // around a core reset can still arrive. A commit that is being decided or done takes precedence, and raises the
   // request with its own held bus.
-  // After an APB reset the request waits two more edges, because a request that the reset cancelled can still be
-  // loaded by the core, whose status then reaches this side two synchronizer stages later.
+  // The request also waits until the fourth edge after an APB reset asserts. The core can still load a request
+  // that the reset cancelled, and its status shows that load here only from then on. The edges are counted in the
+  // held bus reset domain, so that a long reset has passed them when it ends.
   assign commit_request = setup & apb_pwrite & (word == WORD_COMMIT) & commit_set;
   assign auto_raise     = settle[1] & ~update_busy & want_sync & ~configured_sync & ~commit_request & ~commit_accept;
 
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      settle <= '0;
+  always_ff @(posedge pclk or negedge held_rst_n) begin
+    if (!held_rst_n) begin
+      reset_last <= 1'b0;
+      settle     <= 2'b11;
     end else begin
-      settle <= {settle[0], 1'b1};
+      reset_last <= presetn;
+      settle     <= (reset_last & ~presetn) ? 2'b00 : {settle[0], 1'b1};
     end
   end
 
