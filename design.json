@@ -72,10 +72,10 @@
       "+test=bist",
       "+test=errors,error_crossing",
       "+test=core_reset,core_reset_pulse",
-      "+test=apb_reset,apb_reset_pending,apb_reset_access",
+      "+test=apb_reset,apb_reset_pending,apb_reset_access,apb_reset_first_load",
       "+test=cfg_first_load,config_first_frame,first_load_bound",
       "+test=error_fill",
-      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap,held_commit_apb_reset"
+      "+test=held_keep_after_core,held_keep_before_core,held_reset_overlap,held_keep_short_overlap,held_commit_apb_reset,presetn_sample +sample_trials=4"
     ]
   },
   "spec": "doc/specification.rst",

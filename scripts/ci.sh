@@ -71,6 +71,15 @@ step_bad reset_xsim_bad "1 failed" python3 scripts/reset_xsim.py --inject-x --bu
 step_bad reset_xsim_stopped "pclk edges while both resets were asserted" python3 scripts/reset_xsim.py \
   --build build/xsim/stopped --stop-pclk
 
+# Resolve the first stages of the reset synchronizers at random, and see release 2.1 lose a commit
+step presetn_sample python3 scripts/sample_sim.py
+step_bad presetn_sample_bad "lost a commit that answered without apb_pslverr" python3 scripts/sample_sim.py --rev bac216d
+
+# Pulse presetn at the core's first load, and see release 2.1 keep UPDATE_PENDING
+step apb_reset_first_load python3 scripts/sample_sim.py --test apb_reset_first_load --no-model
+step_bad apb_reset_first_load_bad "pclk cycles after presetn rose" python3 scripts/sample_sim.py --rev bac216d \
+  --test apb_reset_first_load --no-model
+
 # Build through detailed placement, with the scan chains stitched
 step flow_place make place THREADS="$threads"
 

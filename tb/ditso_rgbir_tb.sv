@@ -27,6 +27,12 @@ module ditso_rgbir_tb;
   localparam int PULSE_PROBE_GAP = 8;
   localparam int PULSE_TRIAL_CYCLES = 2000;
   localparam int PULSE_PAIR_OFFSETS = 6;
+  localparam realtime SAMPLE_WINDOW = 1ns;
+  localparam realtime FIRST_LOAD_RELEASE = 84.7ns;
+  localparam realtime FIRST_LOAD_CORE_RESET = 108ns;
+  localparam realtime FIRST_LOAD_PRESETN_LEAD = 12ns;
+  localparam realtime FIRST_LOAD_PRESETN_WIDTH = 17.8ns;
+  localparam int FIRST_LOAD_FRAME_EVERY = 5;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -200,23 +206,38 @@ module ditso_rgbir_tb;
   logic presetn_pclk = 1'b0;
   logic presetn_fast = 1'b1;
   logic presetn_clk = 1'b1;
+  logic presetn_pulse = 1'b1;
 
   always @(pclk) begin
     #(presetn_delay);
-    if (presetn && presetn_clk && !presetn_pclk) presetn_rise_time = $realtime;
-    if (!presetn && presetn_clk && presetn_pclk) presetn_fall_time = $realtime;
+    if (presetn && presetn_clk && presetn_pulse && !presetn_pclk) presetn_rise_time = $realtime;
+    if (!presetn && presetn_clk && presetn_pulse && presetn_pclk) presetn_fall_time = $realtime;
     presetn_pclk = presetn;
   end
 
   // presetn_fast asserts the APB reset at a chosen clk edge, for races against the pixel stream
   always @(clk) begin
     #1ns;
-    if (presetn_fast && presetn_pclk && !presetn_clk) presetn_rise_time = $realtime;
-    if (!presetn_fast && presetn_pclk && presetn_clk) presetn_fall_time = $realtime;
+    if (presetn_fast && presetn_pclk && presetn_pulse && !presetn_clk) presetn_rise_time = $realtime;
+    if (!presetn_fast && presetn_pclk && presetn_pulse && presetn_clk) presetn_fall_time = $realtime;
     presetn_clk = presetn_fast;
   end
 
-  assign presetn_pin = presetn_pclk & presetn_clk;
+  // Short presetn pulses fall and rise at planned times, whatever the pclk edges
+  realtime apb_pulse_fall = 0;
+  realtime apb_pulse_width = 0;
+  event    apb_pulse_start;
+
+  always @(apb_pulse_start) begin
+    #(apb_pulse_fall - $realtime);
+    if (presetn_pclk && presetn_clk) presetn_fall_time = $realtime;
+    presetn_pulse = 1'b0;
+    #(apb_pulse_width);
+    if (presetn_pclk && presetn_clk) presetn_rise_time = $realtime;
+    presetn_pulse = 1'b1;
+  end
+
+  assign presetn_pin = presetn_pclk & presetn_clk & presetn_pulse;
 
   ditso_rgbir dut (
     .clk           (clk),
@@ -440,13 +461,22 @@ module ditso_rgbir_tb;
   // Follow the sampled APB reset. The APB side is in reset just after a rising pclk edge when the edge before it
   // sampled presetn low, and apb_pready is 1 just after an edge only when the two edges before it sampled presetn
   // high. apb_release_edge is the first rising edge that samples presetn high after a low sample, P1.
+  //
+  // Run presetn_sample sets sample_window, because a sampling model of the synchronizers' first stages can take a
+  // presetn edge that falls within that time before a rising edge either way. apb_pready is then not checked
+  // against such a sample, and the working registers are taken as reset whenever apb_pready is 0.
   logic [2:0] presetn_samples = '0;
+  logic [2:0] presetn_unsure = '0;
   int         pclk_edges = 0;
   realtime    apb_release_edge = 0;
+  realtime    sample_window = 0;
+  bit         apb_reset_seen;
 
   always @(posedge pclk) begin
     if (presetn_pin && !presetn_samples[0]) apb_release_edge = $realtime;
     presetn_samples = {presetn_samples[1:0], presetn_pin};
+    presetn_unsure = {presetn_unsure[1:0], $realtime - presetn_fall_time < sample_window ||
+                                           $realtime - presetn_rise_time < sample_window};
     if (pclk_edges < 3) pclk_edges++;
   end
 
@@ -500,14 +530,16 @@ module ditso_rgbir_tb;
   // Sample late in every pclk cycle, when the drive of the falling edge has settled
   always @(negedge pclk) begin
     #5ns;
-    if (pclk_edges >= 3 && apb_pready !== (presetn_samples[1] & presetn_samples[2]))
+    if (pclk_edges >= 3 && presetn_unsure[2:1] == 0 && apb_pready !== (presetn_samples[1] & presetn_samples[2]))
       fail($sformatf("apb_pready is %0d, the last rising pclk edges sampled presetn %03b", apb_pready,
                      presetn_samples));
     if (!(apb_psel_pin && apb_penable_pin && !apb_pwrite_pin) && apb_prdata != 0)
       fail($sformatf("apb_prdata is %08h outside the access phase of a read", apb_prdata));
+    if (pclk_edges >= 3 && !apb_pready) apb_reset_seen = 1;
 
     // clear the prediction once the reset has taken effect, then check the access that completes next
-    if (!presetn_samples[1]) foreach (working_model[i]) working_model[i] = working_reset(i);
+    if (sample_window > 0 ? !apb_pready : !presetn_samples[1])
+      foreach (working_model[i]) working_model[i] = working_reset(i);
     if (apb_psel_pin && apb_penable_pin && apb_pready) check_completion();
   end
 
@@ -3481,12 +3513,11 @@ module ditso_rgbir_tb;
     // Send one line of frame f and, a few cycles after it, a start of frame. The frame control takes the line only if
     // WIDTH is that of f, and then stops on SOF_IN_FRAME alone, with no output line. The event toggles its bit, so
     // the next core reset finds that toggle at 1.
-    task probe_width(int f);
+    task send_probe(int f, output logic [31:0] error_bits);
       int width = frames[f].width;
       int slot = slot_after(8);
       int entry = monitor.expect_frame({frames[f].name, " probe"}, width, frames[f].height,
                                        width + MIN_BLANKING, -1, -1, 0);
-      logic [31:0] error_bits;
       wait_slot(slot);
       send_line(f, 0, width, width - 1, 1);
       send_beat(slot + width + PULSE_PROBE_GAP, 1, 0);
@@ -3494,8 +3525,15 @@ module ditso_rgbir_tb;
       wait_idle({"after the probe of ", frames[f].name});
       monitor.entries[entry].closed = 1;
       apb_read(ADDR_ERROR, error_bits);
+    endtask
+
+    // Check that the core runs at the width of f
+    task probe_width(int f);
+      logic [31:0] error_bits;
+      send_probe(f, error_bits);
       check(error_bits == SOF_IN_FRAME, $sformatf("%s: ERROR is %08h after a line of %0d beats and a start of %s",
-                                                  trial_text, error_bits, width, "frame, expected 00000002"));
+                                                  trial_text, error_bits, frames[f].width,
+                                                  "frame, expected 00000002"));
       apb_expect(ADDR_FRAME_COUNT, 1, '1, {" after the probe, ", trial_text});
       apb_write(ADDR_ERROR, 32'h7);
     endtask
@@ -3613,6 +3651,268 @@ module ditso_rgbir_tb;
       end
     endtask
 
+    // Run presetn_sample
+
+    int sample_trials = 48;
+
+    // Lower presetn at fall for width, through the pulse drive
+    task plan_apb_pulse(realtime fall, realtime width);
+      check(fall > $realtime, $sformatf("%s: presetn pulse planned at %.3f ns, in the past", trial_text, fall / 1ns));
+      apb_pulse_fall = fall;
+      apb_pulse_width = width;
+      -> apb_pulse_start;
+    endtask
+
+    // Send one line of f and a lone start of frame after it, as probe_width does, and tell whether WIDTH is that of
+    // f. A line of another length aborts on LINE_LENGTH, so neither case gives an output line.
+    task width_matches(int f, output bit match);
+      logic [31:0] error_bits;
+      send_probe(f, error_bits);
+      match = error_bits == SOF_IN_FRAME;
+      check(match || error_bits[0], $sformatf("%s: ERROR is %08h after a line of %0d beats and a start of frame, %s",
+                                              trial_text, error_bits, frames[f].width, "neither a match nor LINE_LENGTH"));
+      apb_write(ADDR_ERROR, 32'h7);
+    endtask
+
+    // Hold rst_n low with nothing pending, write next and commit it so that its access phase ends at edge P + 1 or
+    // P + 2, while presetn pulses around edge P with one of its edges less than SAMPLE_WINDOW before P. Then release
+    // rst_n, let the core load the held bus and find out what it holds. If the APB side was not reset, the core must
+    // run on next. If it was, the held bus holds next or, after a refused commit, held, or the reset values.
+    task sample_trial(int trial, int held, int next, int reset_like, output int loaded, output bit lost);
+      realtime golden = 0.6180339887 * trial - $floor(0.6180339887 * trial);
+      realtime lead = 0.05ns + golden * (SAMPLE_WINDOW - 0.1ns);
+      realtime width = 4ns + (trial / 4 % 6) * 2ns;
+      bit falls = trial % 2 == 0;
+      int access_edge = 1 + trial / 2 % 2;
+      realtime edge_p;
+      realtime fall;
+      logic [31:0] data;
+      bit slave_error;
+      bit reset;
+      bit on_next = 0;
+      bit on_held = 0;
+      bit on_reset = 0;
+      int wait_states;
+      string outcome;
+      string side;
+
+      trial_text = $sformatf("trial %0d, presetn %s %.3f ns before P, low for %.0f ns, commit of %s ending at P + %0d",
+                             trial, falls ? string'("falls") : string'("rises"), lead / 1ns, width / 1ns,
+                             frames[next].name, access_edge);
+
+      // hold the core in reset with nothing pending, and write next
+      @(posedge clk);
+      #1ns;
+      rst_n = 0;
+      @(negedge rst_n_pin);
+      repeat (4) @(posedge pclk);
+      apb_expect(ADDR_STATUS, 0, 32'h7, {" with rst_n held low, ", trial_text});
+      write_config(next);
+
+      // plan the pulse around the third rising edge and commit from the falling edge that ends at P + access_edge
+      @(negedge pclk);
+      edge_p = $realtime + 2.5 * PCLK_PERIOD;
+      fall = falls ? edge_p - lead : edge_p - lead - width;
+      plan_apb_pulse(fall, width);
+      apb_reset_seen = 0;
+      repeat (1 + access_edge) @(negedge pclk);
+      apb_access(1, ADDR_COMMIT, 32'h1, 4'hF, data, slave_error, wait_states, 0, 1);
+      check(magnitude(completed_at - edge_p - access_edge * PCLK_PERIOD) < 0.01ns || wait_states > 0,
+            $sformatf("%s: the commit did not end at its planned edge", trial_text));
+
+      // tell from apb_pready whether the APB side was reset, and expect the working registers to show it
+      repeat (3) @(negedge pclk);
+      do @(negedge pclk); while (!apb_pready);
+      reset = apb_reset_seen;
+      if (reset) expect_reset_values();
+      else expect_working(next, {" after a presetn pulse that the APB side did not take, ", trial_text});
+      check(reset || !slave_error, $sformatf("%s: commit refused, the APB side was not reset", trial_text));
+
+      // release the core, which loads the held bus
+      @(posedge clk);
+      #1ns;
+      rst_n = 1;
+      @(posedge rst_n_pin);
+      expect_configured({"after the release of rst_n, ", trial_text});
+
+      // find the configuration by its width, then run a whole frame on it
+      width_matches(next, on_next);
+      if (!on_next) width_matches(held, on_held);
+      if (on_next || on_held) begin
+        loaded = on_next ? next : held;
+        play('{loaded}, 0, 0, 40, 0);
+      end else begin
+        loaded = reset_like;
+        reset_config_frame(reset_like, slot_after(40), {"on the held bus, ", trial_text}, on_reset);
+      end
+
+      // judge the outcome
+      outcome = on_next ? string'("the commit") : on_held ? string'("the configuration held before") :
+                on_reset ? string'("the reset values") : string'("neither");
+      lost = !slave_error && !on_next && !(reset && on_reset);
+      side = reset ? string'("reset") : string'("not reset");
+      $display("run presetn_sample: %s: APB side %s, pslverr %0d, %0d wait states, the core runs on %s", trial_text,
+               side, slave_error, wait_states, outcome);
+      check(!lost, $sformatf("%s: commit answered without pslverr and lost, the APB side %s, the core runs on %s",
+                             trial_text, side, outcome));
+      if (!lost) check(on_next || (reset && (on_reset || (slave_error && on_held))), $sformatf(
+            "%s: the core runs on %s, with the APB side %s and pslverr %0d", trial_text, outcome, side, slave_error));
+    endtask
+
+    // Trials alternate the pulse between falling and rising within the window before P, the commit between ending at
+    // P + 1 and P + 2, and the commit between the two configurations of swap. The time before P follows the
+    // golden-ratio sequence. After a trial that leaves the reset values, swap.0 is committed and loaded again.
+    task run_presetn_sample();
+      int swap;
+      int wide;
+      int in_force;
+      int failed = 0;
+      int lost_count = 0;
+      int reset_count = 0;
+      int loaded;
+      bit lost;
+      void'($value$plusargs("sample_trials=%d", sample_trials));
+      start_run("presetn_sample", 40000 * sample_trials);
+      sample_window = SAMPLE_WINDOW;
+      $display("run presetn_sample: %0d trials of a commit while rst_n is low and presetn pulses around edge P, %s",
+               sample_trials, "pclk running");
+      swap = load_case("swap");
+      wide = load_case("wide");
+      if (swap < 0 || wide < 0) return;
+      prime_core();
+      play('{swap + 1});
+      in_force = swap + 1;
+
+      for (int trial = 0; trial < sample_trials; trial++) begin
+        int errors_before = errors + monitor.errors;
+        if (in_force == wide) begin
+          write_config(swap);
+          commit_config();
+          send_beat(slot_after(8), 1, 1);
+          wait_idle("after the one-beat frame that loads swap.0");
+          clear_errors(LINE_LENGTH, '1, " after the one-beat frame that loads swap.0");
+          in_force = swap;
+        end
+        sample_trial(trial, in_force, in_force == swap ? swap + 1 : swap, wide, loaded, lost);
+        in_force = loaded;
+        lost_count += lost;
+        reset_count += loaded == wide;
+        if (errors + monitor.errors != errors_before) begin
+          failed++;
+          $display("run presetn_sample: FAILED %s", trial_text);
+        end
+      end
+      sample_window = 0;
+      step_done($sformatf("%0d commits with presetn pulsed around them while rst_n is low, %0d ended on the %s",
+                          sample_trials, reset_count, "reset values"));
+      $display("run presetn_sample: %0d trials, %0d failed, %0d lost a commit", sample_trials, failed, lost_count);
+    endtask
+
+    // Run apb_reset_first_load
+
+    // Pick a rising pclk edge, eleven or more cycles ahead, whose last rising clk edge comes phase before it. Take the
+    // first within tolerance of the limit edges, else the closest.
+    task pick_first_load_edge(realtime phase, realtime tolerance, int limit, output realtime edge_time,
+                              output realtime actual);
+      realtime clk_period = 2 * clk_half_period;
+      realtime best = clk_period;
+      @(negedge pclk);
+      for (int ahead = 11; ahead < 11 + limit && best > tolerance; ahead++) begin
+        realtime rise = pclk_rise_time + ahead * PCLK_PERIOD;
+        realtime clk_last = clk_rise_time + clk_period * $floor((rise - clk_rise_time) / clk_period);
+        realtime miss = phase_miss(rise - clk_last, phase, clk_period);
+        if (miss < best) begin
+          best = miss;
+          edge_time = rise;
+          actual = rise - clk_last;
+        end
+      end
+    endtask
+
+    // With the core configured on in_force and nothing pending, assert rst_n alone for FIRST_LOAD_CORE_RESET and
+    // release it FIRST_LOAD_RELEASE before edge P, at which the APB side raises its own request for the core's first
+    // load. A presetn pulse from FIRST_LOAD_PRESETN_LEAD before edge P + offset is sampled low by that edge alone.
+    // STATUS must read configured and not pending from CONFIGURED_PCLK cycles after presetn rises, a commit of next
+    // after that must be accepted, and the next frame, or a probe, must run on it.
+    task first_load_trial(int trial, realtime phase, int offset, realtime tolerance, int limit, int next, bit full);
+      realtime edge_p;
+      realtime actual;
+      realtime released;
+      realtime sampled;
+      realtime bound;
+      realtime want_edge;
+      logic [31:0] status;
+      int reads = 0;
+
+      pick_first_load_edge(phase, tolerance, limit, edge_p, actual);
+      released = edge_p - FIRST_LOAD_RELEASE;
+      sampled = edge_p + offset * PCLK_PERIOD;
+      want_edge = clk_rise_time + 2 * clk_half_period * ($floor((released - clk_rise_time) / (2 * clk_half_period)) +
+                                                         5);
+      trial_text = $sformatf("trial %0d, clk edge %.3f ns before P, config_want at P - %.2f ns, %s P %s %0d", trial,
+                             actual / 1ns, (edge_p - want_edge) / 1ns, "presetn sampled at",
+                             offset < 0 ? string'("-") : string'("+"), offset < 0 ? -offset : offset);
+      plan_pulse(released - FIRST_LOAD_CORE_RESET, FIRST_LOAD_CORE_RESET);
+      plan_apb_pulse(sampled - FIRST_LOAD_PRESETN_LEAD, FIRST_LOAD_PRESETN_WIDTH);
+
+      // read STATUS back to back from the end of the APB reset until past the bound
+      wait (presetn_pulse == 0);
+      @(posedge presetn_pulse);
+      bound = presetn_rise_time + CONFIGURED_PCLK * PCLK_PERIOD - 1ps;
+      repeat (3) @(posedge pclk);
+      do @(negedge pclk); while (!apb_pready);
+      do begin
+        apb_read(ADDR_STATUS, status, 0, reads > 0);
+        reads++;
+        if (decided_at >= bound)
+          check(status[2:0] == 3'b010, $sformatf("%s: STATUS is %08h %.1f pclk cycles after presetn rose",
+                                                 trial_text, status, (decided_at - presetn_rise_time) / PCLK_PERIOD));
+      end while (decided_at < bound + 3 * PCLK_PERIOD);
+
+      // commit next, which must be accepted and run
+      write_config(next);
+      apb_write(ADDR_COMMIT, 32'h1);
+      apb_expect(ADDR_STATUS, UPDATE_PENDING | CORE_CONFIGURED, 32'h7, {" after the commit, ", trial_text});
+      finish_pulse_trial(next, full);
+    endtask
+
+    // The exact case first, with the clk edge within 3 ps of 0.17 ns before P, then a sweep of clk phases across
+    // the 0.2 ns window before P and a few ns around it, each with presetn sampled at P - 1 to P + 2
+    task run_apb_reset_first_load();
+      realtime phases[11] = '{-1.0ns, -0.3ns, 0.03ns, 0.08ns, 0.13ns, 0.17ns, 0.19ns, 0.25ns, 0.5ns, 1.5ns, 3.0ns};
+      int swap;
+      int in_force;
+      int trial = 0;
+      int failed = 0;
+      start_run("apb_reset_first_load", 400000);
+      $display("run apb_reset_first_load: rst_n alone for %.0f ns, released %.1f ns before the edge P at which %s",
+               FIRST_LOAD_CORE_RESET / 1ns, FIRST_LOAD_RELEASE / 1ns,
+               "the APB side raises its request for the first load, presetn pulsed around P, pclk running");
+      swap = load_case("swap");
+      if (swap < 0) return;
+      prime_core();
+      play('{swap + 1});
+      in_force = swap + 1;
+
+      for (int index = -1; index < 4 * $size(phases); index++) begin
+        int errors_before = errors + monitor.errors;
+        int next = in_force == swap ? swap + 1 : swap;
+        if (index < 0) first_load_trial(trial, 0.17ns, 0, 0.003ns, 3000, next, 1);
+        else first_load_trial(trial, phases[index / 4], index % 4 - 1, 0.02ns, 200, next,
+                              trial % FIRST_LOAD_FRAME_EVERY == 0);
+        in_force = next;
+        trial++;
+        if (errors + monitor.errors != errors_before) begin
+          failed++;
+          $display("run apb_reset_first_load: FAILED %s", trial_text);
+        end else begin
+          $display("run apb_reset_first_load: %s ... ok", trial_text);
+        end
+      end
+      step_done($sformatf("%0d presetn pulses around the first load after a core reset", trial));
+      $display("run apb_reset_first_load: %0d trials, %0d failed", trial, failed);
+    endtask
+
     // Run the tests of a comma-separated list one after the other, to stay within the bench's count of runs
     task run_list(string names);
       int start = 0;
@@ -3651,6 +3951,8 @@ module ditso_rgbir_tb;
         "error_crossing":          run_error_crossing();
         "held_commit_apb_reset":   run_held_commit_apb_reset();
         "core_reset_pulse":        run_core_reset_pulse();
+        "presetn_sample":          run_presetn_sample();
+        "apb_reset_first_load":    run_apb_reset_first_load();
         default:        fail($sformatf("unknown test '%s'", name));
       endcase
       wait_cycles(20);
