@@ -446,15 +446,15 @@ configuration, STATUS, the commits and the first-load bound, at 148.5 and 50 MHz
        ``presetn`` edge differently, so the held bus is reset for one ``pclk`` cycle without an APB reset. A commit
        that completes at the edge where that reset ends answers without ``apb_pslverr`` but is not held, and is lost.
        Seen only with the sampling model, 8 times in the campaigns.
-     - Open, a row of the project's own in ``signoff/pending``. It needs ``presetn`` to change within about 1 ns of a
-       ``pclk`` edge while ``rst_n`` is low, and a commit in the same cycles.
+     - Mended in release 2.2 (section Release 2.2). It needs ``presetn`` to change within about 1 ns of a ``pclk``
+       edge while ``rst_n`` is low, and a commit in the same cycles.
    * - R5-3
      - medium
      - A short ``presetn`` cancels the request just as the unconfigured core loads it, the acknowledge falls inside
        the APB reset, and the APB side, from stale status, raises its own request to the configured core.
        UPDATE_PENDING then reads 1, and every commit is refused, until the next start of frame, which loads the same
        held bus. No commit is lost. 7 per 100,000 trials, with ideal synchronizers and with the sampling model.
-     - Open, a row of the project's own in ``signoff/pending``. A start of frame or a core reset ends it.
+     - Mended in release 2.2 (section Release 2.2).
    * - R5-5
      - low
      - A commit that is refused delays the APB side's own request by one ``pclk`` cycle, so the first start of frame
@@ -462,3 +462,54 @@ configuration, STATUS, the commits and the first-load bound, at 148.5 and 50 MHz
        ``clk`` period, so a start of frame at the first ``clk`` edge at or after that bound was accepted in every
        trial.
      - Accepted. It does not touch the bound of a request that stood through the core reset.
+
+Release 2.2
+-----------
+
+Release 2.2 mends R5-2 and R5-3 in the RTL and keeps every other rule and figure of release 2.1. Both cases came
+from the same kind of cause, a decision of the APB side that rests on a sample which another part of the block can
+see differently, so every place of that kind was looked for in the RTL. The table gives the two mends and the runs
+that show them, and the list after it the other places and why they stay as they are. The other places were
+examined by reasoning over the RTL and its clocks, and no run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Mend
+     - Covered by
+   * - R5-2
+     - The APB side is also reset while the held bus reset is asserted (the APB reset is the AND of the outputs of
+       both ``pclk`` synchronizers, as active-low signals). A ``presetn`` edge that the two first stages resolve
+       differently then gives an APB reset alone or both resets, never a held bus reset alone, so a commit that
+       completes without the APB reset is held.
+     - ``presetn_sample`` with the sampling model (``scripts/sample_sim.py``): 48 of 48 trials pass, 26 edges
+       resolved differently; on release 2.1's RTL 15 of 48 trials lose a commit
+   * - R5-3
+     - The APB side raises its own request for the core's first load only from the fourth ``pclk`` edge after an
+       APB reset takes effect, counted in the held bus reset domain. The core's loads of a request that the reset
+       cancelled end within 3 ``clk`` cycles of it, and its status shows them at the APB side by then.
+     - ``apb_reset_first_load``: 45 of 45 trials pass; on release 2.1's RTL 6 of 45 fail, the case's input among
+       them
+
+The other places, and why they stay:
+
+* ``presetn`` is the only port that two synchronizers take with results that must agree. ``rst_n`` reaches the core
+  reset synchronizer on ``clk`` and the held bus synchronizer on ``pclk``, but either outcome of a split is
+  consistent: a held bus reset without a core reset leaves the core on its loaded configuration with the APB side
+  reset, and a core reset without a held bus reset makes the core load the held bus again. Every other port is
+  synchronous to its clock.
+* A commit in the first access after an APB reset can be accepted while the acknowledge of a load of the cancelled
+  request is still on its way. That acknowledge falls within 3 ``clk`` cycles (20.2 ns) after the reset takes
+  effect, so the APB side's synchronizer shows it for the last time at the third ``pclk`` edge after that edge. A
+  commit whose setup phase ends at the edge at which ``apb_pready`` rises raises its request at that same third edge,
+  which takes precedence, and the request can drop on an acknowledge only from the fourth. A later commit sees the
+  acknowledge in UPDATE_PENDING and is refused. This holds at the specified clocks, where 3 ``clk`` cycles are
+  shorter than 2 ``pclk`` cycles.
+* An APB reset clears the frame count's acknowledge, which the core can take as an acknowledge and answer with a new
+  count within 3 ``clk`` cycles. The APB side's request synchronizer restarts from its reset and loads a copy at the
+  fourth edge after the reset takes effect at the earliest, when the core's count has long settled, so no copy takes
+  a mixed value. This also rests on the specified clocks.
+* The error edge detector and the synchronizers of the core's status and acknowledge run in the held bus reset
+  domain since release 2.1, so an APB reset alone shows them no false edge.

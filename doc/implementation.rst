@@ -446,9 +446,11 @@ placement and before the clock tree (``flow/reset_trees.tcl``). In release 1.3 t
 its pins through the generic repair buffers, with five ``sg13g2_buf_1`` in series, slews up to 0.95 ns and 5.4 ns of
 the period spent in the net, and it set the worst setup check of the design at +0.117 ns.
 
-The stage finds each tree's root from its synchronizer (the gate behind the second stage, the test-mode bypass, for
-the core and APB resets; the gate that drives ``u_apb_regs.held_bus[0]_reg/RESET_B`` for the held bus), removes the
-buffers of earlier repairs behind it and collects the sinks. The sinks of each pin channel and those of the other
+The stage finds the core tree's root from its synchronizer (the gate behind the second stage, the test-mode bypass)
+and the other two from one of their registers (the gate that drives ``u_apb_regs.apb_pready_reg/RESET_B`` for the
+APB reset, the AND of the two ``pclk`` synchronizers from release 2.2, and the gate that drives
+``u_apb_regs.held_bus[0]_reg/RESET_B`` for the held bus). It removes the buffers of earlier repairs behind each root
+and collects the sinks. The sinks of each pin channel and those of the other
 logic are split separately, so that no buffer drives into two channels. Each split halves the sinks along the longer
 side of their box, down to leaves of at most eight. Every third split from the leaves up gets a buffer, so a buffer
 drives up to eight loads, and every region's subtree gets as many levels as the largest, so every sink sits below

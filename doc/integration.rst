@@ -263,6 +263,9 @@ release 1.3's behaviour, in the RTL:
   releases on ``pclk`` edges only.
 - ``pclk`` must therefore run while both resets are asserted, for at least three cycles, at power-up as well.
   Without those edges the held bus is not reset, and the core loads whatever it holds.
+- From release 2.2 the APB side is also reset whenever the held bus is. A ``presetn`` pulse near a ``pclk`` edge
+  while ``rst_n`` is low therefore resets the APB side alone or both, and a commit that completes without
+  ``apb_pslverr`` and without an APB reset is always held.
 - In release 1.2 and earlier the held bus is also reset when one port asserts within two ``pclk`` edges after the
   other is released, and a ``presetn`` edge at the ``pclk`` edge where the ``pclk`` copy of ``rst_n`` releases can
   reset part of it.

@@ -347,10 +347,14 @@ Requests that meet
        ``pclk`` edges after the first is released
    * - Both reset ports asserted together for less than two ``pclk`` periods
      - From release 1.3 either the whole held bus returns to the reset values or none of it does, and none of it when
-       no rising ``pclk`` edge falls inside the overlap
+       no rising ``pclk`` edge falls inside the overlap. From release 2.2 the APB side is reset whenever the held bus
+       is, so a commit that completes without ``apb_pslverr`` and without an APB reset is always held
    * - APB reset alone while an update is pending
      - the request is cancelled and the held bus is kept. The core either loads the complete held bus, in the two
-       ``clk`` cycles in which it still sees the request, or keeps its configuration
+       ``clk`` cycles in which it still sees the request, or keeps its configuration. When that was the request of
+       the core's first load, the APB side raises it again only if STATUS shows no such load by the fourth ``pclk``
+       edge after the reset takes effect, so STATUS.UPDATE_PENDING reads 0 within 16 ``pclk`` cycles after the
+       reset
    * - BIST request during a core reset
      - dropped
 

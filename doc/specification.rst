@@ -392,7 +392,8 @@ Resets
 ``rst_n`` asserts asynchronously and is released through a two-stage reset synchronizer on ``clk``. ``presetn`` is
 sampled: it drives the data input of a two-stage synchronizer on ``pclk`` whose stages have no reset, so the APB
 side enters reset at the ``pclk`` edge after the first one that samples ``presetn`` low, and leaves it at the edge
-after the first one that samples it high. Its registers therefore change only at ``pclk`` edges, also when they are reset, and the
+after the first one that samples it high. From release 2.2 the APB side is also in reset while the held bus reset
+below is asserted. Its registers therefore change only at ``pclk`` edges, also when they are reset, and the
 held bus, which ``presetn`` alone does not reset, loads either a complete commit from them or nothing. ``pclk`` must
 run for an APB reset to take effect. While ``test_mode`` is 1 the synchronizers are bypassed and both resets act at
 once.
@@ -409,6 +410,11 @@ held bus, and so does ``rst_n`` asserted just after ``presetn`` is released. Whi
 is bypassed and the held bus reset is ``rst_n | presetn``, taken from the ports, and resets it at once, without a
 ``pclk`` edge.
 
+The APB reset synchronizer and the held bus synchronizer sample ``presetn`` in first stages of their own, and a change
+of ``presetn`` close to a ``pclk`` edge can be taken by one of them and not by the other. Because the APB side is also
+reset by the held bus reset, such a split gives an APB reset alone or both resets, never a held bus reset without an
+APB reset. A commit that completes without the APB reset is therefore always held.
+
 From release 1.3 the chip must run ``pclk`` while both resets are asserted, for at least three cycles, at power-up as
 well, because without these edges the held bus is not reset.
 
@@ -420,7 +426,10 @@ After each core reset the core is not configured. It loads only once it has seen
 the acknowledge of a request that it served before the reset may be lost in the reset. A request that it finds up
 before then, one that stood through the reset, it acknowledges without a load. Once it has seen the request low, it
 asks the APB side for its first load, and the APB side answers by raising the update request itself, with the held
-bus as it stands, unless a commit has raised it already. The core keeps asking until the acknowledge of that load
+bus as it stands, unless a commit has raised it already. The APB side raises it no earlier than the fourth ``pclk``
+edge after an APB reset takes effect, because the core can still load a request that the reset cancelled, and its
+status shows that load on the APB side only from then on. A reset of three cycles or more has passed that wait when
+it ends. The core keeps asking until the acknowledge of that load
 has fallen, and the APB side counts the asking as a pending update, so no acknowledge from around a core reset can
 be taken for a later commit's. While the core is not configured it loads the held bus as
 soon as it sees the request, without waiting for a start of frame, and it accepts no start of frame before then. Such a beat is dropped as in
@@ -433,7 +442,8 @@ last, the core needs 2 ``clk`` cycles for its reset synchronizer and 3 to settle
 APB side up to 3 ``pclk`` cycles to see the request and answer, and the core 2 ``clk`` cycles to see the answer.
 These 7 ``clk`` plus 3 ``pclk`` cycles fit within the bound because 3 ``clk`` cycles are shorter than 2 ``pclk``
 cycles at the specified clocks. When ``presetn`` is released last, the APB side needs 2 ``pclk`` cycles for its reset synchronizer and up to 3 to see the
-core's request and answer, and the core 2 ``clk`` cycles to see the answer.
+core's request and answer, and the core 2 ``clk`` cycles to see the answer. After an APB reset of one cycle, the wait
+above ends at the fifth edge after the release of ``presetn`` at the latest, within the same 5 ``pclk`` cycles.
 
 An update request stands through the core reset if it is up at the third ``clk`` edge after the release of
 ``rst_n``, where the core takes its first sample of it. This is a commit that the core had not loaded when ``rst_n``
@@ -476,9 +486,9 @@ Clock-domain crossings
      - held copy with a two-phase request and acknowledge, each through a two-stage synchronizer
    * - APB reset (from release 2.1)
      - ``presetn`` to ``pclk``
-     - the port on the data input of a two-stage synchronizer, whose second stage drives the asynchronous resets of
-       the APB side, so that they assert and release just after ``pclk`` edges. In ``test_mode`` the reset is
-       ``presetn``.
+     - the port on the data input of a two-stage synchronizer, whose second stage, ANDed with the held bus reset from
+       release 2.2, drives the asynchronous resets of the APB side, so that they assert and release just after
+       ``pclk`` edges. In ``test_mode`` the reset is ``presetn``.
    * - Held bus reset (from release 1.3)
      - ``rst_n`` and ``presetn`` to ``pclk``
      - the ports' OR on the data input of a two-stage synchronizer, whose second stage drives the held bus's

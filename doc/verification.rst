@@ -80,6 +80,14 @@ every output line is WIDTH beats in consecutive cycles, that D is the same for e
        a commit in each of these cases (``apb_pslverr``, nothing committed) and commits at and after the edge at which
        ``apb_pready`` rises (accepted)
      - RC-5
+   * - ``apb_reset_first_load``
+     - the block configured and idle, ``rst_n`` alone for 108 ns, and ``presetn`` low from 12.0 ns before to 5.8 ns
+       after one of four ``pclk`` edges around the edge P at which the APB side raises its own request for the
+       core's first load (84.7 ns after the release), with the nearest ``clk`` edge at 11 positions from 1 ns after P
+       to 3 ns before it and at 0.169 ns before P: STATUS reads configured and not pending in every read from 16
+       ``pclk`` cycles after ``presetn`` rises, and a commit after that is accepted and the next frame runs on it
+       (bit-exact in every fifth trial, a width probe otherwise); 45 trials
+     - R5-3
    * - ``cfg_first_load``
      - the first load after a core reset, with ``presetn`` released after ``rst_n`` and a commit in the first cycles
        after it, starts of frame dropped without error until the core has loaded, and the bound on the first
@@ -158,6 +166,15 @@ frames.
        old configuration, and after ``rst_n`` alone a frame on exactly the expected one, the old or the whole new
      - the defect of a mix in the held bus under ``presetn`` alone (release 2.0), with
        ``scripts/check_held_load.py``
+   * - ``presetn_sample``
+     - ``rst_n`` held low with nothing pending, a commit of one of the two configurations of case swap whose access
+       phase ends one or two ``pclk`` edges after the edge P, and ``presetn`` low for 4 to 14 ns with its fall or its
+       rise 0.05 to 0.95 ns before P. The APB reset is read from ``apb_pready``. If the APB side was not reset, the
+       commit must answer without ``apb_pslverr`` and be the configuration that the core loads after ``rst_n`` is
+       released; if it was, the core may run on the commit, on the reset values or, after a refused commit, on the
+       configuration held before, always whole. Width probes and one bit-exact frame tell the loaded configuration.
+       48 trials by default, 4 in the bench
+     - R5-2, with ``scripts/sample_sim.py``
 
 ``held_keep_after_core``, ``held_keep_before_core`` and ``held_keep_short_overlap`` fail on the frozen design, which
 resets the held bus in each case; ``held_reset_overlap`` passes on both. ``held_keep_short_overlap`` was added for a
@@ -167,6 +184,17 @@ mutant. The edge-aligned case of the old defect, ``presetn`` asserting at the ``
 synchronizer of ``rst_n`` released, cannot be shown by zero-delay simulation. ``scripts/check_held_reset.py`` covers it
 by structure, and ``scripts/reset_edge_sweep.py`` sweeps it on the routed netlists with delays as evidence (record
 ECO 1).
+
+``presetn_sample`` shows its case only with a sampling model of the synchronizers' first stages, because zero-delay
+simulation resolves both synchronizers that sample ``presetn`` alike. ``scripts/sample_sim.py`` builds the testbench
+with ``tests/sampling/ditso_sampled_reset_sync.sv`` in place of the RTL synchronizer: its first stage takes the old
+or the new value at random when its input changed less than 1 ns before the clock edge, from a seed of its own for
+each instance. With seed 1 the run passes on the current RTL, with 26 edges that the two synchronizers resolved
+differently, and fails on release 2.1's RTL, where 15 of 48 trials lose a commit that answered without
+``apb_pslverr`` (12 and 14 with seeds 2 and 3). ``apb_reset_first_load`` needs no model and fails on release 2.1's
+RTL in the 6 of 45 trials in which the ``clk`` edge falls 0.027 to 0.187 ns before P, the case's own input among
+them: STATUS still reads 3 (configured, pending) 20.7 ``pclk`` cycles after ``presetn`` rises. CI runs both on the
+current RTL and on release 2.1's.
 
 Results
 -------
@@ -231,6 +259,13 @@ These weaknesses of the runs above are known and not closed:
   62.5 MHz ``clk``, and no run reaches RC4-1, which needs a synchronizer sample to resolve late.
 * ``held_commit_apb_reset`` leaves out ``presetn`` asserted exactly two ``pclk`` periods before the access edge,
   where either outcome is allowed, and tests 0.2 ns either side instead.
+* ``presetn_sample`` in the bench, without the sampling model, cannot fail on release 2.1's RTL. Only
+  ``scripts/sample_sim.py`` shows the case, in CI. The model randomizes only the first stage of the two sampled
+  reset synchronizers, within 1 ns before the edge. It does not let a late sample reach the second stage, and every
+  other synchronizer stays ideal. While the model runs, the testbench does not check ``apb_pready`` against a sample
+  taken within 1 ns of a ``presetn`` edge, and it takes the APB reset from ``apb_pready`` itself.
+* ``apb_reset_first_load`` checks the loaded configuration with a width probe in most trials, places the ``clk``
+  edge no closer than 0.023 ns to P, and derives P from the clock periods of 148.5 and 50 MHz.
 * ``core_reset`` places the reset that follows a load from the known clock phases. The core loads at the second
   ``clk`` edge after the start-of-frame beat, which the specification does not state. If that edge moved, the run
   would still pass but no longer catch mutant 109 of release 1.3's draw.
@@ -268,10 +303,17 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
    * - ``scripts/check_held_load.py``
      - the registers that the held bus loads from, in a gate-level netlist: with ``test_mode`` and ``scan_en`` at 0,
        every register in the fan-in of the held bus's data inputs and of its clock gate's enable is reset from a
-       ``pclk`` stage with no asynchronous reset (the sampled APB reset) or not at all, so that none changes between
-       two ``pclk`` edges; run on the synthesis and the final netlist
+       ``pclk`` stage with no asynchronous reset, or from the AND of such stages (the APB reset, from both sampled
+       synchronizers), or not at all, so that none changes between two ``pclk`` edges; run on the synthesis and the
+       final netlist
      - ``--damage``, a copy of the netlist with one working register reset from the core reset synchronizer (CI, on
        the synthesis); release 2.0's synthesis, 85 registers reset from an APB reset that ``presetn`` clears at once
+   * - ``scripts/sample_sim.py``
+     - a run of the testbench built with a sampling model of the sampled reset synchronizer's first stage
+       (``presetn_sample``), or with the RTL as it is (``--no-model``, for ``apb_reset_first_load``), on the RTL of
+       the working tree or of a commit (``--rev``); it fails when a run fails, and with the model also when no edge
+       was resolved differently by the two synchronizers
+     - ``--rev bac216d``, release 2.1's RTL, for both runs (CI)
    * - ``scripts/reset_report.tcl``
      - each reset tree at one corner: sinks, insertion and spread, and at the reset pins slew and recovery at slow
        (at most 0.40 ns, at least +1.0 ns) and removal at fast (at least +0.05 ns); no foreign buffer in a tree
