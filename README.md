@@ -124,6 +124,7 @@ and these targets of its own:
 | `doc/` | specification, interface description (ports, registers, output pin order), implementation guide, verification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
+| `tests/` | the testbench's frame cases, the benches of the reset, scan-shift and reset-edge simulations, and the sampling model of the reset synchronizer |
 | `model/` | integer Python reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC, with the mode (`func` or `shift`) taken from `SIGNOFF_MODE` |
 | `flow/` | synthesis, scan, floorplan, grid, placement, spare cells, reset trees, clock tree, routing, GDS and view stages under make, and the block's pin contract |
@@ -144,14 +145,17 @@ make ci
 ```
 
 `make ci` (which `.ci/run` calls) runs the model's self-check, the testbench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed
+`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, `presetn_sample` with the
+sampling model and `apb_reset_first_load` on the current RTL and on release 2.1's (`scripts/sample_sim.py`), the
+flow through detailed
 placement, the floorplan check, the slice check, the spare cell report without its clock leaf checks,
 `signoff run --early` on the placed database, the scan-shift simulation and the held bus reset and load checks on
 the synthesis, and ends with `N passed, M failed`. Every own check is also run on a bad input that it must fail. In a
 clean clone with an empty HOME it took 8 minutes on a 15-core machine (20 passed, 0 failed, on commit a835739), and 11
 minutes on commit 2fe4863 while a flow run shared the machine (20 passed, 0 failed). On release 2.0's flow, commit
 40566b7, it passed the same way (20 passed, 0 failed, about 10 minutes beside two flow runs). On release 2.1, commit a427c27, it passed with 22 steps (22 passed, 0 failed, about 14 minutes beside the
-`--release` run of RC4), the held bus load check and its bad input among them.
+`--release` run of RC4), the held bus load check and its bad input among them. On commit 2647e25 it passed with 26
+steps (26 passed, 0 failed, about 15 minutes beside a flow run, with `CI_THREADS=3`).
 
 `make route` continues to the routed database and `make gds` to the GDS. `make signoff` rebuilds everything from a
 clean checkout and runs `signoff`, the hand-off views and the project's own checks. Release 1.3 and earlier are
@@ -223,4 +227,4 @@ the comparison.
 
 `make signoff` rebuilds everything from a clean checkout, runs `signoff` and the project's own checks and builds the
 hand-off views. `make check-models`, `make check-abstract` and `make check-sdc` check the views. The integration
-notes (doc/integration.rst) describe the block for the chip and its release.
+notes describe the block for the chip and its release.
