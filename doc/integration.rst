@@ -4,10 +4,10 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. Release 2.1's layout figures (clock insertion, spare cells,
-views) are from run RC4, release 2.0's from run RB5 and release 1.3's from run S5, each ``make signoff`` from a clean
-clone with an empty build folder and each signed off (SIGNOFF PASS). The pins, port budgets, loads and supply plan
-are the same for all three. The section Release lists the releases and their views.
+its supplies and clocks, and time it at the top level. Release 2.2's layout figures (clock insertion, spare cells,
+views) are from run RE2, release 2.1's from run RC4, release 2.0's from run RB5 and release 1.3's from run S5, each
+``make signoff`` from a clean clone with an empty build folder and each signed off (SIGNOFF PASS). The pins, port
+budgets, loads and supply plan are the same for all four. The section Release lists the releases and their views.
 
 Views
 -----
@@ -54,7 +54,7 @@ optimistic. The models hold:
 - the capacitance of every input pin, from the netlist and its SPEF. The clock pins carry the lumped capacitance at
   which the specification's driver (``sg13g2_buf_4``) gives the block's registers their flat clock arrival, because
   their port nets are long and resistive (``clk`` 0.21 to 0.26 pF of net, ``pclk`` about 0.07 pF). With another
-  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 45 ps (release 2.1),
+  driver from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` the models place the ``clk`` registers up to 39 ps (release 2.2), 45 ps (release 2.1),
   43 ps (release 1.3) or 57 ps (release 2.0) from their flat arrival, and ``pclk`` up to 6 ps, so cover that with your
   clock uncertainty or time the netlist and SPEF. From release 2.0 the data input pins carry the same kind of lumped capacitance for the
   specification's driver, because the APB input nets are long too (section Release).
@@ -150,13 +150,21 @@ The block has its own clock trees from each clock port. The chip's tree must del
 its latency at the port is what it must balance against the registers that talk to the block. The block's insertion
 delay, from the clock port to its registers, is carried in the timing models as their clock tree path:
 
-.. list-table:: Insertion delay from the clock port (ns), releases 2.1 (run RC4), 2.0 (run RB5) and 1.3 (run S5)
+.. list-table:: Insertion delay from the clock port (ns), releases 2.2 (run RE2), 2.1 (run RC4), 2.0 (run RB5) and 1.3 (run S5)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
+   * - ``clk``, 2.2
+     - 2.16 (1.92 to 2.40)
+     - 0.74 to 1.69 (model, SRAMs included)
+     - 0.94 (0.81 to 1.11)
+   * - ``pclk``, 2.2
+     - 1.14 (1.03 to 1.21)
+     - 0.61 to 0.83 (model)
+     - 0.49 (0.44 to 0.52)
    * - ``clk``, 2.1
      - 2.20 (1.85 to 2.53)
      - 1.39 (mean)
@@ -342,17 +350,17 @@ holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one e
 ``sg13g2_sdfrbpq_1`` and the four ``sg13g2_tielo`` that tie every input low. The outputs are open. Every spare is
 named ``spare_gNN_*`` (``spare_g07_nand2_1``, the second NAND of group 7), is fixed, and the gates are dont_touch.
 
-.. list-table:: Spare cells of release 2.1 (run RC4, on its final database)
+.. list-table:: Spare cells of release 2.2 (run RE2, on its final database)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Groups
-     - 46: 6 in the SRAM pin channels, the others on a staggered grid of 180 um over the logic
+     - 47: 6 in the SRAM pin channels, the others on a staggered grid of 180 um over the logic
    * - Gates and flip-flops
-     - 598, 1.28% of the logic cells, with 184 tie cells
+     - 611, 1.31% of the logic cells, with 188 tie cells
    * - Largest distance from a standard cell to the nearest spare
-     - 181.3 um (Manhattan), capture registers at most 159.8 um
+     - 178.6 um (Manhattan), capture registers at most 159.8 um
    * - Nearest clock and reset leaves with room for one load
      - a ``clk`` and a core reset leaf within 200 um of every group
 
@@ -392,6 +400,24 @@ What the block does not guarantee
 
 Release
 -------
+
+Release 2.2 mends two defects of release 2.1 in how the ports take ``presetn``, in the RTL, and is laid out anew on
+the same outline and pins (record Release 2.2: mended resets). Every pin's name, layer, shape and position, the pin
+order, the die and core boxes and the port budgets are release 1.3's, and sign-off compared them with release 1.3's
+pin contract again. It changes one rule of the specification: the APB side is also reset while the held bus is, so a
+``presetn`` pulse near a ``pclk`` edge while ``rst_n`` is low resets the APB side alone or both, and a commit that
+completes without ``apb_pslverr`` and without an APB reset is always held. Its own request for the core's first load
+waits until the fourth ``pclk`` edge after an APB reset takes effect, which changes no bound of section Resets. The
+open finding RC4-1 below stays as it is.
+
+Release 2.2 brings a new netlist, SPEF, LEF obstructions, timing models, clock insertion delays and scan chain order.
+Its views come from run RE2, ``make signoff THREADS=8`` from a clean checkout with an empty build folder, which signed
+the block off (SIGNOFF PASS, 30 checks, 31 with ``--release``, setup +0.230 ns, hold +0.092 ns) and on which the flow's
+timing with the kit's newer Liberty reads +0.038 ns. ``make check-models`` passes at every corner: the models match
+flat timing within 6 ps at every port and are at most 0.1 ps optimistic, and with ``sg13g2_buf_2`` on ``clk`` they
+place the registers up to 39.1 ps early (the check allows 50 ps). ``make check-abstract`` passes with 22 checks and
+``make check-sdc`` with 12. In the views' SDC session ``check_setup`` lists the clock pins of the 94 spare flip-flops
+as unclocked, which ``make check-sdc`` sets aside.
 
 Release 2.1 repairs four defects of release 2.0 at the ports, in the RTL, and is laid out anew on the same outline
 and pins (record Release 2.1: repairs at the ports). For you it changes nothing at the pins: every pin's name, layer,
@@ -445,6 +471,11 @@ rebuild of the same database gives the checksums below.
      - Tag
      - Views from
      - Sign-off of that database
+   * - 2.2
+     - the commit of tag ``v2.2``
+     - ``v2.2``
+     - run RE2: the mended resets, ``make signoff THREADS=8`` from a clean checkout
+     - SIGNOFF PASS, 30 checks (31 with ``--release``)
    * - 2.1
      - bac216d
      - ``v2.1``
@@ -475,6 +506,58 @@ rebuild of the same database gives the checksums below.
      - ``v1.0``
      - run S4
      - SIGNOFF FAIL, four slew misses
+
+.. list-table:: Views of release 2.2, from run RE2 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 60,062,978
+     - ``49c6eb58919faf39``
+   * - ``ditso_rgbir.lef``
+     - 438,208
+     - ``fea67d266c1713f0``
+   * - ``ditso_rgbir.sdc``
+     - 159,501
+     - ``b7e6ff70ef0c6f7f``
+   * - ``ditso_rgbir_shift.sdc``
+     - 159,154
+     - ``529ff0f84a29fd0e``
+   * - ``ditso_rgbir.v``
+     - 9,525,520
+     - ``175225b12f7e3849``
+   * - ``ditso_rgbir_pg.v``
+     - 12,964,672
+     - ``1ea6ec7cf7e5d595``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 589,153
+     - ``8e3b08a87f8f4ee7``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 589,086
+     - ``75c6d2158e08f99b``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 589,064
+     - ``2872fd8101319665``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 588,997
+     - ``71fde96e7da46e50``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 588,996
+     - ``94f5b1000b45891a``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 588,929
+     - ``0f77a321013b341b``
+   * - ``ditso_rgbir_slow.spef``
+     - 53,601,791
+     - ``99a1b9edfa5f67d0``
+   * - ``ditso_rgbir_typ.spef``
+     - 53,601,788
+     - ``02d4c57fc5f162e9``
+   * - ``ditso_rgbir_fast.spef``
+     - 53,601,791
+     - ``ae056f3ebda950da``
 
 .. list-table:: Views of release 2.1, from run RC4 (SHA-256, first 16 digits)
    :header-rows: 1

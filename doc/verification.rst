@@ -199,7 +199,7 @@ current RTL and on release 2.1's.
 Results
 -------
 
-The figures below come from the sign-off of run RC4 (``make signoff`` at commit 2f14379's testbench, release 2.1's
+The figures below come from the sign-off of run RE2 (``make signoff`` at commit 2647e25's testbench, release 2.2's
 RTL).
 
 .. list-table::
@@ -208,12 +208,12 @@ RTL).
    * - Check
      - Result
    * - Bench
-     - 16 of 16 items (12 entries, 23 runs) pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall
+     - 16 of 16 items (12 entries, 25 runs) pass; workload 44,213 cycles, latency 4,983 cycles (D = 33), 0 stall
        cycles
    * - Line coverage
-     - 100% (835 of 835)
+     - 100% (842 of 842)
    * - Branch coverage
-     - 99.1% (322 of 325); the missed ones are in the divider and in the test-mode bypass of both reset
+     - 99.1% (326 of 329); the missed ones are in the divider and in the test-mode bypass of both reset
        synchronizer modules
    * - Mutants over all modules
      - 30 of 30 caught (100%)
@@ -223,7 +223,8 @@ RTL).
    * - Gate-level simulation
      - 24 of 24, every entry on the synthesized and the final netlist
 
-Run F1, the testbench at commit 8bb5763 on the same RTL, gives the first accepted start of frame after a reset
+Run F1, the testbench at commit 8bb5763 on release 2.1's RTL, gave the same figures as ``first_load_bound`` gives on
+release 2.2's RTL at commit 2647e25. It gives the first accepted start of frame after a reset
 (record First accepted start of frame after a reset). With no update request standing through the core reset it
 comes at most 109.19 ns after the later release, within the bound of 5 ``pclk`` plus 4 ``clk`` cycles (126.94 ns),
 and with one standing at most 156.83 ns after the release of ``rst_n``, within 6 ``pclk`` plus 10 ``clk`` cycles
@@ -234,6 +235,17 @@ The draw of mutants follows the RTL, so the numbers differ from those of earlier
 30 and 19 of 20 were caught. Mutant 103 of this draw, the frame control's line-length check with its BIST condition
 stuck true, survived the first run on release 2.1's RTL, and the ``errors`` run now sends a lone start of frame with
 ``s_axis_tlast`` in Tail and in Abort, which must set SOF_IN_FRAME alone.
+
+Mutant 110 of release 2.2's draw, ``timer_running & period_known`` stuck at 1 in the frame control's
+``period_boundary``, survives every run. It is equivalent in functional mode: both uses of ``period_boundary`` sit in
+the Active and Tail arms, where ``timer_running`` is 1, and are ANDed with a condition on ``periods``, which can leave
+0 only through ``period_wrap``, which needs ``period_known``, and ``period_known`` stays 1 until the next start of frame
+in Idle. So ``period_known`` at 0 in Active or Tail implies ``periods`` at 0, and the mutant changes no register. With
+``scan_en`` at 1 every clock gate opens and the mutant could show, which is scan mode. A k-induction proof of that
+invariant on a scratch copy of the frame control with ``scan_en`` at 0 passed, and failed as it should with
+``scan_en`` free; the proof setup is not part of the repository. The sign-off command set the mutant aside by its
+rule in RE2's sign-off, and reported it as a survivor in CI's run and in the ``--release`` run on RE2's build, in
+which 19 of 20 control mutants were caught against the 14 required.
 
 Limits of the directed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

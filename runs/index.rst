@@ -447,7 +447,30 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
      - -
      - -
      - First accepted start of frame after a reset
+   * - RE1
+     - 5223169
+     - ``make signoff`` from an empty build folder at four threads, stopped in detailed routing, where its marker
+       counts matched RE2's pass for pass
+     - -0.040 ns placed (flow)
+     - -
+     - -
+     - 0
+     - 10,177 after the first pass
+     - 855,148 um2 placed
+     - Release 2.2: mended resets
+   * - RE2
+     - 5223169, 2647e25 (testbench, documents) from the eco stage
+     - ``make signoff THREADS=8`` from an empty build folder; SIGNOFF PASS (30), release 2.2; every own check passes,
+       check-models among them
+     - +0.230 ns (sign-off), +0.038 ns (kit Liberty)
+     - 0
+     - +0.092 ns
+     - 0
+     - 13 after detailed routing, 4 after the eco stage's reroute (against the column's routing blockages), 0 at
+       sign-off's DRC
+     - 955,238 um2 (sign-off)
+     - Release 2.2: mended resets
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS, and
-revision_b_final.png is of RB5's final database and release_2_1_final.png of RC4's, drawn by the same script from
-their final DEF.
+revision_b_final.png is of RB5's final database, release_2_1_final.png of RC4's and release_2_2_final.png of RE2's,
+drawn by the same script from their final DEF.

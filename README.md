@@ -6,36 +6,37 @@ crosstalk from the colour samples with a slope fitted over a 5 x 5 window, and r
 one Bayer pixel and its IR estimate per cycle at 148.5 MHz, with an APB4 register file on a 50 MHz clock and a BIST
 port to its six 256x64 SRAM line buffers. It is hardened flat in IHP SG13G2 on an L-shaped outline, as `ditso_rgbir`.
 
-![Routed design](runs/release_2_1_final.png)
+![Routed design](runs/release_2_2_final.png)
 
-The picture shows release 2.1's routed design (run RC4), drawn by `scripts/layout_picture.py` from its final DEF:
+The picture shows release 2.2's routed design (run RE2), drawn by `scripts/layout_picture.py` from its final DEF:
 the six SRAMs in the upper-left corner with their pin channels, the window and regression arrays at the inner corner
 of the L, the divider's slices below the column, and the notch left for the D-PHY receiver. The spare cell groups are
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.1 (commit bac216d, tag `v2.1`) is the signed-off release.** It repairs four defects of release
-2.0 at the ports in the RTL and is laid out anew on the same outline and pins: an APB access that meets the APB
-reset is decided once the reset has ended, a configuration committed before the first frame after a reset applies
-to that frame, no error event is lost in the crossing to `pclk`, and `presetn` is sampled on `pclk`, so that the held
-bus takes a whole commit or none under an APB reset alone (record Release 2.1: repairs at the ports). Run RC4, `make
-signoff` from a clean checkout with an empty build folder, signed it off (`SIGNOFF PASS ditso_rgbir: 30 passed`,
-setup +0.273 ns, hold +0.096 ns) in both modes at the slow, typical and fast corners, with the setup goal of +0.15 ns
-and the hold goal of +0.05 ns met, and the flow's own timing with the kit's newer Liberty read +0.069 ns on the same
-parasitics. Every own check of the build passed, the check of the timing models among them. The integration notes
-(section Release) say what changes for the chip: nothing at the pins, and the reset and configuration rules of the
-specification. One finding of the design review of the changed handshake is open (RC4-1, a row of the project's own
-in `signoff/pending`): a short `rst_n` pulse just after the core's first load, with two synchronizer samples that
-resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost. A later review found two
-more open cases, also rows in `signoff/pending` (design review, section Release 2.1): a commit can be lost when
-`presetn` changes within about 1 ns of a `pclk` edge while `rst_n` is low (R5-2, high), and a short `presetn` pulse as
-the core makes its first load can keep UPDATE_PENDING at 1 until the next start of frame (R5-3). Release 2.1 also misses
-a figure of release 2.0's specification (row `first-frame-bound` in `signoff/pending`, record First accepted start of
-frame after a reset). If an update request stands through a core reset, the first start of frame is accepted only
-from 6 `pclk` + 10 `clk` cycles after the release of `rst_n`, not from 5 `pclk` + 4 `clk`, because the core
-acknowledges that request without a load and loads after it has fallen and risen again. Every other release of the
-resets meets 5 `pclk` + 4 `clk`.
+**Release 2.2 (tag `v2.2`) is the signed-off release.** It mends two defects of release 2.1 in how
+the ports take `presetn`, in the RTL, and is laid out anew on the same outline and pins (record Release 2.2: mended
+resets). The APB side is now also reset while the held bus is, so a `presetn` edge that the two `pclk`
+synchronizers resolve differently can no longer reset the held bus alone and lose a commit that answered without
+`apb_pslverr` (R5-2 of the design review). The APB side's own request for the core's first load waits until the
+fourth `pclk` edge after an APB reset takes effect, so a short `presetn` at the core's first load no longer keeps
+UPDATE_PENDING at 1 until the next start of frame (R5-3). The testbench runs `presetn_sample` (with a sampling model
+of the synchronizers' first stages) and `apb_reset_first_load` fail on release 2.1's RTL and pass on release 2.2's.
+Run RE2, `make signoff THREADS=8` from a clean checkout with an empty build folder, signed it off
+(`SIGNOFF PASS ditso_rgbir: 30 passed`, setup +0.230 ns, hold +0.092 ns) in both modes at the slow, typical and fast
+corners, with the setup goal of +0.15 ns and the hold goal of +0.05 ns met, and the flow's own timing with the kit's
+newer Liberty read +0.038 ns on the same parasitics. Every own check of the build passed, the check of the timing
+models among them. The integration notes (section Release) say what changes for the chip: nothing at the pins, and
+one rule of the resets. One finding of the design review stays open (RC4-1, a row of the project's own in
+`signoff/pending`): a short `rst_n` pulse just after the core's first load, with two synchronizer samples that
+resolve late, can keep UPDATE_PENDING at 1 until the next start of frame; no commit is lost. Release 2.2 also misses
+a figure of release 2.0's specification, as release 2.1 does (row `first-frame-bound` in `signoff/pending`, record
+First accepted start of frame after a reset). If an update request stands through a core reset, the first start of
+frame is accepted only from 6 `pclk` + 10 `clk` cycles after the release of `rst_n`, not from 5 `pclk` + 4 `clk`,
+because the core acknowledges that request without a load and loads after it has fallen and risen again. Every other
+release of the resets meets 5 `pclk` + 4 `clk`.
 
+Release 2.1 (commit bac216d) repaired four defects of release 2.0 at the ports and was signed off in run RC4.
 Release 2.0 (commit a60a0e3) is revision B, the first layout with planned reset trees and spare cells, and release
 1.3 (commit f2de1bf) the release of the old layout with ECO 1. ECO 1's patch and scripts run at release 1.3's
 commit; `scripts/reset_edge_sweep.py`, ECO 1's delay sweep on release 1.3's netlists, stays in the tree outside the
@@ -43,29 +44,30 @@ build and CI.
 
 ## Targets and results
 
-Release 2.1's figures, from run RC4 (`runs/signoff.csv` and the record Release 2.1), whose stages ran on the scripts
-of commit 6f273a4 and whose sign-off ran on the testbench of commit 2f14379:
+Release 2.2's figures, from run RE2 (`runs/signoff.csv` and the record Release 2.2), whose stages ran on the scripts
+of commit 5223169 and whose sign-off ran on the testbench of commit 2647e25:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact Bayer and IR against the model | 16 of 16 bench items (12 entries, 23 runs), the five runs of the repairs among them | RC4 (bench) |
-| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RC4 (bench) |
-| First accepted start of frame after a reset | 5 `pclk` + 4 `clk` cycles, 126.94 ns (release 2.0's specification) | met with no update request standing through the core reset (109.19 ns at worst); **missed** with one standing (156.83 ns at worst, bound 6 `pclk` + 10 `clk`, 187.34 ns) | F1 (bench) |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 835 of 835, branches 322 of 325; mutants 30 of 30 and 20 of 20) | RC4 (coverage, mutants) |
-| Gate-level simulation, equivalence, crossings | as release 2.0 | pass (24 of 24 gate-level runs) | RC4 (gatesim, equiv, rtl, crossings) |
-| Size | about 31,000 cells, ceiling 62,000 | 35,142 logic cells (buffers and ties aside), 7,301 flip-flops and 92 spare flip-flops | RC4 |
-| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.273 ns | RC4 (slack, goals) |
-| Hold at fast | slack >= 0; goal +0.05 ns | +0.096 ns | RC4 (slack, goals) |
-| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.069 ns | kit-timing on RC4 |
-| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.426 ns and slew 0.151 ns at slow, removal +0.562 ns at fast; APB and held bus recovery over +18 ns | reset-report-signoff on RC4 |
-| Spare cells | every standard cell within 200 um of a group, with a `clk` and a core reset leaf near each group | 11 of 11; 181.3 um at most | spare-report on RC4 |
-| Pins, pin order, outline | release 1.3's | pass | RC4 (frozen) |
-| Slew, capacitance, fanout | Liberty's limits | pass at every corner in both modes | RC4 (electrical) |
-| Routing, antennas, DRC, LVS | clean | pass | RC4 |
-| Static IR drop, power | 3% per rail; at the workload | 0.28% on VDD, 0.24% on VSS; 111 mW | RC4 (ir, power) |
-| Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset and load, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 and held bus load 86 of 86 on the synthesis and the views' netlist, clock and reset report | RC4 |
-| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RC4 |
-| Hand-off views | the fifteen views, their checks | check-models 3 of 3 (within 3 ps of flat timing, nowhere optimistic; a `clk` driven by `sg13g2_buf_2` up to 45.0 ps early, within the 50 ps allowed), check-abstract 22 of 22, check-sdc 12 of 12 | RC4 |
+| Function | bit-exact Bayer and IR against the model | 16 of 16 bench items (12 entries, 25 runs), the two runs of the mended resets among them | RE2 (bench) |
+| Mended resets | a commit answered without `apb_pslverr` and without an APB reset is held; UPDATE_PENDING reads 0 within 16 `pclk` cycles after a short `presetn` at the first load | `presetn_sample` 48 of 48 with the sampling model (release 2.1: 15 lost); `apb_reset_first_load` 45 of 45 (release 2.1: 6 failed) | `scripts/sample_sim.py` (CI) |
+| Workload, 1280 x 24 at 1,650 cycles a line | under 50,000 cycles | 44,213 cycles, latency 4,983, no stall | RE2 (bench) |
+| First accepted start of frame after a reset | 5 `pclk` + 4 `clk` cycles, 126.94 ns (release 2.0's specification) | met with no update request standing through the core reset (109.19 ns at worst); **missed** with one standing (156.83 ns at worst, bound 6 `pclk` + 10 `clk`, 187.34 ns) | `first_load_bound` at 2647e25 (as F1) |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass (lines 842 of 842, branches 326 of 329; mutants 30 of 30 and 20 of 20) | RE2 (coverage, mutants) |
+| Gate-level simulation, equivalence, crossings | as release 2.0 | pass (24 of 24 gate-level runs) | RE2 (gatesim, equiv, rtl, crossings) |
+| Size | about 31,000 cells, ceiling 62,000 | 34,993 logic cells (buffers and ties aside), 7,304 flip-flops and 94 spare flip-flops | RE2 |
+| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.230 ns | RE2 (slack, goals) |
+| Hold at fast | slack >= 0; goal +0.05 ns | +0.092 ns | RE2 (slack, goals) |
+| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.038 ns | kit-timing on RE2 |
+| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.877 ns and slew 0.147 ns at slow, removal +0.492 ns at fast; APB and held bus recovery over +16 ns | reset-report-signoff on RE2 |
+| Spare cells | every standard cell within 200 um of a group, with a `clk` and a core reset leaf near each group | 11 of 11; 178.6 um at most | spare-report on RE2 |
+| Pins, pin order, outline | release 1.3's | pass | RE2 (frozen) |
+| Slew, capacitance, fanout | Liberty's limits | pass at every corner in both modes | RE2 (electrical) |
+| Routing, antennas, DRC, LVS | clean | pass | RE2 |
+| Static IR drop, power | 3% per rail; at the workload | 0.22% on VDD, 0.27% on VSS; 111.1 mW | RE2 (ir, power) |
+| Own checks | scan shift (8 chains), four-state reset, floorplan (routed), slices, NWell, held bus reset and load, clock report | all pass: scan shift 9 of 9, four-state reset 3 of 3, floorplan 29 of 29 and 28 of 28 routed, slices 3,022 of 3,022, NWell no marker, held bus reset 168 of 168 and held bus load 86 of 86 on the synthesis and the views' netlist, clock and reset report | RE2 |
+| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RE2 |
+| Hand-off views | the fifteen views, their checks | check-models 3 of 3 (within 6 ps of flat timing, at most 0.1 ps optimistic; a `clk` driven by `sg13g2_buf_2` up to 39.1 ps early, within the 50 ps allowed), check-abstract 22 of 22, check-sdc 12 of 12 | RE2 |
 
 Release 1.3's figures, from run S5 (`runs/signoff.csv` as of release 1.3's commit) and the runs in the table of runs (`runs/`), on the commits they name. Run
 S6 rebuilt S5's final database byte for byte and gave the same figures.
@@ -167,7 +169,14 @@ The RTL was frozen at commit 74be810 for releases 1.0 to 1.3, and with it the ou
 1542.66 um with the notch at x >= 1203.36 um and y >= 847.14 um, a core inset of 13.44 um and 2,535,849 um2 of die
 area. Revision B changes the RTL once, at commit 8426bc0, to fold ECO 1 into it, and keeps the outline and every pin
 (`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference). Release 2.1
-changes the RTL at the ports, in commits c0bdab1 to 4e285c7, and keeps the outline and every pin.
+changes the RTL at the ports, in commits c0bdab1 to 4e285c7, and release 2.2 in its resets, in commits 188c986 and
+5223169. Both keep the outline and every pin.
+
+Run RE2 is the run of record of release 2.2: `make signoff THREADS=8` in a clean worktree with an empty build folder,
+started at commit 5223169 and brought to 2647e25, which changes only the testbench, `scripts/sample_sim.py`, CI and
+documents, during its eco stage, before its sign-off. Run RE1, the same at the default of four threads, gave the
+same placement, clock tree, global route and detailed-routing marker counts and was stopped in detailed routing
+(record Release 2.2).
 
 Run RC4 is the run of record of release 2.1: `make signoff` in a clean clone with an empty build folder, started at
 commit 4e285c7, brought to 6f273a4 during its detailed routing, before its eco stage, and to 2f14379, which changes
@@ -211,6 +220,7 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
+| 2.2 | tag `v2.2` | `v2.2` | run RE2, `make signoff THREADS=8` from a clean checkout: the mended resets in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.1 | bac216d | `v2.1` | run RC4, `make signoff` from a clean checkout: the four repairs at the ports in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.0 | a60a0e3 | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
@@ -219,7 +229,7 @@ Every release is a commit; the tags are only names for them.
 | 1.0 | c6f6cbd | `v1.0` | S4, which was not signed off |
 
 A rebuild of the same database gives the same checksums, which the integration notes (section Release) list for
-releases 2.1, 2.0, 1.3 and 1.2.
+releases 2.2, 2.1, 2.0, 1.3 and 1.2.
 
 The flow's timing reads the kit's newer Liberty files and sign-off the flow platform's copies, which makes the flow
 0.14 to 0.26 ns more pessimistic on the worst paths; the implementation guide (Flow timing against sign-off) gives
