@@ -472,7 +472,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 2.2
-     - the commit of tag ``v2.2``
+     - 9adae3b
      - ``v2.2``
      - run RE2: the mended resets, ``make signoff THREADS=8`` from a clean checkout
      - SIGNOFF PASS, 30 checks (31 with ``--release``)

@@ -14,7 +14,7 @@ of the L, the divider's slices below the column, and the notch left for the D-PH
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.2 (tag `v2.2`) is the signed-off release.** It mends two defects of release 2.1 in how
+**Release 2.2 (commit 9adae3b, tag `v2.2`) is the signed-off release.** It mends two defects of release 2.1 in how
 the ports take `presetn`, in the RTL, and is laid out anew on the same outline and pins (record Release 2.2: mended
 resets). The APB side is now also reset while the held bus is, so a `presetn` edge that the two `pclk`
 synchronizers resolve differently can no longer reset the held bus alone and lose a commit that answered without
@@ -220,7 +220,7 @@ Every release is a commit; the tags are only names for them.
 
 | Release | Commit | Tag | Views |
 |---|---|---|---|
-| 2.2 | tag `v2.2` | `v2.2` | run RE2, `make signoff THREADS=8` from a clean checkout: the mended resets in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
+| 2.2 | 9adae3b | `v2.2` | run RE2, `make signoff THREADS=8` from a clean checkout: the mended resets in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.1 | bac216d | `v2.1` | run RC4, `make signoff` from a clean checkout: the four repairs at the ports in the RTL, the same pins, a new netlist, SPEF, models and scan chain order (integration notes, section Release) |
 | 2.0 | a60a0e3 | `v2.0` | revision B from run RB5, `make signoff` from a clean checkout: the same pins and function as 1.3, a new netlist, SPEF, models and scan chain order, and spare cells (integration notes, section Release) |
 | 1.3 | f2de1bf | `v1.3` | ECO 1 from run S6, with the held bus reset of the specification's release 1.3, which needs `pclk` running while both resets are asserted (integration notes, section Resets) |
