@@ -42,11 +42,11 @@ CTS_SETTINGS := $(CORNER_SETTINGS) SRAM_MASTER CTS_ROOT_BUFFER CTS_BUFFERS CTS_C
   CTS_SETUP_MARGIN REPAIR_TNS HOLD_MARGIN DPL_MAX_DISPLACEMENT MODE_PORTS REPAIR_MAX_TRANSITION
 GRT_SETTINGS := $(CORNER_SETTINGS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_CRITICAL_NETS GRT_ALLOW_CONGESTION \
   GRT_REPAIR GRT_SETUP_MARGIN MODE_PORTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT \
-  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN
+  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN SRAM_MASTER SRAM_EDGE_STRIP SRAM_EDGE_MARGIN SRAM_HALO SRAM_DIODE_REACH
 DRT_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION
 ECO_SETTINGS := $(CORNER_SETTINGS) ROUTE_THREADS DRT_END_ITERATION RCX_SCALES MODE_PORTS SLEW_MARGIN \
   CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS DPL_MAX_DISPLACEMENT ECO_ANTENNA_ROUNDS \
-  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER ECO_DONT_USE ECO_KEPT_NETS
+  ANTENNA_DIODE ANTENNA_MARGIN SRAM_MASTER ECO_DONT_USE ECO_KEPT_NETS SRAM_HALO SRAM_DIODE_REACH
 FINISH_SETTINGS := $(CORNER_SETTINGS) FILL_CELLS
 EXTRACT_SETTINGS := THREADS RCX_RULES RCX_SCALES
 GDS_SETTINGS := DESIGN KLAYOUT_TECH KLAYOUT_MAP TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS
@@ -145,7 +145,8 @@ cts: place
 
 # Global routing and antenna repair
 grt: cts
-	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl flow/slices.tcl $(SDC_FILE) \
+	@$(STAGE) global_route --out $(B)/grt.odb --in flow/global_route.tcl flow/corners.tcl flow/timing.tcl flow/fences.tcl flow/slices.tcl \
+	  flow/sram_diodes.tcl $(SDC_FILE) \
 	  $(B)/cts.odb $(SLICE_FILE) --settings $(GRT_SETTINGS) -- \
 	  env INPUT_DB=$(B)/cts.odb OUTPUT_DB=$(B)/grt.odb $(OPENROAD_LIVE) flow/global_route.tcl
 
@@ -158,7 +159,8 @@ route: grt
 eco: route
 	@$(STAGE) routed_extract --out $(B)/routed_fast.spef --in flow/extract.tcl flow/parasitics.tcl $(B)/routed.odb \
 	  --settings $(EXTRACT_SETTINGS) -- env INPUT_DB=$(B)/routed.odb SPEF_PREFIX=routed $(OPENROAD) flow/extract.tcl
-	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/slices.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) \
+	@$(STAGE) eco --out $(B)/eco.odb --in flow/eco.tcl flow/reroute.tcl flow/slices.tcl flow/sram_diodes.tcl flow/corners.tcl \
+	  flow/timing.tcl $(SDC_FILE) \
 	  $(B)/routed.odb $(B)/routed_slow.spef $(B)/routed_fast.spef $(B)/reports/route_drc.rpt $(SLICE_FILE) \
 	  --settings $(ECO_SETTINGS) -- \
 	  env INPUT_DB=$(B)/routed.odb OUTPUT_DB=$(B)/eco.odb $(OPENROAD_LIVE) flow/eco.tcl
@@ -167,9 +169,9 @@ eco: route
 # Rounds of slew, capacitance and fanout repair, each judged on a fresh extraction, until none is left
 eco_electrical: eco
 	@$(STAGE) eco_electrical --out $(B)/electrical.odb --in flow/eco_rounds.py flow/eco_electrical.tcl flow/reroute.tcl \
-	  flow/slices.tcl flow/electrical_repair.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
+	  flow/slices.tcl flow/sram_diodes.tcl flow/electrical_repair.tcl flow/extract.tcl flow/parasitics.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILE) $(B)/eco.odb \
 	  $(B)/reports/eco_drc.rpt $(SLICE_FILE) \
-	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS ECO_REPEATER SRAM_HALO TIE_ROWS -- \
+	  --settings $(ECO_SETTINGS) RCX_RULES ECO_ELECTRICAL_ROUNDS ECO_REPEATER TIE_ROWS -- \
 	  $(PYTHON) flow/eco_rounds.py $(B)/eco.odb $(B)/electrical.odb
 
 finish: eco_electrical

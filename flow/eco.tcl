@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/reroute.tcl
 source flow/slices.tcl
+source flow/sram_diodes.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -35,6 +36,9 @@ source flow/timing.tcl
 repair_setup_routed eco
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 restore_scripted_registers
+
+# Give new nets at the SRAMs' edges their diodes
+protect_sram_edges $block $::env(ANTENNA_DIODE) $::env(SRAM_MASTER) $::env(SRAM_HALO) $::env(SRAM_DIODE_REACH) eco
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 refix_slices $block $::env(SLICE_FILE)

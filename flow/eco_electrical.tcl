@@ -10,6 +10,7 @@ source flow/timing.tcl
 source flow/reroute.tcl
 source flow/electrical_repair.tcl
 source flow/slices.tcl
+source flow/sram_diodes.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set tag $::env(ROUND_TAG)
@@ -73,6 +74,9 @@ repair_setup_routed $tag
 # One sg13g2_buf_2 on a leaf adds about 0.09 ns at slow and 0.05 ns at fast; eight at most for one flip-flop.
 skew_setup_misses $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) sg13g2_buf_2 0.08 8 $tag
 restore_scripted_registers
+
+# Give new nets at the SRAMs' edges their diodes
+protect_sram_edges $block $::env(ANTENNA_DIODE) $::env(SRAM_MASTER) $::env(SRAM_HALO) $::env(SRAM_DIODE_REACH) $tag
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 refix_slices $block $::env(SLICE_FILE)

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/fences.tcl
 source flow/slices.tcl
+source flow/sram_diodes.tcl
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
@@ -59,6 +60,15 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
   }
 }
+
+# Protect the SRAMs' edges with diodes and route them in
+global_route -start_incremental
+protect_sram_edges $block $::env(ANTENNA_DIODE) $::env(SRAM_MASTER) $::env(SRAM_HALO) $::env(SRAM_DIODE_REACH) \
+  global_route
+global_connect
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
 
 # Repair on the global-route estimate and reroute the changed nets
 # Setup reads worse on the routed estimate than after the tree, and better again once extracted, so the repair

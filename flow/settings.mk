@@ -214,6 +214,10 @@ export GRT_REPAIR ?= 0
 export GRT_SETUP_MARGIN ?= 0.0
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_ITERATIONS ?= 2
+# Distance within which a diode or driver on the same net counts as beside an SRAM pin, or a diode as beside a gate
+# that an SRAM drives (um). The rows along a pin edge are nearly full of capture registers and tie cells, so the
+# legalizer puts most diodes 10 to 35 um from their pins.
+export SRAM_DIODE_REACH ?= 40
 export ANTENNA_MARGIN ?= 20
 
 # Detailed routing
