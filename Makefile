@@ -35,7 +35,7 @@ check-floorplan-bad:
 	  else echo "check-floorplan-bad: the damaged floorplan was not caught (exit $$status)"; exit 1; fi
 
 # Full rebuild to GDS, sign-off and the project's own checks
-# Sign-off and the views run in the background while the own checks run on the final database.
+# Sign-off, the views and the strict antenna check run in the background while the own checks run on the final database.
 signoff:
 	@$(FLOW) gds
 	@$(FLOW) final-timing
@@ -44,6 +44,7 @@ signoff:
 	echo "signoff: ditso_rgbir and its views in the background, logs in build/logs"; \
 	signoff run signoff/ditso_rgbir.toml --record > build/logs/signoff_ditso_rgbir.log 2>&1 & signoff=$$!; \
 	$(FLOW) views > build/logs/views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory check-antenna ANTENNA_THREADS=4 > build/logs/check_antenna.log 2>&1 & antenna=$$!; \
 	python3 scripts/reset_xsim.py || failed="$$failed reset_xsim"; \
 	python3 scripts/scan_shift.py --netlist build/flow/ditso_rgbir/final.odb --build build/scan/final \
 	  || failed="$$failed scan_shift"; \
@@ -66,6 +67,8 @@ signoff:
 	python3 scripts/check_held_load.py build/flow/ditso_rgbir/views/ditso_rgbir.v || failed="$$failed check-held-load"; \
 	wait $$signoff || failed="$$failed signoff"; \
 	cat build/logs/signoff_ditso_rgbir.log; \
+	wait $$antenna || failed="$$failed check-antenna"; \
+	tail -n 20 build/logs/check_antenna.log; \
 	$(FLOW) reset-report-signoff || failed="$$failed reset-report-signoff"; \
 	$(FLOW) kit-timing || failed="$$failed kit-timing"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step ran"

@@ -80,6 +80,11 @@ step apb_reset_first_load python3 scripts/sample_sim.py --test apb_reset_first_l
 step_bad apb_reset_first_load_bad "pclk cycles after presetn rose" python3 scripts/sample_sim.py --rev bac216d \
   --test apb_reset_first_load --no-model
 
+# Check the antenna samples, where the plate without a diode must fail
+step antenna_sample make check-antenna-sample ANTENNA_THREADS="$threads"
+step_bad antenna_sample_bad "check-antenna: FAIL [1-9][0-9]* items fail" python3 scripts/check_antenna.py \
+  build/antenna_sample/bad.gds antenna_sample --build build/antenna_sample/bad --threads "$threads"
+
 # Build through detailed placement, with the scan chains stitched
 step flow_place make place THREADS="$threads"
 
