@@ -763,7 +763,7 @@ command line (for example ``make place THREADS=8``). The thread count is pinned 
      - OpenROAD: tree, split of wide tree nets, SRAM clocks, repair at slow and fast
      - ``cts.odb``
    * - ``grt``
-     - OpenROAD: global route, antenna repair
+     - OpenROAD: global route, diodes at the SRAMs' edges, antenna repair
      - ``grt.odb``
    * - ``route``
      - OpenROAD detailed route, 8 threads
@@ -826,7 +826,20 @@ marker against the strip, a short 0.1 um into it or a spacing 0.035 um beside it
 diode and reroute loop going for all three of its rounds and made every electrical round count a miss. Such markers
 (on Metal4, within 0.5 um of a blockage over the SRAM column, with no source but the blockage and the net) are no
 longer counted as misses or routed again: the repair stages print their number and leave the wires to sign-off's DRC
-and routing checks, which read the layout after the blockages are gone. Any other marker names its nets as before. Two rounds of antenna repair follow. Repair on the global-route estimate is off
+and routing checks, which read the layout after the blockages are gone. Any other marker names its nets as before.
+
+After the first global route, the stage protects the nets at the SRAMs' edges with diodes (``flow/sram_diodes.tcl``).
+``check_antennas`` judges these nets from the SRAM's LEF, but a fault shows only with the metal and gates inside
+the SRAM, as in the GDS. The LEF gives the inside metal's own ratio as up to 70 (``A_ADDR[5]``, 35% of the limit of
+200). Each SRAM input gets an
+``sg13g2_antennanp`` in the rows outside its pin edge unless a driver on the net lies within 40 um
+(``SRAM_DIODE_REACH``), since a tie cell or buffer beside the pin protects it as a diode would. Each gate that an
+SRAM output drives gets a diode beside it. The diodes are legalized and routed in incrementally, and the eco stage and
+every electrical round add one for any new net at an SRAM's edge, such as a buffer that a repair puts on an input. The
+rows along a pin edge are nearly full of capture registers and tie cells, so most diodes land 10 to 30 um from their
+pins. The strict antenna check of the final GDS (section Own checks of the verification document) judges the result.
+
+Two rounds of antenna repair follow. Repair on the global-route estimate is off
 (``GRT_REPAIR``), because it legalized the whole design after each of its steps. Detailed routing runs up to 20
 passes on 8 threads.
 

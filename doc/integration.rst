@@ -4,8 +4,8 @@ DITSO-RGBIR integration notes
 DITSO-RGBIR is a flat hard block, ``ditso_rgbir``, in IHP SG13G2 on an L-shaped outline. It takes the sensor's raw
 RGB-IR stream on its pixel input, gives Bayer pixels and their IR estimates to the ISP at one pixel a cycle on
 148.5 MHz, and is configured over APB4 at 50 MHz. These notes are for you if you place the block in the chip, join
-its supplies and clocks, and time it at the top level. Release 2.2's layout figures (clock insertion, spare cells,
-views) are from run RE2, release 2.1's from run RC4, release 2.0's from run RB5 and release 1.3's from run S5, each
+its supplies and clocks, and time it at the top level. Release 2.3's views are from run RF1, release 2.2's layout
+figures (clock insertion, spare cells, views) from run RE2, release 2.1's from run RC4, release 2.0's from run RB5 and release 1.3's from run S5, each
 ``make signoff`` from a clean clone with an empty build folder and each signed off (SIGNOFF PASS). The pins, port
 budgets, loads and supply plan are the same for all four. The section Release lists the releases and their views.
 
@@ -387,6 +387,14 @@ Every free site of the rows holds a plain fill cell (``sg13g2_fill_*``, no decap
 fill on any layer, and the kit's density rules were not checked on it. Metal and Activ fill are left to the chip's
 fill step, which must treat the block's routing as it treats its own.
 
+Antennas at the block's pins
+----------------------------
+
+The block's LEF carries no antenna figures, so your router's antenna check cannot count the metal and gates inside
+the block on the nets that cross its edge. Put a diode beside each input pin of the block and beside each gate that
+its outputs drive, as the block does at its own SRAMs. Inside the block, an input port net reaches its first gate
+with no diode of the block's own, and the strict antenna check of the block's GDS counts it so.
+
 What the block does not guarantee
 ---------------------------------
 
@@ -400,6 +408,17 @@ What the block does not guarantee
 
 Release
 -------
+
+Release 2.3 keeps release 2.2's RTL, pins, pin order, outline and port budgets, and is laid out anew with an
+antenna diode beside each SRAM input that has no driver beside it and beside each gate that an SRAM output drives
+(record Release 2.3: diodes at the block's edges). It brings a new netlist, SPEF, LEF obstructions, timing models and
+scan chain order, and changes no rule of the specification. Its views come from run RF1, ``make signoff THREADS=8``
+with an empty build folder, which signed the block off (SIGNOFF PASS, 30 checks, 31 with ``--release``, setup
++0.256 ns, hold +0.088 ns), and the strict antenna check of its GDS passes with one gate standing at 202.8 within
+the allowance of 220. ``make check-models`` passes at every corner, and with ``sg13g2_buf_2`` on ``clk`` the models
+place the registers up to 45.5 ps early (the check allows 50 ps). ``make check-abstract`` passes with 22 checks and
+``make check-sdc`` with 12. Its clock insertion and spare cells were not tabulated here and are within the build's
+clock and spare reports (largest distance to a spare 178.6 um, as in release 2.2).
 
 Release 2.2 mends two defects of release 2.1 in how the ports take ``presetn``, in the RTL, and is laid out anew on
 the same outline and pins (record Release 2.2: mended resets). Every pin's name, layer, shape and position, the pin
@@ -471,6 +490,11 @@ rebuild of the same database gives the checksums below.
      - Tag
      - Views from
      - Sign-off of that database
+   * - 2.3
+     - see the tag
+     - ``v2.3``
+     - run RF1: diodes at the block's edges, ``make signoff THREADS=8`` with an empty build folder
+     - SIGNOFF PASS, 30 checks (31 with ``--release``)
    * - 2.2
      - 9adae3b
      - ``v2.2``
@@ -506,6 +530,58 @@ rebuild of the same database gives the checksums below.
      - ``v1.0``
      - run S4
      - SIGNOFF FAIL, four slew misses
+
+.. list-table:: Views of release 2.3, from run RF1 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``ditso_rgbir.gds``
+     - 60,184,918
+     - ``17bc86d7ded8f252``
+   * - ``ditso_rgbir.lef``
+     - 423,436
+     - ``36fdabf86cd83bec``
+   * - ``ditso_rgbir.sdc``
+     - 159,501
+     - ``577b707cf1299712``
+   * - ``ditso_rgbir_shift.sdc``
+     - 159,154
+     - ``970e310bd6b3d392``
+   * - ``ditso_rgbir.v``
+     - 9,566,742
+     - ``04428bed2b267aec``
+   * - ``ditso_rgbir_pg.v``
+     - 13,020,390
+     - ``5ce27b0f642118d3``
+   * - ``ditso_rgbir_slow_max.lib``
+     - 589,149
+     - ``a94cb4e6a1b66879``
+   * - ``ditso_rgbir_slow_min.lib``
+     - 589,082
+     - ``90be29022796564b``
+   * - ``ditso_rgbir_typ_max.lib``
+     - 589,056
+     - ``8359f11cc556d3e7``
+   * - ``ditso_rgbir_typ_min.lib``
+     - 588,989
+     - ``1b4aa02b6e1c00ee``
+   * - ``ditso_rgbir_fast_max.lib``
+     - 588,993
+     - ``d3abad1bb0eca111``
+   * - ``ditso_rgbir_fast_min.lib``
+     - 588,926
+     - ``3580ddd53f3367d7``
+   * - ``ditso_rgbir_slow.spef``
+     - 53,704,168
+     - ``093d682c570cbba9``
+   * - ``ditso_rgbir_typ.spef``
+     - 53,704,165
+     - ``4e2794a18d333b83``
+   * - ``ditso_rgbir_fast.spef``
+     - 53,704,168
+     - ``c567cc7e7f1165b9``
 
 .. list-table:: Views of release 2.2, from run RE2 (SHA-256, first 16 digits)
    :header-rows: 1

@@ -350,6 +350,13 @@ These scripts cover what the sign-off command does not. Each was seen to fail on
      - 1.8 um between every SRAM NWell and every row NWell (rule NW.b1 whatever the nets), and the kit's NWell table,
        on a filled copy of a placement or on the final GDS
      - the placement with the earlier 2 um SRAM halo (two rows under 1.8 um)
+   * - ``scripts/check_antenna.py``
+     - the antenna rules on the final GDS, the metal and gates inside the SRAMs included, with a copy of the kit's
+       antenna deck (made at run time) in which a driver or diode counts only from the metal layer that joins it;
+       a cumulative metal ratio up to 220 may stand against the limit of 200 and is listed, and any other item fails
+       (``make check-antenna``, in ``make signoff``)
+     - a gate on a 48 um2 plate of Metal1 and Metal2 with no diffusion joined, from ``scripts/antenna_sample.py``
+       (CI); the same plate joined at Metal1 to a diffusion passes
    * - ``scripts/check_models.py``
      - each corner's late and early timing model in a wrapper against flat timing of the netlist with its SPEF, port
        slack by group, every bounded path end by its check kind and the clock insertion, within 20 ps and never more

@@ -470,7 +470,49 @@ derates and 200 ps setup uncertainty, hold at the fast corner. Area is the stand
        sign-off's DRC
      - 955,238 um2 (sign-off)
      - Release 2.2: mended resets
+   * - RF0
+     - d3b528a
+     - ``make gds THREADS=8`` from an empty build folder, then the strict antenna check: FAIL, 5 gates over 200, worst
+       220.6 inside ``g_buffer[0]``
+     - -
+     - -
+     - -
+     - 0
+     - 13 after detailed routing
+     - -
+     - Release 2.3: diodes at the block's edges
+   * - RF1
+     - b68ad79
+     - ``make signoff THREADS=8`` from an empty build folder; SIGNOFF PASS (30, and 31 with ``--release``), release
+       2.3; every own check passes, the strict antenna check with one gate standing at 202.8
+     - +0.256 ns (sign-off), +0.064 ns (kit Liberty)
+     - 0
+     - +0.088 ns
+     - 0
+     - 2 after detailed routing, 0 at sign-off's DRC
+     - 959,371 um2 (sign-off)
+     - Release 2.3: diodes at the block's edges
+   * - RF2
+     - b68ad79 with ``repair_antennas`` after every reroute
+     - RF1's build from the eco stage, ``make signoff THREADS=8``; RF1's figures in every check, change taken back
+     - +0.256 ns (sign-off)
+     - 0
+     - +0.088 ns
+     - 0
+     - as RF1
+     - 959,371 um2 (sign-off)
+     - Release 2.3: diodes at the block's edges
+   * - RF3
+     - b68ad79 with diodes at the input ports
+     - RF1's build from global routing, stopped in the eco stage's reroute (DRT-0255 on ``apb_pwdata[3]``)
+     - -
+     - -
+     - -
+     - 0
+     - 5 after detailed routing
+     - -
+     - Release 2.3: diodes at the block's edges
 
 The layout picture (layout.png) is of the routed design of S5, drawn by scripts/layout_picture.py from its GDS, and
-revision_b_final.png is of RB5's final database, release_2_1_final.png of RC4's and release_2_2_final.png of RE2's,
+revision_b_final.png is of RB5's final database, release_2_1_final.png of RC4's, release_2_2_final.png of RE2's and release_2_3_final.png of RF1's,
 drawn by the same script from their final DEF.

@@ -2,19 +2,19 @@ name,figure,value
 ditso_rgbir,bench_cycles,44213
 ditso_rgbir,bench_latency_cycles,4983
 ditso_rgbir,bench_stall_cycles,0
-ditso_rgbir,cell_area_um2,955238
+ditso_rgbir,cell_area_um2,959371
 ditso_rgbir,core_area_um2,2.99906e+06
 ditso_rgbir,die_area_um2,3.09371e+06
 ditso_rgbir,excepted_endpoints,15441
 ditso_rgbir,exceptions,30
-ditso_rgbir,hold_slack_ns,0.091942
+ditso_rgbir,hold_slack_ns,0.088112
 ditso_rgbir,max_delays_ns,66.734
 ditso_rgbir,period_ns,6.734
-ditso_rgbir,power_mw,111.149
-ditso_rgbir,setup_slack_ns,0.229867
+ditso_rgbir,power_mw,111.135
+ditso_rgbir,setup_slack_ns,0.256337
 ditso_rgbir,synth_cells,44333
 ditso_rgbir,timed_endpoints,45060
-ditso_rgbir,wire_length_um,3.12967e+06
+ditso_rgbir,wire_length_um,3.11945e+06
 ditso_rgbir_eco1,bench_cycles,44213
 ditso_rgbir_eco1,bench_latency_cycles,4983
 ditso_rgbir_eco1,bench_stall_cycles,0

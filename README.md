@@ -6,15 +6,25 @@ crosstalk from the colour samples with a slope fitted over a 5 x 5 window, and r
 one Bayer pixel and its IR estimate per cycle at 148.5 MHz, with an APB4 register file on a 50 MHz clock and a BIST
 port to its six 256x64 SRAM line buffers. It is hardened flat in IHP SG13G2 on an L-shaped outline, as `ditso_rgbir`.
 
-![Routed design](runs/release_2_2_final.png)
+![Routed design](runs/release_2_3_final.png)
 
-The picture shows release 2.2's routed design (run RE2), drawn by `scripts/layout_picture.py` from its final DEF:
+The picture shows release 2.3's routed design (run RF1), drawn by `scripts/layout_picture.py` from its final DEF:
 the six SRAMs in the upper-left corner with their pin channels, the window and regression arrays at the inner corner
 of the L, the divider's slices below the column, and the notch left for the D-PHY receiver. The spare cell groups are
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.2 (commit 9adae3b, tag `v2.2`) is the signed-off release.** It mends two defects of release 2.1 in how
+**Release 2.3 (tag `v2.3`) is the signed-off release.** It keeps release 2.2's RTL, outline and pins and is laid
+out anew with an antenna diode beside each SRAM input that has no driver beside it and beside each gate that an SRAM
+output drives (record Release 2.3: diodes at the block's edges). Release 2.2's GDS broke the kit's antenna rule inside
+an SRAM (220.6 against 200 on the strict check, run RF0), which sign-off's antenna check, reading the SRAMs only
+through their LEF, did not see. Run RF1, `make signoff THREADS=8` from an empty build folder, signed release 2.3 off
+(`SIGNOFF PASS ditso_rgbir: 30 passed`, 31 with `--release`, setup +0.256 ns, hold +0.088 ns, kit Liberty +0.064 ns),
+and every own check passed. The strict antenna check passes with one gate standing at 202.8, within its allowance of
+220: `hold21586`, the first load of the input port `apb_pwdata[9]`, whose net has no driver inside the block (row
+`antenna-gds` of `signoff/pending`). The open items of release 2.2 below stay as they are.
+
+Release 2.2 (commit 9adae3b, tag `v2.2`) is the release before. It mends two defects of release 2.1 in how
 the ports take `presetn`, in the RTL, and is laid out anew on the same outline and pins (record Release 2.2: mended
 resets). The APB side is now also reset while the held bus is, so a `presetn` edge that the two `pclk`
 synchronizers resolve differently can no longer reset the held bus alone and lose a commit that answered without
@@ -43,6 +53,19 @@ commit; `scripts/reset_edge_sweep.py`, ECO 1's delay sweep on release 1.3's netl
 build and CI.
 
 ## Targets and results
+
+Release 2.3's figures, from run RF1 at commit b68ad79, are those of release 2.2 below except these:
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Antennas on the GDS, the SRAMs' inside included | no gate over the limit of 200; up to 220 may stand | pass: no SRAM gate over 200, one gate standing at 202.8 (`hold21586/A`, port net `apb_pwdata[9]`) | check-antenna on RF1 |
+| Core clock at slow | 148.5 MHz, setup slack >= 0; goal +0.15 ns | +0.256 ns | RF1 (slack, goals) |
+| Hold at fast | slack >= 0; goal +0.05 ns | +0.088 ns | RF1 (slack, goals) |
+| Kit's Liberty (0.1.4) | setup slack >= 0 at slow on sign-off's parasitics | +0.064 ns | kit-timing on RF1 |
+| Reset trees | recovery >= +1.0 ns and slew <= 0.40 ns at slow, removal >= +0.05 ns at fast | core recovery +3.891 ns and slew 0.155 ns at slow, removal +0.464 ns at fast | reset-report-signoff on RF1 |
+| Static IR drop, power | 3% per rail; at the workload | pass; 111.1 mW | RF1 (ir, power) |
+| Sign-off | SIGNOFF PASS in both modes at every corner | **SIGNOFF PASS ditso_rgbir: 30 passed**; with `--release`, 31 passed | RF1 |
+| Hand-off views | the fifteen views, their checks | check-models 3 of 3 (a `clk` driven by `sg13g2_buf_2` up to 45.5 ps early, within 50 ps), check-abstract 22 of 22, check-sdc 12 of 12 | RF1 |
 
 Release 2.2's figures, from run RE2 (`runs/signoff.csv` and the record Release 2.2), whose stages ran on the scripts
 of commit 5223169 and whose sign-off ran on the testbench of commit 2647e25:
@@ -138,7 +161,10 @@ and these targets of its own:
 
 The flow needs the machine's Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the
 IHP SG13G2 kit under `$PDK_ROOT`. Sign-off is the installed `signoff` command, which the project needs and does not
-contain: only its SIGNOFF PASS counts as signed off.
+contain: only its SIGNOFF PASS counts as signed off. Its antenna check reads each SRAM only through the SRAM's LEF,
+so it cannot judge the nets into and out of the SRAMs, whose faults show only with the metal and gates inside them.
+For those, the project's strict antenna check of the final GDS (`make check-antenna`, run by `make signoff`) stands
+in, and the item stays open as row `antenna-gds` of `signoff/pending`.
 
 ## Test command
 
@@ -171,6 +197,11 @@ area. Revision B changes the RTL once, at commit 8426bc0, to fold ECO 1 into it,
 (`flow/ditso_rgbir.pins.def`, written from release 1.3's final database, is sign-off's frozen reference). Release 2.1
 changes the RTL at the ports, in commits c0bdab1 to 4e285c7, and release 2.2 in its resets, in commits 188c986 and
 5223169. Both keep the outline and every pin.
+
+Run RF1 is the run of record of release 2.3: `make signoff THREADS=8` with an empty build folder at commit b68ad79,
+whose later commits change only documents and records (record Release 2.3). Run RF0 rebuilt release 2.2's GDS, RF2
+tried a wider antenna repair that changed nothing, and RF3, with diodes at the input ports as well, stopped in its
+eco stage.
 
 Run RE2 is the run of record of release 2.2: `make signoff THREADS=8` in a clean worktree with an empty build folder,
 started at commit 5223169 and brought to 2647e25, which changes only the testbench, `scripts/sample_sim.py`, CI and
