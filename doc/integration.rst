@@ -491,7 +491,7 @@ rebuild of the same database gives the checksums below.
      - Views from
      - Sign-off of that database
    * - 2.3
-     - see the tag
+     - c4cdd05
      - ``v2.3``
      - run RF1: diodes at the block's edges, ``make signoff THREADS=8`` with an empty build folder
      - SIGNOFF PASS, 30 checks (31 with ``--release``)

@@ -14,7 +14,7 @@ of the L, the divider's slices below the column, and the notch left for the D-PH
 red and the reset trees' buffers green. The strip under the column holds no logic but a band of port buffers at its
 bottom, and the wires to the output pins on the left edge and the APB pins on the bottom edge.
 
-**Release 2.3 (tag `v2.3`) is the signed-off release.** It keeps release 2.2's RTL, outline and pins and is laid
+**Release 2.3 (commit c4cdd05, tag `v2.3`) is the signed-off release.** It keeps release 2.2's RTL, outline and pins and is laid
 out anew with an antenna diode beside each SRAM input that has no driver beside it and beside each gate that an SRAM
 output drives (record Release 2.3: diodes at the block's edges). Release 2.2's GDS broke the kit's antenna rule inside
 an SRAM (220.6 against 200 on the strict check, run RF0), which sign-off's antenna check, reading the SRAMs only
